@@ -1,0 +1,20 @@
+// ==========================================================================
+// pwb_sync.sv  -  two-flop synchronizer for level signals
+// ==========================================================================
+
+module pwb_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out    <= first_stage;
+  end
+
+endmodule
