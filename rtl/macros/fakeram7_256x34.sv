@@ -1,0 +1,26 @@
+// ==========================================================================
+// fakeram7_256x34.sv  -  behavioural model of the 256 x 34 single-port SRAM
+// ==========================================================================
+
+module fakeram7_256x34 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [33:0] wd_in,
+  output logic [33:0] rd_out
+);
+
+  logic [33:0] memory [256];
+
+  // A write replaces the word, and the read port returns the old word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
