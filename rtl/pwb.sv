@@ -57,7 +57,9 @@ module pwb
   input  logic [11:0]              apb_paddr,
   input  logic [31:0]              apb_pwdata,
   input  logic [3:0]               apb_pstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]               apb_pprot,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]              apb_prdata,
   output logic                     apb_pready,
   output logic                     apb_pslverr,
@@ -65,7 +67,9 @@ module pwb
   // Test
   input  logic                     scan_enable,
   input  logic                     scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]               scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]               scan_out
 );
 
@@ -99,126 +103,128 @@ module pwb
   // ========================================================================
 
   // Configuration and flush
-  logic                       cfg_enable;
-  logic                       cfg_cache_enable;
-  logic [3:0]                 cfg_walk_limit;
-  logic                       cfg_received;
-  logic                       flush_request;
-  logic                       flush_hold;
-  logic                       flush_busy;
-  logic                       mark_stale;
-  logic                       pending_none;
-  logic                       walker_idle;
-  logic                       accept_enable;
-  logic                       front_empty;
-  logic                       block_idle;
+  logic                         cfg_enable;
+  logic                         cfg_cache_enable;
+  logic [3:0]                   cfg_walk_limit;
+  logic                         cfg_received;
+  logic                         flush_request;
+  logic                         flush_hold;
+  logic                         flush_busy;
+  logic                         mark_stale;
+  logic                         pending_none;
+  logic                         walker_idle;
+  logic                         accept_enable;
+  logic                         front_empty;
+  logic                         block_idle;
 
   // Intake to sorter
-  logic                       beat_valid;
-  logic [LANES-1:0]           beat_element_valid;
-  logic [LANES*VA_W-1:0]      beat_va;
-  logic [ASID_W-1:0]          beat_asid;
-  logic [LANES*INDEX_W-1:0]   beat_index;
-  logic [LANES*TAG_W-1:0]     beat_tag;
-  logic [LANES-1:0]           beat_first_fault;
-  logic [LANES-1:0]           beat_last;
-  logic [PPN_W-1:0]           beat_root;
-  logic                       beat_user;
-  logic                       beat_sum;
-  logic                       beat_mxr;
-  logic [SEQ_W-1:0]           beat_seq;
-  logic                       intake_empty;
-  logic                       credit_return;
-  logic                       stall;
+  logic                         beat_valid;
+  logic [LANES-1:0]             beat_element_valid;
+  logic [LANES*VA_W-1:0]        beat_va;
+  logic [ASID_W-1:0]            beat_asid;
+  logic [LANES*INDEX_W-1:0]     beat_index;
+  logic [LANES*TAG_W-1:0]       beat_tag;
+  logic [LANES-1:0]             beat_first_fault;
+  logic [LANES-1:0]             beat_last;
+  logic [PPN_W-1:0]             beat_root;
+  logic                         beat_user;
+  logic                         beat_sum;
+  logic                         beat_mxr;
+  logic [SEQ_W-1:0]             beat_seq;
+  logic                         intake_empty;
+  logic                         credit_return;
+  logic                         stall;
 
   // Sorter to merge table
-  logic                       sort_valid;
-  logic [LANES-1:0]           sort_page_valid;
-  logic [LANES*VPN_W-1:0]     sort_page_vpn;
-  logic [LANES*LANE_W-1:0]    sort_elem_slot;
-  logic [LANES-1:0]           sort_element_valid;
-  logic [ASID_W-1:0]          sort_asid;
-  logic [PPN_W-1:0]           sort_root;
-  logic                       sort_user;
-  logic                       sort_sum;
-  logic                       sort_mxr;
-  logic [SEQ_W-1:0]           sort_seq;
-  logic [LANES*INDEX_W-1:0]   sort_index;
-  logic [LANES*OFFSET_W-1:0]  sort_offset;
-  logic [LANES*TAG_W-1:0]     sort_tag;
-  logic [LANES-1:0]           sort_first_fault;
-  logic [LANES-1:0]           sort_last;
-  logic                       sort_empty;
+  logic                         sort_valid;
+  logic [LANES-1:0]             sort_page_valid;
+  logic [LANES*VPN_W-1:0]       sort_page_vpn;
+  logic [LANES*LANE_W-1:0]      sort_elem_slot;
+  logic [LANES-1:0]             sort_element_valid;
+  logic [ASID_W-1:0]            sort_asid;
+  logic [PPN_W-1:0]             sort_root;
+  logic                         sort_user;
+  logic                         sort_sum;
+  logic                         sort_mxr;
+  logic [SEQ_W-1:0]             sort_seq;
+  logic [LANES*INDEX_W-1:0]     sort_index;
+  logic [LANES*OFFSET_W-1:0]    sort_offset;
+  logic [LANES*TAG_W-1:0]       sort_tag;
+  logic [LANES-1:0]             sort_first_fault;
+  logic [LANES-1:0]             sort_last;
+  logic                         sort_empty;
 
   // Merge table to park
-  logic                       alloc_valid;
+  logic                         alloc_valid;
   logic [LANES*ENTRY_NUM_W-1:0] alloc_elem_entry;
-  logic [LANES-1:0]           alloc_element_valid;
-  logic [LANES*INDEX_W-1:0]   alloc_index;
-  logic [LANES*OFFSET_W-1:0]  alloc_offset;
-  logic [LANES*TAG_W-1:0]     alloc_tag;
-  logic [LANES-1:0]           alloc_first_fault;
-  logic [LANES-1:0]           alloc_last;
-  logic                       alloc_user;
-  logic                       alloc_sum;
-  logic                       alloc_mxr;
-  logic [SEQ_W-1:0]           alloc_seq;
-  logic                       table_front_empty;
+  logic [LANES-1:0]             alloc_element_valid;
+  logic [LANES*INDEX_W-1:0]     alloc_index;
+  logic [LANES*OFFSET_W-1:0]    alloc_offset;
+  logic [LANES*TAG_W-1:0]       alloc_tag;
+  logic [LANES-1:0]             alloc_first_fault;
+  logic [LANES-1:0]             alloc_last;
+  logic                         alloc_user;
+  logic                         alloc_sum;
+  logic                         alloc_mxr;
+  logic [SEQ_W-1:0]             alloc_seq;
+  logic                         table_front_empty;
 
   // Park to release
-  logic                       head_valid;
+  logic                         head_valid;
   logic [LANES*PARK_WORD_W-1:0] head_word;
-  logic [SEQ_W-1:0]           head_seq;
-  logic                       head_take;
-  logic                       park_empty;
+  logic [SEQ_W-1:0]             head_seq;
+  logic                         head_take;
+  logic                         park_empty;
 
   // Release lookup
   logic [LANES*ENTRY_NUM_W-1:0] lookup_entry;
-  logic [LANES-1:0]           lookup_ready;
-  logic [LANES*PPN_W-1:0]     lookup_ppn;
-  logic [LANES-1:0]           lookup_fault;
-  logic [LANES-1:0]           lookup_r;
-  logic [LANES-1:0]           lookup_x;
-  logic [LANES-1:0]           lookup_u;
-  logic                       release_done;
-  logic [SEQ_W-1:0]           release_seq;
+  logic [LANES-1:0]             lookup_ready;
+  logic [LANES*PPN_W-1:0]       lookup_ppn;
+  logic [LANES-1:0]             lookup_fault;
+  logic [LANES-1:0]             lookup_r;
+  logic [LANES-1:0]             lookup_x;
+  logic [LANES-1:0]             lookup_u;
+  logic                         release_done;
+  logic [SEQ_W-1:0]             release_seq;
 
   // Walk requests and results
-  logic                       walk_req_valid;
-  logic                       walk_req_ready;
-  logic [ENTRY_NUM_W-1:0]     walk_req_entry;
-  logic [ASID_W-1:0]          walk_req_asid;
-  logic [VPN_W-1:0]           walk_req_vpn;
-  logic [PPN_W-1:0]           walk_req_root;
-  logic                       walk_done_valid;
-  logic [ENTRY_NUM_W-1:0]     walk_done_entry;
-  logic [PPN_W-1:0]           walk_done_ppn;
-  logic                       walk_done_fault;
-  logic                       walk_done_r;
-  logic                       walk_done_x;
-  logic                       walk_done_u;
+  logic                         walk_req_valid;
+  logic                         walk_req_ready;
+  logic [ENTRY_NUM_W-1:0]       walk_req_entry;
+  logic [ASID_W-1:0]            walk_req_asid;
+  logic [VPN_W-1:0]             walk_req_vpn;
+  logic [PPN_W-1:0]             walk_req_root;
+  logic                         walk_done_valid;
+  logic [ENTRY_NUM_W-1:0]       walk_done_entry;
+  logic [PPN_W-1:0]             walk_done_ppn;
+  logic                         walk_done_fault;
+  logic                         walk_done_r;
+  logic                         walk_done_x;
+  logic                         walk_done_u;
 
   // Counter events
-  logic [3:0]                 event_elements_in;
-  logic [3:0]                 event_elements_out;
-  logic [3:0]                 event_faults;
-  logic [3:0]                 event_merge_hits;
-  logic                       event_stall;
-  logic                       event_walks;
-  logic                       event_pwc_hits;
-  logic                       event_l2_reads;
+  logic [3:0]                   event_elements_in;
+  logic [3:0]                   event_elements_out;
+  logic [3:0]                   event_faults;
+  logic [3:0]                   event_merge_hits;
+  logic                         event_stall;
+  logic                         event_walks;
+  logic                         event_pwc_hits;
+  logic                         event_l2_reads;
 
   // Register crossings
-  logic                       config_request;
-  logic                       config_acknowledge;
-  logic                       config_enable;
-  logic                       config_cache_enable;
-  logic [3:0]                 config_walk_limit;
-  logic                       config_flush;
-  logic                       counter_request;
-  logic                       counter_acknowledge;
-  logic [2:0]                 counter_select;
-  logic [31:0]                counter_value;
+  logic                         config_request;
+  logic                         config_acknowledge;
+  logic                         config_enable;
+  logic                         config_cache_enable;
+  logic [3:0]                   config_walk_limit;
+  logic                         config_flush;
+  logic                         counter_request;
+  logic                         counter_acknowledge;
+  logic [2:0]                   counter_select;
+  logic [31:0]                  counter_value;
+  logic                         status_busy;
+  logic                         status_idle;
 
   // ========================================================================
   // Glue
@@ -313,7 +319,7 @@ module pwb
   ) u_merge_table (
     .clk                 (clk),
     .reset               (reset),
-    .scan_enable         (scan_enable),
+    .test_enable         (scan_enable),
     .sort_valid          (sort_valid),
     .sort_page_valid     (sort_page_valid),
     .sort_page_vpn       (sort_page_vpn),
@@ -485,7 +491,6 @@ module pwb
     .apb_paddr           (apb_paddr),
     .apb_pwdata          (apb_pwdata),
     .apb_pstrb           (apb_pstrb),
-    .apb_pprot           (apb_pprot),
     .apb_prdata          (apb_prdata),
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
@@ -499,8 +504,8 @@ module pwb
     .counter_acknowledge (counter_acknowledge),
     .counter_select      (counter_select),
     .counter_value       (counter_value),
-    .flush_busy          (flush_busy),
-    .block_idle          (block_idle)
+    .status_busy         (status_busy),
+    .status_idle         (status_idle)
   );
 
   pwb_counters u_counters (
@@ -522,6 +527,10 @@ module pwb
     .cfg_walk_limit      (cfg_walk_limit),
     .cfg_received        (cfg_received),
     .flush_request       (flush_request),
+    .flush_busy          (flush_busy),
+    .block_idle          (block_idle),
+    .status_busy         (status_busy),
+    .status_idle         (status_idle),
     .event_elements_in   (event_elements_in),
     .event_elements_out  (event_elements_out),
     .event_walks         (event_walks),
