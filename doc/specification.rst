@@ -171,10 +171,11 @@ slot number.
 
 Every non-leaf PTE read at level 3, 2 or 1 that passes the checks fills the
 cache, into an invalid way if the set has one, otherwise into the way given by
-the cache's round-robin bit. A level-L pointer is keyed by the ASID and
-VPN[35:9(L-1)], and its set index is the low 8 bits of that VPN field. Walk
-results are written to the table one per cycle. With ``CTRL.cache_enable``
-clear, walks that start afterwards neither look up nor fill the cache.
+the cache's round-robin bit. The pointer read at level L is keyed by the ASID
+and VPN[35:9L], and its set index is the low 8 bits of that field,
+VPN[9L+7:9L]. Walk results are written to the table one per cycle. With
+``CTRL.cache_enable`` clear, walks that start afterwards neither look up nor
+fill the cache.
 
 2.7 Flush and sweep
 -------------------
@@ -255,8 +256,8 @@ ASID        12     address space
 key         19     VPN bits of the key above the set index, zero-extended
 ==========  =====  ==========================================================
 
-The key is widest for a level-1 pointer, VPN[35:9] less its 8 index bits, or 19
-bits, which is why the 34-bit tag word fits exactly.
+The key is widest for a level-1 pointer, VPN[35:9] less its 8 index bits, or
+VPN[35:17] (19 bits), which is why the 34-bit tag word fits exactly.
 
 3.3 Macro timing
 ----------------

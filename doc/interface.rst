@@ -1,0 +1,522 @@
+====================================
+PWB Interface and Register Reference
+====================================
+
+1 Interfaces
+============
+
+The block has four interfaces: the intake and the release towards the vector
+load unit, the walker port towards L2, and an APB4 register slave. The intake,
+release and L2 ports run on clk, and the APB slave on apb_clk. Per-lane fields
+are packed with lane i of a field F of width W at F[W*i +: W]. All handshakes
+are valid/ready. A transfer takes place on a rising edge at which valid and
+ready are both high, and once valid is high, it and the data with it stay
+unchanged until that edge.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below. The resets are active low.
+
+================  ===  =====  ===========================================
+Port              Dir  Width  Description
+================  ===  =====  ===========================================
+clk               in   1      main clock, 850 MHz
+rst_n             in   1      reset of the clk domain
+apb_clk           in   1      register clock, 100 MHz, asynchronous to clk
+apb_rst_n         in   1      reset of the APB domain
+scan_enable       in   1      shift enable and clock-gate test enable
+scan_mode         in   1      test mode, bypasses the reset synchronizers
+scan_in           in   8      chains 0 to 6 on clk, chain 7 on apb_clk
+scan_out          out  8      chain outputs
+================  ===  =====  ===========================================
+
+2.2 Intake
+----------
+
+The intake ports are listed below. A beat carries up to eight elements of one
+address space.
+
+====================  ===  ======  ================================================
+Port                  Dir  Width   Description
+====================  ===  ======  ================================================
+intake_valid          in   1       beat valid
+intake_ready          out  1       beat accepted, driven by a flop
+intake_element_valid  in   8       element present in lane
+intake_va             in   8 x 48  virtual address
+intake_asid           in   12      ASID of the beat
+intake_index          in   8 x 11  element index within its gather
+intake_tag            in   8 x 3   gather tag
+intake_first_fault    in   8       element belongs to a first-fault gather
+intake_last           in   8       last element of its gather, valid or invalid
+                                   lane
+intake_root           in   40      root page-table PPN of the beat's ASID
+intake_user           in   1       beat issued in user mode
+intake_sum            in   1       sstatus.SUM for the beat
+intake_mxr            in   1       sstatus.MXR for the beat
+====================  ===  ======  ================================================
+
+2.3 Release
+-----------
+
+The release ports are listed below. Section 3.3 gives each field's value.
+
+=====================  ===  ======  ==========================================
+Port                   Dir  Width   Description
+=====================  ===  ======  ==========================================
+release_valid          out  1       beat valid, driven by a flop
+release_ready          in   1       beat taken
+release_element_valid  out  8       copy of the beat's intake_element_valid
+release_pa             out  8 x 52  physical address
+release_fault          out  8       element faults
+release_suppressed     out  8       element suppressed by first-fault
+release_index          out  8 x 11  copy of intake_index
+release_tag            out  8 x 3   copy of intake_tag
+release_last           out  8       copy of intake_last
+=====================  ===  ======  ==========================================
+
+2.4 L2 walker port
+------------------
+
+The L2 ports are listed below.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Description
+=============  ===  =====  ==================================================
+l2_req_valid   out  1      read request valid
+l2_req_ready   in   1      read request taken
+l2_req_addr    out  52     byte address of an 8-byte PTE
+l2_req_id      out  3      walker slot
+l2_rsp_valid   in   1      response valid
+l2_rsp_ready   out  1      high whenever the clk domain is out of reset
+l2_rsp_data    in   64     PTE
+l2_rsp_id      in   3      slot of the request answered
+l2_rsp_error   in   1      the read failed
+=============  ===  =====  ==================================================
+
+2.5 APB
+-------
+
+The APB4 ports are listed below. ``apb_pprot`` is ignored.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Description
+=============  ===  =====  ==================================================
+apb_psel       in   1      select
+apb_penable    in   1      access phase
+apb_pwrite     in   1      write
+apb_paddr      in   12     byte address
+apb_pwdata     in   32     write data
+apb_pstrb      in   4      write strobes, only bit 0 is used
+apb_pprot      in   3      protection type, ignored
+apb_prdata     out  32     read data
+apb_pready     out  1      transfer complete
+apb_pslverr    out  1      transfer error
+=============  ===  =====  ==================================================
+
+3 Intake and Release
+====================
+
+3.1 Beat rules
+--------------
+
+The load unit must keep the rules below. The block does not check them.
+
+* All valid elements of a beat belong to one address space, given by
+  ``intake_asid`` and ``intake_root``.
+* An ASID keeps one root while any of its elements are in the block. Changing
+  the root, or any PTE that a translation used, needs a flush afterwards.
+* A first-fault gather is presented in element order, beats in order and lane
+  0 first within a beat.
+* Every gather ends with ``intake_last`` set on one lane of an accepted beat,
+  which may be an invalid lane. A tag is reused only after that beat.
+
+A beat with no valid element is accepted and released like any other, so that
+it can carry last flags.
+
+3.2 Answer rules
+----------------
+
+Every accepted beat is released exactly once, whole, in intake order. Each
+element returns on the lane on which it arrived.
+
+3.3 Release fields
+------------------
+
+The value of each release field is given below. A valid element neither faults
+nor is suppressed when both flags are clear.
+
+=====================  ====================================  ====================
+Field                  Valid lane                            Invalid lane
+=====================  ====================================  ====================
+release_element_valid  1                                     0
+release_pa             {PPN, VA[11:0]}, or 0 when the        0
+                       element faults or is suppressed
+release_fault          entry fault or permission fault       0
+                       (section 4), 0 when suppressed
+release_suppressed     section 5                             0
+release_index          copied from intake                    copied from intake
+release_tag            copied from intake                    copied from intake
+release_last           copied from intake                    copied from intake
+=====================  ====================================  ====================
+
+3.4 Throughput and latency
+--------------------------
+
+For resident pages the block accepts and releases one beat per cycle, 8
+elements in and 8 out, sustained.
+
+Resident latency is the number of clk edges from the edge that accepts a beat
+to the edge that loads it into the release register, after which
+``release_valid`` is high with it. It is at most 12. It is measured only on
+beats whose pages all hit translated entries, that found no older beat waiting
+in the park queue or the release register, and with ``release_ready`` high
+throughout.
+
+Beats release in order, so a resident beat waits behind an older beat whose
+pages are still being walked. Its latency then has no bound beyond that of the
+older beat's walks.
+
+4 Translation
+=============
+
+4.1 Walk
+--------
+
+Translation follows the Sv48 format of the RISC-V privileged architecture
+specification, with VPN[3] = VA[47:39] down to VPN[0] = VA[20:12]. A walk starts
+at level 3 from the beat's root, or below the deepest page-walk cache hit. The
+PTE of level L is read at the byte address {table PPN, VPN[L], 000}. The block
+does not check that the upper VA bits are a sign extension, because the load
+unit sends only 48 bits. The G and D bits are ignored, since entries are tagged
+by ASID and the block serves loads only.
+
+A leaf is a PTE with R or X set. A leaf at level 1, 2 or 3 is a superpage of
+2 MiB, 1 GiB or 512 GiB. The low 9L bits of its PPN must be zero, and they are
+replaced from the VPN so that the entry holds the 4 KiB PPN within the
+superpage.
+
+4.2 Walk faults
+---------------
+
+A walk ends with a fault, stored in the entry, on any condition below.
+
+==========================================  ====================================
+Condition                                   PTE bits
+==========================================  ====================================
+Invalid PTE                                 V = 0
+Reserved encoding                           R = 0 and W = 1
+Reserved or unsupported bits set            any of bits 63:54 (no Svnapot,
+                                            Svpbmt)
+PPN above the 52-bit physical address       any of bits 53:50 (PPN bits 43:40)
+Leaf not accessed                           leaf with A = 0
+Misaligned superpage                        leaf at level L with PPN bits
+                                            9L-1:0 not zero
+Non-leaf at level 0                         R = 0 and X = 0 at level 0
+L2 error                                    ``l2_rsp_error`` on any read of the
+                                            walk
+==========================================  ====================================
+
+The walk itself does not check permissions. A faulting translation is stored
+and reused, like any other, until its entry is replaced or flushed.
+
+4.3 Permission
+--------------
+
+Each element is checked at release with its own beat's privilege and the R, X
+and U bits of its entry's leaf. It takes a permission fault on any condition
+below.
+
+* R = 0, unless X = 1 and ``intake_mxr`` = 1.
+* ``intake_user`` = 1 and U = 0.
+* ``intake_user`` = 0, U = 1 and ``intake_sum`` = 0.
+
+5 First-Fault Gathers
+=====================
+
+The block keeps one flag per gather tag. The lanes of the head beat are
+processed in order from lane 0 to lane 7.
+
+* A valid element with ``first_fault`` set whose tag's flag is set, by an
+  earlier beat or an earlier lane, returns with ``release_suppressed`` set and
+  ``release_fault`` clear.
+* Otherwise, if it faults, it returns with ``release_fault`` set and sets its
+  tag's flag.
+* An element with ``first_fault`` clear faults normally and neither reads nor
+  sets the flag.
+* A lane with ``last`` set clears its tag's flag after that lane is processed,
+  whether the lane is valid or not.
+
+Elements of a first-fault gather before its first faulting element therefore
+complete, that element reports the fault, and later elements are suppressed.
+
+6 L2 Walker Port
+================
+
+Each busy walker slot has at most one read outstanding, and ``l2_req_id`` is
+the slot number. At most ``WALK_LIMIT`` slots start walks, so at most 8 reads
+are outstanding. The L2 side returns exactly one response for each accepted
+request, with the request's id, in any order. A response with
+``l2_rsp_error`` set ends the walk with a fault, and its data is ignored. A
+response whose id has no read outstanding is ignored. ``l2_rsp_ready`` is high
+whenever the clk domain is out of reset, so the L2 side never waits.
+
+7 Registers
+===========
+
+7.1 Register map
+----------------
+
+The registers are 32 bits wide, word aligned, on apb_clk. Unlisted bits read 0
+and are ignored on write. The map is given below.
+
+=======  ============  ======  =======  ============================================
+Address  Name          Access  Reset    Fields
+=======  ============  ======  =======  ============================================
+0x000    CTRL          RW      0x3      [0] enable, [1] cache_enable
+0x004    WALK_LIMIT    RW      0x8      [3:0] limit, 1 to 8, a write of 0 stores 1
+                                        and a write above 8 stores 8
+0x008    FLUSH         W1S     0x0      [0] a write of 1 starts a flush, reads 0
+0x00C    STATUS        RO      note     [0] busy, [1] clk_reset, [2] idle
+0x010    ELEMENTS_IN   RO      0x0      valid elements accepted
+0x014    ELEMENTS_OUT  RO      0x0      valid elements released
+0x018    WALKS         RO      0x0      walks started
+0x01C    PWC_HITS      RO      0x0      walks started below the root from a
+                                        page-walk cache hit
+0x020    L2_READS      RO      0x0      L2 requests accepted
+0x024    FAULTS        RO      0x0      valid elements released with
+                                        ``release_fault``
+0x028    MERGE_HITS    RO      0x0      distinct pages that hit in the table or
+                                        through the bypass, counted once when the
+                                        beat leaves stage A
+0x02C    STALL_CYCLES  RO      0x0      cycles in which stage A stalled
+=======  ============  ======  =======  ============================================
+
+STATUS reports the states below. Its fields from the clk domain lag that
+domain by up to 4 apb_clk cycles.
+
+=========  ==================================================================
+Field      Set while
+=========  ==================================================================
+busy       a flush or a page-walk cache sweep runs, or the configuration is
+           being sent to the clk domain, and while clk_reset is set
+clk_reset  the APB domain sees the clk domain in reset
+idle       no beat is held from the intake skid register to the release
+           register, no walk runs and neither a flush nor a sweep runs, and
+           never while clk_reset is set
+=========  ==================================================================
+
+The counters count on clk, are 32 bits wide, wrap, and clear on a reset of the
+clk domain.
+
+7.2 Access rules
+----------------
+
+The outcome of each access is given below. Accesses that need the clk domain
+hold ``apb_pready`` low until it answers. The number of wait states of the
+others is free.
+
+==================================  =======================  =======================
+Access                              clk domain running       clk domain in reset
+==================================  =======================  =======================
+Read CTRL, WALK_LIMIT               APB-side value, OKAY     APB-side value, OKAY
+Read STATUS                         OKAY                     OKAY, clk_reset set
+Write CTRL, WALK_LIMIT              stored and sent,         PSLVERR, no effect
+                                    completes after the clk
+                                    domain has the value
+Write FLUSH with bit 0 set          completes after the clk  PSLVERR, no effect
+                                    domain has the request
+Read a counter                      value at one clk cycle   PSLVERR, data 0
+                                    between request and
+                                    answer, OKAY
+Write with ``apb_pstrb[0]`` clear   no effect, OKAY          no effect, OKAY
+to CTRL, WALK_LIMIT or FLUSH
+Unmapped address, or write to a     PSLVERR, no effect       PSLVERR, no effect
+read-only register
+Access waiting when the clk         not applicable           PSLVERR, no effect
+domain enters reset
+==================================  =======================  =======================
+
+8 Resets at the Ports
+=====================
+
+Section 4 of doc/specification.rst gives each reset's internal behaviour and its
+minimum length. While the logic behind a port is in reset, the port accepts
+nothing.
+The ports behave as below while each reset is asserted.
+
+=====================  =============================  =============================
+Port                   ``rst_n`` asserted             ``apb_rst_n`` asserted
+=====================  =============================  =============================
+intake_ready           low                            low
+release_valid          low                            continues
+l2_req_valid           low                            continues
+l2_rsp_ready           low                            high
+apb_pready             continues (section 7.2)        low
+=====================  =============================  =============================
+
+A reset ends when its pin rises. The first transfers after it behave as below.
+
+* After ``rst_n`` ends, ``intake_ready`` rises once the clk domain has
+  received its configuration, at most 16 apb_clk cycles after both resets have
+  ended. A beat presented from the first cycle waits for it. Walks start only
+  after the 256-cycle sweep.
+* After ``apb_rst_n`` ends, an access that starts in the first apb_clk cycle
+  waits with ``apb_pready`` low for up to 3 apb_clk cycles and then completes
+  normally. A write to CTRL or WALK_LIMIT made then is applied after the
+  configuration that the APB side sends on leaving reset.
+* After ``rst_n`` ends, an access that needs the clk domain gets PSLVERR until
+  the APB side sees the clk domain out of reset, up to 4 apb_clk cycles. A
+  counter read after that returns the count since the reset.
+
+9 Requests That Meet
+====================
+
+The outcome where requests meet on one page, entry, slot, set or register is
+given below. Where the order is free, verification must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Equal pages in one beat
+     - The pages collapse into one distinct page, with one entry and at most
+       one walk. Every element of the page gets that entry.
+   * - A beat hits a pending page
+     - No new walk starts. The beat parks and releases after the walk ends.
+   * - A beat hits a translated page
+     - No walk starts. The elements use the stored translation, including a
+       stored fault.
+   * - Back-to-back beats to one page
+     - The later beat takes the entry that the earlier beat hit or allocated,
+       and the page is walked at most once. This holds for beats at any
+       distance while the entry stays pending or translated.
+   * - One page from beats with different privilege
+     - Both use one entry. Each element is checked with its own beat's user,
+       SUM and MXR bits.
+   * - One VPN in two ASIDs
+     - Two entries and two walks.
+   * - Replacement of an entry
+     - Only free entries and translated or stale entries with no parked beat
+       are replaced, so a parked element always finds its translation. Which
+       eligible entry is chosen is free. A page whose entry was replaced is
+       walked again on its next use. A beat that hits an entry in the cycle in
+       which it is replaced treats the page as a miss. Under table pressure the
+       number of walks, and so WALKS and L2_READS, is therefore not predicted.
+   * - More distinct pages in flight than entries
+     - Stage A stalls until releases free entries, and ``intake_ready`` falls.
+       No element is lost or answered twice. STALL_CYCLES counts the stalled
+       cycles.
+   * - Park queue full
+     - ``intake_ready`` falls while 128 beats are parked or on their way to
+       the park queue.
+   * - Flush against walks
+     - Walks in progress, and walks of entries that are still pending, run to
+       completion. Their entries become stale at the end of the flush.
+   * - Flush against parked beats
+     - Beats parked before the flush release with the translations, and
+       faults, of the stale entries.
+   * - Flush against beats arriving
+     - Intake is held while the flush waits. Beats accepted before the FLUSH
+       write started use translations made before the flush. Beats accepted
+       after the FLUSH write completed use only translations made after it.
+       Beats accepted while the write waits for the clk domain can fall on
+       either side.
+   * - Flush while stage A stalls
+     - The flush waits until stage A drains, which needs releases. With
+       ``release_ready`` held low and every entry in use, the flush does not
+       complete until releases resume.
+   * - FLUSH written during a flush
+     - One more flush follows the current one.
+   * - Two walks and one cache set
+     - Fills go to an invalid way, otherwise to the round-robin way. Two walks
+       can fill the same pointer into both ways, and a lookup may use either
+       copy, with the same result. Lookups and fills share one macro port, one
+       access per cycle, in a free order. A walk that looks up before another
+       walk's fill lands starts higher, with the same result and more L2
+       reads.
+   * - L2 responses out of order
+     - Responses are matched by id. Walk results reach the table one per cycle,
+       and two walks that end in one cycle are written in a free order.
+   * - L2 response with error
+     - The walk ends and its entry becomes translated with a fault. Every
+       element of the page faults until the entry is replaced or flushed.
+   * - Gathers in one beat
+     - Gathers with different tags are independent. Elements with
+       ``first_fault`` clear never affect a first-fault gather of the same tag.
+   * - First-fault across beats
+     - A fault in one beat suppresses the gather's first-fault elements in every
+       later beat until its last flag, including elements whose pages are
+       resident.
+   * - APB access during either reset
+     - As in sections 7.2 and 8.
+   * - WALK_LIMIT lowered in mid-traffic
+     - Busy slots finish their walks. No slot starts until fewer than the new
+       limit are busy.
+   * - WALK_LIMIT raised in mid-traffic
+     - More slots start from the cycle in which the clk domain has the value.
+   * - CTRL.enable cleared in mid-traffic
+     - ``intake_ready`` falls. No beat is accepted after the write completes.
+       Accepted beats are walked, parked and released.
+   * - CTRL.enable set again
+     - ``intake_ready`` rises when the other conditions allow it.
+   * - CTRL.cache_enable changed in mid-traffic
+     - Walks that start after the clk domain has the value follow it. Walks in
+       progress keep the setting they started with.
+   * - Counter read during traffic
+     - The value is taken at one clk cycle between the request and the answer.
+       Events in that window may or may not be included.
+   * - Head-of-line blocking
+     - A resident beat waits behind every older beat, so its release can wait
+       for another beat's walks. Beats behind it wait in turn.
+
+10 West-Edge Pin Order
+======================
+
+The west edge carries the intake and release ports in the load unit's order,
+from south to north: lanes 0 to 3, the beat-wide group, then lanes 4 to 7.
+Bits run from bit 0 upwards within each field. The pins of lane i are, in
+order:
+
+==================================  =====
+Field of lane i                     Pins
+==================================  =====
+intake_element_valid[i]             1
+intake_va lane i, bits 0 to 47      48
+intake_index lane i, bits 0 to 10   11
+intake_tag lane i, bits 0 to 2      3
+intake_first_fault[i]               1
+intake_last[i]                      1
+release_element_valid[i]            1
+release_pa lane i, bits 0 to 51     52
+release_fault[i]                    1
+release_suppressed[i]               1
+release_index lane i, bits 0 to 10  11
+release_tag lane i, bits 0 to 2     3
+release_last[i]                     1
+Lane total                          135
+==================================  =====
+
+The beat-wide group between lanes 3 and 4 holds the pins below, in order.
+
+==================================  =====
+Port                                Pins
+==================================  =====
+intake_valid                        1
+intake_ready                        1
+intake_asid, bits 0 to 11           12
+intake_root, bits 0 to 39           40
+intake_user                         1
+intake_sum                          1
+intake_mxr                          1
+release_valid                       1
+release_ready                       1
+Group total                         59
+==================================  =====
+
+The west edge therefore carries 8 x 135 + 59 = 1139 pins.
