@@ -345,8 +345,7 @@ domain enters reset
 
 Section 4 of doc/specification.rst gives each reset's internal behaviour and its
 minimum length. While the logic behind a port is in reset, the port accepts
-nothing.
-The ports behave as below while each reset is asserted.
+nothing. The ports behave as below while each reset is asserted.
 
 =====================  =============================  =============================
 Port                   ``rst_n`` asserted             ``apb_rst_n`` asserted

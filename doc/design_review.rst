@@ -1,0 +1,162 @@
+=====================
+PWB Design Review Log
+=====================
+
+1 Review
+========
+
+The design was reviewed against its requirements before any RTL was written.
+Each finding below was shown with a concrete failing case, and the design was
+changed before work went on. Findings R1 to R11 came from the first pass over
+the design, and C1 to C6 from a second pass over the fixed design. Changes to
+the architecture made later are reviewed in the same way and added here.
+
+2 Findings
+==========
+
+The findings are listed below with the fix and the test or run that covers
+each. Tests are runs of the testbench selected with ``+test=NAME``. Runs named
+with a flow stage are recorded in runs/ when that stage is reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stage A could take an entry that its own beat hits as the victim for
+       another page. With every entry translated and free, a beat with page X
+       (hit on entry 0) and page Y (miss) could give entry 0 to Y, and the X
+       elements then released with Y's PPN.
+     - high
+     - A uses only candidates that its own beat does not hit.
+     - ``+test=capacity`` and the Murphi pipeline model
+   * - R2
+     - A flush marked entries stale while P still matched them and release
+       waited for them to turn translated. A beat parked before the flush, or a
+       new beat hitting a stale entry, was never released and intake hung.
+     - high
+     - P matches pending and translated entries only. Release accepts stale
+       entries, which only beats parked before the flush can use.
+     - ``+test=flush`` and the Murphi pipeline model
+   * - R3
+     - With ``intake_ready`` from a flop, a beat arrived in the cycle in which
+       A began to stall while the intake register was still full, and the beat
+       was lost. A strided gather with eight new pages per beat fills 32
+       entries in four beats and shows it.
+     - high
+     - Skid register at intake, registered holds, and park credits that count
+       every beat up to A.
+     - ``+test=capacity``
+   * - R4
+     - The latency limit could not hold over all runs, because in-order release
+       keeps a resident beat behind an older beat that waits for a walk.
+     - medium
+     - Latency is measured on resident beats with no older beat waiting and
+       ``release_ready`` high. Head-of-line blocking is stated in the interface
+       reference.
+     - figure ``resident_latency_cycles`` in every run
+   * - R5
+     - Nothing cleared the page-walk cache at reset, so random or old tag words
+       after power-up, scan shift or a reset could hit and give a wrong
+       address.
+     - high
+     - The release of ``rst_n`` starts the 256-cycle sweep, and walks wait for
+       it.
+     - ``+test=reset_clk``, and gate-level simulation from random starts (sign-off
+       stage)
+   * - R6
+     - After a reset of one domain alone the clk-domain copies of CTRL and
+       WALK_LIMIT disagreed with the APB registers, and a configuration write
+       during a clk reset was lost while reporting OKAY.
+     - medium
+     - The APB side sends the configuration again after either reset,
+       accesses that need the clk domain get PSLVERR during its reset, and an
+       APB reset returns the clk copies to their reset values.
+     - ``+test=reset_clk`` and ``+test=reset_apb``
+   * - R7
+     - Victim choice depended on P's compare in the same cycle. Compare, mask,
+       count of 32 candidates and the stall fan-out to about 2,600 flops came
+       to about 1,150 ps against about 1,086 ps available at SS with LVT flops.
+     - high
+     - Victims come from a list registered one cycle ahead, the stall follows
+       from registered state, and P treats a hit on an entry that A replaces
+       as a miss. Latency becomes 9 cycles.
+     - placed-netlist path report for P and A (placement stage, runs/), and the
+       Murphi pipeline model
+   * - R8
+     - The centre region would be about 84% full, and the units add up to
+       56,000 to 60,000 instances rather than 50,000.
+     - high
+     - One ASID compare per entry and beat, regions sized from synthesized unit
+       areas, outline and ``ENTRIES`` set from the first synthesis.
+     - cell count by unit from the first synthesis and placed region densities
+       (synthesis and placement stages, runs/)
+   * - R9
+     - A 2 x 2 page-walk cache group with pins facing the walker did not fit
+       the east region, leaving 0.35 µm for the L2 registers and 564 µm² for a
+       walker of about 1,000 µm².
+     - medium
+     - Two rows, each an entry macro and a tag macro facing a shared channel,
+       walker slots north and south, L2 registers outside the group's rows.
+     - ``scripts/check_floorplan.py`` on the placed design
+   * - R10
+     - The stage budget assumed 55 ps of clock-to-Q, which only SLVT scan flops
+       reach. RVT and LVT flops leave 913 to 955 ps for logic, and all-SLVT
+       flops would use 18% of the cells against the 28% cap.
+     - medium
+     - Budget restated, SLVT kept for the flops of the critical stages and
+       counted against the cap.
+     - placed timing at SS (placement stage) and the SLVT share script
+   * - R11
+     - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
+       macro clock pins, not 12, and a script counting 12 would miss 8 sinks.
+     - low
+     - Macro clock pins are found by query, 20 in all, both park pins on clk.
+     - clock insertion and skew script (clock tree stage)
+   * - C1
+     - Two consecutive beats could take one entry. The victim list is
+       registered before the previous A beat's writes, so it could offer an
+       entry that beat had just hit or allocated.
+     - high
+     - A also excludes entries hit or allocated by the beat that was in A in
+       the previous cycle.
+     - ``+test=capacity`` and the Murphi pipeline model
+   * - C2
+     - Entries are shared by page, so a user gather could read a page that a
+       supervisor beat had translated.
+     - high
+     - Privilege, SUM and MXR travel with each beat, the entry keeps the leaf's
+       U, R and X, and each element is checked at release.
+     - ``+test=l2``
+   * - C3
+     - A beat accepted just after a flush could take an old translation through
+       the A bypass from a beat still in the front stages.
+     - high
+     - The flush waits until the skid register and every stage up to A are
+       empty before it marks entries stale.
+     - ``+test=flush`` and the Murphi pipeline model
+   * - C4
+     - With asynchronous assertion the logic behind a port could enter reset in
+       the cycle in which the port still took a transfer, which was then lost.
+     - high
+     - Assertion is synchronized as well, and the ports close one cycle before
+       the logic.
+     - ``+test=reset_clk``, ``+test=reset_apb`` and ``+test=reset_both``
+   * - C5
+     - A gather whose last element fell on a lane that the load unit left
+       invalid never cleared its first-fault flag, and the next gather with that
+       tag was suppressed.
+     - medium
+     - ``last`` may sit on an invalid lane and still clears the flag.
+     - ``+test=first_fault``
+   * - C6
+     - A leaf at level 3, a legal 512 GiB superpage in Sv48, had no defined
+       translation, because only leaves at levels 1 and 2 were superpages.
+     - medium
+     - Leaves at levels 1, 2 and 3 are superpages.
+     - ``+test=l2``
