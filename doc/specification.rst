@@ -499,19 +499,19 @@ its M1 to M4 obstruction.
 6.4 Pins and routing layers
 ---------------------------
 
-The pins are placed by edge as listed below. The west order is the load unit's
-and is given in doc/interface.rst.
+The pins by edge are listed in doc/integration.rst, section 7, and the west
+order in doc/interface.rst, section 10. Their spacing is derived below.
 
-=======  =====  ===========================================  ======  ===============
-Edge     Pins   Ports                                        Layer   Mean pitch
-=======  =====  ===========================================  ======  ===============
-West     1139   intake and release                           M4      0.195 µm
-East     127    L2 walker port                               M4      1.75 µm
-South    110    APB, clocks, resets, scan                    M5      1.35 µm
-=======  =====  ===========================================  ======  ===============
+=======  =====  ======  ===========
+Edge     Pins   Layer   Mean pitch
+=======  =====  ======  ===========
+West     1139   M4      0.195 µm
+East     127    M4      1.75 µm
+South    110    M5      1.35 µm
+=======  =====  ======  ===========
 
 The west edge is the tightest. Its 1139 pins on 222 µm use about one M4 track
-in four (pitch 0.048 µm). Signals route on M1 to M7. M8 and M9 carry only
+in four (pitch 0.048 µm). Signals route on M1 to M7, and M8 and M9 carry only
 power.
 
 7 Power Grid and IR Drop
