@@ -84,33 +84,658 @@ module pwb_merge_table
   output logic                        event_stall
 );
 
-  assign stall               = 1'b0;
-  assign front_empty         = 1'b1;
-  assign alloc_valid         = 1'b0;
-  assign alloc_elem_entry    = '0;
-  assign alloc_element_valid = '0;
-  assign alloc_offset        = '0;
-  assign alloc_index         = '0;
-  assign alloc_tag           = '0;
-  assign alloc_first_fault   = '0;
-  assign alloc_last          = '0;
-  assign alloc_user          = 1'b0;
-  assign alloc_sum           = 1'b0;
-  assign alloc_mxr           = 1'b0;
-  assign alloc_seq           = '0;
-  assign walk_req_valid      = 1'b0;
-  assign walk_req_entry      = '0;
-  assign walk_req_asid       = '0;
-  assign walk_req_vpn        = '0;
-  assign walk_req_root       = '0;
-  assign lookup_ready        = '0;
-  assign lookup_ppn          = '0;
-  assign lookup_fault        = '0;
-  assign lookup_r            = '0;
-  assign lookup_x            = '0;
-  assign lookup_u            = '0;
-  assign pending_none        = 1'b1;
-  assign event_merge_hits    = '0;
-  assign event_stall         = 1'b0;
+  localparam int LEVELS  = $clog2(ENTRIES);
+  localparam int COUNT_W = $clog2(ENTRIES);
+
+  typedef logic [SLOTS-1:0] count_t;
+
+  // Saturating add of two counts held as thermometer codes (bit k set: count > k)
+  function automatic count_t count_add(input count_t a, input count_t b);
+    count_t sum;
+    for (int k = 0; k < SLOTS; k++) begin
+      sum[k] = a[k] | b[k];
+      for (int i = 0; i < k; i++) begin
+        sum[k] = sum[k] | (a[i] & b[k-1-i]);
+      end
+    end
+    return sum;
+  endfunction
+
+  // ==========================================================================
+  // Table state
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_pending;
+  logic [ENTRIES-1:0]        entry_stale;
+  logic [ENTRIES-1:0]        entry_in_use;
+  logic [SEQ_W-1:0]          entry_seq   [ENTRIES];
+  logic [ASID_W-1:0]         entry_asid  [ENTRIES];
+  logic [VPN_W-1:0]          entry_vpn   [ENTRIES];
+  logic [PPN_W-1:0]          entry_ppn   [ENTRIES];
+  logic [ENTRIES-1:0]        entry_fault;
+  logic [ENTRIES-1:0]        entry_r;
+  logic [ENTRIES-1:0]        entry_x;
+  logic [ENTRIES-1:0]        entry_u;
+
+  // Stage A register
+  logic                      a_valid;
+  logic [SLOTS-1:0]          a_page_valid;
+  logic [VPN_W-1:0]          a_page_vpn    [SLOTS];
+  logic [SLOTS-1:0]          a_table_hit;
+  logic [ENTRY_NUM_W-1:0]    a_hit_entry   [SLOTS];
+  logic [SLOTS-1:0]          a_bypass;
+  logic [SLOT_W-1:0]         a_bypass_slot [SLOTS];
+  logic [ENTRIES-1:0]        a_own_hit;
+  logic [ASID_W-1:0]         a_asid;
+  logic [PPN_W-1:0]          a_root;
+  logic [LANES*SLOT_W-1:0]   a_elem_slot;
+
+  // Beat that left A as the current one entered
+  logic [ENTRIES-1:0]        previous_alloc;
+  logic [ENTRY_NUM_W-1:0]    previous_entry [SLOTS];
+
+  // ==========================================================================
+  // Stage P: probe
+  // ==========================================================================
+
+  logic [VPN_W-1:0]          probe_vpn [SLOTS];
+  logic [ENTRIES-1:0]        probe_enable;
+  logic [ENTRIES-1:0]        probe_match [SLOTS];
+  logic [SLOTS-1:0]          probe_hit;
+  logic [ENTRY_NUM_W-1:0]    probe_entry [SLOTS];
+  logic [ENTRIES-1:0]        probe_own_hit;
+  logic [SLOTS-1:0]          probe_bypass;
+  logic [SLOT_W-1:0]         probe_bypass_slot [SLOTS];
+  logic                      bypass_asid_equal;
+
+  // ASID and state once per entry
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      probe_enable[e] = entry_valid[e] && !entry_stale[e] && entry_asid[e] == sort_asid;
+    end
+  end
+
+  // Page compares against the table
+  always_comb begin
+    probe_own_hit = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      probe_vpn[s] = sort_page_vpn[VPN_W*s +: VPN_W];
+      probe_entry[s] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        probe_match[s][e] = sort_page_valid[s] && probe_enable[e] && entry_vpn[e] == probe_vpn[s];
+        if (probe_match[s][e]) begin
+          probe_entry[s] = probe_entry[s] | ENTRY_NUM_W'(e);
+        end
+      end
+      probe_hit[s] = |probe_match[s];
+      probe_own_hit = probe_own_hit | probe_match[s];
+    end
+  end
+
+  // Bypass against the pages of the beat in A
+  assign bypass_asid_equal = a_valid && a_asid == sort_asid;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      probe_bypass[s] = 1'b0;
+      probe_bypass_slot[s] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (sort_page_valid[s] && bypass_asid_equal && a_page_valid[j] && a_page_vpn[j] == probe_vpn[s]) begin
+          probe_bypass[s] = 1'b1;
+          probe_bypass_slot[s] = probe_bypass_slot[s] | SLOT_W'(j);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage A register
+  // ==========================================================================
+
+  logic [SEQ_W-1:0]          a_seq;
+  logic [LANES-1:0]          a_element_valid;
+  logic [LANES*OFFSET_W-1:0] a_offset;
+  logic [LANES*INDEX_W-1:0]  a_index;
+  logic [LANES*TAG_W-1:0]    a_tag;
+  logic [LANES-1:0]          a_first_fault;
+  logic [LANES-1:0]          a_last;
+  logic                      a_user;
+  logic                      a_sum;
+  logic                      a_mxr;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+    end else if (!stall) begin
+      a_valid <= sort_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      a_page_valid    <= sort_page_valid & {SLOTS{sort_valid}};
+      a_page_vpn      <= probe_vpn;
+      a_table_hit     <= probe_hit;
+      a_hit_entry     <= probe_entry;
+      a_bypass        <= probe_bypass;
+      a_bypass_slot   <= probe_bypass_slot;
+      a_own_hit       <= probe_own_hit;
+      a_asid          <= sort_asid;
+      a_root          <= sort_root;
+      a_seq           <= sort_seq;
+      a_elem_slot     <= sort_elem_slot;
+      a_element_valid <= sort_element_valid;
+      a_offset        <= sort_offset;
+      a_index         <= sort_index;
+      a_tag           <= sort_tag;
+      a_first_fault   <= sort_first_fault;
+      a_last          <= sort_last;
+      a_user          <= sort_user;
+      a_sum           <= sort_sum;
+      a_mxr           <= sort_mxr;
+    end
+  end
+
+  // ==========================================================================
+  // Stage A: misses
+  // ==========================================================================
+
+  logic [SLOTS-1:0]          hit_replaced;
+  logic [SLOTS-1:0]          hit_kept;
+  logic [SLOTS-1:0]          miss;
+  logic [SLOT_W-1:0]         miss_rank [SLOTS];
+  count_t                    miss_count;
+
+  // A table hit on an entry that the previous beat replaced is a miss
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      hit_replaced[s] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (a_hit_entry[s] == ENTRY_NUM_W'(e) && previous_alloc[e]) begin
+          hit_replaced[s] = 1'b1;
+        end
+      end
+    end
+    hit_kept = a_table_hit & ~hit_replaced;
+    miss = a_page_valid & ~a_bypass & ~hit_kept;
+  end
+
+  always_comb begin
+    miss_count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      miss_rank[s] = '0;
+      for (int j = 0; j < s; j++) begin
+        miss_rank[s] = miss_rank[s] + SLOT_W'(miss[j]);
+      end
+      miss_count = count_add(miss_count, count_t'(miss[s]));
+    end
+  end
+
+  // ==========================================================================
+  // Stage A: victim candidates
+  // ==========================================================================
+
+  // Candidates come from the flags registered at the end of the previous
+  // cycle, which already hold that cycle's allocations and hits as pending or
+  // in use. Entries hit by the beat in A are removed here.
+  logic [ENTRIES-1:0]        reusable;
+  logic [ENTRIES-1:0]        first_free;
+  count_t                    free_count;
+  count_t                    prefix [LEVELS+1][ENTRIES];
+  count_t                    reuse_before [ENTRIES];
+  count_t                    reuse_count;
+  count_t                    available;
+  count_t                    rank_code [ENTRIES];
+  logic [SLOTS-1:0]          victim_rank [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      reusable[e] = entry_valid[e] && !entry_pending[e] && !entry_in_use[e] && !a_own_hit[e];
+      first_free[e] = !entry_valid[e] && (e == 0 || entry_valid[(e == 0) ? 0 : e - 1]);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      free_count[k] = (k < ENTRIES) ? !entry_valid[ENTRIES-1-k] : 1'b0;
+    end
+  end
+
+  // Parallel prefix count of reusable entries below each entry
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      prefix[0][e] = count_t'(reusable[e]);
+    end
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if ((e >> (level - 1)) % 2 == 1) begin
+          prefix[level][e] = count_add(prefix[level-1][e], prefix[level-1][((e >> (level - 1)) << (level - 1)) - 1]);
+        end else begin
+          prefix[level][e] = prefix[level-1][e];
+        end
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      reuse_before[e] = (e == 0) ? '0 : prefix[LEVELS][(e == 0) ? 0 : e - 1];
+    end
+    reuse_count = prefix[LEVELS][ENTRIES-1];
+    available = count_add(free_count, reuse_count);
+  end
+
+  // Rank of each entry in the victim order: free entries first, then reusable by index
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      rank_code[e] = count_add(free_count, reuse_before[e]);
+      for (int k = 0; k < SLOTS; k++) begin
+        if (k > e) begin
+          victim_rank[e][k] = 1'b0;
+        end else begin
+          victim_rank[e][k] = first_free[e-k];
+        end
+        if (reusable[e] && (k == 0 || rank_code[e][(k == 0) ? 0 : k - 1]) && !rank_code[e][k]) begin
+          victim_rank[e][k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Stall when the beat misses more pages than there are candidates
+  assign stall = a_valid && |(miss_count & ~available);
+
+  // ==========================================================================
+  // Stage A: allocation
+  // ==========================================================================
+
+  logic                      advance;
+  logic [ENTRIES-1:0]        allocate;
+  logic [ENTRIES-1:0]        touch;
+  logic [ENTRY_NUM_W-1:0]    victim_entry [SLOTS];
+  logic [VPN_W-1:0]          rank_vpn [SLOTS];
+  logic [VPN_W-1:0]          allocate_vpn [ENTRIES];
+  logic [ENTRY_NUM_W-1:0]    slot_entry [SLOTS];
+
+  assign advance = a_valid && !stall;
+
+  // Victim entry and page of each miss rank
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      victim_entry[k] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (victim_rank[e][k]) begin
+          victim_entry[k] = victim_entry[k] | ENTRY_NUM_W'(e);
+        end
+      end
+      rank_vpn[k] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (miss[s] && miss_rank[s] == SLOT_W'(k)) begin
+          rank_vpn[k] = rank_vpn[k] | a_page_vpn[s];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      allocate[e] = advance && |(victim_rank[e] & miss_count);
+      allocate_vpn[e] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (victim_rank[e][k]) begin
+          allocate_vpn[e] = allocate_vpn[e] | rank_vpn[k];
+        end
+      end
+    end
+  end
+
+  // Entry of each page: bypass, kept hit or victim
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (a_bypass[s]) begin
+        slot_entry[s] = previous_entry[a_bypass_slot[s]];
+      end else if (hit_kept[s]) begin
+        slot_entry[s] = a_hit_entry[s];
+      end else begin
+        slot_entry[s] = victim_entry[miss_rank[s]];
+      end
+    end
+  end
+
+  // Entries that the beat uses, for in-use and youngest sequence
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      touch[e] = allocate[e];
+      for (int s = 0; s < SLOTS; s++) begin
+        if (advance && a_page_valid[s] && !miss[s] && slot_entry[s] == ENTRY_NUM_W'(e)) begin
+          touch[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Loaded with the A register, so a beat that waits in A still sees the
+  // allocations of the beat that left just before it entered.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_alloc <= '0;
+    end else if (!stall) begin
+      previous_alloc <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      previous_entry <= slot_entry;
+    end
+  end
+
+  // Beat to the park queues
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = a_element_valid[i] ? slot_entry[a_elem_slot[SLOT_W*i +: SLOT_W]] : '0;
+    end
+  end
+
+  assign alloc_valid         = advance;
+  assign alloc_element_valid = a_element_valid;
+  assign alloc_offset        = a_offset;
+  assign alloc_index         = a_index;
+  assign alloc_tag           = a_tag;
+  assign alloc_first_fault   = a_first_fault;
+  assign alloc_last          = a_last;
+  assign alloc_user          = a_user;
+  assign alloc_sum           = a_sum;
+  assign alloc_mxr           = a_mxr;
+  assign alloc_seq           = a_seq;
+
+  // ==========================================================================
+  // Release of in-use flags
+  // ==========================================================================
+
+  // The release is registered to keep the release_ready port path short, so
+  // in-use flags clear one cycle after the beat leaves.
+  logic                      released;
+  logic [SEQ_W-1:0]          released_seq;
+  logic [ENTRIES-1:0]        release_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      released <= 1'b0;
+    end else begin
+      released <= release_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    released_seq <= release_seq;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      release_clear[e] = released && entry_seq[e] == released_seq;
+    end
+  end
+
+  // ==========================================================================
+  // Walk results
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]        walk_write;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      walk_write[e] = walk_done_valid && walk_done_entry == ENTRY_NUM_W'(e);
+    end
+  end
+
+  // ==========================================================================
+  // Entry registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid   <= '0;
+      entry_pending <= '0;
+      entry_stale   <= '0;
+      entry_in_use  <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (allocate[e]) begin
+          entry_valid[e]   <= 1'b1;
+          entry_pending[e] <= 1'b1;
+          entry_stale[e]   <= 1'b0;
+        end else if (walk_write[e]) begin
+          entry_pending[e] <= 1'b0;
+        end else if (mark_stale && entry_valid[e] && !entry_pending[e]) begin
+          entry_stale[e]   <= 1'b1;
+        end
+        if (touch[e]) begin
+          entry_in_use[e]  <= 1'b1;
+        end else if (release_clear[e]) begin
+          entry_in_use[e]  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (touch[e]) begin
+        entry_seq[e] <= a_seq;
+      end
+    end
+  end
+
+  // Payload on one gated clock per entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                    payload_clk;
+    logic [ASID_W-1:0]       asid;
+    logic [VPN_W-1:0]        vpn;
+    logic [PPN_W-1:0]        ppn;
+    logic                    fault;
+    logic                    r;
+    logic                    x;
+    logic                    u;
+
+    pwb_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (allocate[e] | walk_write[e]),
+      .test_enable (test_enable),
+      .gated_clk   (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      if (allocate[e]) begin
+        asid  <= a_asid;
+        vpn   <= allocate_vpn[e];
+        ppn   <= a_root;
+        fault <= 1'b0;
+        r     <= 1'b0;
+        x     <= 1'b0;
+        u     <= 1'b0;
+      end else if (walk_write[e]) begin
+        ppn   <= walk_done_ppn;
+        fault <= walk_done_fault;
+        r     <= walk_done_r;
+        x     <= walk_done_x;
+        u     <= walk_done_u;
+      end
+    end
+
+    assign entry_asid[e]  = asid;
+    assign entry_vpn[e]   = vpn;
+    assign entry_ppn[e]   = ppn;
+    assign entry_fault[e] = fault;
+    assign entry_r[e]     = r;
+    assign entry_x[e]     = x;
+    assign entry_u[e]     = u;
+  end
+
+  // ==========================================================================
+  // Walk request queue
+  // ==========================================================================
+
+  // New entries queue in allocation order, so the head is the oldest entry
+  // that still needs a walk.
+  logic [ENTRY_NUM_W-1:0]    walk_queue [ENTRIES];
+  logic [COUNT_W-1:0]        walk_head;
+  logic [COUNT_W-1:0]        walk_tail;
+  logic [COUNT_W:0]          walk_queued;
+  logic [SLOT_W:0]           walk_push_count;
+  logic                      walk_pop;
+  logic [COUNT_W-1:0]        walk_head_next;
+  logic [COUNT_W:0]          walk_position [SLOTS];
+  logic [COUNT_W:0]          walk_tail_sum;
+  logic [COUNT_W-1:0]        walk_tail_next;
+  logic [ENTRY_NUM_W-1:0]    head_entry;
+
+  always_comb begin
+    walk_push_count = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      walk_push_count = walk_push_count + (SLOT_W+1)'(advance && miss_count[k]);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      walk_position[k] = (COUNT_W+1)'(walk_tail) + (COUNT_W+1)'(k);
+      if (walk_position[k] >= (COUNT_W+1)'(ENTRIES)) begin
+        walk_position[k] = walk_position[k] - (COUNT_W+1)'(ENTRIES);
+      end
+    end
+    walk_tail_sum = (COUNT_W+1)'(walk_tail) + (COUNT_W+1)'(walk_push_count);
+    if (walk_tail_sum >= (COUNT_W+1)'(ENTRIES)) begin
+      walk_tail_sum = walk_tail_sum - (COUNT_W+1)'(ENTRIES);
+    end
+    walk_tail_next = COUNT_W'(walk_tail_sum);
+    walk_pop = walk_queued != '0 && (!walk_req_valid || walk_req_ready);
+    walk_head_next = (walk_head == COUNT_W'(ENTRIES - 1)) ? '0 : walk_head + 1'b1;
+    head_entry = walk_queue[walk_head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_head   <= '0;
+      walk_tail   <= '0;
+      walk_queued <= '0;
+    end else begin
+      walk_tail   <= walk_tail_next;
+      walk_queued <= walk_queued + (COUNT_W+1)'(walk_push_count) - (COUNT_W+1)'(walk_pop);
+      if (walk_pop) begin
+        walk_head <= walk_head_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (advance && miss_count[k]) begin
+        walk_queue[COUNT_W'(walk_position[k])] <= victim_entry[k];
+      end
+    end
+  end
+
+  // Request register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_req_valid <= 1'b0;
+    end else if (walk_pop) begin
+      walk_req_valid <= 1'b1;
+    end else if (walk_req_ready) begin
+      walk_req_valid <= 1'b0;
+    end
+  end
+
+  logic [ASID_W-1:0]         head_asid;
+  logic [VPN_W-1:0]          head_vpn;
+  logic [PPN_W-1:0]          head_root;
+
+  always_comb begin
+    head_asid = '0;
+    head_vpn  = '0;
+    head_root = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (head_entry == ENTRY_NUM_W'(e)) begin
+        head_asid = entry_asid[e];
+        head_vpn  = entry_vpn[e];
+        head_root = entry_ppn[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_pop) begin
+      walk_req_entry <= head_entry;
+      walk_req_asid  <= head_asid;
+      walk_req_vpn   <= head_vpn;
+      walk_req_root  <= head_root;
+    end
+  end
+
+  // ==========================================================================
+  // Release lookup
+  // ==========================================================================
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lookup_ready[i]              = 1'b0;
+      lookup_ppn[PPN_W*i +: PPN_W] = '0;
+      lookup_fault[i]              = 1'b0;
+      lookup_r[i]                  = 1'b0;
+      lookup_x[i]                  = 1'b0;
+      lookup_u[i]                  = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (lookup_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] == ENTRY_NUM_W'(e)) begin
+          lookup_ready[i]              = entry_valid[e] && !entry_pending[e];
+          lookup_ppn[PPN_W*i +: PPN_W] = entry_ppn[e];
+          lookup_fault[i]              = entry_fault[e];
+          lookup_r[i]                  = entry_r[e];
+          lookup_x[i]                  = entry_x[e];
+          lookup_u[i]                  = entry_u[e];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status and events
+  // ==========================================================================
+
+  assign pending_none = !(|entry_pending);
+  assign front_empty  = !sort_valid && !a_valid;
+  assign event_stall  = stall;
+
+  always_comb begin
+    event_merge_hits = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      event_merge_hits = event_merge_hits + 4'(advance && a_page_valid[s] && !miss[s]);
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]        entry_live;
+  logic                      duplicate_page;
+
+  always_comb begin
+    entry_live = entry_valid & ~entry_stale;
+    duplicate_page = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int f = e + 1; f < ENTRIES; f++) begin
+        if (entry_live[e] && entry_live[f] && entry_asid[e] == entry_asid[f] && entry_vpn[e] == entry_vpn[f]) begin
+          duplicate_page = 1'b1;
+        end
+      end
+    end
+  end
+
+  unique_page: assert property (@(posedge clk) disable iff (reset) !duplicate_page);
+
+  victim_free: assert property (@(posedge clk) disable iff (reset) (allocate & (entry_pending | entry_in_use | a_own_hit)) == '0);
+
+  victim_not_previous: assert property (@(posedge clk) disable iff (reset) (allocate & $past(touch)) == '0);
+
+  victims_distinct: assert property (@(posedge clk) disable iff (reset) $countones(allocate) == (advance ? $countones(miss) : 0));
+
+  free_entries_on_top: assert property (@(posedge clk) disable iff (reset) (entry_valid & (entry_valid + 1'b1)) == '0);
+
+  walk_on_pending: assert property (@(posedge clk) disable iff (reset) !walk_done_valid || (walk_write & entry_pending) != '0);
+
+  stale_when_quiet: assert property (@(posedge clk) disable iff (reset) !mark_stale || (front_empty && pending_none));
 
 endmodule

@@ -44,22 +44,184 @@ module pwb_sorter
   output logic                        sort_empty
 );
 
-  assign sort_valid         = '0;
-  assign sort_page_valid    = '0;
-  assign sort_page_vpn      = '0;
-  assign sort_elem_slot     = '0;
-  assign sort_element_valid = '0;
-  assign sort_offset        = '0;
-  assign sort_asid          = '0;
-  assign sort_index         = '0;
-  assign sort_tag           = '0;
-  assign sort_first_fault   = '0;
-  assign sort_last          = '0;
-  assign sort_root          = '0;
-  assign sort_user          = '0;
-  assign sort_sum           = '0;
-  assign sort_mxr           = '0;
-  assign sort_seq           = '0;
-  assign sort_empty         = 1'b1;
+  // --------------------------------------------------------------------------
+  // S1: pairwise page compares
+  // --------------------------------------------------------------------------
+
+  logic [VPN_W-1:0]          beat_vpn [LANES];
+  logic [LANES-1:0]          lower;
+  logic [LANES-1:0]          equal;
+  logic [LANES-1:0]          compare_lower [LANES];
+  logic [LANES-1:0]          compare_equal [LANES];
+
+  // Only pairs i < j are compared, row i column j
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      beat_vpn[i] = beat_va[VA_W*i+OFFSET_W +: VPN_W];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lower = '0;
+      equal = '0;
+      for (int j = i + 1; j < LANES; j++) begin
+        lower[j] = beat_vpn[i] < beat_vpn[j];
+        equal[j] = beat_vpn[i] == beat_vpn[j];
+      end
+      compare_lower[i] = lower;
+      compare_equal[i] = equal;
+    end
+  end
+
+  // S1 register
+  logic                        s1_valid;
+  logic [LANES-1:0]            s1_element_valid;
+  logic [VPN_W-1:0]            s1_vpn [LANES];
+  logic [LANES-1:0]            s1_lower [LANES];
+  logic [LANES-1:0]            s1_equal [LANES];
+  logic [LANES*OFFSET_W-1:0]   s1_offset;
+  logic [ASID_W-1:0]           s1_asid;
+  logic [LANES*INDEX_W-1:0]    s1_index;
+  logic [LANES*TAG_W-1:0]      s1_tag;
+  logic [LANES-1:0]            s1_first_fault;
+  logic [LANES-1:0]            s1_last;
+  logic [PPN_W-1:0]            s1_root;
+  logic                        s1_user;
+  logic                        s1_sum;
+  logic                        s1_mxr;
+  logic [SEQ_W-1:0]            s1_seq;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_valid <= 1'b0;
+    end else if (!hold) begin
+      s1_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      s1_element_valid <= beat_element_valid;
+      s1_lower         <= compare_lower;
+      s1_equal         <= compare_equal;
+      s1_vpn           <= beat_vpn;
+      s1_asid          <= beat_asid;
+      s1_index         <= beat_index;
+      s1_tag           <= beat_tag;
+      s1_first_fault   <= beat_first_fault;
+      s1_last          <= beat_last;
+      s1_root          <= beat_root;
+      s1_user          <= beat_user;
+      s1_sum           <= beat_sum;
+      s1_mxr           <= beat_mxr;
+      s1_seq           <= beat_seq;
+      for (int i = 0; i < LANES; i++) begin
+        s1_offset[OFFSET_W*i +: OFFSET_W] <= beat_va[VA_W*i +: OFFSET_W];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S2: ranks and collapse
+  // --------------------------------------------------------------------------
+
+  logic [LANES-1:0]          leader;
+  logic [LANES-1:0]          below [LANES];
+  logic [SLOT_W-1:0]         slot [LANES];
+  logic [SLOT_W:0]           page_count;
+  logic [SLOTS-1:0]          page_valid;
+  logic [VPN_W-1:0]          page_vpn [SLOTS];
+  logic [LANES*SLOT_W-1:0]   elem_slot;
+
+  // First valid lane of each page leads it
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      leader[i] = s1_element_valid[i];
+      for (int j = 0; j < i; j++) begin
+        if (s1_element_valid[j] && s1_equal[j][i]) begin
+          leader[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // below[i][j]: page of lane j sorts before page of lane i
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      below[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (j < i) begin
+          below[i][j] = s1_lower[j][i];
+        end else if (j > i) begin
+          below[i][j] = !s1_lower[i][j] && !s1_equal[i][j];
+        end
+      end
+    end
+  end
+
+  // Slot of a lane counts the distinct pages below it
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      slot[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        slot[i] = slot[i] + SLOT_W'(leader[j] && below[i][j]);
+      end
+    end
+  end
+
+  always_comb begin
+    page_count = '0;
+    for (int i = 0; i < LANES; i++) begin
+      page_count = page_count + (SLOT_W+1)'(leader[i]);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      page_valid[s] = page_count > (SLOT_W+1)'(s);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      page_vpn[s] = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (leader[i] && slot[i] == SLOT_W'(s)) begin
+          page_vpn[s] = page_vpn[s] | s1_vpn[i];
+        end
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      elem_slot[SLOT_W*i +: SLOT_W] = s1_element_valid[i] ? slot[i] : '0;
+    end
+  end
+
+  // S2 register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sort_valid <= 1'b0;
+    end else if (!hold) begin
+      sort_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      sort_page_valid    <= page_valid & {SLOTS{s1_valid}};
+      sort_elem_slot     <= elem_slot;
+      sort_element_valid <= s1_element_valid;
+      sort_offset        <= s1_offset;
+      sort_asid          <= s1_asid;
+      sort_index         <= s1_index;
+      sort_tag           <= s1_tag;
+      sort_first_fault   <= s1_first_fault;
+      sort_last          <= s1_last;
+      sort_root          <= s1_root;
+      sort_user          <= s1_user;
+      sort_sum           <= s1_sum;
+      sort_mxr           <= s1_mxr;
+      sort_seq           <= s1_seq;
+      for (int s = 0; s < SLOTS; s++) begin
+        sort_page_vpn[VPN_W*s +: VPN_W] <= page_vpn[s];
+      end
+    end
+  end
+
+  assign sort_empty = !s1_valid && !sort_valid;
 
 endmodule
