@@ -109,7 +109,7 @@ module pwb_apb (
   assign select_limit   = word == WORD_WALK_LIMIT;
   assign select_flush   = word == WORD_FLUSH;
   assign select_status  = word == WORD_STATUS;
-  assign select_counter = (word[9:4] == 6'd0) & (word[3] | word[2]);
+  assign select_counter = (word[9:4] == 6'd0) & (word[3] ^ word[2]);
   assign write_lane     = apb_pstrb[0];
 
   // Writes that reach the clk domain, and counter reads
