@@ -108,9 +108,8 @@ a stall begins. The intake stage has a skid register for that beat, and
 S2, S1 and I through registered holds, never through a combinational path to
 the pins.
 
-Each lane queue holds 128 beats. A beat is accepted only while the park credit
-count covers every parked beat and every beat from the intake register to A,
-the skid register included. Beats are written at the address given by the low
+A beat is accepted only while the park credit count covers every parked beat
+and every beat from the intake register to A, the skid register included. Beats are written at the address given by the low
 7 bits of their sequence number and read in the same order.
 
 2.4 Merge table
@@ -558,9 +557,10 @@ analysis)
 Total                              about 47 mW                 about 75 mA
 =================================  ==========================  ============
 
-The logic estimate assumes about 10,500 clock sinks at 1 fF each with their
-share of the tree, and 10% data activity. It is replaced by the power analysis
-of the sustained workload. At 75 mA the effective resistance from the M9 pins
+The logic estimate is made of the clock network (about 10,500 sinks at 1 fF
+each, about 7 mW with the tree's own buffers), data switching at 10% activity
+(about 6 mW with internal power) and leakage at 100 C (about 2 mW). The power
+analysis of the sustained workload replaces it. At 75 mA the effective resistance from the M9 pins
 to the farthest cell must stay below 15.75 mV / 75 mA = 0.21 Ω per rail. The
 park macros sit in two columns on the west and draw 31.7 mA there, so the
 straps over the park columns are the densest in the grid.
@@ -583,8 +583,8 @@ Macro clock pins                    20                      8 ``wclk``, 8 ``rclk
 
 At a fan-out of about 12 per buffer, which the approved buffers (BUFx2 and
 larger) can drive at SS, about 10,500 sinks need four buffer levels
-(12^4 = 20,736), and the entry and slot clock gates add a fifth. Each level may then average at most 70 ps,
-including its share of the 296 µm route. The macro clock pins are larger loads
+(12^4 = 20,736), and the entry and slot clock gates add a fifth. Each level
+may then average at most 70 ps, including its share of the 296 µm route. The macro clock pins are larger loads
 than flop pins and are balanced with them. The apb_clk tree has no cap of its
 own beyond the setup and hold targets.
 
@@ -613,10 +613,10 @@ are unrestricted.
 10 Protocol Models
 ==================
 
-The ordering rules of the merge table and the walker were model-checked in
-Murphi before the RTL was written. The models, what they check, what they
-leave out and the decisions taken while writing them are described in
-doc/model_checking.rst.
+The merge-table pipeline (stages P and A with the table, walk completion,
+replacement and release) and the walker's L2 protocol are model-checked in
+Murphi. The models, what they check and leave out, and the decisions taken
+while writing them are described in doc/model_checking.rst.
 
 11 Sign-off
 ===========
@@ -627,13 +627,13 @@ shift. The project's own scripts measure the targets below, which the sign-off
 command does not.
 
 =======================================  ====================================
-Target                                   Limit
+Target                                   Limit given in
 =======================================  ====================================
-clk insertion delay over all sinks       350 ps at SS
-clk skew over all sinks                  80 ps at SS
-Utilization and aspect at floorplan      47%, 1.5:1 taller than wide (core)
-SLVT share                               28% of cells (section 9)
-Approved-list check on routed netlist    no instance outside the list
+clk insertion delay and skew             section 8
+Utilization and aspect at floorplan      section 6.1
+SLVT share                               section 9
+Approved-list check on routed netlist    section 9
 Scan shift simulation                    every chain shifts through
-Four-state reset simulation              no control output unknown after reset
+Four-state reset simulation              no control output unknown after
+                                         reset
 =======================================  ====================================
