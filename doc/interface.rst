@@ -146,8 +146,7 @@ element returns on the lane on which it arrived.
 3.3 Release fields
 ------------------
 
-The value of each release field is given below. A valid element neither faults
-nor is suppressed when both flags are clear.
+The value of each release field is given below.
 
 =====================  ====================================  ====================
 Field                  Valid lane                            Invalid lane
@@ -177,8 +176,7 @@ in the park queue or the release register, and with ``release_ready`` high
 throughout.
 
 Beats release in order, so a resident beat waits behind an older beat whose
-pages are still being walked. Its latency then has no bound beyond that of the
-older beat's walks.
+pages are still being walked, and its latency is then not held to the limit.
 
 4 Translation
 =============
@@ -237,8 +235,9 @@ below.
 5 First-Fault Gathers
 =====================
 
-The block keeps one flag per gather tag. The lanes of the head beat are
-processed in order from lane 0 to lane 7.
+The block keeps one flag per gather tag, and the flags clear on a reset of the
+clk domain. The lanes of the head beat are processed in order from lane 0 to
+lane 7.
 
 * A valid element with ``first_fault`` set whose tag's flag is set, by an
   earlier beat or an earlier lane, returns with ``release_suppressed`` set and
@@ -257,8 +256,8 @@ complete, that element reports the fault, and later elements are suppressed.
 ================
 
 Each busy walker slot has at most one read outstanding, and ``l2_req_id`` is
-the slot number. At most ``WALK_LIMIT`` slots start walks, so at most 8 reads
-are outstanding. The L2 side returns exactly one response for each accepted
+the slot number. No slot starts a walk while ``WALK_LIMIT`` slots are busy, so
+at most 8 reads are outstanding. The L2 side returns exactly one response for each accepted
 request, with the request's id, in any order. A response with
 ``l2_rsp_error`` set ends the walk with a fault, and its data is ignored. A
 response whose id has no read outstanding is ignored. ``l2_rsp_ready`` is high
