@@ -257,8 +257,8 @@ complete, that element reports the fault, and later elements are suppressed.
 
 Each busy walker slot has at most one read outstanding, and ``l2_req_id`` is
 the slot number. No slot starts a walk while ``WALK_LIMIT`` slots are busy, so
-at most 8 reads are outstanding. The L2 side returns exactly one response for each accepted
-request, with the request's id, in any order. A response with
+at most 8 reads are outstanding. The L2 side returns exactly one response for
+each accepted request, with the request's id, in any order. A response with
 ``l2_rsp_error`` set ends the walk with a fault, and its data is ignored. A
 response whose id has no read outstanding is ignored. ``l2_rsp_ready`` is high
 whenever the clk domain is out of reset, so the L2 side never waits.
