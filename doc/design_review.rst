@@ -103,7 +103,8 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - medium
      - Two rows, each an entry macro and a tag macro facing a shared channel,
        walker slots north and south, L2 registers outside the group's rows.
-     - ``scripts/check_floorplan.py`` on the placed design
+     - ``scripts/check_floorplan.py`` on the placed design (floorplan and
+       placement stages)
    * - R10
      - The stage budget assumed 55 ps of clock-to-Q, which only SLVT scan flops
        reach. RVT and LVT flops leave 913 to 955 ps for logic, and all-SLVT
@@ -112,6 +113,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - Budget restated, SLVT kept for the flops of the critical stages and
        counted against the cap.
      - placed timing at SS (placement stage) and the SLVT share script
+       (sign-off stage)
    * - R11
      - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
        macro clock pins, not 12, and a script counting 12 would miss 8 sinks.
