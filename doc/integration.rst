@@ -74,15 +74,13 @@ block.
 5 Load Unit
 ===========
 
-The load unit drives the intake and takes the release, both valid/ready, with
-the beat rules of doc/interface.rst, section 3.1. In short, it must send one
-address space per beat with a root that stays fixed while the ASID has elements
-in flight, present first-fault gathers in element order, and end every gather
-with a last flag. It must flush through FLUSH after it changes a root or a PTE.
-It supplies ``intake_user``, ``intake_sum`` and ``intake_mxr`` per beat from
-the privilege of the issuing instruction. The release returns every element,
-in intake order, on its own lane, and ``release_ready`` may be held low for
-any time.
+The load unit drives the intake and takes the release, both valid/ready, and
+keeps the beat rules of doc/interface.rst, section 3.1. It supplies
+``intake_user``, ``intake_sum`` and ``intake_mxr`` with each beat from the
+privilege of the issuing instruction. Software must write FLUSH after it
+changes a root table or a PTE that may have been used. The release returns
+every element in intake order on the lane on which it arrived, and
+``release_ready`` may be held low for any time.
 
 6 L2 Side
 =========
