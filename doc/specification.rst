@@ -97,7 +97,7 @@ Edge   Stage  Work
 A resident beat therefore reaches the release register 9 edges after it is
 accepted, 3 below the limit in doc/interface.rst. Up to three stages can be
 added where timing needs them. A stage added between P and A must widen the
-bypass in P and the victim exclusion in A to every beat between the two.
+bypass in P and the victim exclusion in A to all beats between the two.
 
 2.3 Flow control
 ----------------
@@ -105,12 +105,13 @@ bypass in P and the victim exclusion in A to every beat between the two.
 ``intake_ready`` is driven by a flop, so a beat can arrive in the cycle in which
 a stall begins. The intake stage has a skid register for that beat, and
 ``intake_ready`` falls while the skid register is full. A stall of A reaches
-S2, S1 and I through registered holds, never through a combinational path to
+S2, S1 and I through registered holds, not through a combinational path to
 the pins.
 
-A beat is accepted only while the park credit count covers every parked beat
-and every beat from the intake register to A, the skid register included. Beats are written at the address given by the low
-7 bits of their sequence number and read in the same order.
+A beat is accepted only while the park credit count covers all parked beats
+and all beats from the intake register to A, the skid register included.
+Beats are written at the address given by the low 7 bits of their sequence
+number and read in the same order.
 
 2.4 Merge table
 ---------------
@@ -119,10 +120,10 @@ Each entry holds valid, state (pending, translated or stale), ASID, VPN, PPN,
 fault, the R, X and U bits of the leaf, a walk-issued flag, an in-use flag and
 the sequence number of the youngest parked beat that uses it. While an entry is
 pending its PPN field holds the root table, which the walker replaces with the
-translation. Release of a beat clears the in-use flag of every entry whose
+translation. Release of a beat clears the in-use flag of each entry whose
 youngest sequence number equals that beat's.
 
-P compares each distinct page of its beat against every valid pending or
+P compares each distinct page of its beat against each valid pending or
 translated entry with the beat's ASID. Stale entries are never matched. A beat
 has one ASID, so each entry's ASID is compared once per beat and shared by the
 eight page compares, which saves about 2,700 XNOR cells at 32 entries. P also
@@ -152,8 +153,8 @@ pending or translated state.
 -----------
 
 Beats release whole and in order, so the eight lane queues always hold the same
-beat at their heads. The head beat leaves when every valid element's entry is
-translated or stale. Stage L fans the ``ENTRIES`` entries' PPN, fault and
+beat at their heads. The head beat leaves when the entries of all its valid elements
+are translated or stale. Stage L fans the ``ENTRIES`` entries' PPN, fault and
 permission bits into the eight lanes. The first-fault flags, one per gather
 tag, are kept in ``pwb_release``.
 
@@ -168,7 +169,7 @@ walk below the first hit, or at the root when none hits. The rest of the walk
 is read from L2, one outstanding read per slot with ``l2_req_id`` equal to the
 slot number.
 
-Every non-leaf PTE read at level 3, 2 or 1 that passes the checks fills the
+Each non-leaf PTE read at level 3, 2 or 1 that passes the checks fills the
 cache, into an invalid way if the set has one, otherwise into the way given by
 the cache's round-robin bit. The pointer read at level L is keyed by the ASID
 and VPN[35:9L], and its set index is the low 8 bits of that field,
@@ -179,9 +180,9 @@ fill the cache.
 2.7 Flush and sweep
 -------------------
 
-A flush holds intake and waits until the skid register and every stage up to
+A flush holds intake and waits until the skid register and all stages up to
 and including A are empty, no entry is pending and no slot is busy. In one
-cycle it then marks every translated entry stale and starts a sweep of the
+cycle it then marks all translated entries stale and starts a sweep of the
 page-walk cache, and intake resumes. The sweep writes a tag word with valid
 clear to both ways of each set, one set per cycle, in 256 cycles, and no walk
 starts until it ends. Beats parked before the flush release with the stale
@@ -256,13 +257,13 @@ key         19     VPN bits of the key above the set index, zero-extended
 ==========  =====  ==========================================================
 
 The key is widest for a level-1 pointer, VPN[35:9] less its 8 index bits, or
-VPN[35:17] (19 bits), which is why the 34-bit tag word fits exactly.
+VPN[35:17] (19 bits), which is why the tag word has 34 bits.
 
 3.3 Macro timing
 ----------------
 
-The PDK's views of these macros are typical-only, so every SRAM timing figure in
-this document is an estimate and carries a 10% derate. A read costs 218 ps of
+The PDK's views of these macros are typical-only, so all SRAM timing figures in
+this document are estimates and carries a 10% derate. A read costs 218 ps of
 clock-to-output, or 240 ps with the derate. With the period, uncertainty,
 derates and an RVT setup of section 5.1, that leaves 1176 - 35 - 59 - 240 - 44
 = 798 ps after a macro output. The park read data therefore goes straight into
@@ -311,8 +312,8 @@ synchronous.
 4.3 Reset of the clk domain alone
 ---------------------------------
 
-A reset of the clk domain alone discards every beat in flight, every parked
-element, every table entry and walk, and the counters. None of them is
+A reset of the clk domain alone discards all beats in flight, parked
+elements, table entries and walks, and clears the counters. None of them is
 released. The L2 side is reset with ``rst_n``, so no response to an earlier
 request arrives afterwards. The APB registers keep their values, and accesses
 that need the clk domain complete with PSLVERR while it is in reset. When the
@@ -334,7 +335,7 @@ sends the configuration again and intake reopens once it arrives.
 4.5 Minimum reset length
 ------------------------
 
-A reset must last until the partner domain has seen it and both sides of every
+A reset must last until the partner domain has seen it and both sides of each
 crossing handshake have returned to idle. The steps that run in series are
 listed below in apb_clk cycles, with clk steps rounded up to whole apb_clk
 cycles. A synchronizer step counts sampling (one cycle, which also covers
@@ -361,7 +362,7 @@ margin. Verification tests each reset at exactly this length.
 ------------------
 
 In func mode ``scan_mode`` and ``scan_enable`` are 0. In shift mode both are 1,
-both clocks run at 100 MHz, every clock gate is forced on through its test
+both clocks run at 100 MHz, all clock gates are forced on through its test
 enable (``scan_enable``), and each reset synchronizer is bypassed so that its
 outputs follow the pin.
 
@@ -375,7 +376,7 @@ flops have only a QN output, so the chains invert.
 5.1 Stage budget
 ----------------
 
-Every stage must fit one clk period at the slow corner (SS, 0.63 V, 100 C) with
+Each stage must fit one clk period at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV derates. The budget for logic and wires between two scan flops (SDFHx1)
 is derived below.
 
@@ -391,7 +392,7 @@ Logic and wires                     913           955
 ==================================  ============  ============
 
 This allows about 20 gate levels at 45 ps. SLVT flops give about 15 ps more,
-but every SLVT cell counts against the cap in section 9, so they are kept for
+but each SLVT cell counts against the cap in section 9, so they are kept for
 the flops of the critical stages (S2, P, A and L). Placed timing at SS must be
 within about 60 ps of the period before routing starts.
 
@@ -416,7 +417,7 @@ Input: setup (RVT)                     -44          -44          -44
 Input: left for fan-out and wire       592          478          5146
 =====================================  ===========  ===========  ===========
 
-Every output port is driven by a flop within a few microns of its pin, and
+Each output port is driven by a flop within a few microns of its pin, and
 ``intake_ready`` and ``release_valid`` come straight from flops. Inputs that
 only load a register need one buffer. The inputs with a wide fan-out
 (``intake_valid``, ``release_ready`` and ``l2_req_ready``) drive the enables of
@@ -570,7 +571,7 @@ straps over the park columns are the densest in the grid.
 
 The clk tree must stay within 350 ps of insertion delay and 80 ps of skew at
 SS. The clock enters at the south edge near the centre, and the farthest sink
-lies about 74 + 222 = 296 µm away. The sinks below are found by query, never by
+lies about 74 + 222 = 296 µm away. The sinks below are found by query, not from
 a fixed list.
 
 ==================================  ======================  ==============================
@@ -633,7 +634,7 @@ clk insertion delay and skew             section 8
 Utilization and aspect at floorplan      section 6.1
 SLVT share                               section 9
 Approved-list check on routed netlist    section 9
-Scan shift simulation                    every chain shifts through
+Scan shift simulation                    each chain shifts through
 Four-state reset simulation              no control output unknown after
                                          reset
 =======================================  ====================================
