@@ -17,11 +17,12 @@ MODELS      := walker_l2 merge_pipeline
 # Fixes switched off, and the property each must break
 # --------------------------------------------------------------------------
 walker_l2_VARIANTS      := FLUSH_WAITS_FOR_WALKS L2_RESET_WITH_BLOCK
-merge_pipeline_VARIANTS := C1_FIX C3_FIX R1_FIX R2_FIX R7_FIX BYPASS_ON
+merge_pipeline_VARIANTS := C1_FIX C1_HITS C3_FIX R1_FIX R2_FIX R7_FIX BYPASS_ON
 
 expect_FLUSH_WAITS_FOR_WALKS := translation read before a flush written after it
 expect_L2_RESET_WITH_BLOCK   := response for a slot with no outstanding read
 expect_C1_FIX                := A replaces an entry that is pending or in use
+expect_C1_HITS               := A replaces an entry that is pending or in use
 expect_C3_FIX                := beat accepted after a flush bound to a stale entry
 expect_R1_FIX                := A binds an element to an entry that holds another page
 expect_R2_FIX                := beats wait forever

@@ -14,6 +14,7 @@ const
 
   BYPASS_ON   : true;
   C1_FIX      : true;
+  C1_HITS     : true;
   C3_FIX      : true;
   R1_FIX      : true;
   R2_FIX      : true;
@@ -344,7 +345,7 @@ begin
           e := stage_a.lanes[l].entry;
           next_table[e].in_use   := true;
           next_table[e].youngest := stage_a.seq;
-          written[e] := true;
+          written[e] := C1_HITS;
         else
           e := victim[pg];
           moved.lanes[l].entry := e;
