@@ -1,6 +1,6 @@
-================================
+===================
 PWB Protocol Models
-================================
+===================
 
 1 Design
 ========
@@ -8,14 +8,14 @@ PWB Protocol Models
 Two protocols carry the correctness of the block: the merge of pages in stages
 P and A against the merge table, and the exchange between the walker slots and
 the L2 port. Each has a small Murphi model in ``model/``, checked with Rumur
-before the RTL of the unit was written. The models use the identifiers of the
-RTL (``stage_p``, ``in_use``, ``youngest_seq``, ``l2_req_id``) and follow the
-merge and walker rules of doc/specification.rst with the stalls and bypasses
-that it states, and no others.
+at the smallest size at which requests collide. The models use the
+identifiers of the RTL (``stage_p``, ``in_use``, ``youngest_seq``,
+``l2_req_id``) and follow the merge and walker rules of doc/specification.rst
+with the stalls and bypasses that it states, and no others.
 
-``make model`` (``make -C model all``) runs both models as designed, which must
-pass, and then runs every variant in which one fix is switched off by a constant
-at the top of the model, which must fail with its own property. It is not part
+``make model`` runs both models as designed, which must pass, and then runs
+every variant in which one fix is switched off by a constant at the top of the
+model, which must fail with its own property. It is not part
 of CI. The flow is Rumur to C, then ``cc -O2 -mcx16``, with four verifier
 threads and a limit of 300 s for each run. Everything is built in
 ``build/model/``. The target fails when ``rumur`` or ``cc`` is missing, when a
@@ -109,12 +109,14 @@ The model leaves out the following, each covered by the testbench:
 * invalid lanes and the order of lanes within a beat (lane 1 never holds a
   lower page than lane 0, because the lanes are interchangeable here),
 * more than one ASID, and the sorter's collapse beyond two lanes,
-* the walker, whose results arrive in any order and after any delay,
+* the walker slots and WALK_LIMIT, since a result may arrive for any pending
+  entry in any order and after any delay,
 * PPN and fault values, the permission check and first-fault order (the
   first-fault flags are a function of release order and the entry bound to
   each element, which the model checks),
 * stage W, the park read latency and the read skid,
-* a second FLUSH write during a flush, and every reset after the first.
+* a second FLUSH write during a flush, and ``rst_n`` in mid-traffic, both of
+  which the walker model covers.
 
 The first version had 4 pages, lanes that could be invalid and Rumur's
 liveness check. It ran past 5 minutes and was cut down to the sizes above.
@@ -245,8 +247,8 @@ No  Decision
     is busy. A slot that holds a result not yet written counts as busy.
     The wait must cover P as well as A (section 6.3).
 9   A beat accepted in the cycle of the flush request belongs to the old
-    translations. Intake is held from the next cycle until the cycle that
-    marks entries stale.
+    translations. Intake is held from the next cycle and reopens in the
+    cycle after the one that marks entries stale.
 10  A pending entry is never a victim and is always in use. Walk results
     therefore never meet a replacement of their entry.
 11  ``l2_req_valid`` may fall without a handshake only at the port reset.
@@ -305,15 +307,15 @@ C1_FIX. In cycle 1 beat B0 {0,0} enters P. In cycle 2 B0 is in A, misses page
 and misses page 1. The list was loaded at the end of cycle 2 and still shows
 e0 free, so B1 takes e0, which is pending and in use by B0.
 
-C1_HITS. Entries e0 and e1 hold translated pages 0 and 1 and are not in use.
-Beat B0 {0,1} passes A and hits both. In the next cycle beat B1 {0,2} is in A
-and misses page 2. The list was loaded before B0's write and still shows e0
-reusable, and with only the allocations of B0 excluded, B1 replaces e0, which
-B0's parked elements use.
+C1_HITS. No entry is free, and e0 holds translated page 0, is not in use and
+is first on the list. Beat B0 {0,0} passes A with a hit on e0. In the next
+cycle beat B1 {2,2} is in A and misses page 2. The list was loaded before B0's
+write and still shows e0 reusable, and with only the allocations of B0
+excluded, B1 replaces e0, which B0's parked elements use.
 
-R1_FIX. Every entry is translated or stale and none is in use (e1 holds page
-1, e0 and e2 hold stale pages). Beat {1,2} is in A, hits page 1 in e1 and
-misses page 2. The first candidate is e1, so page 2 overwrites e1 and the
+R1_FIX. Entry e0 holds translated page 1, e1 a stale page 0 and e2 translated
+page 0, and none is in use. Beat {1,2} is in A, hits page 1 in e0 and misses
+page 2. The first candidate on the list is e0, so page 2 overwrites e0 and the
 page-1 elements of the same beat are bound to an entry that now holds page 2.
 
 R7_FIX. Entry e0 holds translated page 1 and e2 translated page 0, neither in
@@ -339,7 +341,8 @@ C3_FIX. The flush waits only for walks. Beat B3 {1,2} is in P when the flush
 marks every translated entry stale, and in that cycle it compares against the
 registered table and records a hit on e1 (page 1). B3 moves to A and, as a
 beat accepted before the flush, may keep e1. Intake reopens and beat B4 {0,1}
-enters P while B3 is in A. Page 1 of B4 takes e1 from A by the bypass, so a
+enters P while B3 stalls for a cycle in A, because the registered list does
+not yet show the entries that became reusable in the previous cycle. Page 1 of B4 takes e1 from A by the bypass, so a
 beat accepted after the flush is bound to a stale translation. The same
 happens with a beat held in A by a stall. The wait for empty stages must
 therefore reach back to P and the stages before it.
