@@ -137,6 +137,8 @@ module pwb_walker
   // ========================================================================
 
   logic [3:0] busy_count;
+  logic       below_limit;
+  logic       below_limit_after;
 
   always_comb begin
     busy_count = '0;
@@ -145,8 +147,22 @@ module pwb_walker
     end
   end
 
-  // The limit is at most 8, so a count below it also means a free slot.
-  assign walk_req_ready = ~sweep_active & (busy_count < cfg_walk_limit);
+  // Both compares come from registered state, so only the accept of this
+  // cycle selects between them. A slot that frees counts as busy for one
+  // more cycle, and the limit is at most 8, so a count below it also means
+  // a free slot.
+  assign below_limit       = busy_count < cfg_walk_limit;
+  assign below_limit_after = busy_count + 4'd1 < cfg_walk_limit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_req_ready <= 1'b0;
+    end else if (walk_req_valid && walk_req_ready) begin
+      walk_req_ready <= ~sweep_active & ~flush_ready & below_limit_after;
+    end else begin
+      walk_req_ready <= ~sweep_active & ~flush_ready & below_limit;
+    end
+  end
 
   always_comb begin
     allocate = '0;
@@ -167,9 +183,10 @@ module pwb_walker
   // Sweep writes first, then fills, then lookups, lowest slot first
   logic [SLOTS-1:0]       fill_request;
   logic [SLOTS-1:0]       lookup_request;
+  logic [SLOTS-1:0]       port_request;
+  logic [SLOTS-1:0]       grant_onehot;
   logic                   grant_fill;
   logic                   grant_lookup;
-  logic [SLOT_W-1:0]      grant_slot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -178,32 +195,72 @@ module pwb_walker
     end
   end
 
-  always_comb begin
-    grant_fill   = ~sweep_active & |fill_request;
-    grant_lookup = ~sweep_active & ~|fill_request & |lookup_request;
-    grant_slot   = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (|fill_request ? fill_request[s] : lookup_request[s]) begin
-        grant_slot = SLOT_W'(s);
-      end
+  assign port_request = |fill_request ? fill_request : lookup_request;
+  assign grant_onehot = port_request & (~port_request + SLOTS'(1));
+  assign grant_fill   = ~sweep_active & |fill_request;
+  assign grant_lookup = ~sweep_active & ~|fill_request & |lookup_request;
+  assign fill_grant   = grant_onehot & {SLOTS{grant_fill}};
+  assign lookup_grant = grant_onehot & {SLOTS{grant_lookup}};
+
+  // The grant is registered, and the payload of the granted slot is read
+  // in the next cycle, because the one-hot grant fans out to every payload
+  // bit. A lookup grant has already counted the lookup, and a fill grant
+  // leaves the level alone until the next L2 response, so the payload
+  // still describes the granted operation.
+  logic [SLOTS-1:0]       grant_held;
+  logic                   grant_held_fill;
+  logic                   grant_held_lookup;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_held        <= '0;
+      grant_held_fill   <= 1'b0;
+      grant_held_lookup <= 1'b0;
+    end else begin
+      grant_held        <= grant_onehot;
+      grant_held_fill   <= grant_fill;
+      grant_held_lookup <= grant_lookup;
     end
   end
 
+  logic [1:0]             offer_level [SLOTS];
+  logic [26:0]            offer_key   [SLOTS];
+  logic [1:0]             offer_ways  [SLOTS];
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      fill_grant[s]   = grant_fill & (grant_slot == SLOT_W'(s));
-      lookup_grant[s] = grant_lookup & (grant_slot == SLOT_W'(s));
+      offer_level[s] = grant_held_fill ? slot_level[s] + 2'd1 : slot_lookups[s];
+      offer_key[s]   = pointer_key(offer_level[s], slot_vpn[s][35:9]);
+      offer_ways[s]  = slot_way_valid[s][offer_level[s]];
     end
   end
 
   // Operation of the granted slot
-  logic [1:0]              grant_level;
-  logic [1:0]              grant_way_valid;
-  logic [1:0]              fill_way;
-  logic                    replace_way;
+  logic [SLOT_W-1:0]      grant_slot;
+  logic [1:0]             grant_level;
+  logic [26:0]            grant_key;
+  logic [ASID_W-1:0]      grant_asid;
+  logic [PPN_W-1:0]       grant_table;
+  logic [1:0]             grant_way_valid;
+  logic [1:0]             fill_way;
+  logic                   replace_way;
 
-  assign grant_level     = grant_fill ? slot_level[grant_slot] + 2'd1 : slot_lookups[grant_slot] + 2'd1;
-  assign grant_way_valid = slot_way_valid[grant_slot][grant_level];
+  always_comb begin
+    grant_slot      = '0;
+    grant_level     = '0;
+    grant_key       = '0;
+    grant_asid      = '0;
+    grant_table     = '0;
+    grant_way_valid = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      grant_slot      = grant_slot      | (SLOT_W'(s) & {SLOT_W{grant_held[s]}});
+      grant_level     = grant_level     | (offer_level[s] & {2{grant_held[s]}});
+      grant_key       = grant_key       | (offer_key[s] & {27{grant_held[s]}});
+      grant_asid      = grant_asid      | (slot_asid[s] & {ASID_W{grant_held[s]}});
+      grant_table     = grant_table     | (slot_table[s] & {PPN_W{grant_held[s]}});
+      grant_way_valid = grant_way_valid | (offer_ways[s] & {2{grant_held[s]}});
+    end
+  end
 
   always_comb begin
     if (!grant_way_valid[0]) begin
@@ -241,7 +298,7 @@ module pwb_walker
       port_entry_enable <= 2'b00;
       port_write        <= 1'b1;
       port_lookup       <= 1'b0;
-    end else if (grant_fill) begin
+    end else if (grant_held_fill) begin
       port_tag_enable   <= fill_way;
       port_entry_enable <= fill_way;
       port_write        <= 1'b1;
@@ -250,27 +307,23 @@ module pwb_walker
         replace_way <= ~replace_way;
       end
     end else begin
-      port_tag_enable   <= {2{grant_lookup}};
-      port_entry_enable <= {2{grant_lookup}};
+      port_tag_enable   <= {2{grant_held_lookup}};
+      port_entry_enable <= {2{grant_held_lookup}};
       port_write        <= 1'b0;
-      port_lookup       <= grant_lookup;
+      port_lookup       <= grant_held_lookup;
     end
   end
 
   // For a lookup the tag data register holds the word to compare against.
-  logic [26:0] grant_key;
-
-  assign grant_key = pointer_key(grant_level, slot_vpn[grant_slot][35:9]);
-
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       port_address  <= sweep_index;
       port_tag_data <= '0;
     end else begin
       port_address  <= grant_key[7:0];
-      port_tag_data <= {1'b1, grant_level, slot_asid[grant_slot], grant_key[26:8]};
+      port_tag_data <= {1'b1, grant_level, grant_asid, grant_key[26:8]};
     end
-    port_entry_data <= slot_table[grant_slot];
+    port_entry_data <= grant_table;
     port_slot       <= grant_slot;
     port_level      <= grant_level;
   end
@@ -302,11 +355,35 @@ module pwb_walker
   // Lookup result
   // ========================================================================
 
+  logic                   read_valid;
+  logic [SLOT_W-1:0]      read_slot;
+  logic [1:0]             read_level;
+  logic [TAG_BITS-1:0]    read_tag;
+  logic [1:0]             read_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= port_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot  <= port_slot;
+    read_level <= port_level;
+    read_tag   <= port_tag_data;
+  end
+
+  assign read_hit[0] = tag_read[0] == read_tag;
+  assign read_hit[1] = tag_read[1] == read_tag;
+
+  // The compare is registered before it reaches the slots, because the
+  // macro output time leaves too little of the cycle for the slot fan-out.
   logic                   result_valid;
   logic [SLOT_W-1:0]      result_slot;
   logic [1:0]             result_level;
-  logic [TAG_BITS-1:0]    result_tag;
-  logic [1:0]             result_hit;
+  logic                   result_hit;
   logic [1:0]             result_way_valid;
   logic [PPN_W-1:0]       result_pointer;
   logic                   result_done;
@@ -315,39 +392,41 @@ module pwb_walker
     if (reset) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= port_lookup;
+      result_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_slot  <= port_slot;
-    result_level <= port_level;
-    result_tag   <= port_tag_data;
+    result_slot         <= read_slot;
+    result_level        <= read_level;
+    result_hit          <= |read_hit;
+    result_way_valid[0] <= tag_read[0][TAG_BITS-1];
+    result_way_valid[1] <= tag_read[1][TAG_BITS-1];
+    result_pointer      <= read_hit[0] ? entry_read[0][PPN_W-1:0] : entry_read[1][PPN_W-1:0];
   end
 
-  assign result_hit[0]       = tag_read[0] == result_tag;
-  assign result_hit[1]       = tag_read[1] == result_tag;
-  assign result_way_valid[0] = tag_read[0][TAG_BITS-1];
-  assign result_way_valid[1] = tag_read[1][TAG_BITS-1];
-  assign result_pointer      = result_hit[0] ? entry_read[0][PPN_W-1:0] : entry_read[1][PPN_W-1:0];
-  assign result_done         = |result_hit | (result_level == 2'd3);
+  assign result_done = result_hit | (result_level == 2'd3);
 
-  // A slot leaves lookup on its first hit, so the results of its deeper
-  // lookups still in the port pipeline are dropped by the state check.
+  // A slot leaves lookup on its first hit, and the results of its deeper
+  // lookups still in the port pipeline are dropped by the state check. The
+  // last of them arrives three cycles later, and a slot needs at least four
+  // (L2 request, response, release, new allocation) to be in lookup again.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       lookup_result[s] = result_valid & (result_slot == SLOT_W'(s)) & (slot_state[s] == SLOT_LOOKUP);
     end
   end
 
-  assign event_pwc_hits = |lookup_result & |result_hit;
+  assign event_pwc_hits = |lookup_result & result_hit;
 
   // ========================================================================
   // L2 request arbiter and port register
   // ========================================================================
 
   logic [SLOTS-1:0]       l2_request;
-  logic [SLOT_W-1:0]      l2_last;
+  logic [SLOTS-1:0]       l2_after;
+  logic [SLOTS-1:0]       l2_masked;
+  logic [SLOTS-1:0]       l2_onehot;
   logic [SLOT_W-1:0]      l2_pick;
   logic                   l2_pick_valid;
   logic [PA_W-1:0]        l2_pick_addr;
@@ -362,33 +441,30 @@ module pwb_walker
     end
   end
 
-  // Round robin from the slot after the last grant
-  always_comb begin
-    l2_pick = l2_last;
-    for (int offset = SLOTS; offset >= 1; offset--) begin
-      if (l2_request[SLOT_W'(l2_last + SLOT_W'(offset))]) begin
-        l2_pick = SLOT_W'(l2_last + SLOT_W'(offset));
-      end
-    end
-  end
+  // Round robin: the lowest request above the last grant, else the lowest
+  assign l2_masked = l2_request & l2_after;
+  assign l2_onehot = |l2_masked ? l2_masked & (~l2_masked + SLOTS'(1)) : l2_request & (~l2_request + SLOTS'(1));
 
   // A new grant waits while the skid register is full, so the slots never
   // see l2_req_ready, which arrives late from outside.
   assign l2_pick_valid = |l2_request & ~skid_valid;
-  assign l2_pick_addr  = {slot_table[l2_pick], table_index(slot_level[l2_pick], slot_vpn[l2_pick]), 3'b000};
   assign output_free   = ~l2_req_valid | l2_req_ready;
+  assign l2_grant      = l2_onehot & {SLOTS{~skid_valid}};
 
   always_comb begin
+    l2_pick      = '0;
+    l2_pick_addr = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      l2_grant[s] = l2_pick_valid & (l2_pick == SLOT_W'(s));
+      l2_pick      = l2_pick | (SLOT_W'(s) & {SLOT_W{l2_onehot[s]}});
+      l2_pick_addr = l2_pick_addr | ({slot_table[s], table_index(slot_level[s], slot_vpn[s]), 3'b000} & {PA_W{l2_onehot[s]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      l2_last <= '0;
+      l2_after <= '0;
     end else if (l2_pick_valid) begin
-      l2_last <= l2_pick;
+      l2_after <= ~((l2_onehot << 1) - SLOTS'(1));
     end
   end
 
@@ -608,7 +684,7 @@ module pwb_walker
 
       if (lookup_result[s]) begin
         way_valid[result_level] <= result_way_valid;
-        if (|result_hit) begin
+        if (result_hit) begin
           table_ppn <= result_pointer;
           level     <= result_level - 2'd1;
         end
