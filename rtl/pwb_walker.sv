@@ -107,7 +107,7 @@ module pwb_walker
   logic [PPN_W-1:0]        slot_table       [SLOTS];
   logic [1:0]              slot_level       [SLOTS];
   logic [1:0]              slot_lookups     [SLOTS];
-  logic [1:0]              slot_way_valid   [SLOTS][1:3];
+  logic [3:1][1:0]         slot_way_valid   [SLOTS];
 
   // Per-slot events of this cycle
   logic [SLOTS-1:0]        allocate;
@@ -606,8 +606,10 @@ module pwb_walker
       end else begin
         case (slot_state[s])
           SLOT_FREE: begin
-            if (allocate[s]) begin
-              slot_state[s] <= cfg_cache_enable ? SLOT_LOOKUP : SLOT_REQUEST;
+            if (allocate[s] && cfg_cache_enable) begin
+              slot_state[s] <= SLOT_LOOKUP;
+            end else if (allocate[s]) begin
+              slot_state[s] <= SLOT_REQUEST;
             end
           end
           SLOT_LOOKUP: begin
@@ -665,7 +667,7 @@ module pwb_walker
     logic [PPN_W-1:0]       table_ppn;
     logic [1:0]             level;
     logic [1:0]             lookups;
-    logic [1:0]             way_valid [1:3];
+    logic [3:1][1:0]        way_valid;
 
     always_ff @(posedge slot_clk[s]) begin
       if (allocate[s]) begin
