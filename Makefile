@@ -1,0 +1,126 @@
+# ==========================================================================
+# Makefile  -  pwb flow stages, sign-off runs and CI
+# ==========================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL        := /usr/bin/env bash
+.SHELLFLAGS  := -euo pipefail -c
+
+FLOW_DIR     = build/flow
+RESULTS      = $(FLOW_DIR)/results/asap7/pwb/base
+STAMPS       = $(FLOW_DIR)/stamps
+APPROVED     = $(FLOW_DIR)/approved
+
+# The platform sets its own DONT_USE_CELLS after the design's config, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       DONT_USE_CELLS="$$(cat $(CURDIR)/$(APPROVED)/dont_use.txt) DFFHQx4_ASAP7_75t_*"
+
+# ==========================================================================
+# Stage inputs
+# ==========================================================================
+
+RTL              = $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS     = flow/config.mk $(RTL) constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
+FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/floorplan/*.tcl flow/floorplan/*.py)
+PLACE_INPUTS     = $(wildcard flow/*.tcl)
+
+# A stage runs again when the content of its inputs, or the stage before it,
+# has changed. ORFS alone would compare dates, which a fresh checkout resets.
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets
+define run_stage
+hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); } | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null || true)" ]; then \
+  echo "$(1): inputs unchanged since the last run"; \
+else \
+  rm -f $(STAMPS)/$(1).sha; \
+  $(ORFS) $(4); \
+  mkdir -p $(STAMPS); \
+  echo "$$hash" > $(STAMPS)/$(1).sha; \
+fi
+endef
+
+# ==========================================================================
+# Approved cells
+# ==========================================================================
+
+.PHONY: approved
+approved: $(APPROVED)/dont_use.txt
+
+$(APPROVED)/dont_use.txt: scripts/approved_cells.py
+	python3 scripts/approved_cells.py derive --out $(APPROVED)
+
+# ==========================================================================
+# Flow stages
+# ==========================================================================
+
+.PHONY: synth floorplan place
+synth: approved
+	@$(call run_stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	@$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+
+place: floorplan
+	@$(call run_stage,place,floorplan,$(PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+.PHONY: cts route final
+cts: place
+	@$(call run_stage,cts,place,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+
+route: cts
+	@$(call run_stage,route,cts,$(PLACE_INPUTS),do-route)
+
+final: route
+	@$(call run_stage,final,route,$(PLACE_INPUTS),do-finish)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+SIGNOFF = signoff run signoff/pwb.toml -j 4
+
+.PHONY: lock bench early signoff
+lock:
+	if [ -d ../shared/lock ]; then rsync -rl --exclude pending ../shared/lock/ . && chmod u+w signoff; fi
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+early:
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+signoff: final
+	$(SIGNOFF)
+
+# ==========================================================================
+# Models, outside CI
+# ==========================================================================
+
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# ==========================================================================
+# CI
+# ==========================================================================
+
+CI_STEPS = bench place early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

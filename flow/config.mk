@@ -1,0 +1,54 @@
+# ==========================================================================
+# config.mk  -  OpenROAD flow settings for pwb
+# ==========================================================================
+
+PWB_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/..)
+
+# ==========================================================================
+# Design and platform
+# ==========================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = pwb
+export DESIGN_NICKNAME = pwb
+export WORK_HOME       = $(PWB_ROOT)/build/flow
+export NUM_CORES       = 8
+
+export ASAP7_USE_VT    = LVT RVT
+
+export MACRO_NAMES     = fakeregfile_128x64 fakeram7_256x34 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# The fakeregfile has no GDS view, and the merge stops without this
+export GDS_ALLOW_EMPTY = fake.*
+
+# ==========================================================================
+# Corners
+# ==========================================================================
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# rtl/macros and rtl/sim hold simulation models and are left out
+export VERILOG_FILES           = $(PWB_ROOT)/rtl/pwb_pkg.sv \
+                                 $(filter-out %/pwb_pkg.sv,$(sort $(wildcard $(PWB_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1176
+
+# The stock adder map uses HAxp5, which is off the approved list, and maps
+# slower than ABC's own adders at this period
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+export SDC_FILE                = $(PWB_ROOT)/constraints/pwb_func.sdc
+export PWB_SDC                 = $(SDC_FILE)
+export PWB_SCAN_FREE           = 1

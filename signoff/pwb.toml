@@ -1,0 +1,78 @@
+# ==========================================================================
+# pwb.toml  -  sign-off configuration of the pwb block
+# ==========================================================================
+
+include = "signoff/pwb.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/pwb/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/pwb/base/6_final.odb"
+gds   = "build/flow/results/asap7/pwb/base/6_final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwb_shift.sdc"]
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "clk-domain reset pin, asynchronous to clk, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+modes  = ["func"]
+reason = "APB reset pin, asynchronous to apb_clk, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "shift mode bypasses both reset synchronizers, and the pins are held during shift"
+
+# ==========================================================================
+# Scan, added by the flow
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis, and function mode holds the scan pins low"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+[power]
+workload = "test=workload"
