@@ -68,8 +68,7 @@ module pwb_walker
   // Cache key helpers
   // ========================================================================
 
-  // Cache key of the pointer read at a level (1 to 3): set index in the
-  // low 8 bits, tag bits above
+  // Pointer key by level, set index in bits 7:0
   function automatic logic [26:0] pointer_key(input logic [1:0]  level,
                                               input logic [26:0] upper_vpn);
     case (level)
@@ -147,10 +146,8 @@ module pwb_walker
     end
   end
 
-  // Both compares come from registered state, so only the accept of this
-  // cycle selects between them. A slot that frees counts as busy for one
-  // more cycle, and the limit is at most 8, so a count below it also means
-  // a free slot.
+  // Ready is a flop, so a freed slot counts as busy for one more cycle.
+  // With the limit at most 8, a count below it also means a free slot.
   assign below_limit       = busy_count < cfg_walk_limit;
   assign below_limit_after = busy_count + 4'd1 < cfg_walk_limit;
 
@@ -202,11 +199,9 @@ module pwb_walker
   assign fill_grant   = grant_onehot & {SLOTS{grant_fill}};
   assign lookup_grant = grant_onehot & {SLOTS{grant_lookup}};
 
-  // The grant is registered, and the payload of the granted slot is read
-  // in the next cycle, because the one-hot grant fans out to every payload
-  // bit. A lookup grant has already counted the lookup, and a fill grant
-  // leaves the level alone until the next L2 response, so the payload
-  // still describes the granted operation.
+  // The grant is registered and selects the slot words one cycle later,
+  // because it fans out to every payload bit. The payload still describes
+  // the granted operation then, with the lookup count already advanced.
   logic [SLOTS-1:0]       grant_held;
   logic                   grant_held_fill;
   logic                   grant_held_lookup;
@@ -314,7 +309,7 @@ module pwb_walker
     end
   end
 
-  // For a lookup the tag data register holds the word to compare against.
+  // A lookup keeps its compare word in the tag data register.
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       port_address  <= sweep_index;
@@ -585,7 +580,7 @@ module pwb_walker
     end
   end
 
-  // A superpage leaf takes its low PPN bits from the VPN.
+  // Superpage PPN from the VPN
   always_ff @(posedge clk) begin
     walk_done_entry <= slot_entry[response_id];
     walk_done_ppn   <= {pte_ppn[39:27], (pte_ppn[26:0] & ~superpage_mask) | (pte_vpn[26:0] & superpage_mask)};
