@@ -291,7 +291,7 @@ C3_FIX                 flush and A        beat accepted after a flush bound to a
 R2_FIX                 stale entries      beats wait forever                            ``+test=flush``
 FLUSH_WAITS_FOR_WALKS  flush and walks    translation read before a flush written       ``+test=flush``
                                           after it
-L2_RESET_WITH_BLOCK    reset and L2       response for a slot with no outstanding       ``+test=reset``
+L2_RESET_WITH_BLOCK    reset and L2       response for a slot with no outstanding       ``+test=reset_clk``
                                           read
 =====================  =================  ============================================  ===================
 
@@ -371,6 +371,6 @@ An entry is allocated and slot 1 sends its read, which the L2 side accepts.
 reset and leaves reset while the L2 side keeps the read. The L2 side then
 answers with ``l2_rsp_id`` 1, for a slot that has no outstanding read. Had
 slot 1 started a new walk first, the old data would have been taken as the
-answer. The testbench run ``+test=reset`` asserts ``rst_n`` with reads
+answer. The testbench run ``+test=reset_clk`` asserts ``rst_n`` with reads
 outstanding, with its L2 model reset by ``rst_n`` as the integration requires,
 and checks that no response crosses the reset.

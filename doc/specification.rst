@@ -619,6 +619,26 @@ replacement and release) and the walker's L2 protocol are model-checked in
 Murphi. The models, what they check and leave out, and the decisions taken
 while writing them are described in doc/model_checking.rst.
 
+Writing the models settled the rules below, which the RTL follows. The
+models and their counterexamples are described in doc/model_checking.rst.
+
+* The victim list is loaded every cycle from the table as it stands before
+  that cycle's writes, free entries first, then translated or stale entries
+  that are not in use, each group by ascending entry number.
+* A excludes the entries that its own beat hits and every entry that the
+  previous A beat hit or allocated. Excluding only the allocated entries is
+  not enough.
+* A stalled beat writes nothing. When release clears ``in_use`` of an entry
+  that A writes in the same cycle, A's write wins.
+* A pending entry is never a victim, so a walk result never meets a
+  replacement of its entry.
+* A flush waits until P, A and every earlier stage are empty, no entry is
+  pending and no walker slot holds a result. A beat accepted in the cycle of
+  the flush request still belongs to the old translations.
+* The L2 side must drop every accepted read and undelivered response before
+  the block's ports open after ``rst_n``, because a late response cannot be
+  told from the answer to a new read with the same id.
+
 11 Sign-off
 ===========
 
