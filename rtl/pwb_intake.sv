@@ -178,7 +178,7 @@ module pwb_intake
                     & (credits_next < CREDIT_W'(PARK_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (port_reset || reset) begin
+    if (port_reset) begin
       intake_ready <= 1'b0;
     end else begin
       intake_ready <= ready_next;

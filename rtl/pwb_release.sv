@@ -167,7 +167,7 @@ module pwb_release
   end
 
   always_ff @(posedge clk) begin
-    if (port_reset || reset) begin
+    if (port_reset) begin
       release_valid <= 1'b0;
     end else if (release_space) begin
       release_valid <= head_ready;

@@ -22,8 +22,9 @@ module pwb_reset_sync (
     third_stage  <= second_stage;
   end
 
-  // Shift mode bypass
-  assign port_reset = scan_mode ? ~raw_reset_n : second_stage;
+  // The port reset covers both stages, so ports close one cycle before the
+  // logic enters reset and open only once it has left.
+  assign port_reset = scan_mode ? ~raw_reset_n : (second_stage | third_stage);
   assign reset      = scan_mode ? ~raw_reset_n : third_stage;
 
 endmodule
