@@ -17,7 +17,7 @@ APPROVED     = $(FLOW_DIR)/approved
 # list goes on the command line. DFFHQx4 has no scan twin.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       DONT_USE_CELLS="$$(cat $(CURDIR)/$(APPROVED)/dont_use.txt) DFFHQx4_ASAP7_75t_*"
+       DONT_USE_CELLS="$$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_*"
 
 # ==========================================================================
 # Stage inputs
@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RTL              = $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS     = flow/config.mk $(RTL) constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
-FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/floorplan/*.tcl flow/floorplan/*.py)
+FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/floorplan/*.tcl) build/floorplan/outline.mk
 PLACE_INPUTS     = $(wildcard flow/*.tcl)
 
 # A stage runs again when the content of its inputs, or the stage before it,
@@ -62,6 +62,7 @@ synth: approved
 	@$(call run_stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
+	python3 flow/floorplan/outline.py
 	@$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
 
 place: floorplan
@@ -95,6 +96,22 @@ early:
 
 signoff: final
 	$(SIGNOFF)
+
+# ==========================================================================
+# Timing triage
+# ==========================================================================
+
+TIMING_DB ?= $(RESULTS)/3_3_place_gp.odb
+TIMING    = build/flow/timing
+
+.PHONY: timing
+timing:
+	mkdir -p $(TIMING)
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode TIMING_DB=$(TIMING_DB) TIMING_OUT=$(TIMING) PWB_ROOT=$(CURDIR) \
+	    openroad -no_init -no_splash -threads 4 -exit flow/timing_report.tcl > $(TIMING)/$$mode.log 2>&1; \
+	done
+	python3 flow/timing_triage.py $(TIMING) | tee $(TIMING)/triage.md
 
 # ==========================================================================
 # Models, outside CI

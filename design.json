@@ -52,7 +52,7 @@
   "model": "model/pwb_ref.py",
   "macros": ["fakeregfile_128x64", "fakeram7_256x34", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pwb_func.sdc", "constraints/pwb_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pwb_func.sdc"]},
   "goal": {"figure": "bench_intake_elements_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -97,6 +97,11 @@ set_output_delay {*}$apb_clk_arrival -min 0   [get_ports {scan_out[7]}]
 # Asynchronous resets
 # ==========================================================================
 
+# The zero input delays only give the timer a start on each pin. The
+# maximum delays below replace the check against that clock.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
+
 # rst_n is asynchronous to clk and enters through a two-flop synchronizer.
 # The bound keeps the pin's spread within one clk period, and hold is
 # meaningless on an asynchronous input.

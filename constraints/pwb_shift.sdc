@@ -71,6 +71,11 @@ set_output_delay {*}$apb_clk_arrival -min 0    $apb_clk_outputs
 # Asynchronous resets
 # ==========================================================================
 
+# The zero input delays only give the timer a start on each pin. The
+# maximum delays below replace the check against that clock.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]
+
 # rst_n is asynchronous to clk. With the synchronizers bypassed it reaches
 # every clk-domain reset directly, and the bound keeps that spread within
 # 1176 ps. Hold is meaningless on an asynchronous input.

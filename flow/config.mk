@@ -2,7 +2,7 @@
 # config.mk  -  OpenROAD flow settings for pwb
 # ==========================================================================
 
-PWB_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/..)
+export PWB_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/..)
 
 # ==========================================================================
 # Design and platform
@@ -52,3 +52,33 @@ export SYNTH_ARGS              = -noabc
 export SDC_FILE                = $(PWB_ROOT)/constraints/pwb_func.sdc
 export PWB_SDC                 = $(SDC_FILE)
 export PWB_SCAN_FREE           = 1
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# flow/floorplan/outline.py writes the die and core from the synthesized area
+-include $(PWB_ROOT)/build/floorplan/outline.mk
+
+export PRE_FLOORPLAN_TCL       = $(PWB_ROOT)/flow/dont_use.tcl
+export POST_FLOORPLAN_TCL      = $(PWB_ROOT)/flow/scan_insert.tcl
+export IO_CONSTRAINTS          = $(PWB_ROOT)/flow/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL     = $(PWB_ROOT)/flow/floorplan/macros.tcl
+export TAPCELL_TCL             = $(PWB_ROOT)/flow/floorplan/tapcell.tcl
+export PDN_TCL                 = $(PWB_ROOT)/flow/floorplan/pdn.tcl
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY           = 0.60
+export POST_GLOBAL_PLACE_TCL   = $(PWB_ROOT)/flow/global_place_post.tcl
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Timing is repaired in the hook, after the port budgets are measured from
+# the built tree
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(PWB_ROOT)/flow/cts_post.tcl

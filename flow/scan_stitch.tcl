@@ -1,0 +1,131 @@
+# ==========================================================================
+# scan_stitch.tcl  -  eight scan chains ordered by placed location
+# ==========================================================================
+
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Clock domain of each scan flop
+# ==========================================================================
+
+# Walks from a clock pin back through clock gates and buffers to the port
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set domains [dict create clk {} apb_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [scan_clock_port [$inst findITerm CLK]]
+  if {![dict exists $domains $port]} {
+    error "scan_stitch: [$inst getName] is clocked from '$port'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $port [list $x $y $inst]
+}
+
+# ==========================================================================
+# Chain order
+# ==========================================================================
+
+# Flops are cut into columns of equal count from west to east, one column a
+# chain. Each chain runs north up the west half of its column and south down
+# the east half, so both of its ends lie near the scan pins on the south edge.
+proc scan_columns {flops count} {
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last  [expr {($chain + 1) * $total / $count - 1}]
+    set column [lrange $flops $first $last]
+    set middle [expr {[llength $column] / 2}]
+    set up     [lsort -integer -index 1 [lrange $column 0 [expr {$middle - 1}]]]
+    set down   [lsort -integer -decreasing -index 1 [lrange $column $middle end]]
+    lappend chains [concat $up $down]
+  }
+  return $chains
+}
+
+set chains [concat [scan_columns [dict get $domains clk] 7] [scan_columns [dict get $domains apb_clk] 1]]
+
+# ==========================================================================
+# Stitching
+# ==========================================================================
+
+set chain 0
+foreach flops $chains {
+  if {[llength $flops] == 0} {
+    error "scan_stitch: chain $chain has no flop"
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan_stitch: no scan_in or scan_out port for chain $chain"
+  }
+
+  set previous [$scan_in getNet]
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties scan_out low through a buffer and a tie cell, which are
+  # removed with their nets once nothing else reads them
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  set unread [list $old_net]
+  while {[llength $unread]} {
+    set net [lindex $unread 0]
+    set unread [lrange $unread 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        lappend unread [$term getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+
+  puts "scan_stitch: chain $chain holds [llength $flops] flops"
+  incr chain
+}
