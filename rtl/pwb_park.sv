@@ -39,6 +39,7 @@ module pwb_park
   // the read be issued without looking at head_take.
   localparam int BUFFERED = 3;
 
+  park_word_t [LANES-1:0]     alloc_word;
   park_word_t [LANES-1:0]     write_word;
   logic                       write_valid;
   logic [PARK_ADDR_W-1:0]     write_address;
@@ -76,21 +77,23 @@ module pwb_park
     end
   end
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_word
+    assign alloc_word[lane].valid       = alloc_element_valid[lane];
+    assign alloc_word[lane].index       = alloc_index[INDEX_W*lane +: INDEX_W];
+    assign alloc_word[lane].offset      = alloc_offset[OFFSET_W*lane +: OFFSET_W];
+    assign alloc_word[lane].entry       = alloc_elem_entry[ENTRY_NUM_W*lane +: ENTRY_NUM_W];
+    assign alloc_word[lane].tag         = alloc_tag[TAG_W*lane +: TAG_W];
+    assign alloc_word[lane].first_fault = alloc_first_fault[lane];
+    assign alloc_word[lane].last        = alloc_last[lane];
+    assign alloc_word[lane].user        = alloc_user;
+    assign alloc_word[lane].sum         = alloc_sum;
+    assign alloc_word[lane].mxr         = alloc_mxr;
+  end
+
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       write_address <= alloc_seq[PARK_ADDR_W-1:0];
-      for (int lane = 0; lane < LANES; lane++) begin
-        write_word[lane].valid       <= alloc_element_valid[lane];
-        write_word[lane].index       <= alloc_index[INDEX_W*lane +: INDEX_W];
-        write_word[lane].offset      <= alloc_offset[OFFSET_W*lane +: OFFSET_W];
-        write_word[lane].entry       <= alloc_elem_entry[ENTRY_NUM_W*lane +: ENTRY_NUM_W];
-        write_word[lane].tag         <= alloc_tag[TAG_W*lane +: TAG_W];
-        write_word[lane].first_fault <= alloc_first_fault[lane];
-        write_word[lane].last        <= alloc_last[lane];
-        write_word[lane].user        <= alloc_user;
-        write_word[lane].sum         <= alloc_sum;
-        write_word[lane].mxr         <= alloc_mxr;
-      end
+      write_word    <= alloc_word;
     end
   end
 

@@ -103,8 +103,8 @@ module pwb_release
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       flag_before[lane] = gather_flag[word[lane].tag];
-      for (int lower = 0; lower < lane; lower++) begin
-        if (word[lower].tag == word[lane].tag && (word[lower].last || flag_set[lower])) begin
+      for (int lower = 0; lower < LANES; lower++) begin
+        if (lower < lane && word[lower].tag == word[lane].tag && (word[lower].last || flag_set[lower])) begin
           flag_before[lane] = ~word[lower].last;
         end
       end
