@@ -122,18 +122,102 @@ module pwb_merge_table
   logic                      a_valid;
   logic [SLOTS-1:0]          a_page_valid;
   logic [VPN_W-1:0]          a_page_vpn    [SLOTS];
-  logic [SLOTS-1:0]          a_table_hit;
+  logic [SLOTS-1:0]          a_miss;
   logic [ENTRY_NUM_W-1:0]    a_hit_entry   [SLOTS];
   logic [SLOTS-1:0]          a_bypass;
   logic [SLOT_W-1:0]         a_bypass_slot [SLOTS];
   logic [ENTRIES-1:0]        a_own_hit;
   logic [ASID_W-1:0]         a_asid;
   logic [PPN_W-1:0]          a_root;
+  logic [SEQ_W-1:0]          a_seq;
   logic [LANES*SLOT_W-1:0]   a_elem_slot;
+  logic [LANES-1:0]          a_element_valid;
+  logic [LANES*OFFSET_W-1:0] a_offset;
+  logic [LANES*INDEX_W-1:0]  a_index;
+  logic [LANES*TAG_W-1:0]    a_tag;
+  logic [LANES-1:0]          a_first_fault;
+  logic [LANES-1:0]          a_last;
+  logic                      a_user;
+  logic                      a_sum;
+  logic                      a_mxr;
 
-  // Beat that left A as the current one entered
-  logic [ENTRIES-1:0]        previous_alloc;
+  // Victim list, registered from the table flags of the previous cycle
+  logic [ENTRIES-1:0]        candidate;
+  count_t                    candidate_rank [ENTRIES];
+  count_t                    candidate_count;
+  logic                      allocated_last;
+
+  // Entry of each page of the beat that left A as the current one entered
   logic [ENTRY_NUM_W-1:0]    previous_entry [SLOTS];
+
+  // A outcome used by P in the same cycle
+  logic [ENTRIES-1:0]        replace;
+  logic                      stall_raw;
+
+  // ==========================================================================
+  // Victim list
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]        reusable;
+  count_t                    free_count;
+  count_t                    prefix [LEVELS+1][ENTRIES];
+  count_t                    rank_next [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      reusable[e] = entry_valid[e] && !entry_pending[e] && !entry_in_use[e];
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      free_count[k] = (k < ENTRIES) ? !entry_valid[ENTRIES-1-k] : 1'b0;
+    end
+  end
+
+  // Parallel prefix count of reusable entries, seeded with the free count so
+  // that every free entry ranks ahead of every reusable one.
+  always_comb begin
+    prefix[0][0] = count_add(free_count, count_t'(reusable[0]));
+    for (int e = 1; e < ENTRIES; e++) begin
+      prefix[0][e] = count_t'(reusable[e]);
+    end
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if ((e >> (level - 1)) % 2 == 1) begin
+          prefix[level][e] = count_add(prefix[level-1][e], prefix[level-1][((e >> (level - 1)) << (level - 1)) - 1]);
+        end else begin
+          prefix[level][e] = prefix[level-1][e];
+        end
+      end
+    end
+  end
+
+  // Free entries sit above the valid ones, so a free entry ranks by its
+  // distance from the lowest free entry.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid[e]) begin
+        rank_next[e] = (e == 0) ? free_count : prefix[LEVELS][(e == 0) ? 0 : e - 1];
+      end else begin
+        for (int k = 0; k < SLOTS; k++) begin
+          rank_next[e][k] = (e - k - 1 >= 0) ? !entry_valid[(e - k - 1 >= 0) ? e - k - 1 : 0] : 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate      <= '0;
+      allocated_last <= 1'b0;
+    end else begin
+      candidate      <= ~entry_valid | reusable;
+      allocated_last <= |allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_rank  <= rank_next;
+    candidate_count <= prefix[LEVELS][ENTRIES-1];
+  end
 
   // ==========================================================================
   // Stage P: probe
@@ -142,11 +226,13 @@ module pwb_merge_table
   logic [VPN_W-1:0]          probe_vpn [SLOTS];
   logic [ENTRIES-1:0]        probe_enable;
   logic [ENTRIES-1:0]        probe_match [SLOTS];
+  logic [ENTRIES-1:0]        probe_kept [SLOTS];
   logic [SLOTS-1:0]          probe_hit;
   logic [ENTRY_NUM_W-1:0]    probe_entry [SLOTS];
   logic [ENTRIES-1:0]        probe_own_hit;
   logic [SLOTS-1:0]          probe_bypass;
   logic [SLOT_W-1:0]         probe_bypass_slot [SLOTS];
+  logic [SLOTS-1:0]          probe_miss;
   logic                      bypass_asid_equal;
 
   // ASID and state once per entry
@@ -156,7 +242,7 @@ module pwb_merge_table
     end
   end
 
-  // Page compares against the table
+  // A hit on an entry that A replaces in this cycle counts as a miss
   always_comb begin
     probe_own_hit = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -168,7 +254,8 @@ module pwb_merge_table
           probe_entry[s] = probe_entry[s] | ENTRY_NUM_W'(e);
         end
       end
-      probe_hit[s] = |probe_match[s];
+      probe_kept[s] = probe_match[s] & ~replace;
+      probe_hit[s] = |probe_kept[s];
       probe_own_hit = probe_own_hit | probe_match[s];
     end
   end
@@ -187,22 +274,12 @@ module pwb_merge_table
         end
       end
     end
+    probe_miss = sort_page_valid & ~probe_bypass & ~probe_hit;
   end
 
   // ==========================================================================
   // Stage A register
   // ==========================================================================
-
-  logic [SEQ_W-1:0]          a_seq;
-  logic [LANES-1:0]          a_element_valid;
-  logic [LANES*OFFSET_W-1:0] a_offset;
-  logic [LANES*INDEX_W-1:0]  a_index;
-  logic [LANES*TAG_W-1:0]    a_tag;
-  logic [LANES-1:0]          a_first_fault;
-  logic [LANES-1:0]          a_last;
-  logic                      a_user;
-  logic                      a_sum;
-  logic                      a_mxr;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -215,12 +292,12 @@ module pwb_merge_table
   always_ff @(posedge clk) begin
     if (!stall) begin
       a_page_valid    <= sort_page_valid & {SLOTS{sort_valid}};
+      a_miss          <= probe_miss & {SLOTS{sort_valid}};
       a_page_vpn      <= probe_vpn;
-      a_table_hit     <= probe_hit;
       a_hit_entry     <= probe_entry;
       a_bypass        <= probe_bypass;
       a_bypass_slot   <= probe_bypass_slot;
-      a_own_hit       <= probe_own_hit;
+      a_own_hit       <= probe_own_hit & {ENTRIES{sort_valid}};
       a_asid          <= sort_asid;
       a_root          <= sort_root;
       a_seq           <= sort_seq;
@@ -238,107 +315,41 @@ module pwb_merge_table
   end
 
   // ==========================================================================
-  // Stage A: misses
+  // Stage A: victims and stall
   // ==========================================================================
 
-  logic [SLOTS-1:0]          hit_replaced;
-  logic [SLOTS-1:0]          hit_kept;
-  logic [SLOTS-1:0]          miss;
-  logic [SLOT_W-1:0]         miss_rank [SLOTS];
   count_t                    miss_count;
-
-  // A table hit on an entry that the previous beat replaced is a miss
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      hit_replaced[s] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (a_hit_entry[s] == ENTRY_NUM_W'(e) && previous_alloc[e]) begin
-          hit_replaced[s] = 1'b1;
-        end
-      end
-    end
-    hit_kept = a_table_hit & ~hit_replaced;
-    miss = a_page_valid & ~a_bypass & ~hit_kept;
-  end
+  logic [SLOT_W-1:0]         miss_rank [SLOTS];
+  logic [SLOTS-1:0]          victim_rank [ENTRIES];
+  logic                      own_hit_conflict;
 
   always_comb begin
     miss_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
       miss_rank[s] = '0;
       for (int j = 0; j < s; j++) begin
-        miss_rank[s] = miss_rank[s] + SLOT_W'(miss[j]);
+        miss_rank[s] = miss_rank[s] + SLOT_W'(a_miss[j]);
       end
-      miss_count = count_add(miss_count, count_t'(miss[s]));
+      miss_count = count_add(miss_count, count_t'(a_miss[s]));
     end
   end
 
-  // ==========================================================================
-  // Stage A: victim candidates
-  // ==========================================================================
-
-  // Candidates come from the flags registered at the end of the previous
-  // cycle, which already hold that cycle's allocations and hits as pending or
-  // in use. Entries hit by the beat in A are removed here.
-  logic [ENTRIES-1:0]        reusable;
-  logic [ENTRIES-1:0]        first_free;
-  count_t                    free_count;
-  count_t                    prefix [LEVELS+1][ENTRIES];
-  count_t                    reuse_before [ENTRIES];
-  count_t                    reuse_count;
-  count_t                    available;
-  count_t                    rank_code [ENTRIES];
-  logic [SLOTS-1:0]          victim_rank [ENTRIES];
-
+  // Miss of rank k takes the candidate of rank k
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      reusable[e] = entry_valid[e] && !entry_pending[e] && !entry_in_use[e] && !a_own_hit[e];
-      first_free[e] = !entry_valid[e] && (e == 0 || entry_valid[(e == 0) ? 0 : e - 1]);
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      free_count[k] = (k < ENTRIES) ? !entry_valid[ENTRIES-1-k] : 1'b0;
-    end
-  end
-
-  // Parallel prefix count of reusable entries below each entry
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      prefix[0][e] = count_t'(reusable[e]);
-    end
-    for (int level = 1; level <= LEVELS; level++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if ((e >> (level - 1)) % 2 == 1) begin
-          prefix[level][e] = count_add(prefix[level-1][e], prefix[level-1][((e >> (level - 1)) << (level - 1)) - 1]);
-        end else begin
-          prefix[level][e] = prefix[level-1][e];
-        end
-      end
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      reuse_before[e] = (e == 0) ? '0 : prefix[LEVELS][(e == 0) ? 0 : e - 1];
-    end
-    reuse_count = prefix[LEVELS][ENTRIES-1];
-    available = count_add(free_count, reuse_count);
-  end
-
-  // Rank of each entry in the victim order: free entries first, then reusable by index
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      rank_code[e] = count_add(free_count, reuse_before[e]);
       for (int k = 0; k < SLOTS; k++) begin
-        if (k > e) begin
-          victim_rank[e][k] = 1'b0;
-        end else begin
-          victim_rank[e][k] = first_free[e-k];
-        end
-        if (reusable[e] && (k == 0 || rank_code[e][(k == 0) ? 0 : k - 1]) && !rank_code[e][k]) begin
-          victim_rank[e][k] = 1'b1;
-        end
+        victim_rank[e][k] = candidate[e] && (k == 0 || candidate_rank[e][(k == 0) ? 0 : k - 1]) && !candidate_rank[e][k];
       end
+      replace[e] = |(victim_rank[e] & miss_count);
     end
   end
 
-  // Stall when the beat misses more pages than there are candidates
-  assign stall = a_valid && |(miss_count & ~available);
+  // The list predates the flags written at the end of the previous cycle.
+  // Rather than correct it, A waits one cycle when the previous beat
+  // allocated or when a victim is one of its own hits.
+  assign own_hit_conflict = |(replace & a_own_hit);
+  assign stall_raw        = |(miss_count & ~candidate_count) || own_hit_conflict || (allocated_last && miss_count[0]);
+  assign stall            = a_valid && stall_raw;
 
   // ==========================================================================
   // Stage A: allocation
@@ -351,8 +362,9 @@ module pwb_merge_table
   logic [VPN_W-1:0]          rank_vpn [SLOTS];
   logic [VPN_W-1:0]          allocate_vpn [ENTRIES];
   logic [ENTRY_NUM_W-1:0]    slot_entry [SLOTS];
+  logic [ENTRY_NUM_W-1:0]    early_entry [SLOTS];
 
-  assign advance = a_valid && !stall;
+  assign advance = a_valid && !stall_raw;
 
   // Victim entry and page of each miss rank
   always_comb begin
@@ -365,7 +377,7 @@ module pwb_merge_table
       end
       rank_vpn[k] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (miss[s] && miss_rank[s] == SLOT_W'(k)) begin
+        if (a_miss[s] && miss_rank[s] == SLOT_W'(k)) begin
           rank_vpn[k] = rank_vpn[k] | a_page_vpn[s];
         end
       end
@@ -374,7 +386,7 @@ module pwb_merge_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      allocate[e] = advance && |(victim_rank[e] & miss_count);
+      allocate[e] = advance && replace[e];
       allocate_vpn[e] = '0;
       for (int k = 0; k < SLOTS; k++) begin
         if (victim_rank[e][k]) begin
@@ -384,38 +396,23 @@ module pwb_merge_table
     end
   end
 
-  // Entry of each page: bypass, kept hit or victim
+  // Entry of each page: bypass, hit or victim
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (a_bypass[s]) begin
-        slot_entry[s] = previous_entry[a_bypass_slot[s]];
-      end else if (hit_kept[s]) begin
-        slot_entry[s] = a_hit_entry[s];
-      end else begin
-        slot_entry[s] = victim_entry[miss_rank[s]];
-      end
+      early_entry[s] = a_bypass[s] ? previous_entry[a_bypass_slot[s]] : a_hit_entry[s];
+      slot_entry[s] = a_miss[s] ? victim_entry[miss_rank[s]] : early_entry[s];
     end
   end
 
-  // Entries that the beat uses, for in-use and youngest sequence
+  // Bypassed entries belong to the beat ahead and need this beat's sequence
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       touch[e] = allocate[e];
       for (int s = 0; s < SLOTS; s++) begin
-        if (advance && a_page_valid[s] && !miss[s] && slot_entry[s] == ENTRY_NUM_W'(e)) begin
+        if (advance && a_bypass[s] && early_entry[s] == ENTRY_NUM_W'(e)) begin
           touch[e] = 1'b1;
         end
       end
-    end
-  end
-
-  // Loaded with the A register, so a beat that waits in A still sees the
-  // allocations of the beat that left just before it entered.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      previous_alloc <= '0;
-    end else if (!stall) begin
-      previous_alloc <= allocate;
     end
   end
 
@@ -426,9 +423,18 @@ module pwb_merge_table
   end
 
   // Beat to the park queues
+  logic [SLOT_W-1:0]         lane_slot;
+
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = a_element_valid[i] ? slot_entry[a_elem_slot[SLOT_W*i +: SLOT_W]] : '0;
+      lane_slot = a_elem_slot[SLOT_W*i +: SLOT_W];
+      if (!a_element_valid[i]) begin
+        alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = '0;
+      end else if (a_miss[lane_slot]) begin
+        alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = victim_entry[miss_rank[lane_slot]];
+      end else begin
+        alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = early_entry[lane_slot];
+      end
     end
   end
 
@@ -477,6 +483,9 @@ module pwb_merge_table
   // ==========================================================================
 
   logic [ENTRIES-1:0]        walk_write;
+  logic [ENTRIES-1:0]        enter_hit;
+
+  assign enter_hit = probe_own_hit & {ENTRIES{sort_valid && !stall}};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -505,7 +514,7 @@ module pwb_merge_table
         end else if (mark_stale && entry_valid[e] && !entry_pending[e]) begin
           entry_stale[e]   <= 1'b1;
         end
-        if (touch[e]) begin
+        if (enter_hit[e] || touch[e]) begin
           entry_in_use[e]  <= 1'b1;
         end else if (release_clear[e]) begin
           entry_in_use[e]  <= 1'b0;
@@ -514,9 +523,13 @@ module pwb_merge_table
     end
   end
 
+  // Hits take the entry as the beat enters A, so the victim list of the next
+  // cycle already leaves them out. The entering beat is the younger one.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (touch[e]) begin
+      if (enter_hit[e]) begin
+        entry_seq[e] <= sort_seq;
+      end else if (touch[e]) begin
         entry_seq[e] <= a_seq;
       end
     end
@@ -701,7 +714,7 @@ module pwb_merge_table
   always_comb begin
     event_merge_hits = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      event_merge_hits = event_merge_hits + 4'(advance && a_page_valid[s] && !miss[s]);
+      event_merge_hits = event_merge_hits + 4'(advance && a_page_valid[s] && !a_miss[s]);
     end
   end
 
@@ -728,9 +741,9 @@ module pwb_merge_table
 
   victim_free: assert property (@(posedge clk) disable iff (reset) (allocate & (entry_pending | entry_in_use | a_own_hit)) == '0);
 
-  victim_not_previous: assert property (@(posedge clk) disable iff (reset) (allocate & $past(touch)) == '0);
+  victim_not_previous: assert property (@(posedge clk) disable iff (reset) (allocate & $past(touch | enter_hit)) == '0);
 
-  victims_distinct: assert property (@(posedge clk) disable iff (reset) $countones(allocate) == (advance ? $countones(miss) : 0));
+  victims_distinct: assert property (@(posedge clk) disable iff (reset) $countones(allocate) == (advance ? $countones(a_miss) : 0));
 
   free_entries_on_top: assert property (@(posedge clk) disable iff (reset) (entry_valid & (entry_valid + 1'b1)) == '0);
 
