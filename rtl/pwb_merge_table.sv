@@ -152,6 +152,7 @@ module pwb_merge_table
 
   // A outcome used by P in the same cycle
   logic [ENTRIES-1:0]        replace;
+  logic [ENTRIES-1:0]        allocate;
   logic                      stall_raw;
 
   // ==========================================================================
@@ -356,7 +357,6 @@ module pwb_merge_table
   // ==========================================================================
 
   logic                      advance;
-  logic [ENTRIES-1:0]        allocate;
   logic [ENTRIES-1:0]        touch;
   logic [ENTRY_NUM_W-1:0]    victim_entry [SLOTS];
   logic [VPN_W-1:0]          rank_vpn [SLOTS];
