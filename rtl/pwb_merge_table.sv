@@ -322,6 +322,7 @@ module pwb_merge_table
   count_t                    miss_count;
   logic [SLOT_W-1:0]         miss_rank [SLOTS];
   logic [SLOTS-1:0]          victim_rank [ENTRIES];
+  logic [SLOTS-1:0]          own_hit_rank;
   logic                      own_hit_conflict;
 
   always_comb begin
@@ -337,18 +338,22 @@ module pwb_merge_table
 
   // Miss of rank k takes the candidate of rank k
   always_comb begin
+    own_hit_rank = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       for (int k = 0; k < SLOTS; k++) begin
         victim_rank[e][k] = candidate[e] && (k == 0 || candidate_rank[e][(k == 0) ? 0 : k - 1]) && !candidate_rank[e][k];
       end
       replace[e] = |(victim_rank[e] & miss_count);
+      own_hit_rank = own_hit_rank | (victim_rank[e] & {SLOTS{a_own_hit[e]}});
     end
   end
 
   // The list predates the flags written at the end of the previous cycle.
   // Rather than correct it, A waits one cycle when the previous beat
-  // allocated or when a victim is one of its own hits.
-  assign own_hit_conflict = |(replace & a_own_hit);
+  // allocated or when a victim would be one of its own hits. The conflict
+  // test goes through the ranks of the hit entries to keep it off the
+  // victim decode.
+  assign own_hit_conflict = |(own_hit_rank & miss_count);
   assign stall_raw        = |(miss_count & ~candidate_count) || own_hit_conflict || (allocated_last && miss_count[0]);
   assign stall            = a_valid && stall_raw;
 
@@ -595,13 +600,17 @@ module pwb_merge_table
   logic [COUNT_W-1:0]        walk_head_next;
   logic [COUNT_W:0]          walk_position [SLOTS];
   logic [COUNT_W:0]          walk_tail_sum;
+  logic [COUNT_W:0]          walk_queued_pushed;
+  logic [COUNT_W:0]          walk_queued_held;
   logic [COUNT_W-1:0]        walk_tail_next;
   logic [ENTRY_NUM_W-1:0]    head_entry;
 
+  // Sums are formed for a full push and selected by advance at the end,
+  // because advance settles late.
   always_comb begin
     walk_push_count = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      walk_push_count = walk_push_count + (SLOT_W+1)'(advance && miss_count[k]);
+      walk_push_count = walk_push_count + (SLOT_W+1)'(miss_count[k]);
     end
     for (int k = 0; k < SLOTS; k++) begin
       walk_position[k] = (COUNT_W+1)'(walk_tail) + (COUNT_W+1)'(k);
@@ -615,6 +624,8 @@ module pwb_merge_table
     end
     walk_tail_next = COUNT_W'(walk_tail_sum);
     walk_pop = walk_queued != '0 && (!walk_req_valid || walk_req_ready);
+    walk_queued_pushed = walk_queued + (COUNT_W+1)'(walk_push_count) - (COUNT_W+1)'(walk_pop);
+    walk_queued_held = walk_queued - (COUNT_W+1)'(walk_pop);
     walk_head_next = (walk_head == COUNT_W'(ENTRIES - 1)) ? '0 : walk_head + 1'b1;
     head_entry = walk_queue[walk_head];
   end
@@ -625,18 +636,38 @@ module pwb_merge_table
       walk_tail   <= '0;
       walk_queued <= '0;
     end else begin
-      walk_tail   <= walk_tail_next;
-      walk_queued <= walk_queued + (COUNT_W+1)'(walk_push_count) - (COUNT_W+1)'(walk_pop);
+      if (advance) begin
+        walk_tail   <= walk_tail_next;
+        walk_queued <= walk_queued_pushed;
+      end else begin
+        walk_queued <= walk_queued_held;
+      end
       if (walk_pop) begin
         walk_head <= walk_head_next;
       end
     end
   end
 
+  // Queue writes are selected from early terms and enabled by advance last
+  logic [SLOTS-1:0]          queue_select [ENTRIES];
+  logic [ENTRY_NUM_W-1:0]    queue_data   [ENTRIES];
+
+  always_comb begin
+    for (int q = 0; q < ENTRIES; q++) begin
+      queue_data[q] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        queue_select[q][k] = miss_count[k] && walk_position[k] == (COUNT_W+1)'(q);
+        if (queue_select[q][k]) begin
+          queue_data[q] = queue_data[q] | victim_entry[k];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < SLOTS; k++) begin
-      if (advance && miss_count[k]) begin
-        walk_queue[COUNT_W'(walk_position[k])] <= victim_entry[k];
+    for (int q = 0; q < ENTRIES; q++) begin
+      if (advance && |queue_select[q]) begin
+        walk_queue[q] <= queue_data[q];
       end
     end
   end
@@ -707,15 +738,18 @@ module pwb_merge_table
   // Status and events
   // ==========================================================================
 
+  logic [3:0]                merge_hits;
+
   assign pending_none = !(|entry_pending);
   assign front_empty  = !sort_valid && !a_valid;
   assign event_stall  = stall;
 
   always_comb begin
-    event_merge_hits = '0;
+    merge_hits = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      event_merge_hits = event_merge_hits + 4'(advance && a_page_valid[s] && !a_miss[s]);
+      merge_hits = merge_hits + 4'(a_page_valid[s] && !a_miss[s]);
     end
+    event_merge_hits = advance ? merge_hits : '0;
   end
 
   // ==========================================================================

@@ -44,6 +44,31 @@ module pwb_sorter
   output logic                        sort_empty
 );
 
+  // Saturating add of two counts held as thermometer codes
+  function automatic logic [SLOTS-1:0] count_add(input logic [SLOTS-1:0] a, input logic [SLOTS-1:0] b);
+    logic [SLOTS-1:0] sum;
+    for (int k = 0; k < SLOTS; k++) begin
+      sum[k] = a[k] | b[k];
+      for (int i = 0; i < k; i++) begin
+        sum[k] = sum[k] | (a[i] & b[k-1-i]);
+      end
+    end
+    return sum;
+  endfunction
+
+  // Balanced sum of one count per lane
+  function automatic logic [SLOTS-1:0] count_tree(input logic [SLOTS-1:0] term [LANES]);
+    logic [SLOTS-1:0] pair [LANES/2];
+    logic [SLOTS-1:0] quad [LANES/4];
+    for (int j = 0; j < LANES / 2; j++) begin
+      pair[j] = count_add(term[2*j], term[2*j+1]);
+    end
+    for (int j = 0; j < LANES / 4; j++) begin
+      quad[j] = count_add(pair[2*j], pair[2*j+1]);
+    end
+    return count_add(quad[0], quad[1]);
+  endfunction
+
   // --------------------------------------------------------------------------
   // S1: pairwise page compares
   // --------------------------------------------------------------------------
@@ -125,8 +150,11 @@ module pwb_sorter
 
   logic [LANES-1:0]          leader;
   logic [LANES-1:0]          below [LANES];
+  logic [SLOTS-1:0]          below_count [LANES];
+  logic [SLOTS-1:0]          slot_select [LANES];
   logic [SLOT_W-1:0]         slot [LANES];
-  logic [SLOT_W:0]           page_count;
+  logic [SLOTS-1:0]          below_term [LANES];
+  logic [SLOTS-1:0]          leader_term [LANES];
   logic [SLOTS-1:0]          page_valid;
   logic [VPN_W-1:0]          page_vpn [SLOTS];
   logic [LANES*SLOT_W-1:0]   elem_slot;
@@ -157,31 +185,39 @@ module pwb_sorter
     end
   end
 
-  // Slot of a lane counts the distinct pages below it
+  // Slot of a lane counts the distinct pages below it, kept as a
+  // thermometer code (bit k set: more than k pages below)
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      slot[i] = '0;
       for (int j = 0; j < LANES; j++) begin
-        slot[i] = slot[i] + SLOT_W'(leader[j] && below[i][j]);
+        below_term[j] = SLOTS'(leader[j] && below[i][j]);
+      end
+      below_count[i] = count_tree(below_term);
+      slot_select[i][0] = !below_count[i][0];
+      for (int s = 1; s < SLOTS; s++) begin
+        slot_select[i][s] = below_count[i][s-1] && !below_count[i][s];
+      end
+      slot[i] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_select[i][s]) begin
+          slot[i] = slot[i] | SLOT_W'(s);
+        end
       end
     end
   end
 
   always_comb begin
-    page_count = '0;
     for (int i = 0; i < LANES; i++) begin
-      page_count = page_count + (SLOT_W+1)'(leader[i]);
+      leader_term[i] = SLOTS'(leader[i]);
     end
-    for (int s = 0; s < SLOTS; s++) begin
-      page_valid[s] = page_count > (SLOT_W+1)'(s);
-    end
+    page_valid = count_tree(leader_term);
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       page_vpn[s] = '0;
       for (int i = 0; i < LANES; i++) begin
-        if (leader[i] && slot[i] == SLOT_W'(s)) begin
+        if (leader[i] && slot_select[i][s]) begin
           page_vpn[s] = page_vpn[s] | s1_vpn[i];
         end
       end
