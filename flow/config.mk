@@ -72,7 +72,9 @@ export PDN_TCL                 = $(PWB_ROOT)/flow/floorplan/pdn.tcl
 # ==========================================================================
 
 export PLACE_DENSITY           = 0.60
+export PRE_GLOBAL_PLACE_TCL    = $(PWB_ROOT)/flow/derates.tcl
 export POST_GLOBAL_PLACE_TCL   = $(PWB_ROOT)/flow/global_place_post.tcl
+export PRE_RESIZE_TCL          = $(PWB_ROOT)/flow/derates.tcl
 
 # ==========================================================================
 # Clock tree
@@ -82,3 +84,10 @@ export POST_GLOBAL_PLACE_TCL   = $(PWB_ROOT)/flow/global_place_post.tcl
 # the built tree
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PWB_ROOT)/flow/cts_post.tcl
+
+# ==========================================================================
+# Routing and reports
+# ==========================================================================
+
+export PRE_GLOBAL_ROUTE_TCL    = $(PWB_ROOT)/flow/derates.tcl
+export PRE_FINAL_REPORT_TCL    = $(PWB_ROOT)/flow/derates.tcl
