@@ -74,25 +74,49 @@ module pwb_sorter
   // --------------------------------------------------------------------------
 
   logic [VPN_W-1:0]          beat_vpn [LANES];
-  logic [LANES-1:0]          lower;
-  logic [LANES-1:0]          equal;
-  logic [LANES-1:0]          compare_lower [LANES];
-  logic [LANES-1:0]          compare_equal [LANES];
+  logic [LANES-1:0]          beat_lower [LANES];
+  logic [LANES-1:0]          beat_equal [LANES];
+  logic [LANES-1:0]          beat_leader;
+  logic [LANES-1:0]          beat_below [LANES];
 
-  // Only pairs i < j are compared, row i column j
+  // 28 compares, row i column j for i < j
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       beat_vpn[i] = beat_va[VA_W*i+OFFSET_W +: VPN_W];
     end
     for (int i = 0; i < LANES; i++) begin
-      lower = '0;
-      equal = '0;
+      beat_lower[i] = '0;
+      beat_equal[i] = '0;
       for (int j = i + 1; j < LANES; j++) begin
-        lower[j] = beat_vpn[i] < beat_vpn[j];
-        equal[j] = beat_vpn[i] == beat_vpn[j];
+        beat_lower[i][j] = beat_vpn[i] < beat_vpn[j];
+        beat_equal[i][j] = beat_vpn[i] == beat_vpn[j];
       end
-      compare_lower[i] = lower;
-      compare_equal[i] = equal;
+    end
+  end
+
+  // below[i][j]: page of lane j sorts before page of lane i
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      beat_below[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (j < i) begin
+          beat_below[i][j] = beat_lower[j][i];
+        end else if (j > i) begin
+          beat_below[i][j] = !beat_lower[i][j] && !beat_equal[i][j];
+        end
+      end
+    end
+  end
+
+  // First valid lane of each page leads it
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      beat_leader[i] = beat_element_valid[i];
+      for (int j = 0; j < i; j++) begin
+        if (beat_element_valid[j] && beat_equal[j][i]) begin
+          beat_leader[i] = 1'b0;
+        end
+      end
     end
   end
 
@@ -100,8 +124,8 @@ module pwb_sorter
   logic                        s1_valid;
   logic [LANES-1:0]            s1_element_valid;
   logic [VPN_W-1:0]            s1_vpn [LANES];
-  logic [LANES-1:0]            s1_lower [LANES];
-  logic [LANES-1:0]            s1_equal [LANES];
+  logic [LANES-1:0]            s1_leader;
+  logic [LANES-1:0]            s1_below [LANES];
   logic [LANES*OFFSET_W-1:0]   s1_offset;
   logic [ASID_W-1:0]           s1_asid;
   logic [LANES*INDEX_W-1:0]    s1_index;
@@ -125,8 +149,8 @@ module pwb_sorter
   always_ff @(posedge clk) begin
     if (!hold) begin
       s1_element_valid <= beat_element_valid;
-      s1_lower         <= compare_lower;
-      s1_equal         <= compare_equal;
+      s1_leader        <= beat_leader;
+      s1_below         <= beat_below;
       s1_vpn           <= beat_vpn;
       s1_asid          <= beat_asid;
       s1_index         <= beat_index;
@@ -148,8 +172,6 @@ module pwb_sorter
   // S2: ranks and collapse
   // --------------------------------------------------------------------------
 
-  logic [LANES-1:0]          leader;
-  logic [LANES-1:0]          below [LANES];
   logic [SLOTS-1:0]          below_count [LANES];
   logic [SLOTS-1:0]          slot_select [LANES];
   logic [SLOT_W-1:0]         slot [LANES];
@@ -159,38 +181,12 @@ module pwb_sorter
   logic [VPN_W-1:0]          page_vpn [SLOTS];
   logic [LANES*SLOT_W-1:0]   elem_slot;
 
-  // First valid lane of each page leads it
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      leader[i] = s1_element_valid[i];
-      for (int j = 0; j < i; j++) begin
-        if (s1_element_valid[j] && s1_equal[j][i]) begin
-          leader[i] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // below[i][j]: page of lane j sorts before page of lane i
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      below[i] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        if (j < i) begin
-          below[i][j] = s1_lower[j][i];
-        end else if (j > i) begin
-          below[i][j] = !s1_lower[i][j] && !s1_equal[i][j];
-        end
-      end
-    end
-  end
-
   // Slot of a lane counts the distinct pages below it, kept as a
   // thermometer code (bit k set: more than k pages below)
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
-        below_term[j] = SLOTS'(leader[j] && below[i][j]);
+        below_term[j] = SLOTS'(s1_leader[j] && s1_below[i][j]);
       end
       below_count[i] = count_tree(below_term);
       slot_select[i][0] = !below_count[i][0];
@@ -208,7 +204,7 @@ module pwb_sorter
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      leader_term[i] = SLOTS'(leader[i]);
+      leader_term[i] = SLOTS'(s1_leader[i]);
     end
     page_valid = count_tree(leader_term);
   end
@@ -217,7 +213,7 @@ module pwb_sorter
     for (int s = 0; s < SLOTS; s++) begin
       page_vpn[s] = '0;
       for (int i = 0; i < LANES; i++) begin
-        if (leader[i] && slot_select[i][s]) begin
+        if (s1_leader[i] && slot_select[i][s]) begin
           page_vpn[s] = page_vpn[s] | s1_vpn[i];
         end
       end
