@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# outline.py  -  PWB die and core outline from the synthesized area
+# ==========================================================================
+
+import argparse
+import gzip
+import math
+import os
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM = FLOW_HOME / "platforms" / "asap7"
+
+UTILIZATION = 0.47
+ASPECT = 1.5
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+PLACE_DENSITY = 0.60
+
+# The margin is a multiple of the site width, the row height and the M4, M5
+# and M8 track pitches, so the core corner sits on every grid.
+MARGIN = 2.16
+
+VT_OF_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+# Units by the region that holds most of their cells
+REGION_OF_UNIT = {
+    "u_intake": "west",
+    "u_release": "west",
+    "u_park": "park",
+    "u_sorter": "centre",
+    "u_merge_table": "centre",
+    "u_walker": "east",
+    "u_apb": "south",
+    "u_counters": "south",
+}
+
+
+def fail(message):
+    print(f"outline.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# --------------------------------------------------------------------------
+# Netlist
+# --------------------------------------------------------------------------
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
+            "assign", "supply0", "supply1", "tri", "parameter", "localparam"}
+
+INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*|\\\S+)")
+
+
+def read_netlist(path):
+    modules = {}
+    current = None
+    with open(path) as netlist:
+        for line in netlist:
+            match = MODULE.match(line)
+            if match:
+                current = match.group(1)
+                modules[current] = []
+                continue
+            if current is None:
+                continue
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                modules[current].append((match.group(1), match.group(2).lstrip("\\")))
+    if not modules:
+        fail(f"no module in {path}")
+    used = {kind for cells in modules.values() for kind, _ in cells}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        fail(f"expected one top module in {path}, found {tops}")
+    return modules, tops[0]
+
+
+def leaf_cells(modules, top):
+    """Leaf cell instances as (type, unit), where unit is the top-level
+    instance or the name prefix that holds the cell."""
+    cells = []
+
+    def walk(module, unit):
+        for kind, name in modules[module]:
+            here = unit
+            if here is None:
+                here = name.split(".")[0] if "." in name else name
+            if kind in modules:
+                walk(kind, here)
+            else:
+                cells.append((kind, here))
+
+    walk(top, None)
+    return cells
+
+
+# --------------------------------------------------------------------------
+# Cell and macro areas
+# --------------------------------------------------------------------------
+
+def liberty_areas(kinds):
+    needed = set()
+    for kind in kinds:
+        match = re.search(r"_ASAP7_75t_(SL|R|L)$", kind)
+        if match:
+            needed.add(VT_OF_SUFFIX[match.group(1)])
+    areas = {}
+    for vt in sorted(needed):
+        files = sorted((PLATFORM / "lib" / "NLDM").glob(f"asap7sc7p5t_*_{vt}_SS_nldm_*.lib*"))
+        if not files:
+            fail(f"no SS Liberty for {vt} under {PLATFORM}")
+        for path in files:
+            opener = gzip.open if path.suffix == ".gz" else open
+            cell = None
+            with opener(path, "rt") as liberty:
+                for line in liberty:
+                    match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+                    if match:
+                        cell = match.group(1)
+                        continue
+                    match = re.match(r"\s*area\s*:\s*([0-9.eE+-]+)", line)
+                    if match and cell and cell not in areas:
+                        areas[cell] = float(match.group(1))
+    return areas
+
+
+def macro_size(kind):
+    path = PLATFORM / "lef" / f"{kind}.lef"
+    if not path.exists():
+        return None
+    match = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", path.read_text(), re.M)
+    if not match:
+        fail(f"no SIZE in {path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def layout_constants():
+    path = Path(__file__).with_name("layout.tcl")
+    constants = {}
+    for match in re.finditer(r"^set ::pwb_(\w+)\s+([0-9.]+)", path.read_text(), re.M):
+        constants[match.group(1)] = float(match.group(2))
+    for name in ("west_strip", "park_channel", "pwc_channel", "l2_strip", "row_halo_x"):
+        if name not in constants:
+            fail(f"{path} has no ::pwb_{name}")
+    return constants
+
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def outline(area):
+    """Core width and height on the site and row grid, nearest to the target
+    utilization at an aspect of 1.5."""
+    target = area / UTILIZATION
+    width = math.sqrt(target / ASPECT)
+    best = None
+    for sites in range(int(width / SITE_WIDTH) - 20, int(width / SITE_WIDTH) + 21):
+        core_width = sites * SITE_WIDTH
+        core_height = snap(core_width * ASPECT, ROW_HEIGHT)
+        error = abs(area / (core_width * core_height) - UTILIZATION) / 0.01 \
+            + abs(core_height / core_width - ASPECT) / (0.01 * ASPECT)
+        if best is None or error < best[0]:
+            best = (error, round(core_width, 4), core_height)
+    return best[1], best[2]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="PWB outline from the synthesized netlist")
+    parser.add_argument("--netlist", default=str(ROOT / "build/flow/results/asap7/pwb/base/1_2_yosys.v"))
+    parser.add_argument("--output", default=str(ROOT / "build/floorplan/outline.mk"))
+    args = parser.parse_args()
+
+    if not Path(args.netlist).exists():
+        fail(f"no netlist at {args.netlist}")
+    modules, top = read_netlist(args.netlist)
+    cells = leaf_cells(modules, top)
+    kinds = Counter(kind for kind, _ in cells)
+
+    areas = liberty_areas(kinds)
+    macros = {}
+    missing = []
+    for kind in kinds:
+        if kind in areas:
+            continue
+        size = macro_size(kind)
+        if size is None:
+            missing.append(kind)
+        else:
+            macros[kind] = size
+    if missing:
+        fail(f"no Liberty area or LEF size for {', '.join(sorted(missing))}")
+
+    cell_area = 0.0
+    macro_area = 0.0
+    unit_area = Counter()
+    for kind, unit in cells:
+        if kind in macros:
+            width, height = macros[kind]
+            macro_area += width * height
+        else:
+            cell_area += areas[kind]
+            unit_area[unit] += areas[kind]
+    cell_count = sum(count for kind, count in kinds.items() if kind not in macros)
+    macro_count = sum(count for kind, count in kinds.items() if kind in macros)
+
+    core_width, core_height = outline(cell_area + macro_area)
+    die_width = round(core_width + 2 * MARGIN, 4)
+    die_height = round(core_height + 2 * MARGIN, 4)
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+
+    # Report
+    print(f"netlist            {args.netlist}")
+    print(f"cells              {cell_count:8d}   {cell_area:10.1f} um2")
+    print(f"macros             {macro_count:8d}   {macro_area:10.1f} um2")
+    for kind, (width, height) in sorted(macros.items()):
+        print(f"  {kind:22s} {kinds[kind]:4d} x {width:.3f} x {height:.3f} um")
+    print(f"core               {core_width:.3f} x {core_height:.3f} um   "
+          f"{core_width * core_height:10.1f} um2")
+    print(f"die                {die_width:.3f} x {die_height:.3f} um   margin {MARGIN} um")
+    print(f"utilization        {100 * utilization:.2f} %")
+    print(f"aspect             {core_height / core_width:.4f}")
+
+    # Regions
+    layout = layout_constants()
+    park_width, _ = macros.get("fakeregfile_128x64", (0.0, 0.0))
+    tag_width, _ = macros.get("fakeram7_256x34", (0.0, 0.0))
+    entry_width, _ = macros.get("fakeram_256x64", (0.0, 0.0))
+    region_width = {
+        "west": layout["west_strip"],
+        "park": 2 * park_width + layout["park_channel"],
+        "east": layout["l2_strip"] + tag_width + layout["pwc_channel"] + entry_width,
+    }
+    region_width["centre"] = core_width - sum(region_width.values())
+    region_cells = Counter()
+    for unit, area in unit_area.items():
+        region_cells[REGION_OF_UNIT.get(unit, "centre")] += area
+    region_cells["centre"] += region_cells.pop("south", 0.0)
+    macro_in = Counter()
+    for kind, (width, height) in macros.items():
+        region = "park" if kind == "fakeregfile_128x64" else "east"
+        macro_in[region] += kinds[kind] * width * height
+    print()
+    print(f"{'region':8s} {'width um':>9s} {'free um2':>9s} {'cells um2':>10s} {'density':>8s}")
+    for region in ("west", "park", "centre", "east"):
+        free = region_width[region] * core_height - macro_in[region]
+        density = region_cells[region] / free if free > 0 else float("inf")
+        print(f"{region:8s} {region_width[region]:9.2f} {free:9.0f} "
+              f"{region_cells[region]:10.0f} {100 * density:7.1f}%")
+    unassigned = sum(area for unit, area in unit_area.items() if unit not in REGION_OF_UNIT)
+    print(f"cells without a unit name: {unassigned:.0f} um2, counted in the centre")
+
+    # Flow settings
+    output = Path(args.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text(
+        f"# Written by flow/floorplan/outline.py from {args.netlist}\n"
+        f"# cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+        f"utilization {100 * utilization:.2f} %, aspect {core_height / core_width:.4f}\n"
+        f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"
+        f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} "
+        f"{MARGIN + core_width:.3f} {MARGIN + core_height:.3f}\n")
+    print(f"\nwrote {output}")
+
+
+if __name__ == "__main__":
+    main()
