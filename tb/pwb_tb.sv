@@ -591,9 +591,13 @@ module pwb_tb;
       fail($sformatf("register %h reads %h, expected %h", address, data & mask, value & mask));
   endtask
 
+  // A higher limit can take effect before the write completes, a lower one
+  // only once the busy slots have finished.
   task automatic set_walk_limit(int limit);
     if (limit < l2.limit)
       l2.check_limit = 0;
+    else
+      l2.limit = limit;
     reg_write(WALK_LIMIT, limit);
     l2.limit = limit;
   endtask
@@ -665,8 +669,9 @@ module pwb_tb;
   endtask
 
   task automatic pulse_apb_reset(real length = RESET_NS);
-    apb_rst_n = 1'b0;
+    apb_rst_n      = 1'b0;
     l2.check_limit = 0;
+    intake_closed  = 0;
     #(length);
     apb_rst_n = 1'b1;
   endtask
@@ -712,6 +717,7 @@ module pwb_tb;
     drain();
     for (int i = 0; i < 12; i++)
       send(source.page_beat(space, vpn, 8'hff, i % 2, 1'b1, 1'b0));
+    send(source.closing_beat());
     drain();
     ready_percent = saved;
   endtask

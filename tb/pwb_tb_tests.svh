@@ -896,8 +896,7 @@
     send(source.single_page_beat(0, source.space_page(0, 0), 1'b0, 1'b1, 1'b1));
     wait_cycles(100);
     pulse_apb_reset();
-    intake_closed = 0;
-    l2.most_busy  = 0;
+    l2.most_busy = 0;
     for (int i = 0; i < 8; i++)
       vpn[i] = source.space_page(fresh, i);
     send(source.page_beat(fresh, vpn, 8'hff, 1'b0, 1'b1, 1'b1));
@@ -947,6 +946,7 @@
     l2.ready_percent = 80;
     ready_percent    = 85;
     gap_percent      = 5;
+    next_case_number = 0;
     for (int number = 0; number < case_beats; number++) begin
       header = case_beat[1 + 9 * number];
       if (header[63]) begin
@@ -966,10 +966,6 @@
         beat.tag[lane]         = lane_word[61:59];
         beat.first_fault[lane] = lane_word[62];
         beat.last[lane]        = lane_word[63];
-      end
-      if (number == 0 || header[63]) begin
-        drain();
-        next_case_number = number;
       end
       send(beat);
     end
