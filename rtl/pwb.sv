@@ -381,6 +381,7 @@ module pwb
   pwb_park u_park (
     .clk                 (clk),
     .reset               (reset),
+    .test_enable         (scan_enable),
     .alloc_valid         (alloc_valid),
     .alloc_elem_entry    (alloc_elem_entry),
     .alloc_element_valid (alloc_element_valid),
@@ -405,6 +406,7 @@ module pwb
     .clk                   (clk),
     .reset                 (reset),
     .port_reset            (port_reset),
+    .test_enable           (scan_enable),
     .head_valid            (head_valid),
     .head_word             (head_word),
     .head_seq              (head_seq),

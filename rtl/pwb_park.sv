@@ -7,6 +7,7 @@ module pwb_park
 (
   input  logic                           clk,
   input  logic                           reset,
+  input  logic                           test_enable,
 
   // Beat leaving stage A
   input  logic                           alloc_valid,
@@ -35,8 +36,8 @@ module pwb_park
   output logic                           park_empty
 );
 
-  // Head register plus two skid words: with a read in flight this lets
-  // the read be issued without looking at head_take.
+  // Head register plus two skid words, so that a read can be issued
+  // without waiting for head_take.
   localparam int BUFFERED = 3;
 
   park_word_t [LANES-1:0]     alloc_word;
@@ -53,16 +54,17 @@ module pwb_park
   logic                       read_pending;
   logic [PARK_ADDR_W:0]       stored;
 
-  park_word_t [LANES-1:0]     skid_first;
-  park_word_t [LANES-1:0]     skid_second;
+  park_word_t [LANES-1:0]     skid_word [2];
   logic [1:0]                 skid_count;
-  logic [1:0]                 skid_count_next;
-  logic                       skid_first_load;
-  logic                       skid_second_load;
+  logic                       skid_write_slot;
+  logic                       skid_read_slot;
+  logic                       skid_push;
+  logic                       skid_pop;
 
   park_word_t [LANES-1:0]     head;
   logic                       head_valid_q;
   logic                       head_load;
+  logic [LANES-1:0]           head_clk;
   logic [1:0]                 buffered;
 
   // ========================================================================
@@ -144,37 +146,27 @@ module pwb_park
   // ========================================================================
 
   assign head_load = ~head_valid_q | head_take;
+  assign skid_pop  = head_load & (skid_count != 2'd0);
+  assign skid_push = read_pending & ~(head_load & (skid_count == 2'd0));
 
-  // A nonempty skid always has a valid head, so a read lands in the second
-  // word only while the head holds.
-  always_comb begin
-    skid_first_load  = 1'b0;
-    skid_second_load = 1'b0;
-    skid_count_next  = skid_count;
-    if (head_load && skid_count != 2'd0) begin
-      skid_first_load = 1'b1;
-      skid_count_next = skid_count - 2'd1 + 2'(read_pending);
-    end else if (!head_load && read_pending) begin
-      skid_first_load  = skid_count == 2'd0;
-      skid_second_load = skid_count == 2'd1;
-      skid_count_next  = skid_count + 2'd1;
-    end
-  end
-
+  // Every returning word is written to the free skid slot, and counts only
+  // when the head does not take it. This keeps head_take, which arrives
+  // late from the lookup, off the skid enables.
   always_ff @(posedge clk) begin
-    if (skid_first_load) begin
-      skid_first <= (skid_count == 2'd2) ? skid_second : read_word;
-    end
-    if (skid_second_load) begin
-      skid_second <= read_word;
+    if (read_pending) begin
+      skid_word[skid_write_slot] <= read_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_count <= '0;
+      skid_count      <= '0;
+      skid_write_slot <= 1'b0;
+      skid_read_slot  <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
+      skid_count      <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_write_slot <= skid_write_slot ^ skid_push;
+      skid_read_slot  <= skid_read_slot ^ skid_pop;
     end
   end
 
@@ -182,10 +174,22 @@ module pwb_park
   // Head register
   // ========================================================================
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= (skid_count != 2'd0) ? skid_first : read_word;
+  // One clock gate per lane carries the load enable, for the same reason.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head
+    pwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk[lane])
+    );
+
+    park_word_t head_lane;
+
+    always_ff @(posedge head_clk[lane]) begin
+      head_lane <= (skid_count != 2'd0) ? skid_word[skid_read_slot][lane] : read_word[lane];
     end
+
+    assign head[lane] = head_lane;
   end
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module pwb_release
   input  logic                           clk,
   input  logic                           reset,
   input  logic                           port_reset,
+  input  logic                           test_enable,
 
   // Head beat from the park queues
   input  logic                           head_valid,
@@ -42,10 +43,22 @@ module pwb_release
   output logic [3:0]                     event_faults
 );
 
+  typedef struct packed {
+    logic [PA_W-1:0]    pa;
+    logic               pa_enable;
+    logic               element_valid;
+    logic               fault;
+    logic               suppressed;
+    logic [INDEX_W-1:0] index;
+    logic [TAG_W-1:0]   tag;
+    logic               last;
+  } release_lane_t;
+
   park_word_t [LANES-1:0]  word;
   logic [LANES-1:0]        lane_ready;
   logic                    head_ready;
   logic                    release_space;
+  logic [LANES-1:0]        release_clk;
 
   logic [LANES-1:0]        permission_fault;
   logic [LANES-1:0]        fault_raw;
@@ -53,7 +66,7 @@ module pwb_release
   logic [LANES-1:0]        flag_before;
   logic [LANES-1:0]        suppressed;
   logic [LANES-1:0]        fault;
-  logic [LANES*PA_W-1:0]   pa;
+  logic [LANES-1:0]        pa_enable;
   logic [GATHERS-1:0]      gather_flag;
   logic [GATHERS-1:0]      gather_flag_next;
 
@@ -138,11 +151,7 @@ module pwb_release
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (word[lane].valid && !fault_raw[lane] && !suppressed[lane]) begin
-        pa[PA_W*lane +: PA_W] = {lookup_ppn[PPN_W*lane +: PPN_W], word[lane].offset};
-      end else begin
-        pa[PA_W*lane +: PA_W] = '0;
-      end
+      pa_enable[lane] = word[lane].valid & ~fault_raw[lane] & ~suppressed[lane];
     end
   end
 
@@ -151,19 +160,39 @@ module pwb_release
   // ========================================================================
 
   // The data is loaded whenever there is room, ready or not, so that only
-  // release_valid waits for the lookup's readiness tree.
-  always_ff @(posedge clk) begin
-    if (release_space) begin
-      release_pa <= pa;
-      for (int lane = 0; lane < LANES; lane++) begin
-        release_element_valid[lane]                <= word[lane].valid;
-        release_fault[lane]                        <= fault[lane];
-        release_suppressed[lane]                   <= suppressed[lane];
-        release_index[INDEX_W*lane +: INDEX_W]     <= word[lane].index;
-        release_tag[TAG_W*lane +: TAG_W]           <= word[lane].tag;
-        release_last[lane]                         <= word[lane].last;
-      end
+  // release_valid waits for the readiness tree. The room signal comes from
+  // the release_ready pin, and a clock gate per lane carries it instead of
+  // a load enable on every flop.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_release
+    pwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (release_space),
+      .test_enable (test_enable),
+      .gated_clk   (release_clk[lane])
+    );
+
+    release_lane_t lane_q;
+
+    always_ff @(posedge release_clk[lane]) begin
+      lane_q.pa            <= {lookup_ppn[PPN_W*lane +: PPN_W], word[lane].offset};
+      lane_q.pa_enable     <= pa_enable[lane];
+      lane_q.element_valid <= word[lane].valid;
+      lane_q.fault         <= fault[lane];
+      lane_q.suppressed    <= suppressed[lane];
+      lane_q.index         <= word[lane].index;
+      lane_q.tag           <= word[lane].tag;
+      lane_q.last          <= word[lane].last;
     end
+
+    // The address is zeroed after the register, which keeps the enable's
+    // fan-out off the lookup path. The port path has time for the gate.
+    assign release_pa[PA_W*lane +: PA_W]          = lane_q.pa & {PA_W{lane_q.pa_enable}};
+    assign release_element_valid[lane]            = lane_q.element_valid;
+    assign release_fault[lane]                    = lane_q.fault;
+    assign release_suppressed[lane]               = lane_q.suppressed;
+    assign release_index[INDEX_W*lane +: INDEX_W] = lane_q.index;
+    assign release_tag[TAG_W*lane +: TAG_W]       = lane_q.tag;
+    assign release_last[lane]                     = lane_q.last;
   end
 
   always_ff @(posedge clk) begin
