@@ -323,8 +323,8 @@ def main():
         error = str(problem)
 
     if arguments.fault:
-        # The swapped inputs leave flops off every chain, which the trace
-        # reports; the tied enable passes the trace and fails in simulation.
+        # Swapped inputs leave flops off every chain, which the trace finds.
+        # A tied enable passes the trace and must fail in simulation.
         if arguments.fault == "swapped-inputs":
             caught = error is not None and "lie on no chain" in error
         else:
