@@ -604,6 +604,9 @@ module pwb_merge_table
   logic [COUNT_W:0]          walk_queued_held;
   logic [COUNT_W-1:0]        walk_tail_next;
   logic [ENTRY_NUM_W-1:0]    head_entry;
+  logic                      head_valid;
+  logic [ENTRY_NUM_W-1:0]    head_number;
+  logic                      head_move;
 
   // Sums are formed for a full push and selected by advance at the end,
   // because advance settles late.
@@ -623,7 +626,7 @@ module pwb_merge_table
       walk_tail_sum = walk_tail_sum - (COUNT_W+1)'(ENTRIES);
     end
     walk_tail_next = COUNT_W'(walk_tail_sum);
-    walk_pop = walk_queued != '0 && (!walk_req_valid || walk_req_ready);
+    walk_pop = walk_queued != '0 && (!head_valid || head_move);
     walk_queued_pushed = walk_queued + (COUNT_W+1)'(walk_push_count) - (COUNT_W+1)'(walk_pop);
     walk_queued_held = walk_queued - (COUNT_W+1)'(walk_pop);
     walk_head_next = (walk_head == COUNT_W'(ENTRIES - 1)) ? '0 : walk_head + 1'b1;
@@ -672,27 +675,36 @@ module pwb_merge_table
     end
   end
 
-  // Request register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      walk_req_valid <= 1'b0;
-    end else if (walk_pop) begin
-      walk_req_valid <= 1'b1;
-    end else if (walk_req_ready) begin
-      walk_req_valid <= 1'b0;
-    end
-  end
-
+  // Head entry register, then request register. The table read sits
+  // between them so that neither holds two 32-way selects in a row.
   logic [ASID_W-1:0]         head_asid;
   logic [VPN_W-1:0]          head_vpn;
   logic [PPN_W-1:0]          head_root;
+
+  assign head_move = head_valid && (!walk_req_valid || walk_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (walk_pop) begin
+      head_valid <= 1'b1;
+    end else if (head_move) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_pop) begin
+      head_number <= head_entry;
+    end
+  end
 
   always_comb begin
     head_asid = '0;
     head_vpn  = '0;
     head_root = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (head_entry == ENTRY_NUM_W'(e)) begin
+      if (head_number == ENTRY_NUM_W'(e)) begin
         head_asid = entry_asid[e];
         head_vpn  = entry_vpn[e];
         head_root = entry_ppn[e];
@@ -701,8 +713,18 @@ module pwb_merge_table
   end
 
   always_ff @(posedge clk) begin
-    if (walk_pop) begin
-      walk_req_entry <= head_entry;
+    if (reset) begin
+      walk_req_valid <= 1'b0;
+    end else if (head_move) begin
+      walk_req_valid <= 1'b1;
+    end else if (walk_req_ready) begin
+      walk_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_move) begin
+      walk_req_entry <= head_number;
       walk_req_asid  <= head_asid;
       walk_req_vpn   <= head_vpn;
       walk_req_root  <= head_root;
