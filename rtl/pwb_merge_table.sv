@@ -320,19 +320,24 @@ module pwb_merge_table
   // ==========================================================================
 
   count_t                    miss_count;
-  logic [SLOT_W-1:0]         miss_rank [SLOTS];
+  count_t                    misses_before [SLOTS];
+  logic [SLOTS-1:0]          miss_rank [SLOTS];
   logic [SLOTS-1:0]          victim_rank [ENTRIES];
   logic [SLOTS-1:0]          own_hit_rank;
   logic                      own_hit_conflict;
 
+  // Misses before each slot as thermometer codes, decoded to one-hot ranks
   always_comb begin
-    miss_count = '0;
+    misses_before[0] = '0;
+    for (int s = 1; s < SLOTS; s++) begin
+      misses_before[s] = count_add(misses_before[s-1], count_t'(a_miss[s-1]));
+    end
+    miss_count = count_add(misses_before[SLOTS-1], count_t'(a_miss[SLOTS-1]));
     for (int s = 0; s < SLOTS; s++) begin
-      miss_rank[s] = '0;
-      for (int j = 0; j < s; j++) begin
-        miss_rank[s] = miss_rank[s] + SLOT_W'(a_miss[j]);
+      miss_rank[s][0] = !misses_before[s][0];
+      for (int k = 1; k < SLOTS; k++) begin
+        miss_rank[s][k] = misses_before[s][k-1] && !misses_before[s][k];
       end
-      miss_count = count_add(miss_count, count_t'(a_miss[s]));
     end
   end
 
@@ -368,6 +373,7 @@ module pwb_merge_table
   logic [VPN_W-1:0]          allocate_vpn [ENTRIES];
   logic [ENTRY_NUM_W-1:0]    slot_entry [SLOTS];
   logic [ENTRY_NUM_W-1:0]    early_entry [SLOTS];
+  logic [ENTRY_NUM_W-1:0]    slot_victim [SLOTS];
 
   assign advance = a_valid && !stall_raw;
 
@@ -382,7 +388,7 @@ module pwb_merge_table
       end
       rank_vpn[k] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (a_miss[s] && miss_rank[s] == SLOT_W'(k)) begin
+        if (a_miss[s] && miss_rank[s][k]) begin
           rank_vpn[k] = rank_vpn[k] | a_page_vpn[s];
         end
       end
@@ -405,7 +411,13 @@ module pwb_merge_table
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       early_entry[s] = a_bypass[s] ? previous_entry[a_bypass_slot[s]] : a_hit_entry[s];
-      slot_entry[s] = a_miss[s] ? victim_entry[miss_rank[s]] : early_entry[s];
+      slot_victim[s] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (miss_rank[s][k]) begin
+          slot_victim[s] = slot_victim[s] | victim_entry[k];
+        end
+      end
+      slot_entry[s] = a_miss[s] ? slot_victim[s] : early_entry[s];
     end
   end
 
@@ -436,7 +448,7 @@ module pwb_merge_table
       if (!a_element_valid[i]) begin
         alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = '0;
       end else if (a_miss[lane_slot]) begin
-        alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = victim_entry[miss_rank[lane_slot]];
+        alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = slot_victim[lane_slot];
       end else begin
         alloc_elem_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] = early_entry[lane_slot];
       end
