@@ -231,13 +231,33 @@ def plant_fault(source, target, fault, chains):
 # Simulation
 # ==========================================================================
 
+# Fillers, taps and decaps have only supply pins and stay out of the netlist
+WRITE_NETLIST = """\
+read_db {{{database}}}
+set physical {{}}
+foreach library [[ord::get_db] getLibs] {{
+  foreach master [$library getMasters] {{
+    set signals 0
+    foreach mterm [$master getMTerms] {{
+      if {{[$mterm getSigType] ni {{POWER GROUND}}}} {{
+        incr signals
+      }}
+    }}
+    if {{$signals == 0}} {{
+      lappend physical [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical {{{target}}}
+puts NETLIST_WRITTEN
+"""
+
+
 def netlist_from_database(database, work):
     need_tools("openroad")
     target = work / f"{database.stem}.v"
     script = work / "write_netlist.tcl"
-    script.write_text(f"read_db {{{database}}}\n"
-                      f"write_verilog -remove_cells [find_physical_only_masters] {{{target}}}\n"
-                      "puts NETLIST_WRITTEN\n")
+    script.write_text(WRITE_NETLIST.format(database=database, target=target))
     output = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)],
                  work / "write_netlist.log", OPENROAD_SECONDS)
     if "NETLIST_WRITTEN" not in output or not target.is_file():
