@@ -40,32 +40,32 @@ module pwb_park
   // without waiting for head_take.
   localparam int BUFFERED = 3;
 
-  park_word_t [LANES-1:0]     alloc_word;
-  park_word_t [LANES-1:0]     write_word;
-  logic                       write_valid;
-  logic [PARK_ADDR_W-1:0]     write_address;
+  park_word_t [LANES-1:0]      alloc_word;
+  park_word_t [LANES-1:0]      write_word;
+  logic                        write_valid;
+  logic [PARK_ADDR_W-1:0]      write_address;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES*PARK_RAM_W-1:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  park_word_t [LANES-1:0]     read_word;
-  logic [PARK_ADDR_W-1:0]     read_pointer;
-  logic                       read_issue;
-  logic                       read_pending;
-  logic [PARK_ADDR_W:0]       stored;
+  park_word_t [LANES-1:0]      read_word;
+  logic [PARK_ADDR_W-1:0]      read_pointer;
+  logic                        read_issue;
+  logic                        read_pending;
+  logic [PARK_ADDR_W:0]        stored;
 
-  park_word_t [LANES-1:0]     skid_word [2];
-  logic [1:0]                 skid_count;
-  logic                       skid_write_slot;
-  logic                       skid_read_slot;
-  logic                       skid_push;
-  logic                       skid_pop;
+  park_word_t [LANES-1:0]      skid_word [2];
+  logic [1:0]                  skid_count;
+  logic                        skid_write_slot;
+  logic                        skid_read_slot;
+  logic                        skid_push;
+  logic                        skid_pop;
 
-  park_word_t [LANES-1:0]     head;
-  logic                       head_valid_q;
-  logic                       head_load;
-  logic [LANES-1:0]           head_clk;
-  logic [1:0]                 buffered;
+  park_word_t [LANES-1:0]      head;
+  logic                        head_valid_q;
+  logic                        head_load;
+  logic [LANES-1:0]            head_clk;
+  logic [1:0]                  buffered;
 
   // ========================================================================
   // W register
