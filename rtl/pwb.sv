@@ -5,7 +5,7 @@
 module pwb
   import pwb_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 24
 ) (
   // Clocks and resets
   input  logic                     clk,
