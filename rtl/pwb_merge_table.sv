@@ -216,8 +216,10 @@ module pwb_merge_table
   end
 
   always_ff @(posedge clk) begin
-    candidate_rank  <= rank_next;
     candidate_count <= prefix[LEVELS][ENTRIES-1];
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate_rank[e] <= rank_next[e];
+    end
   end
 
   // ==========================================================================
@@ -294,10 +296,7 @@ module pwb_merge_table
     if (!stall) begin
       a_page_valid    <= sort_page_valid & {SLOTS{sort_valid}};
       a_miss          <= probe_miss & {SLOTS{sort_valid}};
-      a_page_vpn      <= probe_vpn;
-      a_hit_entry     <= probe_entry;
       a_bypass        <= probe_bypass;
-      a_bypass_slot   <= probe_bypass_slot;
       a_own_hit       <= probe_own_hit & {ENTRIES{sort_valid}};
       a_asid          <= sort_asid;
       a_root          <= sort_root;
@@ -312,6 +311,11 @@ module pwb_merge_table
       a_user          <= sort_user;
       a_sum           <= sort_sum;
       a_mxr           <= sort_mxr;
+      for (int s = 0; s < SLOTS; s++) begin
+        a_page_vpn[s]    <= probe_vpn[s];
+        a_hit_entry[s]   <= probe_entry[s];
+        a_bypass_slot[s] <= probe_bypass_slot[s];
+      end
     end
   end
 
@@ -435,7 +439,9 @@ module pwb_merge_table
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      previous_entry <= slot_entry;
+      for (int s = 0; s < SLOTS; s++) begin
+        previous_entry[s] <= slot_entry[s];
+      end
     end
   end
 
@@ -797,8 +803,8 @@ module pwb_merge_table
     entry_live = entry_valid & ~entry_stale;
     duplicate_page = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int f = e + 1; f < ENTRIES; f++) begin
-        if (entry_live[e] && entry_live[f] && entry_asid[e] == entry_asid[f] && entry_vpn[e] == entry_vpn[f]) begin
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (f > e && entry_live[e] && entry_live[f] && entry_asid[e] == entry_asid[f] && entry_vpn[e] == entry_vpn[f]) begin
           duplicate_page = 1'b1;
         end
       end

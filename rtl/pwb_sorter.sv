@@ -56,19 +56,6 @@ module pwb_sorter
     return sum;
   endfunction
 
-  // Balanced sum of one count per lane
-  function automatic logic [SLOTS-1:0] count_tree(input logic [SLOTS-1:0] term [LANES]);
-    logic [SLOTS-1:0] pair [LANES/2];
-    logic [SLOTS-1:0] quad [LANES/4];
-    for (int j = 0; j < LANES / 2; j++) begin
-      pair[j] = count_add(term[2*j], term[2*j+1]);
-    end
-    for (int j = 0; j < LANES / 4; j++) begin
-      quad[j] = count_add(pair[2*j], pair[2*j+1]);
-    end
-    return count_add(quad[0], quad[1]);
-  endfunction
-
   // --------------------------------------------------------------------------
   // S1: pairwise page compares
   // --------------------------------------------------------------------------
@@ -87,9 +74,11 @@ module pwb_sorter
     for (int i = 0; i < LANES; i++) begin
       beat_lower[i] = '0;
       beat_equal[i] = '0;
-      for (int j = i + 1; j < LANES; j++) begin
-        beat_lower[i][j] = beat_vpn[i] < beat_vpn[j];
-        beat_equal[i][j] = beat_vpn[i] == beat_vpn[j];
+      for (int j = 0; j < LANES; j++) begin
+        if (j > i) begin
+          beat_lower[i][j] = beat_vpn[i] < beat_vpn[j];
+          beat_equal[i][j] = beat_vpn[i] == beat_vpn[j];
+        end
       end
     end
   end
@@ -112,8 +101,8 @@ module pwb_sorter
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       beat_leader[i] = beat_element_valid[i];
-      for (int j = 0; j < i; j++) begin
-        if (beat_element_valid[j] && beat_equal[j][i]) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (j < i && beat_element_valid[j] && beat_equal[j][i]) begin
           beat_leader[i] = 1'b0;
         end
       end
@@ -150,8 +139,6 @@ module pwb_sorter
     if (!hold) begin
       s1_element_valid <= beat_element_valid;
       s1_leader        <= beat_leader;
-      s1_below         <= beat_below;
-      s1_vpn           <= beat_vpn;
       s1_asid          <= beat_asid;
       s1_index         <= beat_index;
       s1_tag           <= beat_tag;
@@ -163,6 +150,8 @@ module pwb_sorter
       s1_mxr           <= beat_mxr;
       s1_seq           <= beat_seq;
       for (int i = 0; i < LANES; i++) begin
+        s1_below[i]                       <= beat_below[i];
+        s1_vpn[i]                         <= beat_vpn[i];
         s1_offset[OFFSET_W*i +: OFFSET_W] <= beat_va[VA_W*i +: OFFSET_W];
       end
     end
@@ -175,8 +164,8 @@ module pwb_sorter
   logic [SLOTS-1:0]          below_count [LANES];
   logic [SLOTS-1:0]          slot_select [LANES];
   logic [SLOT_W-1:0]         slot [LANES];
-  logic [SLOTS-1:0]          below_term [LANES];
-  logic [SLOTS-1:0]          leader_term [LANES];
+  logic [SLOTS-1:0]          below_pair [LANES/2];
+  logic [SLOTS-1:0]          leader_pair [LANES/2];
   logic [SLOTS-1:0]          page_valid;
   logic [VPN_W-1:0]          page_vpn [SLOTS];
   logic [LANES*SLOT_W-1:0]   elem_slot;
@@ -185,10 +174,10 @@ module pwb_sorter
   // thermometer code (bit k set: more than k pages below)
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < LANES; j++) begin
-        below_term[j] = SLOTS'(s1_leader[j] && s1_below[i][j]);
+      for (int j = 0; j < LANES / 2; j++) begin
+        below_pair[j] = count_add(SLOTS'(s1_leader[2*j] && s1_below[i][2*j]), SLOTS'(s1_leader[2*j+1] && s1_below[i][2*j+1]));
       end
-      below_count[i] = count_tree(below_term);
+      below_count[i] = count_add(count_add(below_pair[0], below_pair[1]), count_add(below_pair[2], below_pair[3]));
       slot_select[i][0] = !below_count[i][0];
       for (int s = 1; s < SLOTS; s++) begin
         slot_select[i][s] = below_count[i][s-1] && !below_count[i][s];
@@ -203,10 +192,10 @@ module pwb_sorter
   end
 
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      leader_term[i] = SLOTS'(s1_leader[i]);
+    for (int j = 0; j < LANES / 2; j++) begin
+      leader_pair[j] = count_add(SLOTS'(s1_leader[2*j]), SLOTS'(s1_leader[2*j+1]));
     end
-    page_valid = count_tree(leader_term);
+    page_valid = count_add(count_add(leader_pair[0], leader_pair[1]), count_add(leader_pair[2], leader_pair[3]));
   end
 
   always_comb begin
