@@ -53,6 +53,8 @@ approved: $(APPROVED)/dont_use.txt
 $(APPROVED)/dont_use.txt: scripts/approved_cells.py
 	python3 scripts/approved_cells.py derive --out $(APPROVED)
 
+include mk/checks.mk
+
 # ==========================================================================
 # Flow stages
 # ==========================================================================
@@ -84,7 +86,7 @@ final: route
 
 SIGNOFF = signoff run signoff/pwb.toml -j 4
 
-.PHONY: lock bench early signoff
+.PHONY: lock bench early floorplan-check signoff
 lock:
 	if [ -d ../shared/lock ]; then rsync -rl --exclude pending ../shared/lock/ . && chmod u+w signoff; fi
 
@@ -94,7 +96,11 @@ bench:
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
+floorplan-check:
+	python3 scripts/check_floorplan.py
+
 signoff: final
+	$(MAKE) --no-print-directory checks checks-selftest
 	$(SIGNOFF)
 
 # ==========================================================================
@@ -125,7 +131,7 @@ model:
 # CI
 # ==========================================================================
 
-CI_STEPS = bench place early
+CI_STEPS = bench check-xprop-rtl check-xprop-selftest place early floorplan-check
 
 .PHONY: ci
 ci:

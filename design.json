@@ -31,7 +31,7 @@
     "top": "pwb_tb",
     "files": ["tb/pwb_tb_pkg.sv", "tb/pwb_tb_l2.sv", "tb/pwb_tb_apb.sv", "tb/pwb_tb.sv"],
     "inc": ["tb"],
-    "data": [],
+    "data": ["tests/cases/pwb_cases_memory.hex", "tests/cases/pwb_cases_beats.hex", "tests/cases/pwb_cases_expected.hex"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

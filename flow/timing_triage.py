@@ -87,7 +87,7 @@ def main():
         print()
         print("Worst paths:")
         print()
-        for start, end, slack in read_paths(paths_path)[:20]:
+        for start, end, slack in sorted(read_paths(paths_path), key=lambda path: path[2])[:20]:
             print(f"- {slack:8.1f}  {start}  ->  {end}")
         print()
 
