@@ -68,7 +68,7 @@ def rtl_copy(work, source, patch):
     return copy
 
 
-def rtl_as_verilog(work, rtl):
+def rtl_sources(rtl):
     files = [rtl / "pwb_pkg.sv"]
     files += sorted(path for path in rtl.glob("*.sv") if path.name != "pwb_pkg.sv")
     files += sorted(rtl.glob("macros/*.sv"))
@@ -76,15 +76,7 @@ def rtl_as_verilog(work, rtl):
     for path in files:
         if not path.is_file():
             raise CheckError(f"missing RTL file {path}")
-
-    # Icarus cannot read the RTL's unpacked array copies and struct arrays, so
-    # Yosys elaborates it first and writes it out as plain Verilog.
-    need_tools("yosys")
-    output = work / "pwb_rtl.v"
-    script = (f"read_slang {' '.join(str(path) for path in files)} --top pwb; "
-              f"hierarchy -top pwb; bwmuxmap; write_verilog -noattr {output}")
-    run(["yosys", "-q", "-p", script], work / "yosys.log", COMPILE_SECONDS)
-    return [output]
+    return files
 
 
 def netlist_sources(work, netlist):
@@ -107,7 +99,9 @@ def netlist_sources(work, netlist):
 def simulate(work, sources):
     need_tools("iverilog", "vvp")
     image = work / "xprop.vvp"
-    run(["iverilog", "-g2012", "-o", str(image), "-s", "xprop_tb", str(BENCH)] + [str(path) for path in sources],
+    # Concurrent assertions in the RTL are beyond Icarus and are left out
+    run(["iverilog", "-g2012", "-gsupported-assertions", "-o", str(image), "-s", "xprop_tb", str(BENCH)]
+        + [str(path) for path in sources],
         work / "iverilog.log", COMPILE_SECONDS)
     output = run(["vvp", "-n", str(image)], work / "vvp.log", RUN_SECONDS)
 
@@ -147,7 +141,7 @@ def main():
                 raise CheckError("--patch applies to the RTL only")
             sources = netlist_sources(work, arguments.netlist.resolve())
         else:
-            sources = rtl_as_verilog(work, rtl_copy(work, arguments.rtl.resolve(), arguments.patch))
+            sources = rtl_sources(rtl_copy(work, arguments.rtl.resolve(), arguments.patch))
         lines, verdict = simulate(work, sources)
     except CheckError as error:
         print(f"xprop: {design}: cannot run: {error}")
