@@ -32,10 +32,10 @@ class CheckError(Exception):
     pass
 
 
-def run(command, log_path, seconds, cwd=None):
+def run(command, log_path, seconds):
     try:
-        result = subprocess.run(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=seconds)
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=seconds)
     except subprocess.TimeoutExpired:
         raise CheckError(f"{command[0]} did not finish within {seconds} s")
     log_path.write_text(result.stdout)
