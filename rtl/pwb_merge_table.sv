@@ -325,18 +325,23 @@ module pwb_merge_table
 
   count_t                    miss_count;
   count_t                    misses_before [SLOTS];
+  count_t                    miss_pair [SLOTS/2];
   logic [SLOTS-1:0]          miss_rank [SLOTS];
   logic [SLOTS-1:0]          victim_rank [ENTRIES];
   logic [SLOTS-1:0]          own_hit_rank;
   logic                      own_hit_conflict;
 
-  // Misses before each slot as thermometer codes, decoded to one-hot ranks
+  // Misses before each slot as thermometer codes, decoded to one-hot ranks.
+  // The total has its own balanced tree because the stall waits on it.
   always_comb begin
     misses_before[0] = '0;
     for (int s = 1; s < SLOTS; s++) begin
       misses_before[s] = count_add(misses_before[s-1], count_t'(a_miss[s-1]));
     end
-    miss_count = count_add(misses_before[SLOTS-1], count_t'(a_miss[SLOTS-1]));
+    for (int j = 0; j < SLOTS / 2; j++) begin
+      miss_pair[j] = count_add(count_t'(a_miss[2*j]), count_t'(a_miss[2*j+1]));
+    end
+    miss_count = count_add(count_add(miss_pair[0], miss_pair[1]), count_add(miss_pair[2], miss_pair[3]));
     for (int s = 0; s < SLOTS; s++) begin
       miss_rank[s][0] = !misses_before[s][0];
       for (int k = 1; k < SLOTS; k++) begin
