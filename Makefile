@@ -17,14 +17,14 @@ APPROVED     = $(FLOW_DIR)/approved
 # list goes on the command line. DFFHQx4 has no scan twin.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       PWB_RTL=$(CURDIR)/$(RTL_SNAPSHOT) \
        DONT_USE_CELLS="$$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_*"
 
 # ==========================================================================
 # Stage inputs
 # ==========================================================================
 
-RTL              = $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS     = flow/config.mk $(RTL) constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
+SYNTH_INPUTS     = flow/config.mk $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
 FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/floorplan/*.tcl) build/floorplan/outline.mk
 PLACE_INPUTS     = $(wildcard flow/*.tcl)
 
@@ -56,11 +56,27 @@ $(APPROVED)/dont_use.txt: scripts/approved_cells.py
 include mk/checks.mk
 
 # ==========================================================================
+# RTL snapshot
+# ==========================================================================
+
+# The flow reads the RTL of one commit, so that its figures belong to that
+# commit while the working tree is being edited
+RTL_COMMIT   ?= HEAD
+RTL_SNAPSHOT  = $(FLOW_DIR)/rtl
+
+.PHONY: rtl-snapshot
+rtl-snapshot:
+	rm -rf $(RTL_SNAPSHOT)
+	mkdir -p $(RTL_SNAPSHOT)
+	git archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_SNAPSHOT) --strip-components=1
+	git rev-parse $(RTL_COMMIT) > $(RTL_SNAPSHOT)/COMMIT
+
+# ==========================================================================
 # Flow stages
 # ==========================================================================
 
 .PHONY: synth floorplan place
-synth: approved
+synth: approved rtl-snapshot
 	@$(call run_stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth

@@ -36,9 +36,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 # ==========================================================================
 
-# rtl/macros and rtl/sim hold simulation models and are left out
-export VERILOG_FILES           = $(PWB_ROOT)/rtl/pwb_pkg.sv \
-                                 $(filter-out %/pwb_pkg.sv,$(sort $(wildcard $(PWB_ROOT)/rtl/*.sv)))
+# rtl/macros and rtl/sim hold simulation models and are left out. The root
+# Makefile points PWB_RTL at a snapshot of the committed RTL.
+export PWB_RTL                ?= $(PWB_ROOT)/rtl
+export VERILOG_FILES           = $(PWB_RTL)/pwb_pkg.sv \
+                                 $(filter-out %/pwb_pkg.sv,$(sort $(wildcard $(PWB_RTL)/*.sv)))
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
