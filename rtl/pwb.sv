@@ -245,6 +245,7 @@ module pwb
     .clk                  (clk),
     .reset                (reset),
     .port_reset           (port_reset),
+    .test_enable          (scan_enable),
     .intake_valid         (intake_valid),
     .intake_ready         (intake_ready),
     .intake_element_valid (intake_element_valid),

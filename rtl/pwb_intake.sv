@@ -8,6 +8,7 @@ module pwb_intake
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     port_reset,
+  input  logic                     test_enable,
 
   // Load unit
   input  logic                     intake_valid,
@@ -50,25 +51,30 @@ module pwb_intake
 );
 
   typedef struct packed {
-    logic [LANES-1:0]         element_valid;
-    logic [LANES*VA_W-1:0]    va;
-    logic [ASID_W-1:0]        asid;
-    logic [LANES*INDEX_W-1:0] index;
-    logic [LANES*TAG_W-1:0]   tag;
-    logic [LANES-1:0]         first_fault;
-    logic [LANES-1:0]         last;
-    logic [PPN_W-1:0]         root;
-    logic                     user;
-    logic                     sum;
-    logic                     mxr;
-  } beat_t;
+    logic               element_valid;
+    logic [VA_W-1:0]    va;
+    logic [INDEX_W-1:0] index;
+    logic [TAG_W-1:0]   tag;
+    logic               first_fault;
+    logic               last;
+  } lane_t;
+
+  typedef struct packed {
+    logic [ASID_W-1:0] asid;
+    logic [PPN_W-1:0]  root;
+    logic              user;
+    logic              sum;
+    logic              mxr;
+  } common_t;
 
   // Park words from the intake register to the end of the park macro
   localparam int CREDIT_W = $clog2(PARK_DEPTH) + 1;
 
-  beat_t               pin_beat;
-  beat_t               skid_beat;
-  beat_t               intake_beat;
+  lane_t [LANES-1:0]   pin_lane;
+  lane_t [LANES-1:0]   skid_lane;
+  common_t             pin_common;
+  common_t             skid_common;
+  logic [LANES:0]      intake_clk;
   logic                skid_valid;
   logic                intake_valid_q;
   logic [SEQ_W-1:0]    next_seq;
@@ -82,17 +88,20 @@ module pwb_intake
   logic                ready_next;
   logic [3:0]          accepted_elements;
 
-  assign pin_beat.element_valid = intake_element_valid;
-  assign pin_beat.va            = intake_va;
-  assign pin_beat.asid          = intake_asid;
-  assign pin_beat.index         = intake_index;
-  assign pin_beat.tag           = intake_tag;
-  assign pin_beat.first_fault   = intake_first_fault;
-  assign pin_beat.last          = intake_last;
-  assign pin_beat.root          = intake_root;
-  assign pin_beat.user          = intake_user;
-  assign pin_beat.sum           = intake_sum;
-  assign pin_beat.mxr           = intake_mxr;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pin
+    assign pin_lane[lane].element_valid = intake_element_valid[lane];
+    assign pin_lane[lane].va            = intake_va[VA_W*lane +: VA_W];
+    assign pin_lane[lane].index         = intake_index[INDEX_W*lane +: INDEX_W];
+    assign pin_lane[lane].tag           = intake_tag[TAG_W*lane +: TAG_W];
+    assign pin_lane[lane].first_fault   = intake_first_fault[lane];
+    assign pin_lane[lane].last          = intake_last[lane];
+  end
+
+  assign pin_common.asid = intake_asid;
+  assign pin_common.root = intake_root;
+  assign pin_common.user = intake_user;
+  assign pin_common.sum  = intake_sum;
+  assign pin_common.mxr  = intake_mxr;
 
   // ========================================================================
   // Handshake
@@ -111,7 +120,8 @@ module pwb_intake
   // wait for the hold from the merge table.
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
-      skid_beat <= pin_beat;
+      skid_lane   <= pin_lane;
+      skid_common <= pin_common;
     end
   end
 
@@ -127,11 +137,38 @@ module pwb_intake
   // Intake register
   // ========================================================================
 
-  always_ff @(posedge clk) begin
-    if (intake_load) begin
-      intake_beat <= skid_valid ? skid_beat : pin_beat;
-      beat_seq    <= next_seq;
+  // The hold from the table arrives late and would fan out to every flop
+  // of the register, so it reaches them through one clock gate per lane and
+  // one for the beat-wide fields.
+  for (genvar group = 0; group <= LANES; group++) begin : g_gate
+    pwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (intake_load),
+      .test_enable (test_enable),
+      .gated_clk   (intake_clk[group])
+    );
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    lane_t intake_lane;
+
+    always_ff @(posedge intake_clk[lane]) begin
+      intake_lane <= skid_valid ? skid_lane[lane] : pin_lane[lane];
     end
+
+    assign beat_element_valid[lane]            = intake_lane.element_valid;
+    assign beat_va[VA_W*lane +: VA_W]          = intake_lane.va;
+    assign beat_index[INDEX_W*lane +: INDEX_W] = intake_lane.index;
+    assign beat_tag[TAG_W*lane +: TAG_W]       = intake_lane.tag;
+    assign beat_first_fault[lane]              = intake_lane.first_fault;
+    assign beat_last[lane]                     = intake_lane.last;
+  end
+
+  common_t intake_common;
+
+  always_ff @(posedge intake_clk[LANES]) begin
+    intake_common <= skid_valid ? skid_common : pin_common;
+    beat_seq      <= next_seq;
   end
 
   always_ff @(posedge clk) begin
@@ -205,17 +242,11 @@ module pwb_intake
   end
 
   assign beat_valid         = intake_valid_q;
-  assign beat_element_valid = intake_beat.element_valid;
-  assign beat_va            = intake_beat.va;
-  assign beat_asid          = intake_beat.asid;
-  assign beat_index         = intake_beat.index;
-  assign beat_tag           = intake_beat.tag;
-  assign beat_first_fault   = intake_beat.first_fault;
-  assign beat_last          = intake_beat.last;
-  assign beat_root          = intake_beat.root;
-  assign beat_user          = intake_beat.user;
-  assign beat_sum           = intake_beat.sum;
-  assign beat_mxr           = intake_beat.mxr;
+  assign beat_asid          = intake_common.asid;
+  assign beat_root          = intake_common.root;
+  assign beat_user          = intake_common.user;
+  assign beat_sum           = intake_common.sum;
+  assign beat_mxr           = intake_common.mxr;
   assign intake_empty       = ~intake_valid_q & ~skid_valid;
 
 endmodule
