@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each run of the flow is listed below with the furthest stage it reached.
+Slack is at the slow corner in function mode, from the sign-off SDC with
+ideal clocks before the tree. Hold before the tree is with ideal clocks.
+Overflow is global placement's final weighted routing congestion until a
+global route exists.
+
+==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
+Run                 RTL      Stage       WNS ps     TNS ns      Hold ps   Overflow  DRC    Area um2
+==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
+synth_first         working  synthesis   n/a        n/a         n/a       n/a       n/a    13,322
+place_entries32     working  3_5 place   -379.9     -1,536      -0.02     1.17      n/a    18,967
+synth_entries24     7c5c7bb  synthesis   n/a        n/a         n/a       n/a       n/a    11,371
+==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
+
+Areas at synthesis are standard cells only. Placed areas are ORFS's design
+area, macros included.
