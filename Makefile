@@ -135,6 +135,13 @@ timing:
 	done
 	python3 flow/timing_triage.py $(TIMING) | tee $(TIMING)/triage.md
 
+.PHONY: picture
+picture:
+	mkdir -p build/flow/images
+	IMAGE_DB=$(TIMING_DB) IMAGE_BOXES=build/flow/images/boxes.csv \
+	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/log.txt 2>&1
+	python3 flow/layout_picture.py build/flow/images/boxes.csv build/flow/images/layout.png
+
 # ==========================================================================
 # Models, outside CI
 # ==========================================================================
