@@ -40,8 +40,9 @@ def run(command, log_path, seconds):
         raise CheckError(f"{command[0]} did not finish within {seconds} s")
     log_path.write_text(result.stdout)
     if result.returncode != 0:
-        tail = "\n".join(result.stdout.splitlines()[-15:])
-        raise CheckError(f"{command[0]} exited with {result.returncode} (log {log_path})\n{tail}")
+        lines = result.stdout.splitlines()
+        shown = [line for line in lines if "error" in line.lower()][:10] or lines[-15:]
+        raise CheckError(f"{command[0]} exited with {result.returncode} (log {log_path})\n" + "\n".join(shown))
     return result.stdout
 
 
