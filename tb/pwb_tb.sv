@@ -196,6 +196,7 @@ module pwb_tb;
   int        gap_percent    = 0;
   int        ready_percent  = 100;
   bit        intake_closed  = 0;
+  bit        flush_waiting  = 0;
   longint    waiting_since  = 0;
   bit        traffic_on     = 0;
   int        traffic_valid  = 85;
@@ -207,8 +208,10 @@ module pwb_tb;
   // Scoreboard
   bit        ff_flag [8]     = '{default: 0};
   int        barrier_version = 0;
+  int        ceiling_version = -1;
   int        epoch           = 0;
   bit        table_full      = 0;
+  int        allocated       = 0;
   bit        resident_page [logic [47:0]];
   bit        seen_page     [logic [47:0]];
   longint    last_ready_low  = 0;
@@ -316,6 +319,7 @@ module pwb_tb;
     seen_page.delete();
     table_full      = 0;
     l2.table_full   = 0;
+    allocated       = 0;
     epoch          += 2;
     release_held    = 0;
     barrier_version = tables.memory_version;
@@ -356,6 +360,7 @@ module pwb_tb;
     logic [52:0] result;
     logic [52:0] observed;
     bit          matched;
+    int          high;
     int          latency;
 
     last_release = cycle;
@@ -393,7 +398,8 @@ module pwb_tb;
       end else begin
         matched = 0;
         result  = '0;
-        for (int version = head.low_version; version <= tables.memory_version && !matched; version++) begin
+        high = head.high_version >= 0 ? head.high_version : tables.memory_version;
+        for (int version = head.low_version; version <= high && !matched; version++) begin
           result  = tables.element_result(beat.root, beat.va[lane], beat.user, beat.sum, beat.mxr, version);
           matched = (observed == result);
         end
@@ -452,6 +458,8 @@ module pwb_tb;
     if (intake_valid && intake_ready) begin
       if (intake_closed)
         fail("beat accepted while CTRL.enable was 0");
+      if (flush_waiting && l2.busy_count() > 0)
+        fail("beat accepted while a flush waited for a walk");
       accept(send_queue.pop_front());
       presenting = 0;
     end
@@ -493,6 +501,7 @@ module pwb_tb;
     entry.accept_cycle = cycle;
     entry.seen_cycle   = -1;
     entry.low_version  = barrier_version;
+    entry.high_version = ceiling_version;
     entry.epoch        = epoch;
     entry.case_number  = -1;
     if (next_case_number >= 0) begin
@@ -507,10 +516,14 @@ module pwb_tb;
       if (beat.element_valid[lane]) begin
         page = {beat.asid, beat.va[lane][47:12]};
         resident &= resident_page.exists(page);
+        if (!seen_page.exists(page))
+          allocated++;
         seen_page[page] = 1;
       end
     end
-    if (seen_page.num() > SAFE_ENTRIES) begin
+    // Until a reset, stale entries are victims as good as translated ones,
+    // so only allocations since the reset show that no entry was replaced.
+    if (allocated > SAFE_ENTRIES) begin
       table_full    = 1;
       l2.table_full = 1;
     end
@@ -636,8 +649,6 @@ module pwb_tb;
     l2.new_epoch();
     resident_page.delete();
     seen_page.delete();
-    table_full    = 0;
-    l2.table_full = 0;
     reg_write(FLUSH, 32'h1);
     barrier_version = version;
     wait_status_clear();

@@ -49,6 +49,7 @@ package pwb_tb_pkg;
     longint seen_cycle;
     longint window_start;
     int     low_version;
+    int     high_version;
     int     epoch;
     bit     resident;
     int     case_number;

@@ -27,13 +27,15 @@
   endtask
 
   // Change the last PTE that a page's walk reads, keeping its kind
-  task automatic change_page(int space, logic [35:0] vpn);
+  task automatic change_page(int space, logic [35:0] vpn, int kind = -1);
     logic [51:0] address;
     logic [63:0] pte;
     int          level;
     address = tables.final_slot(source.spaces[space].root, vpn, level);
     pte     = tables.pte_now(address);
-    case ($urandom_range(2))
+    if (kind < 0)
+      kind = $urandom_range(2);
+    case (kind)
       0: pte[49:10] = pte[49:10] ^ (40'h1 << (9 * level + $urandom_range(8)));
       1: pte[PTE_U] = ~pte[PTE_U];
       default: pte[PTE_V] = ~pte[PTE_V];
@@ -319,7 +321,7 @@
     wait_cycles(300);
     page   = source.random_page_of(0);
     target = source.pages[page].vpn;
-    change_page(0, target);
+    change_page(0, target, 0);
     send(source.single_page_beat(0, target, 1'b0, 1'b1, 1'b1));
     flush_tables();
     send(source.single_page_beat(0, target, 1'b0, 1'b1, 1'b1));
@@ -348,13 +350,58 @@
     send(source.single_page_beat(1, source.pages[page].vpn, 1'b0, 1'b1, 1'b1));
     drain();
 
-    // Flush behind a stall of A: every entry in use, release_ready low
+    // A beat sent once the FLUSH write completes must not hit the old
+    // translation, even while the flush still waits for a slow walk
+    ready_percent = 100;
+    target = source.pages[source.random_page_of(0)].vpn;
+    send(source.single_page_beat(0, target, 1'b0, 1'b1, 1'b1));
+    drain();
+    l2.delay_min = 600;
+    l2.delay_max = 600;
+    send(source.single_page_beat(big, source.space_page(big, 63), 1'b0, 1'b1, 1'b1));
+    wait_cycles(20);
+    change_page(0, target, 0);
+    version = tables.memory_version;
+    epoch++;
+    l2.new_epoch();
+    resident_page.delete();
+    seen_page.delete();
+    flush_written = 0;
+    fork
+      begin
+        reg_write(FLUSH, 32'h1);
+        flush_written = 1;
+      end
+    join_none
+    #200.0;
+    barrier_version = version;
+    flush_waiting   = 1;
+    send(source.single_page_beat(0, target, 1'b0, 1'b1, 1'b1));
+    send(source.single_page_beat(0, target, 1'b1, 1'b1, 1'b1));
+    while (l2.busy_count() > 0)
+      @(posedge clk);
+    flush_waiting = 0;
+    wait (flush_written);
+    wait_status_clear();
+    epoch++;
+    l2.new_epoch();
+    l2.delay_min = 2;
+    l2.delay_max = 25;
+    drain();
+
+    // Flush behind a stall of A: every entry in use, release_ready low.  The
+    // first beat walks the target before the change, so it keeps the old
+    // translation.  The beats held behind the stall may see either.
     flush_tables();
-    ready_percent = 0;
+    ready_percent   = 0;
+    ceiling_version = tables.memory_version;
     target = source.space_page(big, 0);
     for (int i = 0; i < 8; i++)
       vpn[i] = i == 0 ? target : source.space_page(big, i);
     send(source.page_beat(big, vpn, 8'hff, 1'b0, 1'b1, 1'b1));
+    while (presenting || send_queue.size() > 0)
+      @(posedge clk);
+    ceiling_version = -1;
     for (int b = 1; b < 8; b++) begin
       for (int i = 0; i < 8; i++)
         vpn[i] = source.space_page(big, 8 * b + i);
@@ -362,7 +409,10 @@
     end
     send(source.single_page_beat(big, target, 1'b0, 1'b1, 1'b1));
     wait_cycles(400);
-    change_page(big, target);
+    while (l2.busy_count() > 0 || l2.queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(50);
+    change_page(big, target, 0);
     version = tables.memory_version;
     epoch++;
     l2.new_epoch();
@@ -463,6 +513,28 @@
       drain();
       held = fresh;
     end
+
+    // One new page a beat, each page in two beats in a row: victims are
+    // always there, so A must never stall
+    reg_read(STALL_CYCLES, stalls_before);
+    for (int b = 0; b < 60; b++) begin
+      fresh = source.space_page(space, 260 + b / 2);
+      send(source.single_page_beat(space, fresh, 1'b0, 1'b1, 1'b1));
+    end
+    drain();
+    reg_read(STALL_CYCLES, stalls_after);
+    if (stalls_after != stalls_before)
+      fail($sformatf("A stalled %0d cycles with free victims", stalls_after - stalls_before));
+
+    // Full table under back-pressure, so that parked beats hold their entries
+    ready_percent = 40;
+    for (int b = 0; b < 300; b++) begin
+      for (int i = 0; i < 8; i++)
+        vpn[i] = source.space_page(space, $urandom_range(319));
+      send(source.page_beat(space, vpn, 8'($urandom) | 8'h01, 1'($urandom), 1'b1, 1'($urandom)));
+    end
+    drain();
+    ready_percent = 100;
 
     // Every entry in use: A must stall and count it
     reg_read(STALL_CYCLES, stalls_before);
@@ -595,6 +667,7 @@
     logic [35:0] page_f;
     logic [35:0] page_g;
     logic [35:0] vpn [8];
+    logic [35:0] ways [10];
     logic [31:0] first_count [12];
     logic [31:0] last_count  [12];
     logic [31:0] value;
@@ -617,6 +690,13 @@
     tables.map_page(source.spaces[space].root, page_e, 0, tables.make_pte({4'd0, source.random_ppn()}, FLAGS_R));
     tables.map_page(source.spaces[space].root, page_f, 0, tables.make_pte({4'd0, source.random_ppn()}, FLAGS_R));
     tables.map_page(source.spaces[space].root, page_g, 0, tables.make_pte({4'd0, source.random_ppn()}, FLAGS_R));
+    // Level-1 pointers of four 2 MiB regions share one cache set, visited
+    // in the order 1 2 3 4 3 4 1 2 1 2
+    foreach (ways[i]) begin
+      ways[i] = {9'h021, i < 2 || i >= 6 ? 9'h011 : 9'h111, i % 2 == 0 ? 9'h055 : 9'h155, 9'(i + 1)};
+      tables.map_page(source.spaces[space].root, ways[i], 0,
+                      tables.make_pte({4'd0, source.random_ppn()}, FLAGS_R));
+    end
     probe = source.add_space(12'h778);
     source.add_pages(probe, 8, 0, 0);
     l2.delay_min = 10;
@@ -716,6 +796,23 @@
     if (last_count[4] - first_count[4] != 80 || last_count[5] - first_count[5] != 80)
       fail($sformatf("ELEMENTS_IN/OUT counted %0d/%0d, expected 80", last_count[4] - first_count[4], last_count[5] - first_count[5]));
     check_counters();
+
+    // Round-robin replacement keeps the last two pointers of a set
+    flush_tables();
+    for (int i = 0; i < 12; i++)
+      reg_read(12'(4 * i), first_count[i]);
+    foreach (ways[i]) begin
+      send(source.single_page_beat(space, ways[i], 1'b0, 1'b0, 1'b0));
+      drain();
+    end
+    wait_idle();
+    for (int i = 0; i < 12; i++)
+      reg_read(12'(4 * i), last_count[i]);
+    if (last_count[6] - first_count[6] != 10 || last_count[7] - first_count[7] != 9 ||
+        last_count[8] - first_count[8] != 19)
+      fail($sformatf("cache set replacement: %0d walks, %0d cache hits, %0d L2 reads; expected 10, 9, 19",
+                     last_count[6] - first_count[6], last_count[7] - first_count[7],
+                     last_count[8] - first_count[8]));
 
     // clk domain in reset: its registers answer PSLVERR and keep their values
     fork
