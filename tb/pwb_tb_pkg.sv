@@ -7,6 +7,8 @@ package pwb_tb_pkg;
   // ------------------------------------------------------------------------
   // Sizes and PTE bits
   // ------------------------------------------------------------------------
+  // The bench cannot see ENTRIES, so it trusts the table to hold no more
+  // distinct pages than the smallest legal size.
   localparam int LANES        = 8;
   localparam int LATENCY_MAX  = 12;
   localparam int SAFE_ENTRIES = 24;
@@ -82,10 +84,10 @@ package pwb_tb_pkg;
   } page_t;
 
   typedef struct {
-    bit         active;
-    bit         first_fault;
+    bit          active;
+    bit          first_fault;
     logic [10:0] next_index;
-    int         remaining;
+    int          remaining;
   } gather_t;
 
   // ==========================================================================

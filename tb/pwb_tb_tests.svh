@@ -302,6 +302,9 @@
           l2.check_limit = 1;
         end
         default: begin
+          // Back to back, so that the CTRL write cannot complete on the
+          // acknowledge of the one before
+          set_walk_limit(8);
           intake_off();
           wait_outstanding_empty();
           wait_cycles(100);
