@@ -292,30 +292,39 @@ module pwb_merge_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      a_page_valid    <= sort_page_valid & {SLOTS{sort_valid}};
-      a_miss          <= probe_miss & {SLOTS{sort_valid}};
-      a_bypass        <= probe_bypass;
-      a_own_hit       <= probe_own_hit & {ENTRIES{sort_valid}};
-      a_asid          <= sort_asid;
-      a_root          <= sort_root;
-      a_seq           <= sort_seq;
-      a_elem_slot     <= sort_elem_slot;
-      a_element_valid <= sort_element_valid;
-      a_offset        <= sort_offset;
-      a_index         <= sort_index;
-      a_tag           <= sort_tag;
-      a_first_fault   <= sort_first_fault;
-      a_last          <= sort_last;
-      a_user          <= sort_user;
-      a_sum           <= sort_sum;
-      a_mxr           <= sort_mxr;
-      for (int s = 0; s < SLOTS; s++) begin
-        a_page_vpn[s]    <= probe_vpn[s];
-        a_hit_entry[s]   <= probe_entry[s];
-        a_bypass_slot[s] <= probe_bypass_slot[s];
-      end
+  // The A register holds on stall through a clock gate, so the stall drives
+  // one gate enable here rather than a multiplexer per flop.
+  logic                      a_clk;
+
+  pwb_clock_gate u_a_clock_gate (
+    .clk         (clk),
+    .enable      (!stall),
+    .test_enable (test_enable),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_page_valid    <= sort_page_valid & {SLOTS{sort_valid}};
+    a_miss          <= probe_miss & {SLOTS{sort_valid}};
+    a_bypass        <= probe_bypass;
+    a_own_hit       <= probe_own_hit & {ENTRIES{sort_valid}};
+    a_asid          <= sort_asid;
+    a_root          <= sort_root;
+    a_seq           <= sort_seq;
+    a_elem_slot     <= sort_elem_slot;
+    a_element_valid <= sort_element_valid;
+    a_offset        <= sort_offset;
+    a_index         <= sort_index;
+    a_tag           <= sort_tag;
+    a_first_fault   <= sort_first_fault;
+    a_last          <= sort_last;
+    a_user          <= sort_user;
+    a_sum           <= sort_sum;
+    a_mxr           <= sort_mxr;
+    for (int s = 0; s < SLOTS; s++) begin
+      a_page_vpn[s]    <= probe_vpn[s];
+      a_hit_entry[s]   <= probe_entry[s];
+      a_bypass_slot[s] <= probe_bypass_slot[s];
     end
   end
 
@@ -442,11 +451,9 @@ module pwb_merge_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        previous_entry[s] <= slot_entry[s];
-      end
+  always_ff @(posedge a_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      previous_entry[s] <= slot_entry[s];
     end
   end
 

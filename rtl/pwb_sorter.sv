@@ -7,6 +7,7 @@ module pwb_sorter
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        test_enable,
   input  logic                        hold,
 
   // Beat from intake
@@ -109,7 +110,7 @@ module pwb_sorter
     end
   end
 
-  // S1 register
+  // S1 register, held through its clock gate
   logic                        s1_valid;
   logic [LANES-1:0]            s1_element_valid;
   logic [VPN_W-1:0]            s1_vpn [LANES];
@@ -135,25 +136,32 @@ module pwb_sorter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      s1_element_valid <= beat_element_valid;
-      s1_leader        <= beat_leader;
-      s1_asid          <= beat_asid;
-      s1_index         <= beat_index;
-      s1_tag           <= beat_tag;
-      s1_first_fault   <= beat_first_fault;
-      s1_last          <= beat_last;
-      s1_root          <= beat_root;
-      s1_user          <= beat_user;
-      s1_sum           <= beat_sum;
-      s1_mxr           <= beat_mxr;
-      s1_seq           <= beat_seq;
-      for (int i = 0; i < LANES; i++) begin
-        s1_below[i]                       <= beat_below[i];
-        s1_vpn[i]                         <= beat_vpn[i];
-        s1_offset[OFFSET_W*i +: OFFSET_W] <= beat_va[VA_W*i +: OFFSET_W];
-      end
+  logic                        s1_clk;
+
+  pwb_clock_gate u_s1_clock_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_element_valid <= beat_element_valid;
+    s1_leader        <= beat_leader;
+    s1_asid          <= beat_asid;
+    s1_index         <= beat_index;
+    s1_tag           <= beat_tag;
+    s1_first_fault   <= beat_first_fault;
+    s1_last          <= beat_last;
+    s1_root          <= beat_root;
+    s1_user          <= beat_user;
+    s1_sum           <= beat_sum;
+    s1_mxr           <= beat_mxr;
+    s1_seq           <= beat_seq;
+    for (int i = 0; i < LANES; i++) begin
+      s1_below[i]                       <= beat_below[i];
+      s1_vpn[i]                         <= beat_vpn[i];
+      s1_offset[OFFSET_W*i +: OFFSET_W] <= beat_va[VA_W*i +: OFFSET_W];
     end
   end
 
@@ -212,7 +220,7 @@ module pwb_sorter
     end
   end
 
-  // S2 register
+  // S2 register, held through its clock gate
   always_ff @(posedge clk) begin
     if (reset) begin
       sort_valid <= 1'b0;
@@ -221,25 +229,32 @@ module pwb_sorter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      sort_page_valid    <= page_valid & {SLOTS{s1_valid}};
-      sort_elem_slot     <= elem_slot;
-      sort_element_valid <= s1_element_valid;
-      sort_offset        <= s1_offset;
-      sort_asid          <= s1_asid;
-      sort_index         <= s1_index;
-      sort_tag           <= s1_tag;
-      sort_first_fault   <= s1_first_fault;
-      sort_last          <= s1_last;
-      sort_root          <= s1_root;
-      sort_user          <= s1_user;
-      sort_sum           <= s1_sum;
-      sort_mxr           <= s1_mxr;
-      sort_seq           <= s1_seq;
-      for (int s = 0; s < SLOTS; s++) begin
-        sort_page_vpn[VPN_W*s +: VPN_W] <= page_vpn[s];
-      end
+  logic                        s2_clk;
+
+  pwb_clock_gate u_s2_clock_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    sort_page_valid    <= page_valid & {SLOTS{s1_valid}};
+    sort_elem_slot     <= elem_slot;
+    sort_element_valid <= s1_element_valid;
+    sort_offset        <= s1_offset;
+    sort_asid          <= s1_asid;
+    sort_index         <= s1_index;
+    sort_tag           <= s1_tag;
+    sort_first_fault   <= s1_first_fault;
+    sort_last          <= s1_last;
+    sort_root          <= s1_root;
+    sort_user          <= s1_user;
+    sort_sum           <= s1_sum;
+    sort_mxr           <= s1_mxr;
+    sort_seq           <= s1_seq;
+    for (int s = 0; s < SLOTS; s++) begin
+      sort_page_vpn[VPN_W*s +: VPN_W] <= page_vpn[s];
     end
   end
 
