@@ -282,6 +282,7 @@ module pwb
   pwb_sorter u_sorter (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_enable),
     .hold               (stall),
     .beat_valid         (beat_valid),
     .beat_element_valid (beat_element_valid),
