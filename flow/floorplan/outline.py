@@ -211,6 +211,17 @@ def main():
         else:
             cell_area += areas[kind]
             unit_area[unit] += areas[kind]
+    # Scan twins replace the flops before the floorplan is made, so the core
+    # is sized for the scan netlist.
+    scan_area = 0.0
+    for kind, count in kinds.items():
+        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", kind)
+        if match:
+            twin = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+            if twin not in areas:
+                fail(f"no scan twin {twin} for {kind}")
+            scan_area += count * (areas[twin] - areas[kind])
+    cell_area += scan_area
     cell_count = sum(count for kind, count in kinds.items() if kind not in macros)
     macro_count = sum(count for kind, count in kinds.items() if kind in macros)
 
@@ -221,7 +232,8 @@ def main():
 
     # Report
     print(f"netlist            {args.netlist}")
-    print(f"cells              {cell_count:8d}   {cell_area:10.1f} um2")
+    print(f"cells              {cell_count:8d}   {cell_area:10.1f} um2, "
+          f"{scan_area:.1f} um2 of it for scan flops")
     print(f"macros             {macro_count:8d}   {macro_area:10.1f} um2")
     for kind, (width, height) in sorted(macros.items()):
         print(f"  {kind:22s} {kinds[kind]:4d} x {width:.3f} x {height:.3f} um")
@@ -265,7 +277,7 @@ def main():
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(
         f"# Written by flow/floorplan/outline.py from {args.netlist}\n"
-        f"# cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+        f"# cells {cell_area:.1f} um2 with scan flops, macros {macro_area:.1f} um2, "
         f"utilization {100 * utilization:.2f} %, aspect {core_height / core_width:.4f}\n"
         f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"
         f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} "

@@ -122,8 +122,8 @@ pwb_place_edge $east_pins {M4 M6} $east_start $east_pitch east
 # South edge: APB, resets, scan and clock entry
 # --------------------------------------------------------------------------
 
-# The APB slave sits in the south centre, so its pins stay within 45 um of
-# the middle. clk is placed at the middle of the die.
+# The APB slave and the crossings sit in the south centre, so the 110 pins
+# stay within about 26 um of clk, which enters at the middle of the die.
 set south_pitch 0.384
 set south_west  [pwb_south_pins_west]
 set south_east  [pwb_south_pins_east]
