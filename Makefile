@@ -107,7 +107,7 @@ lock:
 	if [ -d ../shared/lock ]; then rsync -rl --exclude pending ../shared/lock/ . && chmod u+w signoff; fi
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -5,9 +5,13 @@
 include = "signoff/pwb.limits.toml"
 design  = "design.json"
 
+# -D stage=3_place judges an earlier database while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/pwb/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/pwb/base/6_final.odb"
+odb   = "build/flow/results/asap7/pwb/base/$stage.odb"
 gds   = "build/flow/results/asap7/pwb/base/6_final.gds"
 
 # ==========================================================================
