@@ -554,7 +554,7 @@ module pwb_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
