@@ -29,8 +29,7 @@ Parameter                   Value                Note
 ==========================  ===================  ================================
 Lanes per beat              8
 Gather tags                 8                    up to 8 gathers in flight
-Merge-table entries         32 (``ENTRIES``)     legal range 24 to 48, set by the
-                                                 first synthesis
+Merge-table entries         24 (``ENTRIES``)     legal range 24 to 48, section 6.1
 Park queue depth            128 beats            one word per lane and beat
 Walker slots                8
 Page-walk cache             2 ways x 256 sets    levels 3, 2 and 1 pointers
@@ -53,8 +52,9 @@ Intake               ``pwb_intake``                  intake and skid registers, 
                                                      number, park credits
 Page sorter          ``pwb_sorter``                  rank sort by VPN, collapse of equal pages
 Merge table          ``pwb_merge_table``             probe, victim list, allocation, walk
-                                                     requests and results, release lookup
-Park queues          ``pwb_park``                    eight lane queues, read skid
+                                                     queue and results, release lookup
+Park queues          ``pwb_park``                    park word register, eight lane macros,
+                                                     read skid and head register
 Release              ``pwb_release``                 head-beat readiness, permission check,
                                                      first-fault order, release register
 Walker               ``pwb_walker``                  slots, page-walk cache, L2 arbiter, flush
@@ -74,123 +74,185 @@ Wrappers             ``pwb_park_ram``,               macros, clock gates and syn
 
 A resident beat passes the stages below. Each stage is numbered by the clock
 edge that loads its register, counted from the edge that accepts the beat into
-the intake register.
+the intake register. The P compare has no register of its own. It runs on the
+sorter register in the cycle before edge 3, and its result is loaded into the
+A register together with the beat.
 
-=====  =====  ==================================================================
-Edge   Stage  Work
-=====  =====  ==================================================================
-0      I      intake register
-1      S1     28 pairwise compares of the beat's VPNs
-2      S2     ranks, permutation into page order, collapse into at most eight
-              distinct pages, slot of each element
-3      P      each distinct page against the pending and translated entries and
-              against the distinct pages of the beat in A
-4      A      victims for misses from the registered list, table write, walk
-              requests, entry number of each element
-5      W      park word register
-6-8    R      park write of the whole beat, one word in each lane macro, read
-              of the head beat into the read skid register
-9      L      entry state and PPN of each lane, permission and first-fault
-              checks, release register
-=====  =====  ==================================================================
+=====  ======  =================================================================
+Edge   Stage   Work
+=====  ======  =================================================================
+0      I       intake register (or the skid register, section 2.3)
+1      S1      28 pairwise compares of the beat's VPNs, first lane of each page
+2      S2      ranks, collapse into at most eight distinct pages in ascending
+               VPN order, slot of each element (sorter register)
+3      P, A    P compares each distinct page with the pending and translated
+               entries and with the pages of the beat in A, and the A register
+               takes the beat with its hits, misses and bypasses
+4      W       victims for the misses, table write, walk queue, entry number
+               of each element, park word register
+5      R       park write of the whole beat, one word in each lane macro
+6      R       park read of the head beat
+7      H       head register, loaded from the macro or the read skid
+8      L       entry state, PPN, fault and leaf bits of each lane, permission
+               and first-fault checks, release register
+=====  ======  =================================================================
 
-A resident beat therefore reaches the release register 9 edges after it is
-accepted, 3 below the limit in doc/interface.rst. Up to three stages can be
-added where timing needs them. A stage added between P and A must widen the
-bypass in P and the victim exclusion in A to all beats between the two.
+A resident beat therefore reaches the release register 8 edges after it is
+accepted, 4 below the limit of 12 in doc/interface.rst. The testbench measures
+8 in every run (``FIGURE max_resident_latency_cycles``). Stages can be added
+where timing needs them. A register added between the P compare and A must
+widen the bypass in P and the victim exclusion in A to every beat between the
+two.
 
 2.3 Flow control
 ----------------
 
 ``intake_ready`` is driven by a flop, so a beat can arrive in the cycle in which
 a stall begins. The intake stage has a skid register for that beat, and
-``intake_ready`` falls while the skid register is full. A stall of A reaches
-S2, S1 and I through registered holds, not through a combinational path to
-the pins.
+``intake_ready`` falls while the skid register is full. A stall of A holds the
+A, S2, S1 and intake registers through one clock gate each (one per lane and
+one for the beat-wide fields at intake), so the stall drives a few gate
+enables and no path from it reaches the pins.
 
-A beat is accepted only while the park credit count covers all parked beats
-and all beats from the intake register to A, the skid register included.
-Beats are written at the address given by the low 7 bits of their sequence
-number and read in the same order.
+Park credits count a beat from its acceptance, into the intake or the skid
+register, until its words are read out of the park macros. A beat is accepted
+only while the count stays below 128. Beyond the credits a beat can sit in the
+read in flight, the two read skid words, the head register and the release
+register, so at most 133 beats lie between the pins, and the 8-bit sequence
+numbers never alias. Beats are written at the address given by the low 7 bits
+of their sequence number and read in the same order.
 
 2.4 Merge table
 ---------------
 
 Each entry holds valid, state (pending, translated or stale), ASID, VPN, PPN,
-fault, the R, X and U bits of the leaf, a walk-issued flag, an in-use flag and
-the sequence number of the youngest parked beat that uses it. While an entry is
-pending its PPN field holds the root table, which the walker replaces with the
-translation. Release of a beat clears the in-use flag of each entry whose
-youngest sequence number equals that beat's.
+fault, the R, X and U bits of the leaf, an in-use flag and the sequence number
+of the youngest beat that uses it. While an entry is pending its PPN field
+holds the root table, which the walk result replaces with the translation.
+Entries are filled from entry 0 upwards after a reset and are never freed
+again except by a reset, so the free entries are always the highest ones.
 
-P compares each distinct page of its beat against each valid pending or
+P compares each distinct page of its beat with each valid pending or
 translated entry with the beat's ASID. Stale entries are never matched. A beat
 has one ASID, so each entry's ASID is compared once per beat and shared by the
-eight page compares, which saves about 2,700 XNOR cells at 32 entries. P also
+eight page compares, which saves about 2,000 XNOR cells at 24 entries. P also
 compares its pages with the distinct pages of the beat in A. A page that equals
 one of A's pages takes A's entry for it, whether A hit or allocated that entry.
 A writes the table at the end of the cycle in which P compares, so back-to-back
-beats to one page walk it once.
+beats to one page walk it once. P treats a hit on an entry that A replaces in
+the same cycle as a miss, unless the bypass matches, since that page leaves
+the table at the end of the cycle. As the beat enters A, each entry that it
+hits is marked in use and takes the beat's sequence number.
 
-Victims come from a candidate list that is registered one cycle ahead: free
-entries first, then translated or stale entries that are not in use. A takes
-the first candidates that are neither hit by its own beat nor hit or allocated
-by the beat that was in A in the previous cycle, because the registered list
-does not yet show that beat's writes. When A has fewer usable candidates than
-misses it stalls whole, allocates nothing and tries again in the next cycle.
-The victim choice and the stall follow from registered state early in the
-cycle, because a compare, a mask and a count of 32 candidates in series with
-the stall fan-out do not fit in one period. P treats a hit on an entry that A
-replaces in the same cycle as a miss, unless the bypass matches, since that
-page leaves the table at the end of the cycle.
+Victims come from a candidate list that is loaded every cycle from the table
+flags as they stand before that cycle's writes. It holds the free entries
+first, then the translated or stale entries that are not in use, each group in
+ascending entry number. The missed pages of A take the first candidates in
+slot order, which is ascending VPN. Because the list is one cycle old, A holds
+its beat for a cycle (a stall) in each of the cases below.
 
-A writes each new entry as pending with the beat's root, walk-issued clear, in
-use, and the beat's sequence number. Hit entries are marked in use and take
-the beat's sequence number. Two entries never hold the same ASID and VPN in the
-pending or translated state.
+* It has more misses than the list has candidates. It then waits until
+  releases free entries.
+* One of the candidates that it would take is an entry that its own beat hits.
+  The list of the next cycle already shows that entry in use.
+* The beat that left A in the previous cycle allocated entries, and this beat
+  has a miss. The list of the next cycle already shows those allocations.
+
+The entries hit by the previous A beat need no check, because they were marked
+in use a cycle before the list was loaded. A stalled beat writes nothing, and
+P holds and compares again in each cycle of the stall. The stall is formed
+from the registered list and A's registered misses, because a compare, a mask
+and a count of all candidates in series with the stall fan-out do not fit in
+one period.
+
+A writes each new entry as pending with the beat's root, marks it in use with
+the beat's sequence number and queues it for a walk. Entries taken through the
+bypass are marked in the same way. When a release clears the in-use flag of an entry that A or
+the P-to-A transfer marks in the same cycle, the mark wins. Two entries never
+hold the same ASID and VPN in the pending or translated state, and a pending
+entry is always in use, so it is never a victim.
 
 2.5 Release
 -----------
 
 Beats release whole and in order, so the eight lane queues always hold the same
-beat at their heads. The head beat leaves when the entries of all its valid elements
-are translated or stale. Stage L fans the ``ENTRIES`` entries' PPN, fault and
-permission bits into the eight lanes. The first-fault flags, one per gather
-tag, are kept in ``pwb_release``.
+beat at their heads. The park read runs ahead into two read skid words, so the
+head register refills in the cycle in which its beat leaves. The head beat
+leaves when the entries of all its valid elements are translated or stale.
+Stage L fans the ``ENTRIES`` entries' PPN, fault and leaf bits into the eight
+lanes, forms each lane's permission fault and first-fault outcome, and loads
+the release register whenever the register has room, so only
+``release_valid`` waits for the readiness of the head beat. The other release
+outputs are undefined while ``release_valid`` is low, and ``release_pa`` is
+forced to 0 after the register for lanes that fault, are suppressed or are
+invalid.
+
+The first-fault flags, one per gather tag, are kept in ``pwb_release``. They
+are updated, lane 0 to lane 7, as the head beat enters the release register,
+and cleared only by a ``last`` flag and by a reset of the clk domain. When a
+beat leaves the head register, the table clears the in-use flag of each entry
+whose sequence number equals the beat's, one cycle later.
 
 2.6 Walker and page-walk cache
 ------------------------------
 
-A free slot takes the oldest entry that is pending with walk-issued clear,
+The table queues new entries for walks in the order of allocation, and within
+a beat in ascending VPN order. The lowest free slot takes the head of the queue
 while fewer than ``WALK_LIMIT`` slots are busy and no sweep is running. The
-slot looks up the page-walk cache for the level-1, level-2 and level-3 pointers
-in that order, one lookup per cycle on the shared macro port, and starts the
-walk below the first hit, or at the root when none hits. The rest of the walk
-is read from L2, one outstanding read per slot with ``l2_req_id`` equal to the
-slot number.
+walker's ready signal is a flop, so a change of the limit takes effect one
+clk cycle after the clk domain's copy changes, and a slot that finishes counts
+as busy for one more cycle. ``CTRL.cache_enable`` is sampled when a slot takes
+a walk. A walk that starts with it clear neither looks up nor fills the cache.
 
-Each non-leaf PTE read at level 3, 2 or 1 that passes the checks fills the
-cache, into an invalid way if the set has one, otherwise into the way given by
-the cache's round-robin bit. The pointer read at level L is keyed by the ASID
-and VPN[35:9L], and its set index is the low 8 bits of that field,
-VPN[9L+7:9L]. Walk results are written to the table one per cycle. With
-``CTRL.cache_enable`` clear, walks that start afterwards neither look up nor
-fill the cache.
+The slot looks up the pointers of levels 1, 2 and 3 in that order, deepest
+first, on consecutive free cycles of the shared cache port, and stops at the
+first hit. The walk then starts below the hit pointer, or at the root when none
+hits. When both ways hit, way 0 is used. A lookup takes 4 cycles (registered
+grant, port register, macro read, registered compare). The port serves the
+sweep first, then fills, then lookups, each to the lowest slot first. The rest
+of the walk is read from L2, one outstanding read per slot with ``l2_req_id``
+equal to the slot number, granted round robin between the slots.
+
+The pointer read at level L (1 to 3) is keyed by the ASID and VPN[35:9L]. Its
+set index is VPN[9L+7:9L], and its tag key is VPN[35:9L+8], zero-extended to
+19 bits. Each non-leaf PTE read at level 3, 2 or 1 that passes the checks of
+doc/interface.rst, section 4.2, is written to the cache before the walk's next
+L2 read. It goes into a way that the walk's own
+lookup of that set found invalid, otherwise into the way given by the cache's
+round-robin bit, which toggles on each fill that replaces a valid word. Another
+walk can fill the set in between, so a fill may replace a valid way while the
+other is free, and two walks on one path can hold the same pointer in both
+ways. Both cost only hit rate. Walk results are written to the table one per
+cycle.
 
 2.7 Flush and sweep
 -------------------
 
-A flush holds intake and waits until the skid register and all stages up to
-and including A are empty, no entry is pending and no slot is busy. In one
-cycle it then marks all translated entries stale and starts a sweep of the
-page-walk cache, and intake resumes. The sweep writes a tag word with valid
-clear to both ways of each set, one set per cycle, in 256 cycles, and no walk
-starts until it ends. Beats parked before the flush release with the stale
-entries' translations.
+A FLUSH write reaches the walker as a one-cycle request. The next cycle the
+walker holds intake, and because ``intake_ready`` is a flop, one more beat can
+be accepted in that cycle. The empty checks therefore start two cycles into
+the hold. The flush waits until the skid register and all stages up to and
+including A are empty, no entry is pending, no slot is busy and no walk result
+is on its way to the table. In the next cycle it marks all translated entries
+stale, releases the hold and starts a sweep of the page-walk cache, and intake
+reopens one cycle later. Walks run during the hold, so that pending entries
+finish.
 
-The release of ``rst_n`` starts the same sweep, because the tag macros hold
-random or old words after power-up, scan shift or a reset. Intake can accept
-and park beats while the sweep runs.
+The sweep writes a tag word with valid clear to both ways of each set, one set
+per cycle, in 256 cycles, and no walk starts until it ends. Beats parked
+before the flush release with the stale entries' translations. A flush that
+is requested while a flush holds intake or a sweep runs is kept, and any
+number of such requests cause exactly one more flush, which starts when the
+sweep ends.
+
+The release of the clk logic reset starts the same sweep, because the tag
+macros hold random or old words after power-up, scan shift or a reset. Walks
+start about 258 cycles after the reset ends. Intake can accept and park beats
+while any sweep runs.
+
+A flush needs stage A to drain. While A waits for victims and the load unit
+holds ``release_ready`` low, no entry is freed, so the flush completes only
+once the load unit takes releases again.
 
 3 Memories
 ==========
@@ -263,12 +325,12 @@ VPN[35:17] (19 bits), which is why the tag word has 34 bits.
 ----------------
 
 The PDK's views of these macros are typical-only, so all SRAM timing figures in
-this document are estimates and carries a 10% derate. A read costs 218 ps of
+this document are estimates and carry a 10% derate. A read costs 218 ps of
 clock-to-output, or 240 ps with the derate. With the period, uncertainty,
 derates and an RVT setup of section 5.1, that leaves 1176 - 35 - 59 - 240 - 44
 = 798 ps after a macro output. The park read data therefore goes straight into
-the read skid register, and the tag read data meets only the hit compare and
-way select before a register.
+the head register or a read skid word, and the tag read data meets only the
+hit compare before a register.
 
 4 Clocks, Resets and Modes
 ==========================
@@ -288,11 +350,84 @@ apb_clk    10 ns (100 MHz) in both    35 ps, 8 ps       APB slave and registers
            modes
 =========  =========================  ================  ===========================
 
-Signals cross between the domains only through ``pwb_sync`` (two plain flops
-per bit) or a request and acknowledge handshake with held data. The crossing
-delay is limited to one clk period (1.176 ns).
+4.2 Clock crossings
+-------------------
 
-4.2 Reset synchronizers
+Signals cross between the domains only into ``pwb_sync`` (two plain flops per
+bit) or as held data that a synchronized request or acknowledge qualifies.
+Every source is a flop, with no logic between it and the other domain. The
+constraints bound each crossing path to one clk period (1,176 ps) and drop its
+hold check. The crossings are listed below, with instance paths from ``pwb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 38 24
+
+   * - No
+     - Source
+     - Destination
+     - Kind
+   * - 1
+     - pin ``rst_n``
+     - ``u_reset_sync`` (three flops on clk)
+     - reset synchronizer
+   * - 2
+     - pin ``apb_rst_n``
+     - ``u_apb_reset_sync`` (three flops on apb_clk)
+     - reset synchronizer
+   * - 3
+     - ``u_reset_sync`` third flop (clk logic reset)
+     - ``u_apb.u_clk_reset_sync``
+     - synchronizer, partner reset
+   * - 4
+     - ``u_apb_reset_sync`` third flop (APB logic reset)
+     - ``u_counters.u_apb_reset_sync``
+     - synchronizer, partner reset
+   * - 5
+     - ``u_apb.config_request``
+     - ``u_counters.u_config_request_sync``
+     - synchronizer, request
+   * - 6
+     - ``u_apb.config_enable``, ``config_cache_enable``,
+       ``config_walk_limit``, ``config_flush``
+     - ``u_counters`` configuration copies, flush request and busy flag,
+       loaded when the synchronized request is new
+     - held data
+   * - 7
+     - ``u_counters.config_acknowledge``
+     - ``u_apb.u_config_acknowledge_sync``
+     - synchronizer, acknowledge
+   * - 8
+     - ``u_apb.counter_request``
+     - ``u_counters.u_counter_request_sync``
+     - synchronizer, request
+   * - 9
+     - ``u_apb.counter_select``
+     - ``u_counters.counter_value`` (select of the snapshot), loaded when
+       the synchronized request is new
+     - held data
+   * - 10
+     - ``u_counters.counter_acknowledge``
+     - ``u_apb.u_counter_acknowledge_sync``
+     - synchronizer, acknowledge
+   * - 11
+     - ``u_counters.counter_value``
+     - ``u_apb.apb_prdata``, loaded when the synchronized acknowledge
+       arrives
+     - held data
+   * - 12
+     - ``u_counters.status_busy``, ``status_idle``
+     - ``u_apb.u_status_sync`` (two bits)
+     - synchronizer, independent levels
+
+Both handshakes are four-phase level handshakes: request high, acknowledge
+high, request low, acknowledge low. Held data is stable from the rise of the
+request until the acknowledge has been seen, and changes again only after the
+acknowledge has fallen. Levels are used rather than toggles because a reset of
+either side returns its levels to zero, and the other side then sees no false
+edge. The two STATUS bits are independent levels, so they need no coherence.
+
+4.3 Reset synchronizers
 -----------------------
 
 Each reset pin is sampled in its own domain by ``pwb_reset_sync``, so both the
@@ -300,39 +435,38 @@ assertion and the release are synchronous. Two plain flops synchronize the pin
 and a third gives the logic reset one cycle later. No flop in the block has an
 asynchronous reset. The port reset drives the port handshake flops
 (``intake_ready``, ``release_valid``, ``l2_req_valid``, ``l2_rsp_ready`` and
-``apb_pready``) low. It is asserted from the second synchronizer flop, one
-cycle before the logic reset, and must be released no earlier than the logic
-reset, so a port never accepts a transfer while the logic behind it is in
-reset. Each domain also sees the other's logic reset through a two-flop
-synchronizer.
+``apb_pready``) low. It is the OR of the second and third flops, so it is
+asserted one cycle before the logic reset and released with it, and a port
+never accepts a transfer while the logic behind it is in reset. Each domain
+also sees the other's logic reset through a two-flop synchronizer.
 
 Both clocks must run while a reset is asserted, because the assertion is
 synchronous.
 
-4.3 Reset of the clk domain alone
+4.4 Reset of the clk domain alone
 ---------------------------------
 
 A reset of the clk domain alone discards all beats in flight, parked
-elements, table entries and walks, and clears the counters. None of them is
-released. The L2 side is reset with ``rst_n``, so no response to an earlier
-request arrives afterwards. The APB registers keep their values, and accesses
-that need the clk domain complete with PSLVERR while it is in reset. When the
-reset ends, the page-walk cache sweep starts and the APB side sends CTRL and
-WALK_LIMIT again. Intake stays closed until the clk domain has received that
-configuration.
+elements, table entries and walks, and clears the counters and the first-fault
+flags. None of the discarded elements is released. The L2 side must be reset
+with ``rst_n`` (doc/integration.rst, section 6). The APB registers keep their
+values, and accesses that need the clk domain complete with PSLVERR while it
+is in reset. When the reset ends, the page-walk cache sweep starts and the APB
+side sends CTRL and WALK_LIMIT again. Intake stays closed until the clk domain
+has received that configuration.
 
-4.4 Reset of the APB domain alone
+4.5 Reset of the APB domain alone
 ---------------------------------
 
 A reset of the APB domain alone returns the APB registers to their reset
 values. The clk domain sees the APB logic reset through its partner
-synchronizer and returns its copies of CTRL and WALK_LIMIT to their reset
-values (enable set, cache enable set, limit 8), so the two sides agree. Intake
-closes while the clk domain sees the APB domain in reset. Beats already
-accepted, walks and the counters continue. When the reset ends, the APB side
-sends the configuration again and intake reopens once it arrives.
+synchronizer and, while it does, holds its copies of CTRL and WALK_LIMIT at
+their reset values (enable set, cache enable set, limit 8), counts them as
+received, takes no flush and keeps both acknowledges low. Traffic therefore
+continues with the reset values, and the counters keep counting. When the reset
+ends, the APB side sends the configuration again.
 
-4.5 Minimum reset length
+4.6 Minimum reset length
 ------------------------
 
 A reset must last until the partner domain has seen it and both sides of each
@@ -358,11 +492,11 @@ With both resets together the two sequences run in parallel and need the same
 apb_clk cycles (80 ns) with both clocks running, which leaves 2 cycles of
 margin. Verification tests each reset at exactly this length.
 
-4.6 Modes and scan
+4.7 Modes and scan
 ------------------
 
 In func mode ``scan_mode`` and ``scan_enable`` are 0. In shift mode both are 1,
-both clocks run at 100 MHz, all clock gates are forced on through its test
+both clocks run at 100 MHz, every clock gate is forced on through its test
 enable (``scan_enable``), and each reset synchronizer is bypassed so that its
 outputs follow the pin.
 
@@ -428,89 +562,106 @@ still keep 161 ps after the full 350 ps of insertion.
 6 Floorplan
 ===========
 
-6.1 Area and outline
+6.1 Size and outline
 --------------------
 
-The core is sized for 47% utilization, counting the synthesized standard cells
-and the macros over the core, at 1.5 times taller than wide. Utilization and
-aspect are taken on the core. The figures below are estimates before synthesis.
-The first synthesis replaces them, sets ``ENTRIES`` and fixes the outline.
+``ENTRIES`` was set by the first syntheses. At 32 entries the block came to
+106,657 cells (synthesis run synth_first), with the merge table holding two
+thirds of them. At 24 entries, the smallest legal size, it came to 90,652 cells
+(synthesis run synth_entries24), of which the merge table holds 57,055. The
+other units alone come to about 33,600 cells, so no legal size reaches the
+planned 50,000 instances, and 24 is the legal size nearest to it.
+
+The core is sized for 47% utilization, counting the standard cells and the
+macros over the core, at 1.5 times taller than wide. The flops are replaced by
+scan flops before the floorplan is written, so the cell area includes them. The
+outline is derived below from synthesis run synth_entries24.
 
 ====================================  ==========================================
-Quantity                              Estimate before synthesis
+Quantity                              Value
 ====================================  ==========================================
-Instances at 32 entries               56,000 to 60,000
-Standard-cell area                    about 11,000 µm²
+Cells                                 90,652
+Standard-cell area                    11,370.6 µm²
+Scan flops, added area                707.0 µm²
 Macro area (section 3.1)              4,401.8 µm²
-Core area                             (11,000 + 4,402) / 0.47 = 32,770 µm²
-Core width                            sqrt(32,770 / 1.5) = 147.8 µm
-Core height                           1.5 x 147.8 = 221.7 µm
-Macro share of the core               13.4%
+Core area needed                      (12,077.6 + 4,401.8) / 0.47 = 35,063 µm²
+Core width                            sqrt(35,063 / 1.5) = 152.9 µm
+Core on the site and row grid         152.82 µm (2,830 sites) by 229.23 µm
+                                      (849 rows), 35,030.9 µm²
+Utilization, aspect                   47.04%, 1.50
+Die, with a 2.16 µm margin            157.14 µm by 233.55 µm
+Macro share of the core               12.6%
 ====================================  ==========================================
 
-The core is snapped to the row height (0.270 µm) and the site width
-(0.054 µm), which gives about 148 µm by 222 µm.
+The margin is a multiple of the site width, the row height and the M4, M5 and
+M8 track pitches, so the core corner lies on every grid.
 
 6.2 Regions
 -----------
 
 The regions follow the data flow from the load unit on the west to the L2 port
-on the east. Their widths are estimates before synthesis. The macro columns
-take the width their macros and channels need, the west strip takes its
-registers at about 30% density, and the centre takes the rest. After the first
-synthesis each region is sized from its units' area at a placement density of
-about 60%.
+on the east. The macro columns take the width of their macros and channels,
+the west strip takes the port registers, and the centre takes the rest. The
+regions and their densities at synthesis, with scan flops, are listed below.
+The densities are estimates from the synthesized areas, before placement.
 
-==================  =================  ============================================
-Region              Width (estimate)   Contents
-==================  =================  ============================================
-West pin strip      10 µm, full        intake and release pins, intake, skid and
-                    height             release registers (about 1,710 flops,
-                                       620 µm²)
-Park columns        34 µm              two columns of four park macros
-                                       (2 x 8.36 µm) facing a 14 µm channel with
-                                       the park write and read registers and the
-                                       hold buffers
-Centre              64 µm              sorter to the west, merge table and probe in
-                                       the middle, release lookup beside the park
-                                       channel, about 7,700 µm² at 61% of the
-                                       region above the south block
-East                40 µm              page-walk cache group (16.72 + 12 + 8.93 µm),
-                                       walker slots north and south of it, L2
-                                       registers along the east edge outside the
-                                       group's rows
-South               25 µm tall,        APB slave, registers, crossings, counters,
-                    centre             clock entry, scan ports
-==================  =================  ============================================
+==============  =========  =========  =========  ==================================
+Region          Width      Cells      Density    Contents
+                (µm)       (µm²)
+==============  =========  =========  =========  ==================================
+West strip      14.04      925        28.7%      intake and release pins, intake,
+                                                 skid and release registers
+Park columns    30.72      689        14.4%      two columns of four park macros
+                                                 (2 x 8.36 µm) around a 14.00 µm
+                                                 channel with the park word, skid
+                                                 and head registers
+Centre          65.01      8,739      58.6%      sorter, merge table and release
+                                                 lookup, with the APB slave,
+                                                 registers and crossings at its
+                                                 south end
+East            43.05      1,019      13.2%      page-walk cache group
+                                                 (16.72 + 12.00 + 8.93 µm),
+                                                 walker slots north and south of
+                                                 it, 5.40 µm strip of L2 registers
+                                                 on the east edge
+==============  =========  =========  =========  ==================================
+
+The centre's 58.6% is below the placement density of 60% that the flow sets.
 
 6.3 Macro placement
 -------------------
 
-The park macros alternate between the two columns so that each lane's macro
-lies level with that lane's pins. The west column is mirrored (MY) and the east
-column is unmirrored (R0), so the pins of both columns face the channel. The
-page-walk cache macros form two rows, one per way, each an entry macro (MY) and
-a tag macro (R0) facing a 12 µm channel that holds the cache's port logic.
-Macros keep orientations R0 and MY so that their M4 pins stay on track, sit at
-least 10 µm apart, and carry a halo for the hold buffers that their inputs need
-(about five buffers per input pin). Routes that cross a macro use M5 to M7 above
-its M1 to M4 obstruction.
+The park macros stand in four rows. Row r holds lanes 2r and 2r + 1 and is
+centred on the pins of those two lanes. The even lane takes the west column
+mirrored (MY) and the odd lane the east column unmirrored (R0), so the pins of
+both columns face the channel. The page-walk cache macros form two rows, way 0
+to the south and way 1 to the north, centred on the L2 pins. Each row is an
+entry macro (MY) and a tag macro (R0) facing a 12.00 µm channel that holds the
+cache's port logic.
+
+Macros keep orientations R0 and MY, and their origins snap to 2.16 µm in y, so
+that their M4 pins stay on track. Macro rows sit at least 10 µm apart. The
+standard-cell rows are cut 1.08 µm to each side of a macro and 0.54 µm above
+and below it. A soft blockage 2.16 µm wide along each macro's pin edge is kept
+for the hold buffers that its inputs need (about five BUFx2 per input). Routes
+that cross a macro use M5 to M7 above its M1 to M4 obstruction.
 
 6.4 Pins and routing layers
 ---------------------------
 
 The pins by edge are listed in doc/integration.rst, section 7, and the west
-order in doc/interface.rst, section 10. Their spacing is derived below.
+order in doc/interface.rst, section 10. Their spacing on the core is derived
+below.
 
 =======  =====  ======  ===========
 Edge     Pins   Layer   Mean pitch
 =======  =====  ======  ===========
-West     1139   M4      0.195 µm
-East     127    M4      1.75 µm
-South    110    M5      1.35 µm
+West     1139   M4      0.201 µm
+East     127    M4      1.80 µm
+South    110    M5      1.39 µm
 =======  =====  ======  ===========
 
-The west edge is the tightest. Its 1139 pins on 222 µm use about one M4 track
+The west edge is the tightest. Its 1139 pins on 229 µm use about one M4 track
 in four (pitch 0.048 µm). Signals route on M1 to M7, and M8 and M9 carry only
 power.
 
@@ -558,36 +709,42 @@ analysis)
 Total                              about 47 mW                 about 75 mA
 =================================  ==========================  ============
 
-The logic estimate is made of the clock network (about 10,500 sinks at 1 fF
+The logic estimate is made of the clock network (about 9,700 sinks at 1 fF
 each, about 7 mW with the tree's own buffers), data switching at 10% activity
 (about 6 mW with internal power) and leakage at 100 C (about 2 mW). The power
-analysis of the sustained workload replaces it. At 75 mA the effective resistance from the M9 pins
-to the farthest cell must stay below 15.75 mV / 75 mA = 0.21 Ω per rail. The
-park macros sit in two columns on the west and draw 31.7 mA there, so the
-straps over the park columns are the densest in the grid.
+analysis of the sustained workload replaces it. At 75 mA the effective
+resistance from the M9 pins to the farthest cell must stay below
+15.75 mV / 75 mA = 0.21 Ω per rail. The park macros sit in two columns on the
+west and draw 31.7 mA there, so the straps over the park columns are the
+densest in the grid.
 
 8 Clock Tree
 ============
 
 The clk tree must stay within 350 ps of insertion delay and 80 ps of skew at
 SS. The clock enters at the south edge near the centre, and the farthest sink
-lies about 74 + 222 = 296 µm away. The sinks below are found by query, not from
-a fixed list.
+lies about 76 + 229 = 305 µm away. The sinks below are found by query, not from
+a fixed list. The flop count is that of synthesis run synth_entries24, and the
+clock gates are those of the RTL.
 
-==================================  ======================  ==============================
+==================================  ======================  ==================================
 Sink                                Count                   Note
-==================================  ======================  ==============================
-Flops                               about 10,500            estimate before synthesis
-Clock gates (``pwb_clock_gate``)    ``ENTRIES`` + 8 = 40    one per entry and walker slot
+==================================  ======================  ==================================
+Flops                               about 9,600             9,698 in all, less the apb_clk
+                                                            flops
+Clock gates (``pwb_clock_gate``)    ``ENTRIES`` + 36 = 60   one per table entry, A register
+                                                            (1), S1 and S2 (2), intake (9),
+                                                            park head (8), release
+                                                            register (8), walker slot (8)
 Macro clock pins                    20                      8 ``wclk``, 8 ``rclk``, 4 ``clk``
-==================================  ======================  ==============================
+==================================  ======================  ==================================
 
 At a fan-out of about 12 per buffer, which the approved buffers (BUFx2 and
-larger) can drive at SS, about 10,500 sinks need four buffer levels
-(12^4 = 20,736), and the entry and slot clock gates add a fifth. Each level
-may then average at most 70 ps, including its share of the 296 µm route. The macro clock pins are larger loads
-than flop pins and are balanced with them. The apb_clk tree has no cap of its
-own beyond the setup and hold targets.
+larger) can drive at SS, about 9,700 sinks need four buffer levels
+(12^4 = 20,736), and the clock gates add a fifth. Each level may then average
+at most 70 ps, including its share of the 305 µm route. The macro clock pins
+are larger loads than flop pins and are balanced with them. The apb_clk tree
+has no cap of its own beyond the setup and hold targets.
 
 9 Cell List and Threshold Voltages
 ==================================
@@ -603,33 +760,74 @@ only removes cells. It removes:
   ``AO332x1`` and ``OA333x2``).
 
 Hold fixing therefore uses ``BUFx2`` and larger, and the clock tree has no
-fractional buffers or inverters.
+fractional buffers or inverters. The XNOR2xp5 is also removed, so each compare
+bit of the merge table costs an XNOR2x2.
 
 SLVT cells may make up at most 28% of the standard-cell instances of the routed
-netlist, counted without fillers, tap cells and decaps. At 58,000 instances
-that is about 16,200 cells. All-SLVT flops would use about 18% of the cells, so
-SLVT is kept for the flops and worst paths of the critical stages. LVT and RVT
-are unrestricted.
+netlist, counted without fillers, tap cells and decaps. At the 90,652 cells of
+synthesis run synth_entries24 that is about 25,400 cells. All-SLVT flops would
+use about 11% of the cells, so SLVT is kept for the flops and worst paths of
+the critical stages. LVT and RVT are unrestricted.
 
-10 Protocol Models
-==================
+10 Verification
+===============
 
-The merge-table pipeline (stages P and A with the table, walk completion,
-replacement and release) and the walker's L2 protocol are model-checked in
-Murphi. The models, what they check and leave out, and the decisions taken
-while writing them are described in doc/model_checking.rst.
+10.1 Testbench
+--------------
 
-Writing the models settled the rules below, which the RTL follows. The
-models and their counterexamples are described in doc/model_checking.rst.
+The self-checking testbench in ``tb/`` drives the block at the ports, with an
+L2 model that answers out of order with random delays and errors, and an APB
+master. It checks every release against its own page tables and against the
+transaction-level reference model ``model/pwb_ref.py``. Every run starts with
+both resets at 80 ns and a probe of resident beats at full rate, which prints
+the resident latency and fails above 12 cycles, and ends with exact checks of
+the element, fault and L2 read counters. The runs are selected with
+``+test=NAME`` and are listed below. All 12 pass on commit 1179f31 under
+Verilator 5.046.
+
+=============  ================================================================
+Run            Main checks
+=============  ================================================================
+workload       3000 full-rate beats on resident pages, 8.000 elements in and
+               8.000 out per cycle
+random         four ASIDs, faulting kinds, superpages, gaps, random
+               ``release_ready`` and L2 ready, cache enable and WALK_LIMIT
+               changed in mid-traffic
+first_fault    directed first-fault cases, ``last`` on invalid lanes, random
+               first-fault traffic
+backpressure   ``release_ready`` low for 1500 cycles, intake stops without loss
+flush          flushes with PTE changes in mid-traffic, a second FLUSH during a
+               flush, a flush held by a slow walk, a flush while A stalls on a
+               full table
+capacity       eight new pages per beat, a full table, victim exclusion cases,
+               STALL_CYCLES when every entry is in use
+l2             L2 delays and errors, superpages at levels 1 to 3, every
+               privilege combination against R, RU, XU and X pages
+apb            reset values, clamping, PSLVERR cases, exact counter deltas,
+               page-walk cache set replacement, a clk reset during accesses
+reset_clk      ``rst_n`` alone at 80 ns at every clk offset of a crossing,
+               under traffic, with the first access and beat after it
+reset_apb      the same with ``apb_rst_n`` alone
+reset_both     the same with both resets together
+cases          325 beats from ``tests/cases`` with the model's expected results
+=============  ================================================================
+
+10.2 Protocol models
+--------------------
+
+The merge-table pipeline and the walker's L2 protocol are model-checked in
+Murphi (doc/model_checking.rst). Both models pass, and each variant with one
+fix switched off fails with its own property. The models settled the rules
+below, which the RTL follows.
 
 * The victim list is loaded every cycle from the table as it stands before
   that cycle's writes, free entries first, then translated or stale entries
   that are not in use, each group by ascending entry number.
-* A excludes the entries that its own beat hits and every entry that the
+* A never takes as a victim an entry that its own beat hits, or one that the
   previous A beat hit or allocated. Excluding only the allocated entries is
   not enough.
 * A stalled beat writes nothing. When release clears ``in_use`` of an entry
-  that A writes in the same cycle, A's write wins.
+  that is marked in the same cycle, the mark wins.
 * A pending entry is never a victim, so a walk result never meets a
   replacement of its entry.
 * A flush waits until P, A and every earlier stage are empty, no entry is
@@ -638,6 +836,34 @@ models and their counterexamples are described in doc/model_checking.rst.
 * The L2 side must drop every accepted read and undelivered response before
   the block's ports open after ``rst_n``, because a late response cannot be
   told from the answer to a new read with the same id.
+
+The pipeline model excludes the entries in the same cycle. The RTL reaches the
+same exclusion by holding A for a cycle (section 2.4), which the model does
+not contain.
+
+10.3 Limits
+-----------
+
+The testbench and the models leave the points below open.
+
+* The testbench does not know ``ENTRIES``. It trusts residency, the latency
+  figure and its check against a second walk of a page only while at most 24
+  entries have been allocated since the last clk reset.
+* An element may take any translation made between the last flush and its
+  release. A flush that returns a newer translation than allowed is caught
+  only where the testbench pins the version.
+* A second FLUSH during a flush has no effect that the ports show.
+* A fault that repeats every crossing with the same held data is not detected
+  at the ports (one surviving mutant).
+* Scan shift is not exercised by the testbench. The scan shift simulation of
+  section 11 covers it.
+* No RTL run starts from random flop contents, because the merge-table
+  assertions fire before the reset reaches them. Runs from random starts are
+  left to the gate-level runs of sign-off.
+* The walker drops the results of a slot's deeper lookups after its first hit
+  by a cycle count (the last arrives 3 cycles later, and a slot needs at least
+  4 to look up again). A zero-latency L2 run covers it, but no assertion does.
+* Timing figures below the placement stage are unit-level estimates.
 
 11 Sign-off
 ===========
