@@ -11,7 +11,8 @@ release and L2 ports run on clk, and the APB slave on apb_clk. Per-lane fields
 are packed with lane i of a field F of width W at F[W*i +: W]. All handshakes
 are valid/ready. A transfer takes place on a rising edge at which valid and
 ready are both high, and once valid is high, it and the data with it stay
-unchanged until that edge.
+unchanged until that edge. Only a reset that closes the port can withdraw a
+valid without a transfer.
 
 2 Ports
 =======
@@ -63,6 +64,7 @@ intake_mxr            in   1       sstatus.MXR for the beat
 -----------
 
 The release ports are listed below. Section 3.3 gives each field's value.
+While ``release_valid`` is low, the other release outputs are undefined.
 
 =====================  ===  ======  ==========================================
 Port                   Dir  Width   Description
@@ -218,8 +220,9 @@ L2 error                                    ``l2_rsp_error`` on any read of the
                                             walk
 ==========================================  ====================================
 
-The walk itself does not check permissions. A faulting translation is stored
-and reused, like any other, until its entry is replaced or flushed.
+A non-leaf PTE with D, A or U set is not a fault. The walk itself does not
+check permissions. A faulting translation is stored and reused, like any
+other, until its entry is replaced or flushed.
 
 4.3 Permission
 --------------
@@ -237,7 +240,7 @@ below.
 
 The block keeps one flag per gather tag, and the flags clear on a reset of the
 clk domain. The lanes of the head beat are processed in order from lane 0 to
-lane 7.
+lane 7 as the beat enters the release register.
 
 * A valid element with ``first_fault`` set whose tag's flag is set, by an
   earlier beat or an earlier lane, returns with ``release_suppressed`` set and
@@ -261,7 +264,9 @@ at most 8 reads are outstanding. The L2 side returns exactly one response for
 each accepted request, with the request's id, in any order. A response with
 ``l2_rsp_error`` set ends the walk with a fault, and its data is ignored. A
 response whose id has no read outstanding is ignored. ``l2_rsp_ready`` is high
-whenever the clk domain is out of reset, so the L2 side never waits.
+whenever the clk domain is out of reset, so the L2 side never waits. The L2
+side must drop every accepted read and every response not yet delivered before
+the port opens after ``rst_n`` (doc/integration.rst, section 6).
 
 7 Registers
 ===========
@@ -269,8 +274,9 @@ whenever the clk domain is out of reset, so the L2 side never waits.
 7.1 Register map
 ----------------
 
-The registers are 32 bits wide, word aligned, on apb_clk. Unlisted bits read 0
-and are ignored on write. The map is given below.
+The registers are 32 bits wide and word aligned, on apb_clk. They are decoded
+from ``apb_paddr[11:2]``, and ``apb_paddr[1:0]`` is ignored. Unlisted bits read
+0 and are ignored on write. The map is given below.
 
 =======  ============  ======  =======  ============================================
 Address  Name          Access  Reset    Fields
@@ -280,19 +286,32 @@ Address  Name          Access  Reset    Fields
                                         and a write above 8 stores 8
 0x008    FLUSH         W1S     0x0      [0] a write of 1 starts a flush, reads 0
 0x00C    STATUS        RO      note     [0] busy, [1] clk_reset, [2] idle
-0x010    ELEMENTS_IN   RO      0x0      valid elements accepted
-0x014    ELEMENTS_OUT  RO      0x0      valid elements released
+0x010    ELEMENTS_IN   RO      0x0      valid elements accepted, counted at the
+                                        intake handshake
+0x014    ELEMENTS_OUT  RO      0x0      valid elements released, counted at the
+                                        release handshake
 0x018    WALKS         RO      0x0      walks started
 0x01C    PWC_HITS      RO      0x0      walks started below the root from a
                                         page-walk cache hit
 0x020    L2_READS      RO      0x0      L2 requests accepted
 0x024    FAULTS        RO      0x0      valid elements released with
-                                        ``release_fault``
+                                        ``release_fault``, counted at the release
+                                        handshake
 0x028    MERGE_HITS    RO      0x0      distinct pages that hit in the table or
                                         through the bypass, counted once when the
                                         beat leaves stage A
-0x02C    STALL_CYCLES  RO      0x0      cycles in which stage A stalled
+0x02C    STALL_CYCLES  RO      0x0      cycles in which stage A held its beat
 =======  ============  ======  =======  ============================================
+
+Stage A holds its beat for a cycle when the victim list, which is one cycle
+old, cannot serve the beat's missed pages. This happens in the cases below,
+and each such cycle counts in STALL_CYCLES.
+
+* The beat has more missed pages than there are free entries and translated
+  or stale entries not in use. A then waits until releases free entries.
+* The beat has a missed page and the beat ahead of it allocated an entry in
+  the previous cycle.
+* A victim that the beat would take is an entry that the beat itself hits.
 
 STATUS reports the states below. Its fields from the clk domain lag that
 domain by up to 4 apb_clk cycles.
@@ -300,23 +319,31 @@ domain by up to 4 apb_clk cycles.
 =========  ==================================================================
 Field      Set while
 =========  ==================================================================
-busy       a flush or a page-walk cache sweep runs, or the configuration is
-           being sent to the clk domain, and while clk_reset is set
+busy       a flush waits or is queued, a page-walk cache sweep runs
+           (including the one after ``rst_n``), or the configuration is
+           being sent to the clk domain
 clk_reset  the APB domain sees the clk domain in reset
 idle       no beat is held from the intake skid register to the release
-           register, no walk runs and neither a flush nor a sweep runs, and
-           never while clk_reset is set
+           register, no walk runs and neither a flush nor a sweep runs
 =========  ==================================================================
 
-The counters count on clk, are 32 bits wide, wrap, and clear on a reset of the
-clk domain.
+From the second apb_clk cycle in which clk_reset reads 1 until it reads 0,
+busy reads 1 and idle reads 0. In the first such cycle busy and idle may still
+show the state before the reset.
+
+The counters count on clk, are 32 bits wide and wrap. A counter includes an
+event at most 2 clk cycles after the edge at which it happens. The counters
+clear on a reset of the clk domain and are kept through a reset of the APB
+domain.
 
 7.2 Access rules
 ----------------
 
-The outcome of each access is given below. Accesses that need the clk domain
-hold ``apb_pready`` low until it answers. The number of wait states of the
-others is free.
+The outcome of each access is given below. Every access has at least one wait
+state. Accesses that need the clk domain hold ``apb_pready`` low until it
+answers, and the number of wait states of the others is free. A write to CTRL
+or WALK_LIMIT changes the APB-side register only when the clk domain has
+acknowledged it, so a read made meanwhile returns the old value.
 
 ==================================  =======================  =======================
 Access                              clk domain running       clk domain in reset
@@ -328,6 +355,7 @@ Write CTRL, WALK_LIMIT              stored and sent,         PSLVERR, no effect
                                     domain has the value
 Write FLUSH with bit 0 set          completes after the clk  PSLVERR, no effect
                                     domain has the request
+Write FLUSH with bit 0 clear        no effect, OKAY          no effect, OKAY
 Read a counter                      value at one clk cycle   PSLVERR, data 0
                                     between request and
                                     answer, OKAY
@@ -335,9 +363,13 @@ Write with ``apb_pstrb[0]`` clear   no effect, OKAY          no effect, OKAY
 to CTRL, WALK_LIMIT or FLUSH
 Unmapped address, or write to a     PSLVERR, no effect       PSLVERR, no effect
 read-only register
-Access waiting when the clk         not applicable           PSLVERR, no effect
-domain enters reset
+Access waiting when the clk         not applicable           PSLVERR, no effect,
+domain enters reset                                          read data undefined
 ==================================  =======================  =======================
+
+An acknowledge that the APB side sees in the same cycle as the clk domain's
+reset completes the access with OKAY, because the clk domain took it before
+the reset.
 
 8 Resets at the Ports
 =====================
@@ -349,7 +381,9 @@ nothing. The ports behave as below while each reset is asserted.
 =====================  =============================  =============================
 Port                   ``rst_n`` asserted             ``apb_rst_n`` asserted
 =====================  =============================  =============================
-intake_ready           low                            low
+intake_ready           low                            continues, with CTRL and
+                                                      WALK_LIMIT at their reset
+                                                      values in the clk domain
 release_valid          low                            continues
 l2_req_valid           low                            continues
 l2_rsp_ready           low                            high
@@ -358,14 +392,16 @@ apb_pready             continues (section 7.2)        low
 
 A reset ends when its pin rises. The first transfers after it behave as below.
 
-* After ``rst_n`` ends, ``intake_ready`` rises once the clk domain has
-  received its configuration, at most 16 apb_clk cycles after both resets have
-  ended. A beat presented from the first cycle waits for it. Walks start only
+* After ``rst_n`` ends, ``intake_ready`` rises, if CTRL.enable is set, once
+  the clk domain has received its configuration, at most 16 apb_clk cycles
+  after both resets have ended. A beat presented from the first cycle waits for it. Walks start only
   after the 256-cycle sweep.
-* After ``apb_rst_n`` ends, an access that starts in the first apb_clk cycle
-  waits with ``apb_pready`` low for up to 3 apb_clk cycles and then completes
-  normally. A write to CTRL or WALK_LIMIT made then is applied after the
-  configuration that the APB side sends on leaving reset.
+* After ``apb_rst_n`` ends, the APB side first sends its configuration to the
+  clk domain. An access that starts in the first apb_clk cycle waits with
+  ``apb_pready`` low until the port reset has ended (up to 3 apb_clk cycles)
+  and that configuration has been acknowledged, and then proceeds as in
+  section 7.2. A write to CTRL or WALK_LIMIT made then is applied after the
+  configuration.
 * After ``rst_n`` ends, an access that needs the clk domain gets PSLVERR until
   the APB side sees the clk domain out of reset, up to 4 apb_clk cycles. A
   counter read after that returns the count since the reset.
@@ -410,9 +446,14 @@ given below. Where the order is free, verification must accept either order.
      - Stage A stalls until releases free entries, and ``intake_ready`` falls.
        No element is lost or answered twice. STALL_CYCLES counts the stalled
        cycles.
+   * - Beats with missed pages back to back
+     - A beat with a missed page waits one cycle in stage A behind a beat that
+       allocated an entry, and one cycle when a victim it would take is an
+       entry that it hits itself (section 7.1). STALL_CYCLES counts these
+       cycles.
    * - Park queue full
-     - ``intake_ready`` falls while 128 beats are parked or on their way to
-       the park queue.
+     - ``intake_ready`` falls while 128 beats lie between their acceptance
+       and the read of their words from the park queue.
    * - Flush against walks
      - Walks in progress, and walks of entries that are still pending, run to
        completion. Their entries become stale at the end of the flush.
@@ -428,16 +469,18 @@ given below. Where the order is free, verification must accept either order.
    * - Flush while stage A stalls
      - The flush waits until stage A drains, which needs releases. With
        ``release_ready`` held low and every entry in use, the flush does not
-       complete until releases resume.
-   * - FLUSH written during a flush
-     - One more flush follows the current one.
+       complete until the load unit takes releases again.
+   * - FLUSH written during a flush or a sweep
+     - Any number of FLUSH writes made while a flush waits or a sweep runs,
+       including the sweep after ``rst_n``, cause exactly one more flush,
+       which starts when the sweep ends.
    * - Two walks and one cache set
-     - Fills go to an invalid way, otherwise to the round-robin way. Two walks
-       can fill the same pointer into both ways, and a lookup may use either
-       copy, with the same result. Lookups and fills share one macro port, one
-       access per cycle, in a free order. A walk that looks up before another
-       walk's fill lands starts higher, with the same result and more L2
-       reads.
+     - A fill goes to a way that the walk's own lookup found invalid,
+       otherwise to the round-robin way. Two walks can fill the same pointer
+       into both ways, and a lookup may use either copy, with the same result.
+       Lookups and fills share one macro port, one access per cycle, in a free
+       order. A walk that looks up before another walk's fill lands starts
+       higher, with the same result and more L2 reads.
    * - L2 responses out of order
      - Responses are matched by id. Walk results reach the table one per cycle,
        and two walks that end in one cycle are written in a free order.
@@ -454,18 +497,18 @@ given below. Where the order is free, verification must accept either order.
    * - APB access during either reset
      - As in sections 7.2 and 8.
    * - WALK_LIMIT lowered in mid-traffic
-     - Busy slots finish their walks. No slot starts until fewer than the new
-       limit are busy.
+     - Busy slots finish their walks. From the completion of the write, no
+       slot starts until fewer than the new limit are busy.
    * - WALK_LIMIT raised in mid-traffic
-     - More slots start from the cycle in which the clk domain has the value.
+     - More slots can start by the completion of the write.
    * - CTRL.enable cleared in mid-traffic
      - ``intake_ready`` falls. No beat is accepted after the write completes.
        Accepted beats are walked, parked and released.
    * - CTRL.enable set again
      - ``intake_ready`` rises when the other conditions allow it.
    * - CTRL.cache_enable changed in mid-traffic
-     - Walks that start after the clk domain has the value follow it. Walks in
-       progress keep the setting they started with.
+     - Walks that start after the write completes follow the new value. Walks
+       in progress keep the setting they started with.
    * - Counter read during traffic
      - The value is taken at one clk cycle between the request and the answer.
        Events in that window may or may not be included.
