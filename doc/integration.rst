@@ -32,9 +32,11 @@ budgets of section 4 hold.
 3 Resets
 ========
 
-Both resets are active low and sampled by synchronizers inside the block, so
-both clocks must run while a reset is asserted. Each reset must stay asserted
-for at least 8 apb_clk cycles (80 ns). Power-up proceeds as follows.
+Both resets are active low and sampled by synchronizers inside the block, and
+both the assertion and the release are synchronous. Both clocks must therefore
+run while either reset is asserted, because a reset takes effect only at the
+edges of its own clock. Each reset must stay asserted for at least 8 apb_clk cycles
+(80 ns). Power-up proceeds as follows.
 
 #. Apply the supplies and start both clocks.
 #. Hold ``rst_n`` and ``apb_rst_n`` low for at least 80 ns with both clocks
@@ -46,7 +48,7 @@ for at least 8 apb_clk cycles (80 ns). Power-up proceeds as follows.
 Either reset can also be asserted alone at any time. A reset of ``rst_n``
 discards every element in the block without answering it, so the load unit
 must be reset with ``rst_n``, or drop its in-flight gathers, and the L2 side of
-the walker port must be reset with ``rst_n``. The APB requester should be reset
+the walker port must be reset with ``rst_n`` (section 6). The APB requester should be reset
 with ``apb_rst_n``. In shift mode the reset synchronizers are bypassed and the
 pins act directly.
 
@@ -89,8 +91,13 @@ The L2 side takes 8-byte PTE reads with a 3-bit id and must return exactly one
 response per accepted request, with the request's id and in any order. It
 sets ``l2_rsp_error`` when a read fails. ``l2_rsp_ready`` is high whenever the
 block is out of reset, so responses are never held. At most 8 reads are
-outstanding. The L2 side must be reset with ``rst_n``, so that no response to a
-request made before a reset arrives after it.
+outstanding.
+
+The L2 side must be reset with ``rst_n``. It must drop every read that it has
+accepted and every response that it has not delivered before the block's L2
+ports open after ``rst_n``, which is no earlier than the fourth clk edge after
+the pin rises. The block matches responses by id only, so it cannot tell a late
+response from the answer to a new read with the same id.
 
 7 Pins and Power
 ================
@@ -118,9 +125,9 @@ budgeted by the integration on top of it.
 8 Hand-off Views
 ================
 
-The Makefile builds the views below from a clean checkout. SRAM timing in the
-Liberty model and the SPEF-based timing rests on typical-only macro views, so
-those arcs are estimates.
+The block is handed off as the views below. SRAM timing in the Liberty model
+and the SPEF-based timing rests on typical-only macro views, so those arcs are
+estimates.
 
 =================================  ============================================
 View                               Content
