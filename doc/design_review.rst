@@ -8,33 +8,40 @@ PWB Design Review Log
 The design was reviewed against its requirements before any RTL was written.
 Each finding below was shown with a concrete failing case, and the design was
 changed before work went on. Findings R1 to R11 came from the first pass over
-the design, and C1 to C6 from a second pass over the fixed design. Changes to
-the architecture made later are reviewed in the same way and added here.
+the design, and C1 to C6 from a second pass over the fixed design. Faults in
+the design that came to light later, in synthesis and placement, are added in
+the same form as I1 and I2.
 
 2 Findings
 ==========
 
-The findings are listed below with the fix and the test or run that covers
-each. Tests are runs of the testbench selected with ``+test=NAME``. Runs named
-with a flow stage are recorded in runs/ when that stage is reached.
+The findings are listed below with the fix, the test or run that covers each
+and its result. Tests are runs of the testbench selected with ``+test=NAME``,
+and all of them pass on commit 1179f31. The Murphi models are described in
+doc/model_checking.rst. Each model passes, and each variant with one fix
+switched off fails. Runs named with a flow stage are recorded in runs/ when
+that stage is reached.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 29 8 24 16 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - Stage A could take an entry that its own beat hits as the victim for
        another page. With every entry translated and free, a beat with page X
        (hit on entry 0) and page Y (miss) could give entry 0 to Y, and the X
        elements then released with Y's PPN.
      - high
-     - A uses only candidates that its own beat does not hit.
+     - A never takes an entry that its own beat hits. It waits a cycle when
+       such an entry would be a victim, until the list shows it in use.
      - ``+test=capacity`` and the Murphi pipeline model
+     - pass, and variant R1_FIX fails
    * - R2
      - A flush marked entries stale while P still matched them and release
        waited for them to turn translated. A beat parked before the flush, or a
@@ -43,6 +50,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - P matches pending and translated entries only. Release accepts stale
        entries, which only beats parked before the flush can use.
      - ``+test=flush`` and the Murphi pipeline model
+     - pass, and variant R2_FIX fails
    * - R3
      - With ``intake_ready`` from a flop, a beat arrived in the cycle in which
        A began to stall while the intake register was still full, and the beat
@@ -50,8 +58,9 @@ with a flow stage are recorded in runs/ when that stage is reached.
        entries in four beats and shows it.
      - high
      - Skid register at intake, registered holds, and park credits that count
-       every beat up to A.
+       every beat from acceptance to the read of the park queue.
      - ``+test=capacity``
+     - pass
    * - R4
      - The latency limit could not hold over all runs, because in-order release
        keeps a resident beat behind an older beat that waits for a walk.
@@ -60,6 +69,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
        ``release_ready`` high. Head-of-line blocking is stated in the interface
        reference.
      - figure ``resident_latency_cycles`` in every run
+     - 8 cycles in every run, limit 12
    * - R5
      - Nothing cleared the page-walk cache at reset, so random or old tag words
        after power-up, scan shift or a reset could hit and give a wrong
@@ -69,6 +79,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
        it.
      - ``+test=reset_clk``, and gate-level simulation from random starts (sign-off
        stage)
+     - ``reset_clk`` passes. Gate-level simulation not yet run.
    * - R6
      - After a reset of one domain alone the clk-domain copies of CTRL and
        WALK_LIMIT disagreed with the APB registers, and a configuration write
@@ -78,6 +89,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
        accesses that need the clk domain get PSLVERR during its reset, and an
        APB reset returns the clk copies to their reset values.
      - ``+test=reset_clk`` and ``+test=reset_apb``
+     - pass
    * - R7
      - Victim choice depended on P's compare in the same cycle. Compare, mask,
        count of 32 candidates and the stall fan-out to about 2,600 flops came
@@ -85,9 +97,13 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - high
      - Victims come from a list registered one cycle ahead, the stall follows
        from registered state, and P treats a hit on an entry that A replaces
-       as a miss. Latency becomes 9 cycles.
+       as a miss.
      - placed-netlist path report for P and A (placement stage, runs/), and the
        Murphi pipeline model
+     - Placement run place_entries32 missed by 242.7 ps on the stall (845 ps
+       to the stall net, 370 ps of fan-out). The stall now drives only the
+       clock gates of the S1, S2, A and intake registers, not yet placed.
+       Variant R7_FIX fails.
    * - R8
      - The centre region would be about 84% full, and the units add up to
        56,000 to 60,000 instances rather than 50,000.
@@ -96,6 +112,10 @@ with a flow stage are recorded in runs/ when that stage is reached.
        areas, outline and ``ENTRIES`` set from the first synthesis.
      - cell count by unit from the first synthesis and placed region densities
        (synthesis and placement stages, runs/)
+     - 106,657 cells at 32 entries (synthesis run synth_first) and 90,652 at
+       24 (synthesis run synth_entries24), of which the merge table holds
+       57,055. No legal size reaches 50,000. The centre is 58.6% full at
+       synthesis. Placed densities not yet measured.
    * - R9
      - A 2 x 2 page-walk cache group with pins facing the walker did not fit
        the east region, leaving 0.35 µm for the L2 registers and 564 µm² for a
@@ -105,6 +125,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
        walker slots north and south, L2 registers outside the group's rows.
      - ``scripts/check_floorplan.py`` on the placed design (floorplan and
        placement stages)
+     - not yet run
    * - R10
      - The stage budget assumed 55 ps of clock-to-Q, which only SLVT scan flops
        reach. RVT and LVT flops leave 913 to 955 ps for logic, and all-SLVT
@@ -114,20 +135,24 @@ with a flow stage are recorded in runs/ when that stage is reached.
        counted against the cap.
      - placed timing at SS (placement stage) and the SLVT share script
        (sign-off stage)
+     - Placement run place_entries32 reached a WNS of -379.9 ps. The SLVT
+       share script has not yet run on a routed netlist.
    * - R11
      - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
        macro clock pins, not 12, and a script counting 12 would miss 8 sinks.
      - low
      - Macro clock pins are found by query, 20 in all, both park pins on clk.
      - clock insertion and skew script (clock tree stage)
+     - not yet run
    * - C1
      - Two consecutive beats could take one entry. The victim list is
        registered before the previous A beat's writes, so it could offer an
        entry that beat had just hit or allocated.
      - high
-     - A also excludes entries hit or allocated by the beat that was in A in
-       the previous cycle.
+     - Hits are marked in use as the beat enters A, so the next list leaves
+       them out, and A waits a cycle behind a beat that allocated.
      - ``+test=capacity`` and the Murphi pipeline model
+     - pass, and variants C1_FIX and C1_HITS fail
    * - C2
      - Entries are shared by page, so a user gather could read a page that a
        supervisor beat had translated.
@@ -135,6 +160,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - Privilege, SUM and MXR travel with each beat, the entry keeps the leaf's
        U, R and X, and each element is checked at release.
      - ``+test=l2``
+     - pass
    * - C3
      - A beat accepted just after a flush could take an old translation through
        the A bypass from a beat still in the front stages.
@@ -142,6 +168,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - The flush waits until the skid register and every stage up to A are
        empty before it marks entries stale.
      - ``+test=flush`` and the Murphi pipeline model
+     - pass, and variant C3_FIX fails
    * - C4
      - With asynchronous assertion the logic behind a port could enter reset in
        the cycle in which the port still took a transfer, which was then lost.
@@ -149,6 +176,7 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - Assertion is synchronized as well, and the ports close one cycle before
        the logic.
      - ``+test=reset_clk``, ``+test=reset_apb`` and ``+test=reset_both``
+     - pass
    * - C5
      - A gather whose last element fell on a lane that the load unit left
        invalid never cleared its first-fault flag, and the next gather with that
@@ -156,9 +184,31 @@ with a flow stage are recorded in runs/ when that stage is reached.
      - medium
      - ``last`` may sit on an invalid lane and still clears the flag.
      - ``+test=first_fault``
+     - pass
    * - C6
      - A leaf at level 3, a legal 512 GiB superpage in Sv48, had no defined
        translation, because only leaves at levels 1 and 2 were superpages.
      - medium
      - Leaves at levels 1, 2 and 3 are superpages.
      - ``+test=l2``
+     - pass
+   * - I1
+     - The region widths of 14, 36, 70 and 42 µm add up to 162 µm, wider than
+       the 148 µm core that the same estimate gave.
+     - medium
+     - The macro columns take the width of their macros and channels, the west
+       strip that of its registers, and the centre the rest of the
+       synthesized core (14.04 + 30.72 + 65.01 + 43.05 = 152.82 µm).
+     - outline script at the floorplan stage, and placed region densities
+     - centre 58.6% at synthesis (synthesis run synth_entries24)
+   * - I2
+     - Stage L multiplexed 32 entries into the lanes, formed readiness and
+       drove the park read and skid enables in one cycle (700 ps of lookup,
+       430 ps of fan-out to about 500 flops).
+     - high
+     - The head and release registers load through clock gates, and the
+       release register loads whenever it has room, so only ``release_valid``
+       waits for readiness.
+     - placed-netlist path report for stage L (placement stage, runs/)
+     - Placement run place_entries32 missed by 361.0 ps. Not yet placed
+       again.
