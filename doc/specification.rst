@@ -167,17 +167,17 @@ one period.
 
 A writes each new entry as pending with the beat's root, marks it in use with
 the beat's sequence number and queues it for a walk. Entries taken through the
-bypass are marked in the same way. When a release clears the in-use flag of an entry that A or
-the P-to-A transfer marks in the same cycle, the mark wins. Two entries never
-hold the same ASID and VPN in the pending or translated state, and a pending
-entry is always in use, so it is never a victim.
+bypass are marked in the same way. When a release clears the in-use flag of an
+entry that A or the P-to-A transfer marks in the same cycle, the mark wins. Two
+entries never hold the same ASID and VPN in the pending or translated state,
+and a pending entry is always in use, so it is never a victim.
 
 2.5 Release
 -----------
 
 Beats release whole and in order, so the eight lane queues always hold the same
 beat at their heads. The park read runs ahead into two read skid words, so the
-head register refills in the cycle in which its beat leaves. The head beat
+head register refills at the edge at which its beat leaves. The head beat
 leaves when the entries of all its valid elements are translated or stale.
 Stage L fans the ``ENTRIES`` entries' PPN, fault and leaf bits into the eight
 lanes, forms each lane's permission fault and first-fault outcome, and loads
@@ -217,13 +217,12 @@ The pointer read at level L (1 to 3) is keyed by the ASID and VPN[35:9L]. Its
 set index is VPN[9L+7:9L], and its tag key is VPN[35:9L+8], zero-extended to
 19 bits. Each non-leaf PTE read at level 3, 2 or 1 that passes the checks of
 doc/interface.rst, section 4.2, is written to the cache before the walk's next
-L2 read. It goes into a way that the walk's own
-lookup of that set found invalid, otherwise into the way given by the cache's
-round-robin bit, which toggles on each fill that replaces a valid word. Another
-walk can fill the set in between, so a fill may replace a valid way while the
-other is free, and two walks on one path can hold the same pointer in both
-ways. Both cost only hit rate. Walk results are written to the table one per
-cycle.
+L2 read. It goes into a way that the walk's own lookup of that set found
+invalid, otherwise into the way given by the cache's round-robin bit, which
+toggles on each fill that replaces a valid word. Another walk can fill the set
+in between, so a fill may replace a valid way while the other is free, and two
+walks on one path can hold the same pointer in both ways. Both cost only hit
+rate. Walk results are written to the table one per cycle.
 
 2.7 Flush and sweep
 -------------------
