@@ -72,6 +72,7 @@ module pwb_merge_table
   output logic [LANES-1:0]            lookup_r,
   output logic [LANES-1:0]            lookup_x,
   output logic [LANES-1:0]            lookup_u,
+  output logic [ENTRIES-1:0]          entry_ready,
   input  logic                        release_done,
   input  logic [SEQ_W-1:0]            release_seq,
 
@@ -793,6 +794,7 @@ module pwb_merge_table
   logic [3:0]                merge_hits;
 
   assign pending_none = !(|entry_pending);
+  assign entry_ready  = entry_valid & ~entry_pending;
   assign front_empty  = !sort_valid && !a_valid;
   assign event_stall  = stall;
 
