@@ -172,13 +172,14 @@ module pwb
   // Park to release
   logic                         head_valid;
   logic [LANES*PARK_WORD_W-1:0] head_word;
+  logic [LANES*ENTRIES-1:0]     head_select;
   logic [SEQ_W-1:0]             head_seq;
   logic                         head_take;
   logic                         park_empty;
 
   // Release lookup
   logic [LANES*ENTRY_NUM_W-1:0] lookup_entry;
-  logic [LANES-1:0]             lookup_ready;
+  logic [ENTRIES-1:0]           entry_ready;
   logic [LANES*PPN_W-1:0]       lookup_ppn;
   logic [LANES-1:0]             lookup_fault;
   logic [LANES-1:0]             lookup_r;
@@ -365,7 +366,7 @@ module pwb
     .walk_done_x         (walk_done_x),
     .walk_done_u         (walk_done_u),
     .lookup_entry        (lookup_entry),
-    .lookup_ready        (lookup_ready),
+    .entry_ready         (entry_ready),
     .lookup_ppn          (lookup_ppn),
     .lookup_fault        (lookup_fault),
     .lookup_r            (lookup_r),
@@ -380,7 +381,9 @@ module pwb
     .event_stall         (event_stall)
   );
 
-  pwb_park u_park (
+  pwb_park #(
+    .ENTRIES (ENTRIES)
+  ) u_park (
     .clk                 (clk),
     .reset               (reset),
     .test_enable         (scan_enable),
@@ -398,23 +401,27 @@ module pwb
     .alloc_seq           (alloc_seq),
     .head_valid          (head_valid),
     .head_word           (head_word),
+    .head_select         (head_select),
     .head_seq            (head_seq),
     .head_take           (head_take),
     .credit_return       (credit_return),
     .park_empty          (park_empty)
   );
 
-  pwb_release u_release (
+  pwb_release #(
+    .ENTRIES (ENTRIES)
+  ) u_release (
     .clk                   (clk),
     .reset                 (reset),
     .port_reset            (port_reset),
     .test_enable           (scan_enable),
     .head_valid            (head_valid),
     .head_word             (head_word),
+    .head_select           (head_select),
     .head_seq              (head_seq),
     .head_take             (head_take),
+    .entry_ready           (entry_ready),
     .lookup_entry          (lookup_entry),
-    .lookup_ready          (lookup_ready),
     .lookup_ppn            (lookup_ppn),
     .lookup_fault          (lookup_fault),
     .lookup_r              (lookup_r),

@@ -4,7 +4,9 @@
 
 module pwb_park
   import pwb_pkg::*;
-(
+#(
+  parameter int ENTRIES = 24
+) (
   input  logic                           clk,
   input  logic                           reset,
   input  logic                           test_enable,
@@ -28,6 +30,7 @@ module pwb_park
   // Head beat to release
   output logic                           head_valid,
   output logic [LANES*PARK_WORD_W-1:0]   head_word,
+  output logic [LANES*ENTRIES-1:0]       head_select,
   output logic [SEQ_W-1:0]               head_seq,
   input  logic                           head_take,
 
@@ -175,6 +178,8 @@ module pwb_park
   // ========================================================================
 
   // One clock gate per lane carries the load enable, for the same reason.
+  // The entry number is also held decoded, one bit per table entry, for the
+  // readiness check in the release.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_head
     pwb_clock_gate u_gate (
       .clk         (clk),
@@ -183,13 +188,26 @@ module pwb_park
       .gated_clk   (head_clk[lane])
     );
 
-    park_word_t head_lane;
+    park_word_t         next_word;
+    logic [ENTRIES-1:0] next_select;
+    park_word_t         head_lane;
+    logic [ENTRIES-1:0] select_lane;
 
-    always_ff @(posedge head_clk[lane]) begin
-      head_lane <= (skid_count != 2'd0) ? skid_word[skid_read_slot][lane] : read_word[lane];
+    assign next_word = (skid_count != 2'd0) ? skid_word[skid_read_slot][lane] : read_word[lane];
+
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        next_select[entry] = next_word.valid & (next_word.entry == ENTRY_NUM_W'(entry));
+      end
     end
 
-    assign head[lane] = head_lane;
+    always_ff @(posedge head_clk[lane]) begin
+      head_lane   <= next_word;
+      select_lane <= next_select;
+    end
+
+    assign head[lane]                           = head_lane;
+    assign head_select[ENTRIES*lane +: ENTRIES] = select_lane;
   end
 
   always_ff @(posedge clk) begin
