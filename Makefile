@@ -102,10 +102,7 @@ final: route
 
 SIGNOFF = signoff run signoff/pwb.toml -j 4
 
-.PHONY: lock bench early floorplan-check signoff
-lock:
-	if [ -d ../shared/lock ]; then rsync -rl --exclude pending ../shared/lock/ . && chmod u+w signoff; fi
-
+.PHONY: bench early floorplan-check signoff
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
