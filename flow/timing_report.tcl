@@ -33,4 +33,20 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay max -slack_max 0 -group_path_count 200000 -endpoint_path_count 1 -format end > $out/$mode.endpoints
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$mode.hold
 
+# Worst path into each unit
+set units [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set unit [lindex [split [$inst getName] /] 0]
+  if {[string match "u_*" $unit]} {
+    dict set units $unit 1
+  }
+}
+file delete $out/$mode.units
+foreach unit [lsort [dict keys $units]] {
+  set pins [get_pins -quiet $unit/*/D]
+  if {[llength $pins]} {
+    report_checks -path_delay max -to $pins -fields {fanout} -digits 1 >> $out/$mode.units
+  }
+}
+
 puts "timing_report: $mode written to $out"

@@ -14,6 +14,7 @@ Run                 RTL      Stage       WNS ps     TNS ns      Hold ps   Overfl
 synth_first         working  synthesis   n/a        n/a         n/a       n/a       n/a    13,322
 place_entries32     working  3_5 place   -379.9     -1,536      -0.02     1.17      n/a    18,967
 synth_entries24     7c5c7bb  synthesis   n/a        n/a         n/a       n/a       n/a    11,371
+place_entries24     7c5c7bb  3_3 place   -223.7     -230        -5.16     1.12      n/a    16,767
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 Areas at synthesis are standard cells only. Placed areas are ORFS's design
