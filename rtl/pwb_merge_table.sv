@@ -812,6 +812,21 @@ module pwb_merge_table
 
   logic [ENTRIES-1:0]        entry_live;
   logic                      duplicate_page;
+  logic                      checks_off;
+
+  // Checks start after the first reset, because a run from random flop
+  // contents can see the reset flop low before rst_n has reached it.
+  /* verilator lint_off PROCASSINIT */
+  bit                        reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
 
   always_comb begin
     entry_live = entry_valid & ~entry_stale;
@@ -825,18 +840,18 @@ module pwb_merge_table
     end
   end
 
-  unique_page: assert property (@(posedge clk) disable iff (reset) !duplicate_page);
+  unique_page: assert property (@(posedge clk) disable iff (checks_off) !duplicate_page);
 
-  victim_free: assert property (@(posedge clk) disable iff (reset) (allocate & (entry_pending | entry_in_use | a_own_hit)) == '0);
+  victim_free: assert property (@(posedge clk) disable iff (checks_off) (allocate & (entry_pending | entry_in_use | a_own_hit)) == '0);
 
-  victim_not_previous: assert property (@(posedge clk) disable iff (reset) (allocate & $past(touch | enter_hit)) == '0);
+  victim_not_previous: assert property (@(posedge clk) disable iff (checks_off) (allocate & $past(touch | enter_hit)) == '0);
 
-  victims_distinct: assert property (@(posedge clk) disable iff (reset) $countones(allocate) == (advance ? $countones(a_miss) : 0));
+  victims_distinct: assert property (@(posedge clk) disable iff (checks_off) $countones(allocate) == (advance ? $countones(a_miss) : 0));
 
-  free_entries_on_top: assert property (@(posedge clk) disable iff (reset) (entry_valid & (entry_valid + 1'b1)) == '0);
+  free_entries_on_top: assert property (@(posedge clk) disable iff (checks_off) (entry_valid & (entry_valid + 1'b1)) == '0);
 
-  walk_on_pending: assert property (@(posedge clk) disable iff (reset) !walk_done_valid || (walk_write & entry_pending) != '0);
+  walk_on_pending: assert property (@(posedge clk) disable iff (checks_off) !walk_done_valid || (walk_write & entry_pending) != '0);
 
-  stale_when_quiet: assert property (@(posedge clk) disable iff (reset) !mark_stale || (front_empty && pending_none));
+  stale_when_quiet: assert property (@(posedge clk) disable iff (checks_off) !mark_stale || (front_empty && pending_none));
 
 endmodule
