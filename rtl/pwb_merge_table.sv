@@ -66,7 +66,6 @@ module pwb_merge_table
 
   // Release lookup
   input  logic [LANES*ENTRY_NUM_W-1:0] lookup_entry,
-  output logic [LANES-1:0]            lookup_ready,
   output logic [LANES*PPN_W-1:0]      lookup_ppn,
   output logic [LANES-1:0]            lookup_fault,
   output logic [LANES-1:0]            lookup_r,
@@ -768,7 +767,6 @@ module pwb_merge_table
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lookup_ready[i]              = 1'b0;
       lookup_ppn[PPN_W*i +: PPN_W] = '0;
       lookup_fault[i]              = 1'b0;
       lookup_r[i]                  = 1'b0;
@@ -776,7 +774,6 @@ module pwb_merge_table
       lookup_u[i]                  = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
         if (lookup_entry[ENTRY_NUM_W*i +: ENTRY_NUM_W] == ENTRY_NUM_W'(e)) begin
-          lookup_ready[i]              = entry_valid[e] && !entry_pending[e];
           lookup_ppn[PPN_W*i +: PPN_W] = entry_ppn[e];
           lookup_fault[i]              = entry_fault[e];
           lookup_r[i]                  = entry_r[e];
