@@ -59,6 +59,33 @@ modes  = ["func"]
 reason = "APB reset pin, asynchronous to apb_clk, through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.third_stage", "u_apb_reset_sync.third_stage"]
+modes  = ["func"]
+reason = "each domain's logic reset, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.config_request", "u_apb.counter_request", "u_counters.config_acknowledge",
+          "u_counters.counter_acknowledge", "u_counters.status_busy", "u_counters.status_idle"]
+reason = "four-phase request and acknowledge levels and two independent status bits, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.config_enable", "u_apb.config_cache_enable", "u_apb.config_walk_limit", "u_apb.config_flush"]
+reason = "configuration held from the request until the acknowledge falls, captured in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.counter_select"]
+reason = "counter select held from the request until the acknowledge falls, used in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.counter_value"]
+reason = "counter snapshot held until the request falls, loaded into PRDATA on the synchronized acknowledge"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n", "apb_rst_n"]
 modes  = ["shift"]
