@@ -150,6 +150,9 @@ module pwb_merge_table
   // Entry of each page of the beat that left A as the current one entered
   logic [ENTRY_NUM_W-1:0]    previous_entry [SLOTS];
 
+  // Hits of the beat in A, not yet in the in-use flags
+  logic [ENTRIES-1:0]        hit_commit;
+
   // A outcome used by P in the same cycle
   logic [ENTRIES-1:0]        replace;
   logic [ENTRIES-1:0]        allocate;
@@ -159,6 +162,7 @@ module pwb_merge_table
   // Victim list
   // ==========================================================================
 
+  logic [ENTRIES-1:0]        in_use;
   logic [ENTRIES-1:0]        reusable;
   count_t                    free_count;
   count_t                    prefix [LEVELS+1][ENTRIES];
@@ -166,7 +170,8 @@ module pwb_merge_table
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      reusable[e] = entry_valid[e] && !entry_pending[e] && !entry_in_use[e];
+      in_use[e]   = entry_in_use[e] || hit_commit[e];
+      reusable[e] = entry_valid[e] && !entry_pending[e] && !in_use[e];
     end
     for (int k = 0; k < SLOTS; k++) begin
       free_count[k] = (k < ENTRIES) ? !entry_valid[ENTRIES-1-k] : 1'b0;
@@ -518,9 +523,6 @@ module pwb_merge_table
   // ==========================================================================
 
   logic [ENTRIES-1:0]        walk_write;
-  logic [ENTRIES-1:0]        enter_hit;
-
-  assign enter_hit = probe_own_hit & {ENTRIES{sort_valid && !stall}};
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -549,7 +551,7 @@ module pwb_merge_table
         end else if (mark_stale && entry_valid[e] && !entry_pending[e]) begin
           entry_stale[e]   <= 1'b1;
         end
-        if (enter_hit[e] || touch[e]) begin
+        if (hit_commit[e] || touch[e]) begin
           entry_in_use[e]  <= 1'b1;
         end else if (release_clear[e]) begin
           entry_in_use[e]  <= 1'b0;
@@ -558,13 +560,16 @@ module pwb_merge_table
     end
   end
 
-  // Hits take the entry as the beat enters A, so the victim list of the next
-  // cycle already leaves them out. The entering beat is the younger one.
+  // Hits are written from the A register one cycle after the P compare,
+  // which keeps the compare off the flag enables. Until then hit_commit
+  // stands in for the flag, so the victim list sees a hit from the edge that
+  // loads A, as before. A release cannot clear the flag in that cycle,
+  // because the set wins.
+  assign hit_commit = a_own_hit & {ENTRIES{a_valid}};
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (enter_hit[e]) begin
-        entry_seq[e] <= sort_seq;
-      end else if (touch[e]) begin
+      if (hit_commit[e] || touch[e]) begin
         entry_seq[e] <= a_seq;
       end
     end
@@ -808,6 +813,7 @@ module pwb_merge_table
   // ==========================================================================
 
   logic [ENTRIES-1:0]        entry_live;
+  logic [ENTRIES-1:0]        enter_hit;
   logic                      duplicate_page;
   logic                      checks_off;
 
@@ -824,6 +830,7 @@ module pwb_merge_table
   end
 
   assign checks_off = reset || !reset_seen;
+  assign enter_hit  = probe_own_hit & {ENTRIES{sort_valid && !stall}};
 
   always_comb begin
     entry_live = entry_valid & ~entry_stale;
@@ -839,7 +846,7 @@ module pwb_merge_table
 
   unique_page: assert property (@(posedge clk) disable iff (checks_off) !duplicate_page);
 
-  victim_free: assert property (@(posedge clk) disable iff (checks_off) (allocate & (entry_pending | entry_in_use | a_own_hit)) == '0);
+  victim_free: assert property (@(posedge clk) disable iff (checks_off) (allocate & (entry_pending | in_use | a_own_hit)) == '0);
 
   victim_not_previous: assert property (@(posedge clk) disable iff (checks_off) (allocate & $past(touch | enter_hit)) == '0);
 
