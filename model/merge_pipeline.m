@@ -3,8 +3,11 @@
 -- ==========================================================================
 
 -- --------------------------------------------------------------------------
--- Sizes and fixes
+-- Sizes, victim rule and fixes
 -- --------------------------------------------------------------------------
+type
+  VictimRule : enum {SKIP, WAIT};
+
 const
   ENTRIES     : 3;
   PAGES       : 3;
@@ -12,13 +15,23 @@ const
   PARK_BEATS  : 3;
   DRAIN_CYCLES: 24;
 
+  VICTIM_RULE : WAIT;
+
   BYPASS_ON   : true;
-  C1_FIX      : true;
-  C1_HITS     : true;
   C3_FIX      : true;
-  R1_FIX      : true;
   R2_FIX      : true;
   R7_FIX      : true;
+
+  -- wait rule
+  WAIT_AFTER_ALLOCATION : true;
+  WAIT_ON_OWN_HIT       : true;
+  CLAIM_ON_ENTRY        : true;
+  CLAIM_BYPASS          : false;
+
+  -- skip rule
+  C1_FIX      : true;
+  C1_HITS     : true;
+  R1_FIX      : true;
 
 -- --------------------------------------------------------------------------
 -- Types
@@ -30,6 +43,7 @@ type
   BeatInput  : 0..PAGES * (PAGES + 1) / 2;
   Lane       : 0..LANES-1;
   Seq        : 0..PARK_BEATS;
+  MissCount  : 0..LANES;
   ParkIndex  : 0..PARK_BEATS-1;
   ParkCount  : 0..PARK_BEATS;
   EntryState : enum {FREE, PENDING, TRANSLATED, STALE};
@@ -49,14 +63,15 @@ type
     entry : EntryId;
   end;
 
-  Beat : record
-    valid : boolean;
-    seq   : Seq;
-    old   : boolean;
-    lanes : array [Lane] of Element;
-  end;
-
   EntryMask : array [EntryId] of boolean;
+
+  Beat : record
+    valid   : boolean;
+    seq     : Seq;
+    old     : boolean;
+    lanes   : array [Lane] of Element;
+    claimed : EntryMask;
+  end;
 
 const
   NO_BEAT : 0;
@@ -64,14 +79,17 @@ const
 -- --------------------------------------------------------------------------
 -- State
 -- --------------------------------------------------------------------------
--- Sequence numbers are kept relative to the head of the park queue and are
--- shifted down on every release. The design only compares them for equality,
--- so this drops the rotation of SEQ_W without losing behaviour.
+-- Sequence numbers count from the oldest beat whose in-use flags are still
+-- set, which is the beat in the release register while released is true and
+-- the park head otherwise. The design only compares them for equality, so
+-- this drops the rotation of SEQ_W without losing behaviour.
 var
-  table       : array [EntryId] of Entry;
-  cand_free   : EntryMask;
-  cand_reuse  : EntryMask;
-  prev_used   : EntryMask;
+  table          : array [EntryId] of Entry;
+  cand_free      : EntryMask;
+  cand_reuse     : EntryMask;
+  prev_used      : EntryMask;
+  allocated_last : boolean;
+  released       : boolean;
   stage_p     : Beat;
   stage_a     : Beat;
   park        : array [ParkIndex] of Beat;
@@ -85,6 +103,18 @@ var
 function live(e: EntryId): boolean;
 begin
   return table[e].state = PENDING | table[e].state = TRANSLATED;
+end;
+
+function matches(x: EntryId; pg: Page): boolean;
+begin
+  return table[x].state != FREE &
+         (live(x) | (!R2_FIX & table[x].state = STALE)) &
+         table[x].page = pg;
+end;
+
+function head_seq(): Seq;
+begin
+  return released ? 1 : 0;
 end;
 
 function beat_has_page(b: Beat; pg: Page): boolean;
@@ -166,9 +196,11 @@ begin
   clear_beat(stage_p);
   clear_beat(stage_a);
   for i: ParkIndex do clear_beat(park[i]); end;
-  park_count := 0;
-  flush_wait := false;
-  sweep      := true;
+  park_count     := 0;
+  allocated_last := false;
+  released       := false;
+  flush_wait     := false;
+  sweep          := true;
 end;
 
 -- --------------------------------------------------------------------------
@@ -182,6 +214,7 @@ var
   release    : boolean;
   mark       : boolean;
   found      : boolean;
+  misses     : MissCount;
   own_hit    : EntryMask;
   usable     : EntryMask;
   taken      : EntryMask;
@@ -195,11 +228,12 @@ var
   head       : Beat;
   pg         : Page;
   e          : EntryId;
-  older      : ParkCount;
+  older      : 0..PARK_BEATS+1;
   lane0      : Page;
   lane1      : Page;
 begin
   next_table := table;
+  older := head_seq() + beats_in_flight();
   undefine victim;
   for x: EntryId do
     own_hit[x]  := false;
@@ -210,20 +244,26 @@ begin
   end;
 
   -- Stage A victim choice
-  stall := false;
+  stall  := false;
+  misses := 0;
   if stage_a.valid then
-    for l: Lane do
-      if stage_a.lanes[l].valid & stage_a.lanes[l].hit then
-        own_hit[stage_a.lanes[l].entry] := true;
+    if VICTIM_RULE = WAIT then
+      own_hit := stage_a.claimed;
+    else
+      for l: Lane do
+        if stage_a.lanes[l].valid & stage_a.lanes[l].hit then
+          own_hit[stage_a.lanes[l].entry] := true;
+        end;
       end;
     end;
     for x: EntryId do
       usable[x] := (cand_free[x] | cand_reuse[x]) &
-                   !(R1_FIX & own_hit[x]) &
-                   !(C1_FIX & prev_used[x]);
+                   (VICTIM_RULE = WAIT |
+                    (!(R1_FIX & own_hit[x]) & !(C1_FIX & prev_used[x])));
     end;
     for p: Page do
       if beat_misses_page(stage_a, p) then
+        misses := misses + 1;
         found := false;
         for x: EntryId do
           if !found & usable[x] & cand_free[x] & !taken[x] then
@@ -242,9 +282,22 @@ begin
         if !found then stall := true; end;
       end;
     end;
-    if !stall then
+
+    -- The list is a cycle old, so the wait rule holds A for a cycle
+    -- instead of skipping the candidates that may already be taken.
+    if VICTIM_RULE = WAIT & misses > 0 then
+      if WAIT_AFTER_ALLOCATION & allocated_last then
+        stall := true;
+      end;
+      if WAIT_ON_OWN_HIT & exists x: EntryId do own_hit[x] & taken[x] end then
+        stall := true;
+      end;
+    end;
+
+    if VICTIM_RULE = WAIT | !stall then
       replaced := taken;
-    else
+    end;
+    if stall then
       undefine victim;
     end;
   end;
@@ -254,9 +307,15 @@ begin
   clear_beat(next_a);
   if stage_p.valid & advance then
     next_a := stage_p;
+    for x: EntryId do next_a.claimed[x] := false; end;
     for l: Lane do
       if stage_p.lanes[l].valid then
         pg := stage_p.lanes[l].page;
+        for x: EntryId do
+          if matches(x, pg) then
+            next_a.claimed[x] := true;
+          end;
+        end;
         next_a.lanes[l].hit := false;
         if BYPASS_ON & stage_a.valid & beat_has_page(stage_a, pg) then
           next_a.lanes[l].hit := true;
@@ -271,11 +330,7 @@ begin
           end;
         else
           for x: EntryId do
-            if !next_a.lanes[l].hit &
-               table[x].state != FREE &
-               (live(x) | (!R2_FIX & table[x].state = STALE)) &
-               table[x].page = pg &
-               !(R7_FIX & replaced[x]) then
+            if !next_a.lanes[l].hit & matches(x, pg) & !(R7_FIX & replaced[x]) then
               next_a.lanes[l].hit   := true;
               next_a.lanes[l].entry := x;
             end;
@@ -292,7 +347,7 @@ begin
     release := ready & head_ready();
   end;
   if release then
-    assert head.seq = 0 "beat released out of order";
+    assert head.seq = head_seq() "beat released out of order";
     for l: Lane do
       if head.lanes[l].valid then
         e := head.lanes[l].entry;
@@ -302,6 +357,10 @@ begin
           "element accepted after a flush released with a stale translation";
       end;
     end;
+  end;
+
+  -- In-use clear from the release register
+  if released then
     for x: EntryId do
       if table[x].in_use then
         if table[x].youngest = 0 then
@@ -337,6 +396,14 @@ begin
         written[e] := true;
       end;
     end;
+    if VICTIM_RULE = WAIT & !CLAIM_ON_ENTRY then
+      for x: EntryId do
+        if stage_a.claimed[x] then
+          next_table[x].in_use   := true;
+          next_table[x].youngest := stage_a.seq;
+        end;
+      end;
+    end;
     moved := stage_a;
     for l: Lane do
       if stage_a.lanes[l].valid then
@@ -345,7 +412,7 @@ begin
           e := stage_a.lanes[l].entry;
           next_table[e].in_use   := true;
           next_table[e].youngest := stage_a.seq;
-          written[e] := C1_HITS;
+          written[e] := VICTIM_RULE = SKIP & C1_HITS;
         else
           e := victim[pg];
           moved.lanes[l].entry := e;
@@ -353,6 +420,7 @@ begin
         undefine moved.lanes[l].hit;
       end;
     end;
+    undefine moved.claimed;
     for l: Lane do
       if moved.lanes[l].valid then
         e := moved.lanes[l].entry;
@@ -360,6 +428,24 @@ begin
           "A binds an element to an entry that holds another page";
         assert next_table[e].state != STALE | moved.old
           "beat accepted after a flush bound to a stale entry";
+      end;
+    end;
+  end;
+
+  -- Hits claimed as the beat enters A, ahead of A's own writes
+  if VICTIM_RULE = WAIT & CLAIM_ON_ENTRY & next_a.valid & !stall then
+    for x: EntryId do
+      if next_a.claimed[x] then
+        next_table[x].in_use   := true;
+        next_table[x].youngest := next_a.seq;
+      end;
+    end;
+    if CLAIM_BYPASS then
+      for l: Lane do
+        if next_a.lanes[l].valid & next_a.lanes[l].hit then
+          next_table[next_a.lanes[l].entry].in_use   := true;
+          next_table[next_a.lanes[l].entry].youngest := next_a.seq;
+        end;
       end;
     end;
   end;
@@ -402,8 +488,6 @@ begin
     park_count := park_count + 1;
   end;
   if accept then
-    older := park_count;
-    if next_a.valid then older := older + 1; end;
     clear_beat(next_p);
     next_p.valid := true;
     next_p.old   := false;
@@ -417,9 +501,6 @@ begin
     next_p.lanes[0].page  := lane0;
     next_p.lanes[1].valid := true;
     next_p.lanes[1].page  := lane1;
-    if release then
-      next_p.seq := next_p.seq + 1;
-    end;
   end;
 
   -- Registered candidate list, from the table before this cycle's writes
@@ -429,6 +510,7 @@ begin
                      !table[x].in_use;
     prev_used[x]  := written[x];
   end;
+  allocated_last := VICTIM_RULE = WAIT & stage_a.valid & !stall & misses > 0;
 
   table   := next_table;
   stage_a := next_a;
@@ -449,8 +531,8 @@ begin
     sweep := false;
   end;
 
-  -- Sequence numbers relative to the new head
-  if release then
+  -- Sequence numbers relative to the beat whose flags clear next
+  if released then
     shift_seq(stage_p);
     shift_seq(stage_a);
     for i: ParkIndex do shift_seq(park[i]); end;
@@ -460,6 +542,7 @@ begin
       end;
     end;
   end;
+  released := release;
 end;
 
 -- Inputs of a cycle: the beat offered at intake, the entry whose walk result
@@ -494,6 +577,8 @@ var
   saved_cand_free  : EntryMask;
   saved_cand_reuse : EntryMask;
   saved_prev_used  : EntryMask;
+  saved_allocated  : boolean;
+  saved_released   : boolean;
   saved_p          : Beat;
   saved_a          : Beat;
   saved_park       : array [ParkIndex] of Beat;
@@ -508,6 +593,8 @@ begin
   saved_cand_free  := cand_free;
   saved_cand_reuse := cand_reuse;
   saved_prev_used  := prev_used;
+  saved_allocated  := allocated_last;
+  saved_released   := released;
   saved_p          := stage_p;
   saved_a          := stage_a;
   saved_park       := park;
@@ -534,16 +621,18 @@ begin
   end;
   assert beats_in_flight() = 0 "beats wait forever";
 
-  table      := saved_table;
-  cand_free  := saved_cand_free;
-  cand_reuse := saved_cand_reuse;
-  prev_used  := saved_prev_used;
-  stage_p    := saved_p;
-  stage_a    := saved_a;
-  park       := saved_park;
-  park_count := saved_count;
-  flush_wait := saved_flush_wait;
-  sweep      := saved_sweep;
+  table          := saved_table;
+  cand_free      := saved_cand_free;
+  cand_reuse     := saved_cand_reuse;
+  prev_used      := saved_prev_used;
+  allocated_last := saved_allocated;
+  released       := saved_released;
+  stage_p        := saved_p;
+  stage_a        := saved_a;
+  park           := saved_park;
+  park_count     := saved_count;
+  flush_wait     := saved_flush_wait;
+  sweep          := saved_sweep;
 end;
 
 -- --------------------------------------------------------------------------
@@ -552,6 +641,11 @@ end;
 invariant "two entries never hold one page pending or translated"
   forall x: EntryId do forall y: EntryId do
     x = y | !live(x) | !live(y) | table[x].page != table[y].page
+  end end;
+
+invariant "free entries sit above every valid entry"
+  forall x: EntryId do forall y: EntryId do
+    x >= y | table[x].state != FREE | table[y].state = FREE
   end end;
 
 invariant "a pending entry is in use"
@@ -567,6 +661,6 @@ invariant "parked elements own their entries"
   end end;
 
 invariant "beats keep intake order"
-  (forall i: ParkIndex do i >= park_count | park[i].seq = i end) &
-  (!stage_a.valid | stage_a.seq = park_count) &
-  (!stage_p.valid | stage_p.seq = park_count + (stage_a.valid ? 1 : 0));
+  (forall i: ParkIndex do i >= park_count | park[i].seq = head_seq() + i end) &
+  (!stage_a.valid | stage_a.seq = head_seq() + park_count) &
+  (!stage_p.valid | stage_p.seq = head_seq() + park_count + (stage_a.valid ? 1 : 0));
