@@ -593,8 +593,17 @@ module pwb_merge_table
       .gated_clk   (payload_clk)
     );
 
+    // The gated clock only runs on an allocation or a walk result, and the
+    // two never meet on one entry (victims are never pending). The select is
+    // the early walk_write, so the late allocate drives only the gate.
     always_ff @(posedge payload_clk) begin
-      if (allocate[e]) begin
+      if (walk_write[e]) begin
+        ppn   <= walk_done_ppn;
+        fault <= walk_done_fault;
+        r     <= walk_done_r;
+        x     <= walk_done_x;
+        u     <= walk_done_u;
+      end else begin
         asid  <= a_asid;
         vpn   <= allocate_vpn[e];
         ppn   <= a_root;
@@ -602,12 +611,6 @@ module pwb_merge_table
         r     <= 1'b0;
         x     <= 1'b0;
         u     <= 1'b0;
-      end else if (walk_write[e]) begin
-        ppn   <= walk_done_ppn;
-        fault <= walk_done_fault;
-        r     <= walk_done_r;
-        x     <= walk_done_x;
-        u     <= walk_done_u;
       end
     end
 
@@ -853,6 +856,8 @@ module pwb_merge_table
   victims_distinct: assert property (@(posedge clk) disable iff (checks_off) $countones(allocate) == (advance ? $countones(a_miss) : 0));
 
   free_entries_on_top: assert property (@(posedge clk) disable iff (checks_off) (entry_valid & (entry_valid + 1'b1)) == '0);
+
+  walk_not_victim: assert property (@(posedge clk) disable iff (checks_off) (allocate & walk_write) == '0);
 
   walk_on_pending: assert property (@(posedge clk) disable iff (checks_off) !walk_done_valid || (walk_write & entry_pending) != '0);
 
