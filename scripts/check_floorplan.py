@@ -260,7 +260,8 @@ def read_database(path, output, outline_only):
                 layer = shape.getTechLayer() if not shape.isVia() else None
                 if layer is not None:
                     layers.add(layer.getName())
-        # evalTclString returns an error message rather than raising it
+        # A Tcl error comes back as the returned text, not as an exception,
+        # so the command is caught in Tcl.
         grid = design.evalTclString(
             f"if {{[catch {{{grid_check} -net {name}}} message]}} "
             f"{{set message}} else {{set message grid_ok}}").strip()
