@@ -216,6 +216,7 @@ var
   found      : boolean;
   misses     : MissCount;
   own_hit    : EntryMask;
+  hit_commit : EntryMask;
   usable     : EntryMask;
   taken      : EntryMask;
   replaced   : EntryMask;
@@ -237,6 +238,8 @@ begin
   undefine victim;
   for x: EntryId do
     own_hit[x]  := false;
+    hit_commit[x] := VICTIM_RULE = WAIT & CLAIM_ON_ENTRY & stage_a.valid &
+                     stage_a.claimed[x];
     usable[x]   := false;
     taken[x]    := false;
     replaced[x] := false;
@@ -376,6 +379,14 @@ begin
     next_table[done].state := TRANSLATED;
   end;
 
+  -- Hits of the beat in A, written in every cycle that it spends there
+  for x: EntryId do
+    if hit_commit[x] then
+      next_table[x].in_use   := true;
+      next_table[x].youngest := stage_a.seq;
+    end;
+  end;
+
   -- Stage A table write
   clear_beat(moved);
   if stage_a.valid & !stall then
@@ -383,7 +394,8 @@ begin
       if beat_misses_page(stage_a, p) then
         e := victim[p];
         assert table[e].state = FREE |
-               ((table[e].state = TRANSLATED | table[e].state = STALE) & !table[e].in_use)
+               ((table[e].state = TRANSLATED | table[e].state = STALE) &
+                !table[e].in_use & !hit_commit[e])
           "A replaces an entry that is pending or in use";
         assert forall x: EntryId do
                  x = e | table[x].state = FREE | !live(x) | table[x].page != p
@@ -432,20 +444,12 @@ begin
     end;
   end;
 
-  -- Hits claimed as the beat enters A, ahead of A's own writes
-  if VICTIM_RULE = WAIT & CLAIM_ON_ENTRY & next_a.valid & !stall then
-    for x: EntryId do
-      if next_a.claimed[x] then
-        next_table[x].in_use   := true;
-        next_table[x].youngest := next_a.seq;
-      end;
-    end;
-    if CLAIM_BYPASS then
-      for l: Lane do
-        if next_a.lanes[l].valid & next_a.lanes[l].hit then
-          next_table[next_a.lanes[l].entry].in_use   := true;
-          next_table[next_a.lanes[l].entry].youngest := next_a.seq;
-        end;
+  -- Bypassed entries marked as the beat enters A
+  if CLAIM_BYPASS & next_a.valid & !stall then
+    for l: Lane do
+      if next_a.lanes[l].valid & next_a.lanes[l].hit then
+        next_table[next_a.lanes[l].entry].in_use   := true;
+        next_table[next_a.lanes[l].entry].youngest := next_a.seq;
       end;
     end;
   end;
@@ -507,7 +511,7 @@ begin
   for x: EntryId do
     cand_free[x]  := table[x].state = FREE;
     cand_reuse[x] := (table[x].state = TRANSLATED | table[x].state = STALE) &
-                     !table[x].in_use;
+                     !table[x].in_use & !hit_commit[x];
     prev_used[x]  := written[x];
   end;
   allocated_last := VICTIM_RULE = WAIT & stage_a.valid & !stall & misses > 0;
