@@ -15,7 +15,10 @@ with the stalls and bypasses that it states, and no others.
 
 ``make model`` runs both models as designed, which must pass, and then runs
 every variant in which one fix is switched off by a constant at the top of the
-model, which must fail with its own property. It is not part
+model, which must fail with its own property. The merge model passes twice,
+once with the victim rule of the RTL and once with the earlier skip rule
+(section 2.2). A further run of the merge model at two entries must fail,
+because it finds the fault described in section 6.4. The target is not part
 of CI. The flow is Rumur to C, then ``cc -O2 -mcx16``, with four verifier
 threads and a limit of 300 s for each run. Everything is built in
 ``build/model/``. The target fails when ``rumur`` or ``cc`` is missing, when a
@@ -46,10 +49,14 @@ Pages                        3, one ASID
 Beat                         2 lanes, each with its page and entry number
 Stage P                      one beat, compared every cycle, held while A stalls
 Stage A                      one beat with the hit and entry of each page from P
+                             and the entries that it matched in P
 Victim list                  free and reusable entries, loaded every cycle from
-                             the table before that cycle's writes
-Previous A beat              entries hit or allocated by A in the last cycle
+                             the table flags before that cycle's writes
+Previous A beat              whether A allocated in the last cycle (wait rule),
+                             entries hit or allocated by A (skip rule)
 Park queue                   3 beats, a FIFO whose head is read by release
+Release register             the last released beat, whose ``in_use`` flags
+                             clear in the next cycle
 Park credits                 a beat enters P only while P, A and park hold
                              fewer than 3 beats
 Walk results                 any pending entry, at most one per cycle, never
@@ -63,12 +70,58 @@ the entry whose walk returns or none, ``release_ready``, and a flush request or
 the end of the sweep. The reset state has the sweep running, as after
 ``rst_n``.
 
-Sequence numbers are stored relative to the head of the park queue and shift
-down by one on every release. The RTL compares them only for equality, and
-fewer beats are in flight than the 8-bit number can count, so this removes
-the rotation of the number without changing any outcome.
+Sequence numbers are stored relative to the oldest beat whose ``in_use``
+flags are still set, which is the beat in the release register or else the
+head of the park queue. They shift down by one in the cycle in which the
+release register clears its flags. The RTL compares them only for equality,
+and fewer beats are in flight than the 8-bit number can count, so this
+removes the rotation of the number without changing any outcome.
 
-2.2 Properties
+2.2 Victim rules
+----------------
+
+The constant ``VICTIM_RULE`` selects how A deals with a candidate list that is
+one cycle old. ``WAIT`` is the rule of the RTL and is the designed behaviour.
+The model follows it cycle by cycle as listed below.
+
+=====================  ==========================================================
+Point                  Model
+=====================  ==========================================================
+Victim order           free entries by ascending number, then translated or stale
+                       entries with ``in_use`` clear by ascending number, never a
+                       pending entry. The miss of rank k, with pages in ascending
+                       order, takes the candidate of rank k.
+Victim list            registered every cycle from the table flags as they stand
+                       before that cycle's writes
+Hits                   every entry that the beat matched in P, including one
+                       that A replaced in that cycle, counts as in use for the
+                       victim list from the edge at which the beat enters A. Its
+                       ``in_use`` and ``youngest_seq`` are written from A in every
+                       cycle that the beat spends there.
+Stall                  A has misses and has more misses than candidates, or A
+                       allocated in the previous cycle, or an entry that the beat
+                       matched in P ranks below its miss count
+Stalled beat           allocates nothing and writes only its hits. P holds and
+                       compares again.
+Replaced entry in P    a hit on a tentative victim of A is a miss, whether or not
+                       A stalls
+Bypass                 a page equal to a page of A's beat takes that page's
+                       entry. The entry is marked in use with the beat's sequence
+                       number as the beat leaves A.
+In-use clear           one cycle after the release, for the entries whose
+                       ``youngest_seq`` is that of the released beat. A write of
+                       ``in_use`` by A in the same cycle wins.
+Mark stale             only while P and A are empty and no entry is pending
+=====================  ==========================================================
+
+``SKIP`` is the earlier rule, checked as a second model because it costs only
+a few lines. A removes from the list the entries that its own beat hits and
+the entries that the previous A beat hit or allocated, and takes the next
+candidates in the same cycle. Hits are marked in use as the beat leaves A, and
+A stalls only when too few candidates remain. Both rules use the registered
+in-use clear and the same flush.
+
+2.3 Properties
 --------------
 
 The model checks the properties below in every state or at the event named.
@@ -77,6 +130,7 @@ The model checks the properties below in every state or at the event named.
 Property                                                            Kind            Checks
 ==================================================================  ==============  ============
 Two entries never hold one page pending or translated               invariant       order
+Free entries sit above every valid entry                            invariant       order
 A page is never allocated while pending or translated               at allocation   order
 A never replaces an entry that is pending or in use                 at allocation   ownership
 A binds every element to an entry that holds its page               at A            data
@@ -90,7 +144,9 @@ Every beat leaves within 24 cycles of a friendly continuation       every state 
 ==================================================================  ==============  ============
 
 An entry counts as in use by a parked element when its ``in_use`` is set and
-its ``youngest_seq`` is that of the element's beat or of a younger one.
+its ``youngest_seq`` is that of the element's beat or of a younger one. At
+allocation an entry also counts as in use while the beat in A holds a hit on
+it that the flags do not yet show.
 
 The deadlock check is a rule that fires in every state with a beat in flight.
 It runs the friendliest continuation (no new beat, ``release_ready`` high, the
@@ -99,7 +155,7 @@ asserts that P, A and the park queue are then empty, and restores the state.
 Rumur's own liveness check was tried first and was stopped after 5 minutes in
 its proof phase with 3.5 million states left.
 
-2.3 What the model leaves out
+2.4 What the model leaves out
 -----------------------------
 
 The model leaves out the following, each covered by the testbench:
@@ -108,6 +164,9 @@ The model leaves out the following, each covered by the testbench:
   directly, so the credit rule counts beats from P onwards),
 * invalid lanes and the order of lanes within a beat (lane 1 never holds a
   lower page than lane 0, because the lanes are interchangeable here),
+* beats with more than two pages, so a beat that takes a page through the
+  bypass has at most one miss, and the fault of section 6.4 shows only in the
+  run at two entries,
 * more than one ASID, and the sorter's collapse beyond two lanes,
 * the walker slots and WALK_LIMIT, since a result may arrive for any pending
   entry in any order and after any delay,
@@ -195,25 +254,34 @@ sweep, which may end at any time.
 
 The figures below come from one run of ``make model`` on four threads of a
 2.0 GHz Xeon with Rumur 2025.02.02. The state counts of the variants vary a
-little between runs, because the verifier threads share the search.
+little between runs, because the verifier threads share the search. Unnamed
+merge variants run with the wait rule. A trace that ends in the deadlock check
+is given as the cycles before it.
 
 ==================================  ============  ===========  ========  =========  ===================
 Run                                 States        Rules        Time      Result     Trace length
 ==================================  ============  ===========  ========  =========  ===================
-walker_l2                           18,462        88,386       < 1 s     pass
-walker_l2, FLUSH_WAITS_FOR_WALKS    194           430          < 1 s     fail       7 events
-walker_l2, L2_RESET_WITH_BLOCK      789           1,956        < 1 s     fail       13 events
-merge_pipeline                      766,252       6,397,223    52 s      pass
-merge_pipeline, C1_FIX              182           240          < 1 s     fail       3 cycles
-merge_pipeline, C1_HITS             156,380       775,002      7 s       fail       13 cycles
-merge_pipeline, C3_FIX              121,145       459,184      3 s       fail       11 cycles
-merge_pipeline, R1_FIX              33,954        95,490       1 s       fail       13 cycles
-merge_pipeline, R2_FIX              99            123          < 1 s     fail       3 cycles
-merge_pipeline, R7_FIX              257,783       1,307,364    12 s      fail       14 cycles
-merge_pipeline, BYPASS_ON           123           154          < 1 s     fail       3 cycles
+walker_l2                           18,462        88,386       1 s       pass
+walker_l2, FLUSH_WAITS_FOR_WALKS    312           848          < 1 s     fail       7 events
+walker_l2, L2_RESET_WITH_BLOCK      201           489          < 1 s     fail       9 events
+merge_pipeline (wait rule)          1,503,532     12,960,911   99 s      pass
+WAIT_AFTER_ALLOCATION               280           374          < 1 s     fail       2 cycles + drain
+WAIT_ON_OWN_HIT                     304,223       1,484,137    11 s      fail       14 cycles + drain
+CLAIM_ON_ENTRY                      456,884       2,473,425    18 s      fail       12 cycles + drain
+R7_FIX                              587,859       3,376,291    29 s      fail       15 cycles + drain
+BYPASS_ON                           712           996          < 1 s     fail       7 cycles + drain
+C3_FIX                              31,198        75,622       1 s       fail       6 cycles + drain
+R2_FIX                              198           250          < 1 s     fail       2 cycles + drain
+merge_skip (skip rule)              1,586,590     13,553,267   106 s     pass
+merge_skip, C1_FIX                  306           428          < 1 s     fail       2 cycles + drain
+merge_skip, C1_HITS                 346,370       1,677,001    13 s      fail       13 cycles + drain
+merge_skip, R1_FIX                  669,587       3,661,581    29 s      fail       12 cycles + drain
+merge_small (2 entries)             927           1,370        < 1 s     fail       2 cycles + drain
 ==================================  ============  ===========  ========  =========  ===================
 
-The whole target took 2 min 52 s, most of it in compiling the generated C.
+The whole target took 7 min 6 s, most of it in the two merge runs and in
+compiling the generated C. Every run ended within its 300 s limit, the longest
+in 106 s.
 
 5 Decisions for the specification
 =================================
@@ -224,28 +292,40 @@ models to pass and must hold in the specification and the RTL.
 ==  ==========================================================================
 No  Decision
 ==  ==========================================================================
-1   The victim list is loaded every cycle from the table as it stands before
-    that cycle's writes. Its order is free entries by ascending number, then
-    translated or stale entries with ``in_use`` clear by ascending number.
-    Missed pages take victims in slot order.
-2   A excludes from the list the entries hit by its own beat and every entry
-    that the previous A beat hit or allocated. Excluding only the allocated
-    entries is not enough (variant C1_HITS).
-3   A stalled beat writes nothing, neither allocations nor ``in_use`` of its
-    hits. After a stall cycle the previous-beat exclusion is therefore empty.
-4   When release clears ``in_use`` of an entry that A writes in the same
-    cycle, A's write wins.
+1   The victim list is registered every cycle from the table flags as they
+    stand before that cycle's writes. Its order is free entries by
+    ascending number, then translated or stale entries with ``in_use``
+    clear by ascending number. The miss of rank k, with pages in ascending
+    order, takes the candidate of rank k. Free entries always occupy the
+    top of the index range.
+2   Every entry that a beat matched in P counts as in use for the victim
+    list from the edge at which the beat enters A, and A writes its
+    ``in_use`` and ``youngest_seq`` in every cycle that the beat spends
+    there. The previous A beat's hits are then never on the list. Marking
+    them only as the beat leaves A is not enough (variant CLAIM_ON_ENTRY),
+    because an own-hit conflict then never ends.
+3   A does not skip candidates. It stalls for one cycle when it has misses
+    and has more misses than candidates, or allocated in the previous
+    cycle, or an entry that its beat matched in P ranks below its miss
+    count. A stalled beat allocates nothing and writes only the flags of
+    its hits. Each stall term is needed (variants WAIT_AFTER_ALLOCATION
+    and WAIT_ON_OWN_HIT). The skip rule, which excludes the own and
+    previous-beat entries in the same cycle, also passes and is the
+    alternative.
+4   ``release_done`` is registered, so ``in_use`` clears one cycle after
+    the release. When the clear meets a write of ``in_use`` by A in the same
+    cycle, the write wins.
 5   P takes a bypassed page's entry from A only in a cycle in which A
     advances. While A stalls, P holds and compares again every cycle.
-6   The set of entries that A replaces comes from registered state early in
-    the cycle. A hit in P on one of them is a miss, unless the page equals
-    one of A's pages, in which case the bypass gives A's entry.
+6   P treats a hit on one of A's tentative victims as a miss, whether or
+    not A stalls, because P holds while A stalls. When the page equals one
+    of A's pages, the bypass gives A's entry.
 7   P matches pending and translated entries only. Release accepts an entry
     that is translated or stale.
 8   The flush marks entries stale only when the skid register and every
     stage up to and including A are empty, no entry is pending and no slot
     is busy. A slot that holds a result not yet written counts as busy.
-    The wait must cover P as well as A (section 6.3).
+    The wait must cover P as well as A (section 6.5).
 9   A beat accepted in the cycle of the flush request belongs to the old
     translations. Intake is held from the next cycle and reopens in the
     cycle after the one that marks entries stale.
@@ -261,6 +341,10 @@ No  Decision
     Lowering WALK_LIMIT lets busy slots finish.
 15  Walks wait for the sweep after ``rst_n`` and after a flush. Intake stays
     open during the sweep.
+16  An entry that a beat takes through the bypass from an allocation of the
+    beat ahead must count as one of the beat's hits from the edge at which
+    the beat enters A. The RTL marks it only as the beat leaves A, and the
+    two-entry run fails (section 6.4).
 ==  ==========================================================================
 
 6 Counterexamples
@@ -270,22 +354,28 @@ No  Decision
 -----------
 
 Each variant below switches one fix off with a constant at the top of its
-model. The table gives the property that fails and the testbench run that
-covers the case.
+model. The merge variants run with the wait rule, except the three marked as
+skip-rule variants. The table gives the property that fails and the testbench
+run that covers the case.
 
 =====================  =================  ============================================  ===================
 Constant set false     Case               Failing property                              Testbench
 =====================  =================  ============================================  ===================
-C1_FIX                 previous A beat    A replaces an entry that is pending or in     ``+test=capacity``
+WAIT_AFTER_ALLOCATION  previous A beat    A replaces an entry that is pending or in     ``+test=capacity``
                                           use
-C1_HITS                previous A hits    A replaces an entry that is pending or in     ``+test=capacity``
+WAIT_ON_OWN_HIT        own hits           A replaces an entry that is pending or in     ``+test=capacity``
                                           use
-R1_FIX                 own hits           A binds an element to an entry that holds     ``+test=capacity``
-                                          another page
+CLAIM_ON_ENTRY         hits marked late   beats wait forever                            ``+test=capacity``
 R7_FIX                 replaced in P      A binds an element to an entry that holds     ``+test=capacity``
                                           another page
 BYPASS_ON              back-to-back       page walked twice while pending or            ``+test=capacity``
                                           translated
+C1_FIX (skip)          previous A beat    A replaces an entry that is pending or in     ``+test=capacity``
+                                          use
+C1_HITS (skip)         previous A hits    A replaces an entry that is pending or in     ``+test=capacity``
+                                          use
+R1_FIX (skip)          own hits           A binds an element to an entry that holds     ``+test=capacity``
+                                          another page
 C3_FIX                 flush and A        beat accepted after a flush bound to a        ``+test=flush``
                                           stale entry
 R2_FIX                 stale entries      beats wait forever                            ``+test=flush``
@@ -297,10 +387,49 @@ L2_RESET_WITH_BLOCK    reset and L2       response for a slot with no outstandin
 
 The traces below are abridged to the cycles that matter. Beats are written
 as their pages, for example {0,1}, and entries as e0 to e2. With several
-threads the verifier may reach the same ending by a different prefix.
+threads the verifier may reach the same ending by a different prefix. The
+cycles at the end of a trace that fails in the deadlock check are those of
+the friendly continuation.
 
-6.2 Victim list (C1_FIX, C1_HITS, R1_FIX, R7_FIX)
--------------------------------------------------
+6.2 Wait rule (WAIT_AFTER_ALLOCATION, WAIT_ON_OWN_HIT, CLAIM_ON_ENTRY)
+----------------------------------------------------------------------
+
+WAIT_AFTER_ALLOCATION. In cycle 2 beat B0 {0,0} is in A, misses page 0 and
+takes e0, which is free, while B1 {0,1} is in P. Page 0 of B1 takes e0 by the
+bypass. In cycle 3 B1 is in A and misses page 1. The list was registered at
+the end of cycle 2 and still shows e0 free at rank 0, so without the wait
+after an allocating cycle B1 takes e0, which is pending and in use by B0.
+
+WAIT_ON_OWN_HIT. Entry e0 holds translated page 1, is not in use and is first
+on the list. Beat {1,2} enters A, and from that edge e0 counts as in use for
+its hit on page 1. The list was registered a cycle earlier and still shows e0
+at rank 0, so without the own-hit wait page 2 takes e0, which its own beat
+uses.
+
+CLAIM_ON_ENTRY. Hits count as in use only once the beat leaves A. Entry e0
+holds translated page 0 and is not in use, and beat {0,2} in A hits e0 and
+misses page 2. e0 stays on the list at rank 0, because nothing marks it while
+the beat waits, so the own-hit wait repeats in every cycle and the beat never
+leaves A. Counting the hits from the edge that loads A both ends this wait
+after one cycle and keeps the previous beat's hits off the list.
+
+R7_FIX. Entry e0 holds translated page 1 and e2 translated page 0, and neither
+is in use. Beat X {0,2} is in A, hits e2 and takes e0 for page 2. In the same
+cycle beat Y {0,1} is in P. Page 0 takes e2 by the bypass, but page 1 matches
+e0 in the registered table. With the fix off Y records a hit on e0, and in the
+next cycle its page-1 elements are bound to e0, which now holds page 2.
+
+BYPASS_ON. After a flush, beats {0,0} and {0,0} arrive back to back. In the
+cycle in which the first allocates page 0 in A, the second compares in P
+against a table that does not yet hold page 0, misses, and allocates page 0
+again after its wait.
+
+The testbench run ``+test=capacity`` covers these cases with a full table at
+full rate, back-to-back beats that share pages, beats that mix hits and
+misses, and more distinct pages than entries.
+
+6.3 Skip rule (C1_FIX, C1_HITS, R1_FIX)
+---------------------------------------
 
 C1_FIX. In cycle 1 beat B0 {0,0} enters P. In cycle 2 B0 is in A, misses page
 0 and takes e0, which is free, and B1 {1,1} enters P. In cycle 3 B1 is in A
@@ -318,41 +447,59 @@ page 0, and none is in use. Beat {1,2} is in A, hits page 1 in e0 and misses
 page 2. The first candidate on the list is e0, so page 2 overwrites e0 and the
 page-1 elements of the same beat are bound to an entry that now holds page 2.
 
-R7_FIX. Entry e0 holds translated page 1 and e2 translated page 0, neither in
-use, and e1 is stale. Beat X {0,2} is in A, hits e2 and takes e0 for page 2.
-In the same cycle beat Y {0,1} is in P. Page 0 takes e2 by the bypass, but
-page 1 matches e0 in the registered table. With the fix off Y records a hit on
-e0, and in the next cycle its page-1 elements are bound to e0, which now holds
-page 2.
+6.4 Bypass entry taken as a victim (two entries)
+------------------------------------------------
 
-BYPASS_ON. Beats {0,0} and {0,0} arrive back to back. In the cycle in which
-the first allocates e0 in A, the second compares in P against a table that
-does not yet hold page 0, misses, and allocates page 0 again in the next
-cycle.
+The wait rule as built fails at two entries, and the run ``merge_small`` must
+fail until the RTL is changed.
 
-The testbench run ``+test=capacity`` covers these cases with a full table at
-full rate, back-to-back beats that share pages, beats that mix hits and
-misses, and more distinct pages than entries.
+Beat X {0,1} is in A and takes e0 and e1, which are free, while beat Y {0,2}
+is in P. Page 0 of Y takes e0 by the bypass and page 2 misses. The hits of Y
+cover only the entries that it matched in P, and e0 did not yet hold page 0,
+so e0 stays in use under X's sequence number alone. Y waits in A because no
+candidate is left. The walks return, X is released, and one cycle later the
+flags of e0 and e1 clear. The list then shows e0 at rank 0, page 2 of Y takes
+e0, and the page-0 elements of Y are bound to an entry that now holds page 2.
 
-6.3 Flush (C3_FIX, R2_FIX, FLUSH_WAITS_FOR_WALKS)
+The three-entry run cannot reach the case. A beat with a bypassed page has at
+most one miss there, and the first entry to become a candidate belongs to an
+older beat, so it is taken before X's entries clear. In the RTL a beat can
+wait with several misses, so the same case arises at 24 entries once the
+entries of older beats are too few.
+
+The fix is to treat an entry that a beat takes by the bypass as one of its
+hits, so that it counts as in use under the beat's sequence number from the
+edge that loads A. The constant ``CLAIM_BYPASS`` does this in the model, and
+with it the three-entry run passes (1,423,750 states in 96 s, run outside
+``make model``). At two entries the fixed model fails the deadlock check
+instead, in a case that cannot arise at 24 entries: a waiting beat holds both
+entries, one through the bypass and one matched in P that A replaced, and
+needs a third. Once the RTL is fixed, ``CLAIM_BYPASS`` is set and the two-
+entry run is dropped.
+
+A directed case in ``+test=capacity`` needs a beat that takes a page by the
+bypass from an allocation and then waits for candidates while every other
+entry is in use.
+
+6.5 Flush (C3_FIX, R2_FIX, FLUSH_WAITS_FOR_WALKS)
 -------------------------------------------------
 
-C3_FIX. The flush waits only for walks. Beat B3 {1,2} is in P when the flush
-marks every translated entry stale, and in that cycle it compares against the
-registered table and records a hit on e1 (page 1). B3 moves to A and, as a
-beat accepted before the flush, may keep e1. Intake reopens and beat B4 {0,1}
-enters P while B3 stalls for a cycle in A, because the registered list does
-not yet show the entries that became reusable in the previous cycle. Page 1 of B4 takes e1 from A by the bypass, so a
-beat accepted after the flush is bound to a stale translation. The same
-happens with a beat held in A by a stall. The wait for empty stages must
-therefore reach back to P and the stages before it.
+C3_FIX. The flush waits only for walks. Beat B1 {0,1} hits e0 and misses
+page 1, and beat B2 {0,2} is in P when the flush marks every translated entry
+stale. In that cycle B2 compares against the registered table and records a
+hit on e0 (page 0), which the same edge makes stale. B2 moves to A and, as a
+beat accepted before the flush, may keep e0. It waits one cycle in A because
+B1 allocated. Intake reopens and beat B3 {0,0} enters P, and page 0 of B3
+takes e0 from A by the bypass, so a beat accepted after the flush is bound to
+a stale translation. The wait for empty stages must therefore reach back to P
+and the stages before it.
 
 R2_FIX. P also matches stale entries and release waits for translated ones.
-Beats {0,0} and {0,0} enter back to back, the first allocates e0 and the
-second takes it by the bypass. A flush is requested, the walk returns, the
-flush waits until P and A are empty and marks e0 stale. Both parked beats then
-wait for e0 to become translated, which never happens, and intake stays
-blocked behind them.
+Beats {0,0} and {0,0} enter back to back. The first takes e0 and the second
+takes e0 by the bypass. A flush is requested, the walk returns, and the flush
+marks e0 stale once P and A are empty, while the second beat is still parked.
+That beat then waits for e0 to become translated, which never happens, and
+intake stays blocked behind it.
 
 FLUSH_WAITS_FOR_WALKS. An entry is allocated and FLUSH is written. Slot 0
 starts the walk and its read is accepted and answered. The flush, not waiting
@@ -363,7 +510,7 @@ The testbench run ``+test=flush`` writes FLUSH in mid-traffic with walks
 outstanding, beats parked and ``release_ready`` low through the flush, and
 beats that reuse the same pages right after it.
 
-6.4 Reset (L2_RESET_WITH_BLOCK)
+6.6 Reset (L2_RESET_WITH_BLOCK)
 -------------------------------
 
 An entry is allocated and slot 1 sends its read, which the L2 side accepts.
