@@ -127,6 +127,7 @@ module pwb_merge_table
   logic [SLOTS-1:0]          a_bypass;
   logic [SLOT_W-1:0]         a_bypass_slot [SLOTS];
   logic [ENTRIES-1:0]        a_own_hit;
+  logic [ENTRIES-1:0]        a_bypass_own;
   logic [ASID_W-1:0]         a_asid;
   logic [PPN_W-1:0]          a_root;
   logic [SEQ_W-1:0]          a_seq;
@@ -372,7 +373,7 @@ module pwb_merge_table
         victim_rank[e][k] = candidate[e] && (k == 0 || candidate_rank[e][(k == 0) ? 0 : k - 1]) && !candidate_rank[e][k];
       end
       replace[e] = |(victim_rank[e] & miss_count);
-      own_hit_rank = own_hit_rank | (victim_rank[e] & {SLOTS{a_own_hit[e]}});
+      own_hit_rank = own_hit_rank | (victim_rank[e] & {SLOTS{a_own_hit[e] | a_bypass_own[e]}});
     end
   end
 
@@ -390,7 +391,6 @@ module pwb_merge_table
   // ==========================================================================
 
   logic                      advance;
-  logic [ENTRIES-1:0]        touch;
   logic [ENTRY_NUM_W-1:0]    victim_entry [SLOTS];
   logic [VPN_W-1:0]          rank_vpn [SLOTS];
   logic [VPN_W-1:0]          allocate_vpn [ENTRIES];
@@ -444,21 +444,23 @@ module pwb_merge_table
     end
   end
 
-  // Bypassed entries belong to the beat ahead and need this beat's sequence
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      touch[e] = allocate[e];
-      for (int s = 0; s < SLOTS; s++) begin
-        if (advance && a_bypass[s] && early_entry[s] == ENTRY_NUM_W'(e)) begin
-          touch[e] = 1'b1;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge a_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       previous_entry[s] <= slot_entry[s];
+    end
+  end
+
+  // A bypassed entry is claimed like a hit from the edge that loads A. Its
+  // in-use flag still carries the beat ahead, whose release would otherwise
+  // offer it as a victim to this beat while it waits.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      a_bypass_own[e] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (a_bypass[s] && previous_entry[a_bypass_slot[s]] == ENTRY_NUM_W'(e)) begin
+          a_bypass_own[e] = 1'b1;
+        end
+      end
     end
   end
 
@@ -551,7 +553,7 @@ module pwb_merge_table
         end else if (mark_stale && entry_valid[e] && !entry_pending[e]) begin
           entry_stale[e]   <= 1'b1;
         end
-        if (hit_commit[e] || touch[e]) begin
+        if (hit_commit[e] || allocate[e]) begin
           entry_in_use[e]  <= 1'b1;
         end else if (release_clear[e]) begin
           entry_in_use[e]  <= 1'b0;
@@ -565,11 +567,11 @@ module pwb_merge_table
   // stands in for the flag, so the victim list sees a hit from the edge that
   // loads A, as before. A release cannot clear the flag in that cycle,
   // because the set wins.
-  assign hit_commit = a_own_hit & {ENTRIES{a_valid}};
+  assign hit_commit = (a_own_hit | a_bypass_own) & {ENTRIES{a_valid}};
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (hit_commit[e] || touch[e]) begin
+      if (hit_commit[e] || allocate[e]) begin
         entry_seq[e] <= a_seq;
       end
     end
@@ -849,9 +851,9 @@ module pwb_merge_table
 
   unique_page: assert property (@(posedge clk) disable iff (checks_off) !duplicate_page);
 
-  victim_free: assert property (@(posedge clk) disable iff (checks_off) (allocate & (entry_pending | in_use | a_own_hit)) == '0);
+  victim_free: assert property (@(posedge clk) disable iff (checks_off) (allocate & (entry_pending | in_use | a_own_hit | a_bypass_own)) == '0);
 
-  victim_not_previous: assert property (@(posedge clk) disable iff (checks_off) (allocate & $past(touch | enter_hit)) == '0);
+  victim_not_previous: assert property (@(posedge clk) disable iff (checks_off) (allocate & $past(allocate | hit_commit | enter_hit)) == '0);
 
   victims_distinct: assert property (@(posedge clk) disable iff (checks_off) $countones(allocate) == (advance ? $countones(a_miss) : 0));
 
