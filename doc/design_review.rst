@@ -10,7 +10,7 @@ Each finding below was shown with a concrete failing case, and the design was
 changed before work went on. Findings R1 to R11 came from the first pass over
 the design, and C1 to C6 from a second pass over the fixed design. Faults in
 the design that came to light later, in synthesis and placement, are added in
-the same form as I1 and I2.
+the same form as I1 to I3.
 
 2 Findings
 ==========
@@ -206,9 +206,23 @@ that stage is reached.
        drove the park read and skid enables in one cycle (700 ps of lookup,
        430 ps of fan-out to about 500 flops).
      - high
-     - The head and release registers load through clock gates, and the
-       release register loads whenever it has room, so only ``release_valid``
-       waits for readiness.
+     - Readiness comes from the table's per-entry ready flags and one-hot
+       selects held with the park head, and a lookup register sits ahead of
+       the release register. The resident latency becomes 9 edges.
      - placed-netlist path report for stage L (placement stage, runs/)
-     - Placement run place_entries32 missed by 361.0 ps. Not yet placed
-       again.
+     - Run place_entries32 missed by 361.0 ps. In run place_rtl6d123ca no
+       failing endpoint is left outside the merge table.
+   * - I3
+     - A beat waiting in stage A could take as a victim an entry that it
+       holds through the bypass. Its in-use flag carried only the beat ahead,
+       whose release cleared it while the waiting beat still needed it.
+       The pipeline model shows it at two entries. At 24 entries it cannot
+       arise, because at least 16 entries minus the waiting beat's hits are
+       candidates once the beat ahead leaves.
+     - medium
+     - An entry taken through the bypass is claimed like a hit from the edge
+       that loads A.
+     - Murphi pipeline model (``CLAIM_BYPASS``, and the two-entry variant
+       without it) and the merge table's assertion ``victim_free``
+     - The model passes with the claim and the two-entry variant without it
+       fails. Bench 16 of 16 items pass on commit daea775.

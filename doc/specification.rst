@@ -92,14 +92,19 @@ Edge   Stage   Work
                of each element, park word register
 5      R       park write of the whole beat, one word in each lane macro
 6      R       park read of the head beat
-7      H       head register, loaded from the macro or the read skid
-8      L       entry state, PPN, fault and leaf bits of each lane, permission
-               and first-fault checks, release register
+7      H       head register, loaded from the macro or the read skid, with a
+               one-hot select of each lane's entry
+8      K       readiness from the table's per-entry ready flags, lookup
+               register with the PPN, fault and leaf bits of each lane
+9      L       permission and first-fault checks, release register
 =====  ======  =================================================================
 
-A resident beat therefore reaches the release register 8 edges after it is
-accepted, 4 below the limit of 12 in doc/interface.rst. The testbench measures
-8 in every run (``FIGURE max_resident_latency_cycles``). Stages can be added
+A resident beat therefore reaches the release register 9 edges after it is
+accepted, 3 below the limit of 12 in doc/interface.rst. The testbench measures
+9 in every run on commit daea775 (``FIGURE max_resident_latency_cycles``). The
+head beat leaves the park queues as it enters the lookup register, and the
+release of its entries' in-use flags follows from there, because the lookup
+register already holds their translations. Stages can be added
 where timing needs them. A register added between the P compare and A must
 widen the bypass in P and the victim exclusion in A to every beat between the
 two.
@@ -141,8 +146,10 @@ one of A's pages takes A's entry for it, whether A hit or allocated that entry.
 A writes the table at the end of the cycle in which P compares, so back-to-back
 beats to one page walk it once. P treats a hit on an entry that A replaces in
 the same cycle as a miss, unless the bypass matches, since that page leaves
-the table at the end of the cycle. As the beat enters A, each entry that it
-hits is marked in use and takes the beat's sequence number.
+the table at the end of the cycle. From the edge that loads A, each entry
+that the beat hits or takes through the bypass counts as in use in the
+candidate list, and its in-use flag and sequence number are written from the A
+register in every cycle that the beat spends in A.
 
 Victims come from a candidate list that is loaded every cycle from the table
 flags as they stand before that cycle's writes. It holds the free entries
@@ -822,11 +829,13 @@ below, which the RTL follows.
 * The victim list is loaded every cycle from the table as it stands before
   that cycle's writes, free entries first, then translated or stale entries
   that are not in use, each group by ascending entry number.
-* A never takes as a victim an entry that its own beat hits, or one that the
-  previous A beat hit or allocated. Excluding only the allocated entries is
-  not enough.
-* A stalled beat writes nothing. When release clears ``in_use`` of an entry
-  that is marked in the same cycle, the mark wins.
+* A never takes as a victim an entry that its own beat hits or takes through
+  the bypass, or one that the previous A beat hit or allocated. The RTL gets
+  this by counting the hits and bypassed entries of the beat in A as in use
+  from the edge that loads A, and by holding A for one cycle after a cycle
+  that allocated and whenever one of its own hits would rank as a victim.
+* A beat that waits in A allocates nothing. When release clears ``in_use`` of
+  an entry that is marked in the same cycle, the mark wins.
 * A pending entry is never a victim, so a walk result never meets a
   replacement of its entry.
 * A flush waits until P, A and every earlier stage are empty, no entry is
@@ -836,9 +845,11 @@ below, which the RTL follows.
   the block's ports open after ``rst_n``, because a late response cannot be
   told from the answer to a new read with the same id.
 
-The pipeline model excludes the entries in the same cycle. The RTL reaches the
-same exclusion by holding A for a cycle (section 2.4), which the model does
-not contain.
+The pipeline model checks this wait rule as the RTL builds it, and the
+earlier rule that skips excluded candidates in the same cycle as an
+alternative. The model found that a waiting beat could take an entry that it
+held through the bypass, a case that cannot arise at 24 entries but is closed
+in the RTL all the same (doc/design_review.rst, I3).
 
 10.3 Limits
 -----------
@@ -856,9 +867,8 @@ The testbench and the models leave the points below open.
   at the ports (one surviving mutant).
 * Scan shift is not exercised by the testbench. The scan shift simulation of
   section 11 covers it.
-* No RTL run starts from random flop contents, because the merge-table
-  assertions fire before the reset reaches them. Runs from random starts are
-  left to the gate-level runs of sign-off.
+* No RTL run of the testbench starts from random flop contents. Runs from
+  random starts are left to the gate-level runs of sign-off.
 * The walker drops the results of a slot's deeper lookups after its first hit
   by a cycle count (the last arrives 3 cycles later, and a slot needs at least
   4 to look up again). A zero-latency L2 run covers it, but no assertion does.
