@@ -105,15 +105,15 @@ response from the answer to a new read with the same id.
 The signal pins are placed by edge as listed below. The west order is the load
 unit's and is given in doc/interface.rst, section 10.
 
-=======  =====  =========================================  =====
-Edge     Pins   Ports                                      Layer
-=======  =====  =========================================  =====
-West     1139   intake and release, lanes 0 to 7 from      M4
+=======  =====  =========================================  ========
+Edge     Pins   Ports                                      Layers
+=======  =====  =========================================  ========
+West     1139   intake and release, lanes 0 to 7 from      M4, M6
                 south to north
-East     127    L2 walker port                             M4
-South    110    APB, ``clk``, ``rst_n``, ``apb_clk``,      M5
+East     127    L2 walker port                             M4, M6
+South    110    APB, ``clk``, ``rst_n``, ``apb_clk``,      M5, M7
                 ``apb_rst_n``, scan
-=======  =====  =========================================  =====
+=======  =====  =========================================  ========
 
 Signals inside the block route on M1 to M7. M8 and M9 carry only power, and
 the block's VDD and VSS pins are its M9 straps, reached from above. The static

@@ -659,17 +659,18 @@ The pins by edge are listed in doc/integration.rst, section 7, and the west
 order in doc/interface.rst, section 10. Their spacing on the core is derived
 below.
 
-=======  =====  ======  ===========
-Edge     Pins   Layer   Mean pitch
-=======  =====  ======  ===========
-West     1139   M4      0.201 µm
-East     127    M4      1.80 µm
-South    110    M5      1.39 µm
-=======  =====  ======  ===========
+=======  =====  ========  ===========  =====================================
+Edge     Pins   Layers    Pitch        Span
+=======  =====  ========  ===========  =====================================
+West     1139   M4, M6    0.192 µm     the full core height
+East     127    M4, M6    0.720 µm     the 96 µm of the cache group
+South    110    M5, M7    0.384 µm     42 µm, ``clk`` at the middle
+=======  =====  ========  ===========  =====================================
 
-The west edge is the tightest. Its 1139 pins on 229 µm use about one M4 track
-in four (pitch 0.048 µm). Signals route on M1 to M7, and M8 and M9 carry only
-power.
+Neighbouring pins alternate between the two layers, so each layer carries
+every second pin. The west edge is the tightest. Each of its layers then has a
+pin every 0.384 µm, which is 8 tracks of M4 (pitch 0.048 µm). Signals route on
+M1 to M7, and M8 and M9 carry only power.
 
 7 Power Grid and IR Drop
 ========================
@@ -680,17 +681,26 @@ power.
 Supply enters from the top on M9 and reaches the cells through the layers
 below.
 
-=========  ===========  =====================================================
-Layer      Direction    Use
-=========  ===========  =====================================================
-M1, M2     rails        follow-pin rails along the 0.270 µm rows
-M5         vertical     straps over rows and macros, joined to the macros'
-                        M4 supply stripes
-M6         horizontal   straps
-M7         vertical     straps, shared with signal routing
-M8         horizontal   straps
-M9         vertical     straps, which are the block's VDD and VSS pins
-=========  ===========  =====================================================
+=========  ===========  ==========  ==========  =================================
+Layer      Direction    Width µm    Pitch µm    Use
+=========  ===========  ==========  ==========  =================================
+M1, M2     rails        0.018       row         follow-pin rails along the rows
+M5         vertical     0.120       5.40        straps over the rows
+M5         vertical     0.120       1.08        over each macro, joined to its
+                                                M4 supply stripes
+M6         horizontal   0.288       5.40        straps
+M7         vertical     0.288       5.40        straps, shared with signal
+                                                routing (cut pitch 0.078 to M6)
+M8         horizontal   1.600       10.80       straps
+M9         vertical     1.600       10.80       the block's VDD and VSS pins
+                                                (cut pitch 0.114 to M8)
+=========  ===========  ==========  ==========  =================================
+
+The flow's own drop analysis on the global placement of the 24-entry design,
+at 47.5 mW (macros at 32 mW, logic at 10% activity), gave 4.5 mV on VDD
+(0.71%) and 5.9 mV on VSS (0.93%). It rests on estimated activity with each
+macro's current at one point, so it is an estimate until the sign-off power
+and drop checks run on the routed design.
 
 7.2 Static IR drop
 ------------------
