@@ -168,6 +168,13 @@ def judge(database, parasitics, sinks, limits):
         print(f"  {arrival:8.1f} ps  {pin}")
     print()
 
+    # Clock-gate pins lead their own gated registers by the gate delay, so
+    # the spread of the data endpoints alone is shown beside the judged one.
+    endpoints = [arrival for cell, arrival, pin in sinks if kind_of(cell) != "clock gates"]
+    if endpoints:
+        print(f"skew without gate pins   {max(endpoints) - min(endpoints):8.1f} ps  (not judged)")
+        print()
+
     print(f"{'figure':24s} {'measured':>10s} {'limit':>10s}")
     print(f"{'insertion delay, ps':24s} {latest[1]:10.1f} {limits.max_insertion:10.1f}")
     print(f"{'skew, ps':24s} {skew:10.1f} {limits.max_skew:10.1f}")
