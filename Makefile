@@ -11,6 +11,7 @@ SHELL        := /usr/bin/env bash
 FLOW_DIR     = build/flow
 RESULTS      = $(FLOW_DIR)/results/asap7/pwb/base
 STAMPS       = $(FLOW_DIR)/stamps
+COMMA        = ,
 APPROVED     = $(FLOW_DIR)/approved
 
 # The platform sets its own DONT_USE_CELLS after the design's config, so the
@@ -24,20 +25,22 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stage inputs
 # ==========================================================================
 
-SYNTH_INPUTS     = flow/config.mk $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
+SYNTH_INPUTS     = $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
 FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/floorplan/*.tcl) build/floorplan/outline.mk
 PLACE_INPUTS     = $(wildcard flow/*.tcl)
 
-# A stage runs again when the content of its inputs, or the stage before it,
-# has changed. ORFS alone would compare dates, which a fresh checkout resets.
-# $(1) stage, $(2) stage before, $(3) inputs, $(4) ORFS targets
+# A stage runs again when the content of its inputs, its own sections of
+# flow/config.mk, or the stage before it has changed. ORFS alone would
+# compare dates, which a fresh checkout resets.
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) sed range of config.mk,
+# $(5) ORFS targets
 define run_stage
-hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); } | sha256sum | cut -d' ' -f1 ); \
+hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); sed -n '$(4)' flow/config.mk; } | sha256sum | cut -d' ' -f1 ); \
 if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null || true)" ]; then \
   echo "$(1): inputs unchanged since the last run"; \
 else \
   rm -f $(STAMPS)/$(1).sha; \
-  $(ORFS) $(4); \
+  $(ORFS) $(5); \
   mkdir -p $(STAMPS); \
   echo "$$hash" > $(STAMPS)/$(1).sha; \
 fi
@@ -77,24 +80,24 @@ rtl-snapshot:
 
 .PHONY: synth floorplan place
 synth: approved rtl-snapshot
-	@$(call run_stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
+	@$(call run_stage,synth,none,$(SYNTH_INPUTS),1$(COMMA)/^# Floorplan$$/p,do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
 	python3 flow/floorplan/outline.py
-	@$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+	@$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),/^# Floorplan$$/$(COMMA)/^# Placement$$/p,do-floorplan)
 
 place: floorplan
-	@$(call run_stage,place,floorplan,$(PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	@$(call run_stage,place,floorplan,$(PLACE_INPUTS),/^# Placement$$/$(COMMA)/^# Clock tree$$/p,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 .PHONY: cts route final
 cts: place
-	@$(call run_stage,cts,place,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	@$(call run_stage,cts,place,$(PLACE_INPUTS),/^# Clock tree$$/$(COMMA)/^# Routing and reports$$/p,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
 
 route: cts
-	@$(call run_stage,route,cts,$(PLACE_INPUTS),do-route)
+	@$(call run_stage,route,cts,$(PLACE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-route)
 
 final: route
-	@$(call run_stage,final,route,$(PLACE_INPUTS),do-finish)
+	@$(call run_stage,final,route,$(PLACE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish)
 
 # ==========================================================================
 # Sign-off

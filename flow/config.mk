@@ -42,6 +42,9 @@ export PWB_RTL                ?= $(PWB_ROOT)/rtl
 export VERILOG_FILES           = $(PWB_RTL)/pwb_pkg.sv \
                                  $(filter-out %/pwb_pkg.sv,$(sort $(wildcard $(PWB_RTL)/*.sv)))
 export SYNTH_HDL_FRONTEND      = slang
+
+# Modules stay whole, so every cell keeps its unit's name for counts,
+# placement regions and timing triage
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1176
@@ -86,6 +89,9 @@ export PRE_RESIZE_TCL          = $(PWB_ROOT)/flow/derates.tcl
 # the built tree
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PWB_ROOT)/flow/cts_post.tcl
+
+# Hold is repaired to 10 ps, since flat sign-off reads a few ps worse
+export HOLD_SLACK_MARGIN       = 10
 
 # ==========================================================================
 # Routing and reports
