@@ -15,8 +15,11 @@ synth_first         working  synthesis   n/a        n/a         n/a       n/a   
 place_entries32     working  3_5 place   -379.9     -1,536      -0.02     1.17      n/a    18,967
 synth_entries24     7c5c7bb  synthesis   n/a        n/a         n/a       n/a       n/a    11,371
 place_entries24     7c5c7bb  3_3 place   -223.7     -230        -5.16     1.12      n/a    16,767
+cts_trial           7c5c7bb  4_1, cut    -22.2      n/a         -89       n/a       n/a    n/a
+place_registered    af46e77  3_3 place   +10.6      0           -5.30     1.08      n/a    16,585
 place_rtl6d123ca    6d123ca  3_3 place   -64.7      -1.77       -6.15     1.10      n/a    16,592
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
+The clock-tree trial has propagated clocks and stopped during hold repair.
 Areas at synthesis are standard cells only. Placed areas are ORFS's design
 area, macros included.
