@@ -6,9 +6,7 @@ import os
 import pathlib
 import re
 
-HERE = pathlib.Path(__file__).resolve().parent
-
-KIT_FAMILIES = ["AO", "INVBUF", "OA", "SIMPLE"]
+KIT_FAMILIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS     = ["R", "L", "SL"]
 
 
@@ -27,16 +25,12 @@ def kit_verilog_dir():
 
 
 def build_cell_library(work_dir):
-    """Write the combinational kit models for every threshold flavour.
-
-    The kit ships Verilog for the RVT cells only. The LVT and SLVT cells have
-    the same functions and pins, so their modules are the RVT text renamed.
-    Sequential cells come from the zero-delay stand-ins beside this file.
-    """
+    # The kit ships Verilog for the RVT cells only. The LVT and SLVT cells have
+    # the same functions and pins, so their modules are the RVT text renamed.
     directory = kit_verilog_dir()
     work_dir = pathlib.Path(work_dir)
     work_dir.mkdir(parents=True, exist_ok=True)
-    library = work_dir / "asap7_combinational.v"
+    library = work_dir / "asap7_cells.v"
 
     texts = []
     for family in KIT_FAMILIES:
@@ -52,4 +46,4 @@ def build_cell_library(work_dir):
                 output.write(pattern.sub(lambda match: f"{match.group(1)}_ASAP7_75t_{flavour}", text))
                 output.write("\n")
 
-    return [library, HERE / "asap7_sequential.v"]
+    return [library]
