@@ -168,7 +168,7 @@ def judge(database, parasitics, sinks, limits):
         print(f"  {arrival:8.1f} ps  {pin}")
     print()
 
-    # Clock-gate pins lead their own gated registers by the gate delay, so
+    # Clock-gate pins run ahead of their gated registers by the gate delay, so
     # the spread of the data endpoints alone is shown beside the judged one.
     endpoints = [arrival for cell, arrival, pin in sinks if kind_of(cell) != "clock gates"]
     if endpoints:
