@@ -17,9 +17,9 @@ with the stalls and bypasses that it states, and no others.
 every variant in which one fix is switched off by a constant at the top of the
 model, which must fail with its own property. The merge model passes twice,
 once with the victim rule of the RTL and once with the earlier skip rule
-(section 2.2). A further run of the merge model at two entries must fail,
-because it finds the fault described in section 6.4. The target is not part
-of CI. The flow is Rumur to C, then ``cc -O2 -mcx16``, with four verifier
+(section 2.2). A further run of the merge model at two entries without the
+bypass claim must fail, because it shows the fault described in section 6.4.
+The target is not part of CI. The flow is Rumur to C, then ``cc -O2 -mcx16``, with four verifier
 threads and a limit of 300 s for each run. Everything is built in
 ``build/model/``. The target fails when ``rumur`` or ``cc`` is missing, when a
 run times out, when a model fails, and when a variant passes or fails with a
@@ -165,8 +165,8 @@ The model leaves out the following, each covered by the testbench:
 * invalid lanes and the order of lanes within a beat (lane 1 never holds a
   lower page than lane 0, because the lanes are interchangeable here),
 * beats with more than two pages, so a beat that takes a page through the
-  bypass has at most one miss, and the fault of section 6.4 shows only in the
-  run at two entries,
+  bypass has at most one miss, and the fault of section 6.4 shows only at two
+  entries,
 * more than one ASID, and the sorter's collapse beyond two lanes,
 * the walker slots and WALK_LIMIT, since a result may arrive for any pending
   entry in any order and after any delay,
@@ -252,36 +252,39 @@ sweep, which may end at any time.
 4 Results
 =========
 
-The figures below come from one run of ``make model`` on four threads of a
-2.0 GHz Xeon with Rumur 2025.02.02. The state counts of the variants vary a
-little between runs, because the verifier threads share the search. Unnamed
-merge variants run with the wait rule. A trace that ends in the deadlock check
-is given as the cycles before it.
+The figures below come from one run of ``make model clean all`` on these
+models, with the bypass claim set, on four threads with Rumur 2025.02.02, which
+took 6 min 23 s. The state counts of the variants vary a little between runs,
+because the verifier threads share the search. Unnamed merge variants run with
+the wait rule. The skip-rule runs and the variants CLAIM_ON_ENTRY and
+merge_small run without the bypass claim, since the claim also marks hits as
+a beat enters A. Trace lengths are those of the traces in section 6, taken in
+an earlier run, and a trace that ends in the deadlock check is given as the
+cycles before it.
 
 ==================================  ============  ===========  ========  =========  ===================
 Run                                 States        Rules        Time      Result     Trace length
 ==================================  ============  ===========  ========  =========  ===================
-walker_l2                           18,462        88,386       1 s       pass
-walker_l2, FLUSH_WAITS_FOR_WALKS    312           848          < 1 s     fail       7 events
-walker_l2, L2_RESET_WITH_BLOCK      201           489          < 1 s     fail       9 events
-merge_pipeline (wait rule)          1,503,532     12,960,911   99 s      pass
-WAIT_AFTER_ALLOCATION               280           374          < 1 s     fail       2 cycles + drain
-WAIT_ON_OWN_HIT                     304,223       1,484,137    11 s      fail       14 cycles + drain
-CLAIM_ON_ENTRY                      456,884       2,473,425    18 s      fail       12 cycles + drain
-R7_FIX                              587,859       3,376,291    29 s      fail       15 cycles + drain
-BYPASS_ON                           712           996          < 1 s     fail       7 cycles + drain
-C3_FIX                              31,198        75,622       1 s       fail       6 cycles + drain
-R2_FIX                              198           250          < 1 s     fail       2 cycles + drain
-merge_skip (skip rule)              1,586,590     13,553,267   106 s     pass
-merge_skip, C1_FIX                  306           428          < 1 s     fail       2 cycles + drain
-merge_skip, C1_HITS                 346,370       1,677,001    13 s      fail       13 cycles + drain
-merge_skip, R1_FIX                  669,587       3,661,581    29 s      fail       12 cycles + drain
-merge_small (2 entries)             927           1,370        < 1 s     fail       2 cycles + drain
+walker_l2                           18,462        88,386       < 1 s     pass
+walker_l2, FLUSH_WAITS_FOR_WALKS    368           952          < 1 s     fail       7 events
+walker_l2, L2_RESET_WITH_BLOCK      206           489          < 1 s     fail       9 events
+merge_pipeline (wait rule)          1,423,750     12,395,852   95 s      pass
+WAIT_AFTER_ALLOCATION               146           181          < 1 s     fail       2 cycles + drain
+WAIT_ON_OWN_HIT                     536,764       3,221,600    24 s      fail       14 cycles + drain
+CLAIM_ON_ENTRY                      350,457       1,721,181    13 s      fail       12 cycles + drain
+R7_FIX                              377,310       1,957,062    15 s      fail       15 cycles + drain
+BYPASS_ON                           161           215          < 1 s     fail       7 cycles + drain
+C3_FIX                              34,879        99,900       1 s       fail       6 cycles + drain
+R2_FIX                              123           156          < 1 s     fail       2 cycles + drain
+merge_skip (skip rule)              1,586,590     13,553,267   94 s      pass
+merge_skip, C1_FIX                  453           609          < 1 s     fail       2 cycles + drain
+merge_skip, C1_HITS                 683,879       4,057,081    28 s      fail       13 cycles + drain
+merge_skip, R1_FIX                  367,271       1,803,613    13 s      fail       12 cycles + drain
+merge_small (2 entries, no claim)   1,964         3,099        < 1 s     fail       2 cycles + drain
 ==================================  ============  ===========  ========  =========  ===================
 
-The whole target took 7 min 6 s, most of it in the two merge runs and in
-compiling the generated C. Every run ended within its 300 s limit, the longest
-in 106 s.
+Most of the time goes to the two merge runs and to compiling the generated C.
+Every run ended within its 300 s limit, the longest in 95 s.
 
 5 Decisions for the specification
 =================================
@@ -341,10 +344,9 @@ No  Decision
     Lowering WALK_LIMIT lets busy slots finish.
 15  Walks wait for the sweep after ``rst_n`` and after a flush. Intake stays
     open during the sweep.
-16  An entry that a beat takes through the bypass from an allocation of the
-    beat ahead must count as one of the beat's hits from the edge at which
-    the beat enters A. The RTL marks it only as the beat leaves A, and the
-    two-entry run fails (section 6.4).
+16  An entry that a beat takes through the bypass must count as one of the
+    beat's hits from the edge at which the beat enters A (section 6.4). The
+    RTL does so, and the model checks it with ``CLAIM_BYPASS`` set.
 ==  ==========================================================================
 
 6 Counterexamples
@@ -450,8 +452,8 @@ page-1 elements of the same beat are bound to an entry that now holds page 2.
 6.4 Bypass entry taken as a victim (two entries)
 ------------------------------------------------
 
-The wait rule as built fails at two entries, and the run ``merge_small`` must
-fail until the RTL is changed.
+The wait rule without the bypass claim fails at two entries. The run
+``merge_small`` keeps that variant and must fail.
 
 Beat X {0,1} is in A and takes e0 and e1, which are free, while beat Y {0,2}
 is in P. Page 0 of Y takes e0 by the bypass and page 2 misses. The hits of Y
@@ -463,23 +465,26 @@ e0, and the page-0 elements of Y are bound to an entry that now holds page 2.
 
 The three-entry run cannot reach the case. A beat with a bypassed page has at
 most one miss there, and the first entry to become a candidate belongs to an
-older beat, so it is taken before X's entries clear. In the RTL a beat can
-wait with several misses, so the same case arises at 24 entries once the
-entries of older beats are too few.
+older beat, so it is taken before X's entries clear. At 24 entries with eight
+lanes the case cannot arise either. When X is released every older beat has
+gone, no entry is pending, and only the at most eight entries of X and the
+hits of Y are in use, so at least 16 minus the hits of Y are candidates, which
+is more than the misses of Y. Y therefore never waits until X leaves. The
+rule is kept in the RTL all the same, because it costs one decode per entry
+and holds for every legal size.
 
-The fix is to treat an entry that a beat takes by the bypass as one of its
-hits, so that it counts as in use under the beat's sequence number from the
-edge that loads A. The constant ``CLAIM_BYPASS`` does this in the model, and
-with it the three-entry run passes (1,423,750 states in 96 s, run outside
-``make model``). At two entries the fixed model fails the deadlock check
-instead, in a case that cannot arise at 24 entries: a waiting beat holds both
-entries, one through the bypass and one matched in P that A replaced, and
-needs a third. Once the RTL is fixed, ``CLAIM_BYPASS`` is set and the two-
-entry run is dropped.
+The fix treats an entry that a beat takes by the bypass as one of its hits,
+so that it counts as in use under the beat's sequence number from the edge
+that loads A. The RTL does this (``a_bypass_own`` in the merge table), and the
+constant ``CLAIM_BYPASS`` does it in the model, which then passes at three
+entries (1,423,750 states in 97 s). At two entries the fixed model fails the
+deadlock check instead, in a case that cannot arise at 24 entries: a waiting
+beat holds both entries, one through the bypass and one matched in P that A
+replaced, and needs a third.
 
-A directed case in ``+test=capacity`` needs a beat that takes a page by the
-bypass from an allocation and then waits for candidates while every other
-entry is in use.
+No testbench run reaches the case, since it cannot arise at the design's
+table size, as shown above. The merge table's assertion ``victim_free``
+includes the bypassed entries and is on in every run.
 
 6.5 Flush (C3_FIX, R2_FIX, FLUSH_WAITS_FOR_WALKS)
 -------------------------------------------------

@@ -23,8 +23,8 @@ source_merge_pipeline := merge_pipeline.m
 source_merge_skip     := $(BUILD)/merge_skip.m
 source_merge_small    := $(BUILD)/merge_small.m
 
-edit_merge_skip  := s/^  VICTIM_RULE : WAIT;/  VICTIM_RULE : SKIP;/
-edit_merge_small := s/^  ENTRIES     : 3;/  ENTRIES     : 2;/
+edit_merge_skip  := s/^  VICTIM_RULE : WAIT;/  VICTIM_RULE : SKIP;/; s/^  CLAIM_BYPASS          : true;/  CLAIM_BYPASS          : false;/
+edit_merge_small := s/^  ENTRIES     : 3;/  ENTRIES     : 2;/; s/^  CLAIM_BYPASS          : true;/  CLAIM_BYPASS          : false;/
 
 $(BUILD)/merge_skip.m $(BUILD)/merge_small.m: $(BUILD)/%.m: merge_pipeline.m | tools
 	sed '$(edit_$*)' $< > $@
@@ -51,9 +51,12 @@ expect_R2_FIX                := beats wait forever
 expect_R7_FIX                := A binds an element to an entry that holds another page
 expect_BYPASS_ON             := page walked twice while pending or translated
 
-# The wait rule at two entries: a beat waiting in A can take as a victim the
-# entry that it holds through the bypass. This run must keep failing until
-# the RTL claims bypassed entries on entry to A (CLAIM_BYPASS).
+# The bypass claim also marks hits as the beat enters A, so the variant that
+# marks hits late must drop it too
+extra_CLAIM_ON_ENTRY := ; s/^\(  CLAIM_BYPASS *:\) true;/\1 false;/
+
+# The wait rule at two entries without the bypass claim: a beat waiting in A
+# can take as a victim the entry that it holds through the bypass.
 expect_merge_small           := A binds an element to an entry that holds another page
 
 PASS_RUNS := $(foreach m,$(MODELS),$(BUILD)/$(m).pass)
@@ -104,7 +107,7 @@ endef
 
 define variant_rule
 $(BUILD)/$(1)-$(2).fail: $(source_$(1)) | tools
-	sed 's/^\(  $(2) *:\) true;/\1 false;/' $$< > $(BUILD)/$(1)-$(2).m
+	sed 's/^\(  $(2) *:\) true;/\1 false;/$(extra_$(2))' $$< > $(BUILD)/$(1)-$(2).m
 	grep -q '^  $(2) *: false;' $(BUILD)/$(1)-$(2).m
 $(call fail_check,$(1)-$(2),$(expect_$(2)))
 endef

@@ -26,7 +26,7 @@ const
   WAIT_AFTER_ALLOCATION : true;
   WAIT_ON_OWN_HIT       : true;
   CLAIM_ON_ENTRY        : true;
-  CLAIM_BYPASS          : false;
+  CLAIM_BYPASS          : true;
 
   -- skip rule
   C1_FIX      : true;
