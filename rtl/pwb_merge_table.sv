@@ -373,7 +373,7 @@ module pwb_merge_table
         victim_rank[e][k] = candidate[e] && (k == 0 || candidate_rank[e][(k == 0) ? 0 : k - 1]) && !candidate_rank[e][k];
       end
       replace[e] = |(victim_rank[e] & miss_count);
-      own_hit_rank = own_hit_rank | (victim_rank[e] & {SLOTS{a_own_hit[e] | a_bypass_own[e]}});
+      own_hit_rank = own_hit_rank | (victim_rank[e] & {SLOTS{a_own_hit[e]}});
     end
   end
 
@@ -452,7 +452,9 @@ module pwb_merge_table
 
   // A bypassed entry is claimed like a hit from the edge that loads A. Its
   // in-use flag still carries the beat ahead, whose release would otherwise
-  // offer it as a victim to this beat while it waits.
+  // offer it as a victim to this beat while it waits. The claim stays out of
+  // the own-hit conflict, which is on the stall path: in the first cycle in A
+  // the entry is either in use or was allocated, and A then waits anyway.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       a_bypass_own[e] = 1'b0;
