@@ -873,8 +873,11 @@ The testbench and the models leave the points below open.
   release. A flush that returns a newer translation than allowed is caught
   only where the testbench pins the version.
 * A second FLUSH during a flush has no effect that the ports show.
-* A fault that repeats every crossing with the same held data is not detected
-  at the ports (one surviving mutant).
+* The mutant run on commit c580d37 left four survivors, which still need
+  better tests: the bypass claim of one entry stuck on, one bit of the in-use
+  term of the beat in A inverted, the same term inverted in the sequence
+  number enable, and the APB access term stuck on its ready flag. The bars of
+  30 and 20 mutants were met.
 * Scan shift is not exercised by the testbench. The scan shift simulation of
   section 11 covers it.
 * No RTL run of the testbench starts from random flop contents. Runs from
