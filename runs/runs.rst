@@ -19,6 +19,7 @@ cts_trial           7c5c7bb  4_1, cut    -22.2      n/a         -89       n/a   
 place_registered    af46e77  3_3 place   +10.6      0           -5.30     1.08      n/a    16,585
 place_rtl6d123ca    6d123ca  3_3 place   -64.7      -1.77       -6.15     1.10      n/a    16,592
 place_rtldaea775    daea775  3_3 place   -231.7     -84.8       -6.61     1.05      n/a    16,246
+place_rtlc580d37    c580d37  3_3 place   -27.6      -0.52       -2.80     1.11      n/a    16,263
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The clock-tree trial has propagated clocks and stopped during hold repair.

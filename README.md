@@ -6,29 +6,31 @@ elements per cycle, sorts each beat by virtual page, merges pages that are
 already pending or translated, walks each new page once and returns eight
 physical addresses per cycle in arrival order. It is a single flat block on the
 ASAP7 PDK at 850 MHz, restricted to the yield-approved cell list, with 12 SRAM
-macros. The specification is in `doc/specification.rst`.
+macros and a 24-entry merge table. The specification is in
+`doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Global placement, cells coloured by unit, macros dark grey](runs/layout.png)
+![Global placement of run place_rtlc580d37: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-The block is not signed off, and no run has gone past placement. The measured
-column below is from the global placement of RTL commit 7c5c7bb at 24 table
-entries, with the testbench figures from `signoff --only bench`.
+The block is not signed off. No run has gone past global placement, so every
+target that needs a clock tree or a routed database is still open, and each
+stands in `signoff/pending` with its figure. The measured column comes from the
+runs named in it, which are recorded in `runs/`.
 
-| Target | Limit | Measured |
-|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | -224 ps placed, ideal clocks |
-| clk setup slack, SS, shift | at least 0 ps | met placed, ideal clocks |
-| Hold slack, SS and FF | at least 0 ps | pending (no tree yet) |
-| clk insertion delay, SS | at most 350 ps | pending |
-| clk skew, SS | at most 80 ps | pending |
-| Placed instances | about 50,000 | 89,673 |
-| Utilization at floorplan | 47% | 49.2% |
-| Outline aspect, height to width | 1.5 | 1.5 |
-| Static IR drop per rail | at most 2.5% | pending |
-| SLVT share of cells | at most 28% | 0% (LVT and RVT only) |
-| Cells outside the approved list, routed | 0 | pending |
-| Elements in and out per cycle | at least 8.0 | 8 and 8 |
-| Resident latency | at most 12 cycles | 8 cycles |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk setup slack, SS, func | at least 0 ps | -27.6 ps at global placement, ideal clocks | place_rtlc580d37 |
+| clk setup slack, SS, shift | at least 0 ps | met at global placement | place_rtlc580d37 |
+| Hold slack, SS and FF | at least 0 ps | open (no clock tree yet; -2.8 ps on scan-in pins at ideal clocks) | place_rtlc580d37 |
+| clk insertion delay, SS | at most 350 ps | open (571.9 ps on a trial tree, not the flow's) | checks trial |
+| clk skew, SS | at most 80 ps | open (247.5 ps on the same trial tree) | checks trial |
+| Placed instances | about 50,000 (planned) | 83,336 cells after synthesis, no legal table size reaches the plan | place_rtlc580d37 |
+| Utilization at floorplan | 47% | 47.01% | place_rtl6d123ca |
+| Outline aspect, height to width | 1.5 | 1.50 | place_rtl6d123ca |
+| Static IR drop per rail | at most 2.5% | open (flow estimate 0.93% on VSS at 47.5 mW) | floorplan trial |
+| SLVT share of cells | at most 28% | 0% at placement (LVT and RVT only) | place_entries24 |
+| Cells outside the approved list, routed | 0 | open (0 on the placed database) | place_entries24 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | testbench, c580d37 |
+| Resident latency | at most 12 cycles | 9 cycles | testbench, c580d37 |
 
 SRAM timing rests on the kit's typical-only views with a 10% derate, so every
 timing figure that involves a macro is an estimate.
@@ -37,7 +39,8 @@ timing figure that involves a macro is an estimate.
 
 The flow needs OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`)
 with its OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and the
-`signoff` command, which is the sign-off of this project.
+`signoff` command, which is the sign-off of this project. `make model` also
+needs Rumur (Debian package `rumur`), and runs outside CI.
 
 ## Running
 
@@ -46,13 +49,14 @@ The test command, which CI runs, is
     make ci
 
 It checks the lock, the design description, the testbench and its mutants with
-`signoff`, runs the four-state reset simulation of the RTL, runs the flow
-through global placement, runs `signoff --early` on the placed database and
-holds the placement to the floorplan and scan targets. The stage targets are
-`make synth`, `make floorplan`, `make place`, `make cts`, `make route` and
-`make final`. The flow builds the RTL of the checked-out commit, and each stage
-runs again only when the content of its inputs has changed. `make timing`
-reports slow-corner timing of the placed database by unit, and `make approved`
-writes the approved cell list.
+`signoff`, runs the four-state reset simulation of the RTL and its self-test,
+runs the flow through global placement, runs `signoff --early` on the placed
+database and holds the placement to the floorplan and scan targets. The stage
+targets are `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route` and `make final`. The flow builds the RTL of the checked-out
+commit, and each stage runs again only when the content of its inputs has
+changed. `make timing` reports slow-corner timing of the placed database by
+unit, `make approved` writes the approved cell list, `make checks` runs the
+project's own checks and `make model` the Murphi models.
 
-Figures in this file come from commit d491d03.
+Figures in this file come from commit c580d37 and the runs named above.
