@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
     error "scan_stitch: [$inst getName] is clocked from '$port'"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $port [list $x $y $inst]
+  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend domains $port [list $x $y $inst $clock_net]
 }
 
 # ==========================================================================
@@ -60,6 +61,9 @@ foreach inst [$block getInsts] {
 # Flops are cut into columns of equal count from west to east, one column a
 # chain. Each chain runs north up the west half of its column and south down
 # the east half, so both of its ends lie near the scan pins on the south edge.
+# Flops behind one clock gate then follow each other, because every step
+# between two gated branches skews by a branch's latency and needs hold
+# buffers once the tree is built.
 proc scan_columns {flops count} {
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
@@ -71,9 +75,30 @@ proc scan_columns {flops count} {
     set middle [expr {[llength $column] / 2}]
     set up     [lsort -integer -index 1 [lrange $column 0 [expr {$middle - 1}]]]
     set down   [lsort -integer -decreasing -index 1 [lrange $column $middle end]]
-    lappend chains [concat $up $down]
+    lappend chains [scan_group_by_clock [concat $up $down]]
   }
   return $chains
+}
+
+# Keeps the path order, but takes each clock net's flops together where that
+# net first appears on the path
+proc scan_group_by_clock {path} {
+  set first [dict create]
+  set keyed {}
+  set position 0
+  foreach flop $path {
+    set net [lindex $flop 3]
+    if {![dict exists $first $net]} {
+      dict set first $net $position
+    }
+    lappend keyed [list [dict get $first $net] $position $flop]
+    incr position
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
 }
 
 set chains [concat [scan_columns [dict get $domains clk] 7] [scan_columns [dict get $domains apb_clk] 1]]
