@@ -20,8 +20,10 @@ place_registered    af46e77  3_3 place   +10.6      0           -5.30     1.08  
 place_rtl6d123ca    6d123ca  3_3 place   -64.7      -1.77       -6.15     1.10      n/a    16,592
 place_rtldaea775    daea775  3_3 place   -231.7     -84.8       -6.61     1.05      n/a    16,246
 place_rtlc580d37    c580d37  3_3 place   -27.6      -0.52       -2.80     1.11      n/a    16,263
+cts_27cc0f0         27cc0f0  4_1, cut    -136.7     -179        -152      n/a       n/a    n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
-The clock-tree trial has propagated clocks and stopped during hold repair.
+The two clock-tree runs have propagated clocks and were stopped during hold
+repair, so their hold figure is the worst before repair.
 Areas at synthesis are standard cells only. Placed areas are ORFS's design
 area, macros included.
