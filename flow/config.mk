@@ -49,11 +49,13 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1176
 
-# The stock adder map uses HAxp5, which is off the approved list, and maps
-# slower than ABC's own adders at this period
+# The stock adder map uses HAxp5, which is off the approved list
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 
+# One SDC for the flow. With PWB_SCAN_FREE set it leaves scan_enable and
+# scan_mode free, so that repair also sees the shift paths. PWB_SDC carries
+# the path past the stages that unset SDC_FILE.
 export SDC_FILE                = $(PWB_ROOT)/constraints/pwb_func.sdc
 export PWB_SDC                 = $(SDC_FILE)
 export PWB_SCAN_FREE           = 1

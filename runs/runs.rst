@@ -21,6 +21,7 @@ place_rtl6d123ca    6d123ca  3_3 place   -64.7      -1.77       -6.15     1.10  
 place_rtldaea775    daea775  3_3 place   -231.7     -84.8       -6.61     1.05      n/a    16,246
 place_rtlc580d37    c580d37  3_3 place   -27.6      -0.52       -2.80     1.11      n/a    16,263
 cts_27cc0f0         27cc0f0  4_1, cut    -136.7     -179        -152      n/a       n/a    n/a
+place_grouped       c580d37  3_3 place   -44.9      -0.34       -2.80     1.11      n/a    16,263
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
