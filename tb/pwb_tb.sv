@@ -195,6 +195,7 @@ module pwb_tb;
   bit        presenting     = 0;
   int        gap_percent    = 0;
   int        ready_percent  = 100;
+  int        release_quota  = -1;
   bit        intake_closed  = 0;
   bit        flush_waiting  = 0;
   longint    waiting_since  = 0;
@@ -286,7 +287,10 @@ module pwb_tb;
     if (traffic_on && send_queue.size() < 4)
       send_queue.push_back(source.random_beat($urandom_range(source.space_count() - 1), traffic_valid,
                                        $urandom_range(8, 1)));
-    release_ready <= ($urandom_range(99) < ready_percent);
+    if (release_quota >= 0)
+      release_ready <= release_quota > 0;
+    else
+      release_ready <= ($urandom_range(99) < ready_percent);
     if (total_errors() >= 10)
       finish_run();
   end
@@ -364,6 +368,8 @@ module pwb_tb;
     int          latency;
 
     last_release = cycle;
+    if (release_quota > 0)
+      release_quota--;
     if (expected.size() == 0) begin
       fail("release with no accepted beat outstanding");
       return;

@@ -50,6 +50,7 @@ module pwb_tb_l2
   int          in_reset     = 0;
   int          error_count  = 0;
   longint      reads        = 0;
+  longint      leaf_reads   = 0;
   int          most_busy    = 0;
 
   function automatic void fail(string message);
@@ -123,6 +124,7 @@ module pwb_tb_l2
         if (!tables.table_level.exists(l2_req_addr[51:12])) begin
           fail($sformatf("read %h outside the page tables", l2_req_addr));
         end else if (tables.table_level[l2_req_addr[51:12]] == 0) begin
+          leaf_reads++;
           if (check_rewalk && !table_full && epoch % 2 == 0 && leaf_epoch.exists(l2_req_addr) &&
               leaf_epoch[l2_req_addr] == epoch)
             fail($sformatf("page walked twice, leaf PTE %h", l2_req_addr));

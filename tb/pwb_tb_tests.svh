@@ -555,9 +555,134 @@
     ready_percent = 100;
     drain();
 
+    entry_claims();
+
     send(source.closing_beat());
     drain();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Entry claims: each entry held by parked beats, then freed alone
+  // ==========================================================================
+  localparam int ENTRIES_MAX = 48;
+  localparam int CLAIM_PAGES = 160;
+
+  // A beat in the lookup or release register no longer holds its entries, so
+  // four padding beats go ahead of the beats that must hold them.
+  localparam int UNPARKED_BEATS = 4;
+
+  task automatic hold_releases();
+    release_quota = 0;
+    wait_cycles(4);
+  endtask
+
+  task automatic entry_claims();
+    int          space;
+    logic [35:0] pages [$];
+    logic [35:0] resident [$];
+    logic [35:0] others [$];
+    logic [35:0] vpn [8];
+    logic [35:0] held;
+    logic [35:0] freed;
+    logic [35:0] fresh;
+    longint      reads;
+    int          entries;
+    int          next;
+    int          waited;
+
+    space = source.add_space(12'h0c2);
+    for (int i = 0; i < CLAIM_PAGES; i++) begin
+      pages.push_back({27'h2a_5a5a, 9'(i)});
+      tables.map_page(source.spaces[space].root, pages[i], 0, tables.make_pte({4'd0, source.random_ppn()}, FLAGS_R));
+    end
+
+    // Table size from the walks that start while nothing is released
+    next = 0;
+    hold_releases();
+    reads = l2.leaf_reads;
+    repeat (UNPARKED_BEATS)
+      send(source.blank_beat(space));
+    for (int i = 0; i <= ENTRIES_MAX; i++)
+      send(source.single_page_beat(space, pages[next++], 1'b0, 1'b1, 1'b1));
+    wait_cycles(800);
+    entries = int'(l2.leaf_reads - reads);
+    $display("NOTE the merge table holds %0d entries", entries);
+    if (entries < 24 || entries > ENTRIES_MAX) begin
+      fail($sformatf("%0d pages walked with every beat parked, expected 24 to %0d entries", entries, ENTRIES_MAX));
+      release_quota = -1;
+      drain();
+      return;
+    end
+    release_quota = -1;
+    drain();
+
+    // New pages while nothing is released take every entry
+    hold_releases();
+    reads = l2.leaf_reads;
+    repeat (UNPARKED_BEATS)
+      send(source.blank_beat(space));
+    for (int i = 0; i < entries; i += 8) begin
+      for (int lane = 0; lane < LANES; lane++)
+        vpn[lane] = pages[next + (i + lane < entries ? i + lane : i)];
+      send(source.page_beat(space, vpn, 8'hff, 1'b0, 1'b1, 1'b1));
+    end
+    for (int i = 0; i < entries; i++)
+      resident.push_back(pages[next++]);
+    wait_cycles(400);
+    if (l2.leaf_reads - reads != entries)
+      fail($sformatf("%0d new pages filled %0d entries", entries, l2.leaf_reads - reads));
+    release_quota = -1;
+    drain();
+
+    // The held page is in every beat and the freed page only in the first
+    // after the padding. A miss behind them must wait until that beat has
+    // left, and then take the freed page's entry, so the contents stay known.
+    // Each later beat is sent twice in a row, so that the copy takes its pages
+    // through the bypass.
+    for (int position = 0; position < entries; position++) begin
+      held  = resident[position];
+      freed = resident[(position + 1) % entries];
+      others.delete();
+      foreach (resident[i])
+        if (i != position && i != (position + 1) % entries)
+          others.push_back(resident[i]);
+      hold_releases();
+      reads = l2.reads;
+      repeat (UNPARKED_BEATS)
+        send(source.single_page_beat(space, held, 1'b0, 1'b1, 1'b1));
+      vpn = '{held, held, held, held, freed, freed, freed, freed};
+      send(source.page_beat(space, vpn, 8'hff, 1'b0, 1'b1, 1'b1));
+      repeat (UNPARKED_BEATS)
+        send(source.single_page_beat(space, held, 1'b0, 1'b1, 1'b1));
+      for (int i = 0; i < others.size(); i += 7) begin
+        vpn[0] = held;
+        for (int lane = 1; lane < LANES; lane++)
+          vpn[lane] = i + lane - 1 < others.size() ? others[i + lane - 1] : held;
+        send(source.page_beat(space, vpn, 8'hff, 1'b0, 1'b1, 1'b1));
+        send(source.page_beat(space, vpn, 8'hff, 1'b0, 1'b1, 1'b1));
+      end
+      fresh = pages[next++];
+      send(source.single_page_beat(space, fresh, 1'b0, 1'b1, 1'b1));
+      wait_cycles(300);
+      if (l2.reads != reads)
+        fail($sformatf("entry claims, position %0d: a walk started while every entry was held by a parked beat",
+                       position));
+
+      release_quota = UNPARKED_BEATS + 1;
+      wait (release_quota == 0);
+      waited = 0;
+      while (l2.reads == reads && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (l2.reads == reads)
+        fail($sformatf("entry claims, position %0d: the entry freed by its last beat was not given to the waiting miss",
+                       position));
+      release_quota = -1;
+      drain();
+      resident[(position + 1) % entries] = fresh;
+    end
   endtask
 
   // ==========================================================================
