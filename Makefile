@@ -26,16 +26,21 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ==========================================================================
 
 SYNTH_INPUTS     = $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
-FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/floorplan/*.tcl) build/floorplan/outline.mk
-PLACE_INPUTS     = $(wildcard flow/*.tcl)
+FLOORPLAN_INPUTS = flow/dont_use.tcl flow/scan_insert.tcl $(sort $(wildcard flow/floorplan/*.tcl)) \
+                   build/floorplan/outline.mk
+PLACE_INPUTS     = flow/derates.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_checks.tcl
+CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/route_*.tcl))
+FINAL_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/final_*.tcl))
 
-# A stage runs again when the content of its inputs, its own sections of
-# flow/config.mk, or the stage before it has changed. ORFS alone would
+# A stage runs again when the content of its inputs, the settings (not the
+# comments) in its own sections of flow/config.mk, or the stage before it
+# has changed. ORFS alone would
 # compare dates, which a fresh checkout resets.
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) sed range of config.mk,
 # $(5) ORFS targets
 define run_stage
-hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); sed -n '$(4)' flow/config.mk; } | sha256sum | cut -d' ' -f1 ); \
+hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); sed -n '$(4)' flow/config.mk | grep -v -e '^ *#' -e '^ *$$' || true; } | sha256sum | cut -d' ' -f1 ); \
 if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null || true)" ]; then \
   echo "$(1): inputs unchanged since the last run"; \
 else \
@@ -91,13 +96,13 @@ place: floorplan
 
 .PHONY: cts route final
 cts: place
-	@$(call run_stage,cts,place,$(PLACE_INPUTS),/^# Clock tree$$/$(COMMA)/^# Routing and reports$$/p,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	@$(call run_stage,cts,place,$(CTS_INPUTS),/^# Clock tree$$/$(COMMA)/^# Routing and reports$$/p,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
 
 route: cts
-	@$(call run_stage,route,cts,$(PLACE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-route)
+	@$(call run_stage,route,cts,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-route)
 
 final: route
-	@$(call run_stage,final,route,$(PLACE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish)
+	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish)
 
 # ==========================================================================
 # Sign-off
@@ -107,7 +112,7 @@ SIGNOFF = signoff run signoff/pwb.toml -j 4
 
 .PHONY: bench early floorplan-check signoff
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -87,10 +87,21 @@ export PRE_RESIZE_TCL          = $(PWB_ROOT)/flow/derates.tcl
 # Clock tree
 # ==========================================================================
 
-# Timing is repaired in the hook, after the port budgets are measured from
-# the built tree
+# cts_pre.tcl sets the clock wire model and takes the macro clock pins off
+# the clock net; cts_post.tcl hangs them on the register tree. Timing is
+# repaired in cts_post.tcl, after the port budgets are measured from the
+# built tree.
+export PRE_CTS_TCL             = $(PWB_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PWB_ROOT)/flow/cts_post.tcl
+
+# One strong buffer for the whole tree: with M5 wires, BUFx12 drives the
+# 50 um segments that the tree builder chooses without intermediate stages
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+
+# Setup repair works on the worst fifth of the failing endpoints; the rest
+# follow the same paths and are met or listed after routing
+export TNS_END_PERCENT         = 20
 
 # Hold is repaired to 10 ps, since flat sign-off reads a few ps worse
 export HOLD_SLACK_MARGIN       = 10
@@ -100,4 +111,4 @@ export HOLD_SLACK_MARGIN       = 10
 # ==========================================================================
 
 export PRE_GLOBAL_ROUTE_TCL    = $(PWB_ROOT)/flow/derates.tcl
-export PRE_FINAL_REPORT_TCL    = $(PWB_ROOT)/flow/derates.tcl
+export PRE_FINAL_REPORT_TCL    = $(PWB_ROOT)/flow/final_report_pre.tcl
