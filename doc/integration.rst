@@ -143,6 +143,19 @@ SDC                                constraints of the func and shift modes
                                    installed libraries
 =================================  ============================================
 
+``make views`` builds them from the routed database into ``build/views/`` as
+``pwb.gds``, ``pwb.lef``, ``pwb.v``, ``pwb_slow.spef``, ``pwb_fast.spef``,
+``pwb_func_slow.lib``, ``pwb_func_fast.lib``, ``pwb_func.sdc`` and
+``pwb_shift.sdc``. Each Liberty model covers func mode at one corner and is
+written in a session that reads only that corner's cell libraries, with the
+extracted parasitics and the clock tree propagated. Its arcs include the
+block's derates of 5% on cells and nets and 10% on the SRAMs. The model is
+written without driving cells on the inputs, because the top times its own
+drivers, ``clk`` included. The kit's extraction rules hold one RC corner, so
+both SPEF files contain the same parasitics. The SDC files read the port budget
+helper of the sign-off installation (``/opt/signoff/sdc.tcl``) and must be
+read with it.
+
 9 Test
 ======
 
