@@ -29,7 +29,7 @@ SYNTH_INPUTS     = $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/don
 FLOORPLAN_INPUTS = flow/dont_use.tcl flow/scan_insert.tcl $(sort $(wildcard flow/floorplan/*.tcl)) \
                    build/floorplan/outline.mk
 PLACE_INPUTS     = flow/derates.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_checks.tcl
-CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_post.tcl
 ROUTE_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/route_*.tcl))
 FINAL_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/final_*.tcl))
 
@@ -102,7 +102,7 @@ route: cts
 	@$(call run_stage,route,cts,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-route)
 
 final: route
-	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish)
+	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds)
 
 # ==========================================================================
 # Sign-off

@@ -95,6 +95,13 @@ export PRE_CTS_TCL             = $(PWB_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PWB_ROOT)/flow/cts_post.tcl
 
+# Clock gates are cloned to at most 20 flops each and stand in the register
+# tree as flops during the build (cts_gates.tcl)
+export PWB_GATE_SINKS          = 20
+export PWB_GATE_CELL           = ICGx4_ASAP7_75t_L
+export PWB_GATE_STAND_IN       = DFFHQNx1_ASAP7_75t_L
+export PWB_CLOCK_PORT_BUFFER   = BUFx12_ASAP7_75t_L
+
 # One strong buffer for the whole tree: with M5 wires, BUFx12 drives the
 # 50 um segments that the tree builder chooses without intermediate stages
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L

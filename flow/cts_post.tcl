@@ -73,10 +73,24 @@ proc pwb_register_leaves {} {
   return $leaves
 }
 
+# Clock gates onto their stand-ins' nets
+foreach entry $::pwb_gate_stand_ins {
+  lassign $entry gate stand_in clock
+  set net [[$stand_in findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "stand-in of [$gate getName] lost its clock net"
+  }
+  odb::dbInst_destroy $stand_in
+  [$gate findITerm CLK] connect $net
+}
+puts "cts_post: [llength $::pwb_gate_stand_ins] clock gates moved onto their stand-ins' leaf nets"
+
 set leaves [pwb_register_leaves]
 if {[llength $leaves] == 0} {
   error "no leaf net of the clk register tree found"
 }
+
+# Each leaf takes at most two macro clock pins (one park macro)
 foreach entry $::pwb_macro_clock_pins {
   lassign $entry iterm old_net
   set box [$iterm getBBox]
@@ -86,6 +100,9 @@ foreach entry $::pwb_macro_clock_pins {
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf net lx ly
+    if {[info exists macro_pins($net)] && $macro_pins($net) >= 2} {
+      continue
+    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -93,10 +110,24 @@ foreach entry $::pwb_macro_clock_pins {
     }
   }
   $iterm connect $best
+  incr macro_pins($best)
   puts [format "cts_post: %s/%s (was on %s) on leaf %s, %.1f um from its buffer" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $old_net [$best getName] \
     [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
+
+# The clk pin drives a strong buffer beside it. Without it the pin's
+# driving cell, a BUFx2 in the constraints, drives the wire to the tree's
+# root in the middle of the die and loses 80 ps.
+set clock_pin [[ord::get_db_block] findBTerm clk]
+set pin_box   [$clock_pin getBBox]
+set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y     [expr {[$pin_box yMax] / double($dbu) + 2.0}]
+estimate_parasitics -placement
+insert_buffer -net clk -buffer_cell $::env(PWB_CLOCK_PORT_BUFFER) -location [list $pin_x $pin_y] \
+  -buffer_name clkbuf_port -net_name clk_port
+detailed_placement
 
 # The tree as built, before timing repair, for the clock checks
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
@@ -109,7 +140,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PWB_SDC)
 set_propagated_clock [all_clocks]
 
+# The clones put each enable on many more gate pins, so the enable nets
+# are buffered before timing repair
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 
 detailed_placement

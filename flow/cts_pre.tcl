@@ -31,3 +31,5 @@ if {[llength $::pwb_macro_clock_pins] != 20} {
   error "expected 20 macro clock pins, found [llength $::pwb_macro_clock_pins]"
 }
 puts "cts_pre: took [llength $::pwb_macro_clock_pins] macro clock pins off their clock nets"
+
+source [file join $::env(PWB_ROOT) flow cts_gates.tcl]

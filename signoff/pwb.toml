@@ -5,14 +5,16 @@
 include = "signoff/pwb.limits.toml"
 design  = "design.json"
 
-# -D stage=3_place judges an earlier database while working
+# -D stage=3_place judges an earlier database while working, and
+# -D variant=NAME the results of another flow variant
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/pwb/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/pwb/base/$stage.odb"
-gds   = "build/flow/results/asap7/pwb/base/6_final.gds"
+odb   = "build/flow/results/asap7/pwb/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/pwb/$variant/6_final.gds"
 
 # ==========================================================================
 # Modes
