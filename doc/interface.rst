@@ -341,7 +341,10 @@ domain.
 
 The outcome of each access is given below. Every access has at least one wait
 state. Accesses that need the clk domain hold ``apb_pready`` low until it
-answers, and the number of wait states of the others is free. A write to CTRL
+answers, and the number of wait states of the others is free. ``apb_pready``
+is high only in the last cycle of an access phase, with ``apb_psel`` and
+``apb_penable`` high, so a bus monitor never sees a ready without a
+transfer. A write to CTRL
 or WALK_LIMIT changes the APB-side register only when the clk domain has
 acknowledged it, so a read made meanwhile returns the old value.
 

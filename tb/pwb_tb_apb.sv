@@ -53,6 +53,14 @@ module pwb_tb_apb (
   end
 
   // ------------------------------------------------------------------------
+  // Ready only in an access phase
+  // ------------------------------------------------------------------------
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && apb_pready && !(apb_psel && apb_penable))
+      fail("apb_pready high outside an access phase");
+  end
+
+  // ------------------------------------------------------------------------
   // Transfers
   // ------------------------------------------------------------------------
   // One process runs every transfer, and callers queue a request and wait
