@@ -62,6 +62,7 @@ $(APPROVED)/dont_use.txt: scripts/approved_cells.py
 	python3 scripts/approved_cells.py derive --out $(APPROVED)
 
 include mk/checks.mk
+include mk/views.mk
 
 # ==========================================================================
 # RTL snapshot
@@ -120,9 +121,38 @@ early:
 floorplan-check:
 	python3 scripts/check_floorplan.py
 
+floorplan-check-selftest:
+	python3 scripts/check_floorplan.py --self-test
+
+# The project's own checks and their self-tests all run, and so does the
+# signoff command, whatever fails; the target fails if anything did.
+# VARIANT judges the results of another flow variant without rebuilding.
+VARIANT    ?= base
+OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved \
+              floorplan-check-selftest checks-selftest
+
+.PHONY: signoff signoff-run floorplan-check-selftest
 signoff: final
-	$(MAKE) --no-print-directory checks checks-selftest
-	$(SIGNOFF)
+	$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	@mkdir -p build/checks; : > build/checks/summary.txt; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check CHECKS_RESULTS=build/flow/results/asap7/pwb/$(VARIANT); then \
+	    echo "PASS  $$check" >> build/checks/summary.txt; \
+	  else \
+	    echo "FAIL  $$check" >> build/checks/summary.txt; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "=== signoff"; \
+	if $(SIGNOFF) -D variant=$(VARIANT); then \
+	  echo "PASS  signoff (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; \
+	else \
+	  echo "FAIL  signoff (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; failed=$$((failed + 1)); \
+	fi; \
+	cat build/checks/summary.txt; \
+	[ $$failed -eq 0 ]
 
 # ==========================================================================
 # Timing triage

@@ -192,7 +192,7 @@ at level 3 from the beat's root, or below the deepest page-walk cache hit. The
 PTE of level L is read at the byte address {table PPN, VPN[L], 000}. The block
 does not check that the upper VA bits are a sign extension, because the load
 unit sends only 48 bits. The G and D bits are ignored, since entries are tagged
-by ASID and the block serves loads only.
+by ASID and the block serves loads only, and so are the RSW bits (9 and 8).
 
 A leaf is a PTE with R or X set. A leaf at level 1, 2 or 3 is a superpage of
 2 MiB, 1 GiB or 512 GiB. The low 9L bits of its PPN must be zero, and they are

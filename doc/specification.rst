@@ -738,29 +738,47 @@ densest in the grid.
 ============
 
 The clk tree must stay within 350 ps of insertion delay and 80 ps of skew at
-SS. The clock enters at the south edge near the centre, and the farthest sink
-lies about 76 + 229 = 305 µm away. The sinks below are found by query, not from
-a fixed list. The flop count is that of synthesis run synth_entries24, and the
-clock gates are those of the RTL.
+SS. Both are measured at the sinks of the whole network, which are the clock
+pins of the flops and the 20 macro clock pins, found by query and not from a
+fixed list. A clock gate's clock pin is a node inside the network, and its
+enable is timed by the gating check. The clock enters at the south edge near
+the centre, and the farthest sink lies about 76 + 229 = 305 µm away.
+
+The RTL has one clock gate for each enable, and the largest of them gate 615 to
+767 flops (S1, S2 and A). Built as it stands, each such gate needs four or five
+buffer levels of its own below it, its clock pin then runs ahead of the flops
+that launch its enable by the whole gated branch, and the tree builder delays
+every ungated flop to match. The tree is therefore built in the steps below
+(``flow/cts_pre.tcl``, ``flow/cts_gates.tcl`` and ``flow/cts_post.tcl``).
+
+1. Every clock gate is cloned into as many ICGx4 gates as it takes to keep 20
+   flops or fewer on each, split by location and all on the same enable and
+   test enable. Each gate then drives its flops without buffers of its own.
+2. While the tree builder runs, a flop stands in for each gate's clock pin at
+   the gate's place, so that the gates sit on the leaves of the register tree
+   with the flops around them. The stand-ins are removed after the build.
+3. The 20 macro clock pins are taken off the clock net for the build and each
+   is hung on the nearest leaf afterwards, at most two on one leaf, so that a
+   macro is clocked with its neighbouring flops.
+4. A BUFx12 beside the clk pin drives the wire to the root. The pin's BUFx2
+   driving cell would otherwise drive that wire and lose about 80 ps.
+
+Clock wires are modelled on M5 during the build, where the platform default
+assumes 51 Ω/µm, nearly three times the resistance of M5. The sinks are listed
+below, with the counts of the netlist that the flow builds.
 
 ==================================  ======================  ==================================
-Sink                                Count                   Note
+Sink or node                        Count                   Note
 ==================================  ======================  ==================================
-Flops                               about 9,600             9,698 in all, less the apb_clk
-                                                            flops
-Clock gates (``pwb_clock_gate``)    ``ENTRIES`` + 36 = 60   one per table entry, A register
-                                                            (1), S1 and S2 (2), intake (9),
-                                                            park head (8), release
-                                                            register (8), walker slot (8)
+Flops on clk                        10,428                  scan flops, 3,097 of them ungated
+Clock gates (nodes, not sinks)      403                     68 in the RTL (``ENTRIES`` + 44),
+                                                            335 clones
 Macro clock pins                    20                      8 ``wclk``, 8 ``rclk``, 4 ``clk``
 ==================================  ======================  ==================================
 
-At a fan-out of about 12 per buffer, which the approved buffers (BUFx2 and
-larger) can drive at SS, about 9,700 sinks need four buffer levels
-(12^4 = 20,736), and the clock gates add a fifth. Each level may then average
-at most 70 ps, including its share of the 305 µm route. The macro clock pins
-are larger loads than flop pins and are balanced with them. The apb_clk tree
-has no cap of its own beyond the setup and hold targets.
+A gated flop is later than an ungated one by the gate's delay, so the skew
+is at least that delay. The apb_clk tree has no cap of its own beyond the
+setup and hold targets.
 
 9 Cell List and Threshold Voltages
 ==================================

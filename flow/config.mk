@@ -117,5 +117,5 @@ export HOLD_SLACK_MARGIN       = 10
 # Routing and reports
 # ==========================================================================
 
-export PRE_GLOBAL_ROUTE_TCL    = $(PWB_ROOT)/flow/derates.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(PWB_ROOT)/flow/route_pre.tcl
 export PRE_FINAL_REPORT_TCL    = $(PWB_ROOT)/flow/final_report_pre.tcl

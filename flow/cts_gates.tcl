@@ -128,7 +128,7 @@ foreach gate [$block getInsts] {
   }
   set clock_pin [$gate findITerm CLK]
   set clock     [$clock_pin getNet]
-  set stand_in  [odb::dbInst_create $block $stand_in_master "[$gate getName]_stand_in"]
+  set stand_in  [odb::dbInst_create $block $stand_in_master "cts_stand_in_[llength $::pwb_gate_stand_ins]"]
   [$stand_in findITerm CLK] connect $clock
   $clock_pin disconnect
   $stand_in setLocation {*}[$gate getLocation]

@@ -80,7 +80,8 @@ foreach entry $::pwb_gate_stand_ins {
   if {$net eq "NULL"} {
     error "stand-in of [$gate getName] lost its clock net"
   }
-  odb::dbInst_destroy $stand_in
+  # Removed through the timing graph, which odb alone would leave stale
+  delete_instance [get_cells [$stand_in getName]]
   [$gate findITerm CLK] connect $net
 }
 puts "cts_post: [llength $::pwb_gate_stand_ins] clock gates moved onto their stand-ins' leaf nets"
@@ -129,27 +130,22 @@ insert_buffer -net clk -buffer_cell $::env(PWB_CLOCK_PORT_BUFFER) -location [lis
   -buffer_name clkbuf_port -net_name clk_port
 detailed_placement
 
-# The tree as built, before timing repair, for the clock checks
+# The tree as built, for the clock checks
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # --------------------------------------------------------------------------
-# Constraints on the built tree, then repair
+# Constraints on the built tree
 # --------------------------------------------------------------------------
+
+# Timing is repaired in route_pre.tcl, in a new session: repair_design
+# crashes (signal 11 in findFlatDbNet) in the session that has edited the
+# tree's netlist through odb.
 
 set ::clock_tree_built 1
 read_sdc $::env(PWB_SDC)
 set_propagated_clock [all_clocks]
 
-# The clones put each enable on many more gate pins, so the enable nets
-# are buffered before timing repair
 estimate_parasitics -placement
-repair_design_helper
-repair_timing_helper
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -154,7 +154,13 @@ def judge(database, parasitics, sinks, limits):
         else:
             print(f"{kind:24s} {0:7d} {'-':>8s} {'-':>8s}")
 
-    ordered = sorted(sinks, key=lambda sink: sink[1])
+    # Skew and insertion are judged at the sinks of the whole network, the
+    # clock pins of registers and macros. A clock gate's clock pin is a node
+    # inside the network, whose enable is timed by its gating check.
+    endpoints = [sink for sink in sinks if kind_of(sink[0]) != "clock gates"]
+    if not endpoints:
+        raise CheckError("clk reaches no register or macro")
+    ordered = sorted(endpoints, key=lambda sink: sink[1])
     earliest = ordered[0]
     latest = ordered[-1]
     skew = latest[1] - earliest[1]
@@ -167,13 +173,6 @@ def judge(database, parasitics, sinks, limits):
     for cell, arrival, pin in sorted(macros, key=lambda sink: sink[2]):
         print(f"  {arrival:8.1f} ps  {pin}")
     print()
-
-    # Clock-gate pins run ahead of their gated registers by the gate delay, so
-    # the spread of the data endpoints alone is shown beside the judged one.
-    endpoints = [arrival for cell, arrival, pin in sinks if kind_of(cell) != "clock gates"]
-    if endpoints:
-        print(f"skew without gate pins   {max(endpoints) - min(endpoints):8.1f} ps  (not judged)")
-        print()
 
     print(f"{'figure':24s} {'measured':>10s} {'limit':>10s}")
     print(f"{'insertion delay, ps':24s} {latest[1]:10.1f} {limits.max_insertion:10.1f}")
@@ -245,12 +244,12 @@ def main():
             database = disconnected_copy(database, work)
         rc = arguments.rc.resolve() if arguments.rc else None
         parasitics, sinks = measure(database, spef, rc, work)
+        failures = judge(database, parasitics, sinks, arguments)
     except CheckError as error:
         print(f"check_clock_tree: cannot run: {error}")
         print("FAIL")
         return 1
 
-    failures = judge(database, parasitics, sinks, arguments)
     print()
     for failure in failures:
         print(f"FAIL: {failure}")

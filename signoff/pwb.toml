@@ -94,6 +94,45 @@ modes  = ["shift"]
 reason = "shift mode bypasses both reset synchronizers, and the pins are held during shift"
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]"]
+reason = "PTE reads are 8-byte aligned, so the low three address bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word aligned and decoded from apb_paddr[11:2]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "the block does not check the APB protection type"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "every writable register field lies in byte 0, so only its strobe is used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register field lies in bits 3 to 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_rsp_data[5]", "l2_rsp_data[7]"]
+reason = "the PTE's G and D bits are ignored, since entries are tagged by ASID and the block serves loads only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_rsp_data[8]", "l2_rsp_data[9]"]
+reason = "the PTE's RSW bits are reserved for supervisor software"
+
+# ==========================================================================
 # Scan, added by the flow
 # ==========================================================================
 
