@@ -580,27 +580,36 @@ planned 50,000 instances, and 24 is the legal size nearest to it.
 
 The core is sized for 47% utilization, counting the standard cells and the
 macros over the core, at 1.5 times taller than wide. The flops are replaced by
-scan flops before the floorplan is written, so the cell area includes them. The
-outline is derived below from synthesis run synth_entries24.
+scan flops before the floorplan is written, so the cell area includes them.
+``flow/floorplan/outline.py`` derives the outline from the synthesized netlist
+of the frozen RTL, as follows.
 
 ====================================  ==========================================
 Quantity                              Value
 ====================================  ==========================================
-Cells                                 90,652
-Standard-cell area                    11,370.6 µm²
-Scan flops, added area                707.0 µm²
+Cells                                 83,324
+Standard-cell area                    11,517.0 µm², of which 765.4 µm² is added
+                                      by the scan flops
 Macro area (section 3.1)              4,401.8 µm²
-Core area needed                      (12,077.6 + 4,401.8) / 0.47 = 35,063 µm²
-Core width                            sqrt(35,063 / 1.5) = 152.9 µm
-Core on the site and row grid         152.82 µm (2,830 sites) by 229.23 µm
-                                      (849 rows), 35,030.9 µm²
-Utilization, aspect                   47.04%, 1.50
-Die, with a 2.16 µm margin            157.14 µm by 233.55 µm
-Macro share of the core               12.6%
+Core area needed                      (11,517.0 + 4,401.8) / 0.47 = 33,870 µm²
+Core width                            sqrt(33,870 / 1.5) = 150.27 µm
+Core on the site and row grid         150.282 µm (2,783 sites) by 225.450 µm
+                                      (835 rows), 33,881.1 µm²
+Utilization, aspect                   46.98%, 1.50
+Die, with a 2.16 µm margin            154.602 µm by 229.770 µm, 35,522.9 µm²
+Macro share of the core               13.0%
 ====================================  ==========================================
 
 The margin is a multiple of the site width, the row height and the M4, M5 and
 M8 track pitches, so the core corner lies on every grid.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c580d37, and ``rtl/`` has not changed since. The
+outline above, a die of 154.602 µm by 229.770 µm (35,522.9 µm²), is the
+outline of the frozen netlist. From the freeze on, a change to the RTL needs a
+reason from a report, a review finding or a failing test.
 
 6.2 Regions
 -----------
@@ -615,24 +624,24 @@ The densities are estimates from the synthesized areas, before placement.
 Region          Width      Cells      Density    Contents
                 (µm)       (µm²)
 ==============  =========  =========  =========  ==================================
-West strip      14.04      925        28.7%      intake and release pins, intake,
+West strip      14.04      1,031      32.6%      intake and release pins, intake,
                                                  skid and release registers
-Park columns    30.72      689        14.4%      two columns of four park macros
+Park columns    30.72      788        16.9%      two columns of four park macros
                                                  (2 x 8.36 µm) around a 14.00 µm
                                                  channel with the park word, skid
                                                  and head registers
-Centre          65.01      8,739      58.6%      sorter, merge table and release
+Centre          62.47      7,910      56.2%      sorter, merge table and release
                                                  lookup, with the APB slave,
                                                  registers and crossings at its
                                                  south end
-East            43.05      1,019      13.2%      page-walk cache group
+East            43.05      1,022      13.5%      page-walk cache group
                                                  (16.72 + 12.00 + 8.93 µm),
                                                  walker slots north and south of
                                                  it, 5.40 µm strip of L2 registers
                                                  on the east edge
 ==============  =========  =========  =========  ==================================
 
-The centre's 58.6% is below the placement density of 60% that the flow sets.
+The centre's 56.2% is below the placement density of 60% that the flow sets.
 
 6.3 Macro placement
 -------------------

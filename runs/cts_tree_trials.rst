@@ -1,0 +1,62 @@
+================================
+Clock tree trials on RTL c580d37
+================================
+
+The flow's tree on commit 73076db (``make cts``, 8 threads) was the first to
+finish its repair. Its macro clock pins hang on register-tree leaves, but the
+tree builder still put the 68 clock gates on a macro tree of their own and
+then delayed the register tree by four BUFx12 (about 145 ps) to match the
+gated branches. The clk pin's BUFx2 driving cell took another 80 ps to drive
+the wire to the root::
+
+     2   23.3  188.6   79.4   79.4 ^ clk (in)
+     1    5.1   23.0   55.7  135.1 ^ delaybuf_29_clk/Y (BUFx12_ASAP7_75t_L)
+     ...
+    12    8.6   19.1   44.0  490.4 ^ clkbuf_leaf_162_clk_regs/Y (BUFx12_ASAP7_75t_L)
+
+Trees were then built from the same placed database in separate sessions at
+4 threads, with the project's clock check (``scripts/check_clock_tree.py``,
+placement parasitics with clock wires on M5, SS, 5% late derate). Arrivals
+are in picoseconds from the clk pin.
+
+=========================================  ============  ============  ============  =========  ======
+Tree                                       Registers     Gates         Macros        Insertion  Skew
+=========================================  ============  ============  ============  =========  ======
+Flow of 73076db (gates on a macro tree)    423.7-538.5   236.0-420.9   493.9-556.3   556.3      132.5
+Gates cloned to 40 flops, ICGx2            402.6-512.9   281.2-404.6   468.6-530.9   530.9      128.3
+Clones of 20 flops, ICGx4, gates hung      295.3-430.1   299.1-355.2   317.3-365.6   430.1      134.8
+on leaves after the build, pin buffer
+Clones of 20, stand-in flops during the    304.4-421.5   305.7-341.9   333.1-354.5   421.5      117.2
+build, pin buffer (flow of 6279ff5)
+=========================================  ============  ============  ============  =========  ======
+
+Skew is over the register and macro clock pins. Gates hung on leaves after the
+build overloaded some leaves (65.6 fF on one BUFx12), which stand-in flops
+avoid, because the tree builder then sizes each leaf with the gate on it.
+
+In the last tree the ungated flops arrive at 305 to 320 ps and the gated ones
+at 355 to 420 ps, so the remaining skew is the delay of the gate itself (about
+50 ps, up to 80 ps with an input slew of 85 ps), on top of the spread of the
+leaves. The limits of 350 ps and 80 ps are not met by any of these trees.
+
+Setup and hold of the tree of 73076db
+=====================================
+
+The flow's tree of 73076db was repaired in its CTS step (setup on the worst
+fifth of endpoints, hold to 10 ps) and carried on through routing as flow
+variant ``tree1``::
+
+    final |  6 | 389 | 9 | 12 | 4 | +0.0% | -18.174 | ... | u_apb/apb_prdata\[30\]$_SDFFCE_PP0P_/SE
+    [INFO RSZ-0032] Inserted 6057 hold buffers.
+    worst slack max -18.23
+    worst slack min 7.40
+    tns max -111.24
+
+The worst endpoint is a scan-enable pin, which the flow times at the clk
+period because it leaves ``scan_enable`` free; sign-off times it in shift mode
+at 100 MHz.
+
+The tree of 6279ff5 crashed in the same step (signal 11 in repair_design, in
+the session that had edited the netlist through odb). The same database
+repairs in a new session, so repair moved ahead of global routing
+(``flow/route_pre.tcl``, commit 9c57ca9).

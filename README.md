@@ -32,6 +32,15 @@ runs named in it, which are recorded in `runs/`.
 | Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | testbench, c580d37 |
 | Resident latency | at most 12 cycles | 9 cycles | testbench, c580d37 |
 
+## RTL freeze
+
+The RTL is frozen at commit c580d37, and `rtl/` has not changed since. At 47%
+utilization and an aspect of 1.5, the frozen netlist (83,324 cells after
+synthesis) gives a core of 150.282 µm by 225.450 µm and a die of 154.602 µm by
+229.770 µm, 35,522.9 µm² (section 6.1 of the specification). From here on a
+change to the RTL needs a reason from a report, a review finding or a failing
+test.
+
 SRAM timing rests on the kit's typical-only views with a 10% derate, so every
 timing figure that involves a macro is an estimate.
 
