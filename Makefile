@@ -124,8 +124,9 @@ floorplan-check:
 floorplan-check-selftest:
 	python3 scripts/check_floorplan.py --self-test
 
-# The project's own checks and their self-tests all run, and so does the
-# signoff command, whatever fails; the target fails if anything did.
+# The project's own checks and their self-tests all run, one after another,
+# while the signoff command runs beside them, whatever fails; the target
+# fails if anything did.
 # VARIANT judges the results of another flow variant without rebuilding.
 VARIANT    ?= base
 OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved \
@@ -137,6 +138,7 @@ signoff: final
 
 signoff-run:
 	@mkdir -p build/checks; : > build/checks/summary.txt; failed=0; \
+	$(SIGNOFF) -D variant=$(VARIANT) > build/checks/signoff.log 2>&1 & signoff_job=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check CHECKS_RESULTS=build/flow/results/asap7/pwb/$(VARIANT); then \
@@ -146,11 +148,13 @@ signoff-run:
 	  fi; \
 	done; \
 	echo "=== signoff"; \
-	if $(SIGNOFF) -D variant=$(VARIANT); then \
-	  echo "PASS  signoff (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; \
+	if wait $$signoff_job; then \
+	  echo "PASS  signoff, exit 0 (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; \
 	else \
-	  echo "FAIL  signoff (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; failed=$$((failed + 1)); \
+	  echo "FAIL  signoff, exit 1 or 2 (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; \
+	  failed=$$((failed + 1)); \
 	fi; \
+	tail -n 40 build/checks/signoff.log; \
 	cat build/checks/summary.txt; \
 	[ $$failed -eq 0 ]
 

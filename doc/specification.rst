@@ -843,7 +843,9 @@ flush          flushes with PTE changes in mid-traffic, a second FLUSH during a
                flush, a flush held by a slow walk, a flush while A stalls on a
                full table
 capacity       eight new pages per beat, a full table, victim exclusion cases,
-               STALL_CYCLES when every entry is in use
+               STALL_CYCLES when every entry is in use, the table size
+               measured at the ports, and a sweep that holds every entry by
+               parked beats and frees it alone
 l2             L2 delays and errors, superpages at levels 1 to 3, every
                privilege combination against R, RU, XU and X pages
 apb            reset values, clamping, PSLVERR cases, exact counter deltas,
@@ -893,18 +895,18 @@ in the RTL all the same (doc/design_review.rst, I3).
 
 The testbench and the models leave the points below open.
 
-* The testbench does not know ``ENTRIES``. It trusts residency, the latency
-  figure and its check against a second walk of a page only while at most 24
-  entries have been allocated since the last clk reset.
+* Only the capacity run measures the table size at the ports (24 entries).
+  The other runs trust residency, the latency figure and the check against a
+  second walk of a page only while at most 24 entries have been allocated
+  since the last clk reset.
 * An element may take any translation made between the last flush and its
   release. A flush that returns a newer translation than allowed is caught
   only where the testbench pins the version.
 * A second FLUSH during a flush has no effect that the ports show.
-* The mutant run on commit c580d37 left four survivors, which still need
-  better tests: the bypass claim of one entry stuck on, one bit of the in-use
-  term of the beat in A inverted, the same term inverted in the sequence
-  number enable, and the APB access term stuck on its ready flag. The bars of
-  30 and 20 mutants were met.
+* The mutant run on commit 9c57ca9 caught all 50 drawn mutants, two of them
+  by a hang. The four survivors of commit c580d37 are caught by the capacity
+  run's sweep, which holds and frees each entry in turn, and by the APB
+  model's check that ``apb_pready`` is high only in an access phase.
 * Scan shift is not exercised by the testbench. The scan shift simulation of
   section 11 covers it.
 * No RTL run of the testbench starts from random flop contents. Runs from

@@ -62,10 +62,18 @@ It checks the lock, the design description, the testbench and its mutants with
 runs the flow through global placement, runs `signoff --early` on the placed
 database and holds the placement to the floorplan and scan targets. The stage
 targets are `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route` and `make final`. The flow builds the RTL of the checked-out
-commit, and each stage runs again only when the content of its inputs has
-changed. `make timing` reports slow-corner timing of the placed database by
-unit, `make approved` writes the approved cell list, `make checks` runs the
-project's own checks and `make model` the Murphi models.
+`make route` and `make final`, which ends with the GDS. The flow builds the
+RTL of the checked-out commit, and each stage runs again only when the content
+of its inputs or its settings have changed.
+
+`make signoff` builds the layout and then runs every own check and its
+self-test (floorplan, four-state reset simulation, scan shift, clock insertion
+and skew, SLVT share, approved cells) and `signoff run signoff/pwb.toml`, all of
+them whatever fails, and lists the outcome in `build/checks/summary.txt`.
+`make signoff-run VARIANT=NAME` judges the results of another flow variant
+without building. `make views` writes the hand-off views (GDS, LEF, Liberty at
+both corners, netlist, SPEF, SDC) into `build/views` after `make final`.
+`make timing` reports slow-corner timing of a database by unit, `make approved`
+writes the approved cell list and `make model` runs the Murphi models.
 
 Figures in this file come from commit c580d37 and the runs named above.
