@@ -95,12 +95,17 @@ floorplan: synth
 place: floorplan
 	@$(call run_stage,place,floorplan,$(PLACE_INPUTS),/^# Placement$$/$(COMMA)/^# Clock tree$$/p,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-.PHONY: cts route final
+.PHONY: cts grt route final
 cts: place
 	@$(call run_stage,cts,place,$(CTS_INPUTS),/^# Clock tree$$/$(COMMA)/^# Routing and reports$$/p,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
 
-route: cts
-	@$(call run_stage,route,cts,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-route)
+# Global routing and its repair are a stage of their own, so that a stopped
+# detailed route starts again from the saved global route
+grt: cts
+	@$(call run_stage,grt,cts,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_1_grt)
+
+route: grt
+	@$(call run_stage,route,grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds)
