@@ -22,9 +22,14 @@ place_rtldaea775    daea775  3_3 place   -231.7     -84.8       -6.61     1.05  
 place_rtlc580d37    c580d37  3_3 place   -27.6      -0.52       -2.80     1.11      n/a    16,263
 cts_27cc0f0         27cc0f0  4_1, cut    -136.7     -179        -152      n/a       n/a    n/a
 place_grouped       c580d37  3_3 place   -44.9      -0.34       -2.80     1.11      n/a    16,263
+tree1 (73076db)     c580d37  5_1 grt     -30.5      n/a         +10.0     0         n/a    n/a
+route_9c57ca9       c580d37  5_1 grt     +0.3       0           +10.0     0         n/a    16,963
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
-repair, so their hold figure is the worst before repair.
+repair, so their hold figure is the worst before repair. From tree1 on, slack
+is from the flow's SDC with propagated clocks after the flow's repair, where
+``scan_enable`` and ``scan_mode`` are free, and overflow is global routing's.
+tree1 was stopped in detailed routing to free memory for route_9c57ca9.
 Areas at synthesis are standard cells only. Placed areas are ORFS's design
 area, macros included.
