@@ -17,7 +17,7 @@ the same form as I1 to I3.
 
 The findings are listed below with the fix, the test or run that covers each
 and its result. Tests are runs of the testbench selected with ``+test=NAME``,
-and all of them pass on commit 1179f31. The Murphi models are described in
+and all of them pass on commit 9c57ca9. The Murphi models are described in
 doc/model_checking.rst. Each model passes, and each variant with one fix
 switched off fails. Runs named with a flow stage are recorded in runs/ when
 that stage is reached.
@@ -79,7 +79,10 @@ that stage is reached.
        it.
      - ``+test=reset_clk``, and gate-level simulation from random starts (sign-off
        stage)
-     - ``reset_clk`` passes. Gate-level simulation not yet run.
+     - ``reset_clk`` passes. The sign-off gate-level simulation, every run
+       from three random starts and from all ones, passes on the synthesized
+       netlist and on the netlist after global routing of run route_9c57ca9.
+       It has not yet run on a routed netlist.
    * - R6
      - After a reset of one domain alone the clk-domain copies of CTRL and
        WALK_LIMIT disagreed with the APB registers, and a configuration write
@@ -102,8 +105,11 @@ that stage is reached.
        Murphi pipeline model
      - Placement run place_entries32 missed by 242.7 ps on the stall (845 ps
        to the stall net, 370 ps of fan-out). The stall now drives only the
-       clock gates of the S1, S2, A and intake registers, not yet placed.
-       Variant R7_FIX fails.
+       clock gates of the S1, S2, A and intake registers. Placement run
+       place_rtlc580d37 came to -27.6 ps with ideal clocks, and run
+       route_9c57ca9 met setup (+0.3 ps with the flow's SDC) after the tree,
+       global routing and repair. Sign-off slack on a routed database is not
+       yet measured. Variant R7_FIX fails.
    * - R8
      - The centre region would be about 84% full, and the units add up to
        56,000 to 60,000 instances rather than 50,000.
@@ -112,10 +118,11 @@ that stage is reached.
        areas, outline and ``ENTRIES`` set from the first synthesis.
      - cell count by unit from the first synthesis and placed region densities
        (synthesis and placement stages, runs/)
-     - 106,657 cells at 32 entries (synthesis run synth_first) and 90,652 at
-       24 (synthesis run synth_entries24), of which the merge table holds
-       57,055. No legal size reaches 50,000. The centre is 58.6% full at
-       synthesis. Placed densities not yet measured.
+     - 106,657 cells at 32 entries (synthesis run synth_first) and 83,324 at
+       24 for the frozen RTL c580d37 (90,652 in synthesis run
+       synth_entries24). No legal size reaches 50,000. The centre is 56.2%
+       full at synthesis of the frozen RTL. Placed densities per region are
+       not measured.
    * - R9
      - A 2 x 2 page-walk cache group with pins facing the walker did not fit
        the east region, leaving 0.35 µm for the L2 registers and 564 µm² for a
@@ -125,7 +132,8 @@ that stage is reached.
        walker slots north and south, L2 registers outside the group's rows.
      - ``scripts/check_floorplan.py`` on the placed design (floorplan and
        placement stages)
-     - not yet run
+     - passes on the placement of the frozen RTL c580d37 in a clean checkout
+       of commit 63b8c23, as in every CI run
    * - R10
      - The stage budget assumed 55 ps of clock-to-Q, which only SLVT scan flops
        reach. RVT and LVT flops leave 913 to 955 ps for logic, and all-SLVT
@@ -135,7 +143,9 @@ that stage is reached.
        counted against the cap.
      - placed timing at SS (placement stage) and the SLVT share script
        (sign-off stage)
-     - Placement run place_entries32 reached a WNS of -379.9 ps. The SLVT
+     - Placement run place_entries32 reached a WNS of -379.9 ps, and run
+       route_9c57ca9 met setup after global routing (+0.3 ps with the flow's
+       SDC) with LVT and RVT cells only, so no SLVT flop was needed. The SLVT
        share script has not yet run on a routed netlist.
    * - R11
      - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
@@ -143,7 +153,9 @@ that stage is reached.
      - low
      - Macro clock pins are found by query, 20 in all, both park pins on clk.
      - clock insertion and skew script (clock tree stage)
-     - not yet run
+     - The script finds the 20 macro clock pins by query on the flow's trees
+       (runs/cts_tree_trials.rst), and its self-test fails when one park
+       ``rclk`` is disconnected.
    * - C1
      - Two consecutive beats could take one entry. The victim list is
        registered before the previous A beat's writes, so it could offer an
