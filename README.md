@@ -9,28 +9,33 @@ ASAP7 PDK at 850 MHz, restricted to the yield-approved cell list, with 12 SRAM
 macros and a 24-entry merge table. The specification is in
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Global placement of run place_rtlc580d37: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
+![Global route of run route_9c57ca9: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-The block is not signed off. No run has gone past global placement, so every
-target that needs a clock tree or a routed database is still open, and each
-stands in `signoff/pending` with its figure. The measured column comes from the
-runs named in it, which are recorded in `runs/`.
+The block is not signed off. The furthest run, route_9c57ca9, has its clock
+tree and global route, with setup and hold met on the flow's estimate, but
+detailed routing has not finished, so no routed database, GDS or whole
+sign-off run exists yet. Every open target stands in `signoff/pending` with
+its figure. The measured column comes from the runs named in it, which are
+recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | -27.6 ps at global placement, ideal clocks | place_rtlc580d37 |
-| clk setup slack, SS, shift | at least 0 ps | met at global placement | place_rtlc580d37 |
-| Hold slack, SS and FF | at least 0 ps | open (no clock tree yet; -2.8 ps on scan-in pins at ideal clocks) | place_rtlc580d37 |
-| clk insertion delay, SS | at most 350 ps | open (571.9 ps on a trial tree, not the flow's) | checks trial |
-| clk skew, SS | at most 80 ps | open (247.5 ps on the same trial tree) | checks trial |
-| Placed instances | about 50,000 (planned) | 83,336 cells after synthesis, no legal table size reaches the plan | place_rtlc580d37 |
-| Utilization at floorplan | 47% | 47.01% | place_rtl6d123ca |
-| Outline aspect, height to width | 1.5 | 1.50 | place_rtl6d123ca |
+| clk setup slack, SS, func | at least 0 ps | +0.3 ps after global routing and repair (flow SDC, estimated parasitics); sign-off not yet run | route_9c57ca9 |
+| clk setup slack, SS, shift | at least 0 ps | met at global placement; sign-off not yet run | place_rtlc580d37 |
+| Hold slack, SS and FF | at least 0 ps | +10.0 ps after global routing (flow repair to 10 ps); sign-off not yet run | route_9c57ca9 |
+| clk insertion delay, SS | at most 350 ps | 421.5 ps on the flow's tree, placement parasitics | route_9c57ca9 |
+| clk skew, SS | at most 80 ps | 117.2 ps on the same tree | route_9c57ca9 |
+| Placed instances | about 50,000 (planned) | 83,324 cells after synthesis, no legal table size reaches the plan | route_9c57ca9 |
+| Utilization at floorplan | 47% | 46.98% | route_9c57ca9 |
+| Outline aspect, height to width | 1.5 | 1.50 | route_9c57ca9 |
 | Static IR drop per rail | at most 2.5% | open (flow estimate 0.93% on VSS at 47.5 mW) | floorplan trial |
-| SLVT share of cells | at most 28% | 0% at placement (LVT and RVT only) | place_entries24 |
+| SLVT share of cells | at most 28% | 0% (LVT and RVT only); not yet measured on a routed netlist | route_9c57ca9 |
 | Cells outside the approved list, routed | 0 | open (0 on the placed database) | place_entries24 |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | testbench, c580d37 |
-| Resident latency | at most 12 cycles | 9 cycles | testbench, c580d37 |
+| Scan shift through all 8 chains | pass | pass on the netlist after global routing | route_9c57ca9 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | testbench, 9c57ca9 |
+| Resident latency | at most 12 cycles | 9 cycles | testbench, 9c57ca9 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | testbench, 9c57ca9 |
+| Line and branch coverage | at least 90% | 99.6% and 98.5% | testbench, 9c57ca9 |
 
 ## RTL freeze
 
@@ -57,8 +62,8 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the lock, the design description, the testbench and its mutants with
-`signoff`, runs the four-state reset simulation of the RTL and its self-test,
+It checks the lock, the design description, the testbench, its mutants and its
+coverage with `signoff`, runs the four-state reset simulation of the RTL and its self-test,
 runs the flow through global placement, runs `signoff --early` on the placed
 database and holds the placement to the floorplan and scan targets. The stage
 targets are `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -76,4 +81,4 @@ both corners, netlist, SPEF, SDC) into `build/views` after `make final`.
 `make timing` reports slow-corner timing of a database by unit, `make approved`
 writes the approved cell list and `make model` runs the Murphi models.
 
-Figures in this file come from commit c580d37 and the runs named above.
+Figures in this file come from the runs named above, on the frozen RTL c580d37.
