@@ -74,6 +74,30 @@ The project's scan shift simulation passes on all 8 chains of the netlist
 written from the global route, and the four-state reset simulation passes on
 it too.
 
+Layer adjustments
+=================
+
+Global routing put 41% of M2 and 52% of M3 to use, against 13 to 34% on M4 to
+M7, with the platform's adjustment of 0.25 on every layer. The global route
+was repeated on the repaired database of this run, in a separate session at 4
+threads, with adjustments of 0.5 on M2, 0.4 on M3 and 0.15 on M4 to M7:
+
+=======  ==================  ==================
+Layer    Demand, stock       Demand, adjusted
+=======  ==================  ==================
+M2       327,725 (41.1%)     238,522 (45.1%)
+M3       557,114 (51.7%)     442,102 (53.6%)
+M4       199,630 (24.2%)     266,358 (29.0%)
+M5       278,869 (33.9%)     357,867 (39.0%)
+M6       74,091 (12.8%)      102,428 (15.5%)
+M7       89,291 (15.3%)      126,259 (19.1%)
+Wire     1,067,594 µm        1,073,897 µm
+=======  ==================  ==================
+
+Neither has overflow. The adjusted values go into ``flow/route_pre.tcl`` for
+the next global route, to relieve M2, where most first-pass violations of
+detailed routing lie. Their effect on detailed routing is not measured yet.
+
 Detailed routing
 ================
 
