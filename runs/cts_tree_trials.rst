@@ -28,16 +28,31 @@ Clones of 20 flops, ICGx4, gates hung      295.3-430.1   299.1-355.2   317.3-365
 on leaves after the build, pin buffer
 Clones of 20, stand-in flops during the    304.4-421.5   305.7-341.9   333.1-354.5   421.5      117.2
 build, pin buffer (flow of 6279ff5)
+As above, clones of 10 flops (779 gates)   303.5-411.4   310.2-352.5   335.3-370.1   411.4      107.9
+As above (20 flops), each gate moved to    310.2-426.2   272.5-331.5   343.4-398.7   426.2      116.0
+the net that drives its leaf buffer
+As above (20 flops), ICGx5, BUFx24 at the  291.9-434.9   294.5-359.4   338.6-397.1   434.9      143.0
+pin, leaf clusters of 30 within 60 um
 =========================================  ============  ============  ============  =========  ======
 
 Skew is over the register and macro clock pins. Gates hung on leaves after the
 build overloaded some leaves (65.6 fF on one BUFx12), which stand-in flops
 avoid, because the tree builder then sizes each leaf with the gate on it.
 
-In the last tree the ungated flops arrive at 305 to 320 ps and the gated ones
-at 355 to 420 ps, so the remaining skew is the delay of the gate itself (about
-50 ps, up to 80 ps with an input slew of 85 ps), on top of the spread of the
-leaves. The limits of 350 ps and 80 ps are not met by any of these trees.
+In the stand-in tree the ungated flops arrive at 305 to 320 ps and the gated
+ones at 355 to 420 ps, so the remaining skew is the delay of the gate itself
+(about 50 ps, up to 80 ps with an input slew of 85 ps), on top of the spread of
+the leaves. The insertion delay is made of about 35 ps at the pin, 56 ps of
+wire to the root in the middle of the die, five levels of about 36 ps, the
+leaf and the gate.
+
+The last three trees test what would shorten that. Halving the flops on each
+gate saves 10 ps of both figures for twice the gates. Moving the gates one
+level up loads the upper levels with their clock pins and slows every flop
+below them. Larger leaf clusters, a stronger gate and a stronger pin buffer
+make the leaves slower and the spread wider. The limits of 350 ps and 80 ps
+are not met by any of these trees, and the flow keeps the stand-in tree of 20
+flops a gate.
 
 Setup and hold of the tree of 73076db
 =====================================
