@@ -935,3 +935,8 @@ Scan shift simulation                    each chain shifts through
 Four-state reset simulation              no control output unknown after
                                          reset
 =======================================  ====================================
+
+Each script is seen to fail once on a bad input (a self-test), and ``make
+signoff`` runs every script and its self-test beside the sign-off command on
+the routed block. The block is flat, with no hardened partition, so no timing
+script across levels is needed.
