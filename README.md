@@ -29,8 +29,8 @@ recorded in `runs/`.
 | Utilization at floorplan | 47% | 46.98% | route_9c57ca9 |
 | Outline aspect, height to width | 1.5 | 1.50 | route_9c57ca9 |
 | Static IR drop per rail | at most 2.5% | open (flow estimate 0.93% on VSS at 47.5 mW) | floorplan trial |
-| SLVT share of cells | at most 28% | 0% (LVT and RVT only); not yet measured on a routed netlist | route_9c57ca9 |
-| Cells outside the approved list, routed | 0 | open (0 on the placed database) | place_entries24 |
+| SLVT share of cells | at most 28% | 0.0% after global routing (LVT and RVT only); routed netlist not yet | route_9c57ca9 |
+| Cells outside the approved list, routed | 0 | 0 of 90,528 after global routing; routed netlist with fillers not yet | route_9c57ca9 |
 | Scan shift through all 8 chains | pass | pass on the netlist after global routing | route_9c57ca9 |
 | Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | testbench, 9c57ca9 |
 | Resident latency | at most 12 cycles | 9 cycles | testbench, 9c57ca9 |
