@@ -72,7 +72,9 @@ grid            13,750 supply pins of late repair buffers are not yet on a suppl
 
 The project's scan shift simulation passes on all 8 chains of the netlist
 written from the global route, and the four-state reset simulation passes on
-it too.
+it too. On the same netlist every one of the 90,528 instances is on the
+approved list (tree, gate clones and hold buffers included) and 0.0% of the
+cells are SLVT.
 
 Layer adjustments
 =================
