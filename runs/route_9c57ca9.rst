@@ -96,9 +96,18 @@ M7       89,291 (15.3%)      126,259 (19.1%)
 Wire     1,067,594 µm        1,073,897 µm
 =======  ==================  ==================
 
-Neither has overflow. The adjusted values go into ``flow/route_pre.tcl`` for
-the next global route, to relieve M2, where most first-pass violations of
-detailed routing lie. Their effect on detailed routing is not measured yet.
+Neither has overflow. The adjusted values went into ``flow/route_pre.tcl``
+(commit 2c878a4), to relieve M2, where most first-pass violations of detailed
+routing lie, and ``make grt`` ran again on the same tree. Its repair before
+routing gave the same result as above, and after the global route with the
+adjusted layers and the flow's repair::
+
+    final | 1 | 144 | 9 | 0 | 7 | +0.0% | 0.301 | ... | 0 | u_merge_table/candidate_count\[7\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 215 hold buffers.
+    [INFO ANT-0002] Found 0 net violations.
+
+M2 carries 241,725 (45.7%) and M3 450,067 (54.6%), with no overflow on any
+layer. This global route is the one saved for detailed routing.
 
 Detailed routing
 ================

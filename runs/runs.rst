@@ -24,6 +24,7 @@ cts_27cc0f0         27cc0f0  4_1, cut    -136.7     -179        -152      n/a   
 place_grouped       c580d37  3_3 place   -44.9      -0.34       -2.80     1.11      n/a    16,263
 tree1 (73076db)     c580d37  5_1 grt     -30.5      n/a         +10.0     0         n/a    n/a
 route_9c57ca9       c580d37  5_1 grt     +0.3       0           +10.0     0         n/a    16,963
+grt_2c878a4         c580d37  5_1 grt     +0.3       0           +10.0     0         n/a    n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
