@@ -37,6 +37,11 @@ recorded in `runs/`.
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | testbench, 9c57ca9 |
 | Line and branch coverage | at least 90% | 99.6% and 98.5% | testbench, 9c57ca9 |
 
+On the netlist after global routing, the sign-off command's size, structure,
+crossing, equivalence and gate-level checks pass, and its comparison of the
+netlist with the RTL is open (`signoff/pending`). The clock limits are missed
+by every one of six trees compared in `runs/cts_tree_trials.rst`.
+
 ## RTL freeze
 
 The RTL is frozen at commit c580d37, and `rtl/` has not changed since. At 47%
