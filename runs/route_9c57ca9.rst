@@ -112,8 +112,25 @@ layer. This global route is the one saved for detailed routing.
 Detailed routing
 ================
 
-Detailed routing started at 06:18 with 8 threads and 30 GB. Its first pass
-ended after 42 minutes with 44,499 violations, most of them end-of-line
-keep-outs on M2 (the first pass of tree1 ended with 47,517), and it was still
-in its first optimization pass when this record was written. Its end, the
-final stage, the GDS and a whole sign-off run are not in this record.
+Detailed routing of the first global route started at 06:18 with 8 threads
+and 30 GB. Its first pass ended after 42 minutes with 44,499 violations, most
+of them end-of-line keep-outs on M2 (the first pass of tree1 ended with
+47,517). It was stopped in its first optimization pass to run the global route
+with adjusted layers. Detailed routing of that global route (``make route`` on
+commit e7ee5da) ended its first pass sooner and cleaner:
+
+==================================  ==================  ==================
+First pass of detailed routing      Stock layers        Adjusted layers
+==================================  ==================  ==================
+Violations at 40% of the pass       10,441              8,270
+Violations at 80% of the pass       28,655              21,902
+Violations after the pass           44,499              34,623
+End-of-line keep-outs on M2         17,406 (tree1)      13,887
+Time of the pass                    41.5 min            37.6 min
+Peak memory                         31.3 GB             30.7 GB
+==================================  ==================  ==================
+
+It was still in its optimization passes when this record was written, and
+the session's runs end with it. The routed database, the final stage, the GDS
+and a whole sign-off run are not in this record. The global route is saved
+and stamped, so the next ``make signoff`` starts at detailed routing.
