@@ -32,6 +32,7 @@ PLACE_INPUTS     = flow/derates.tcl flow/global_place_post.tcl flow/scan_stitch.
 CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_post.tcl
 ROUTE_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/route_*.tcl))
 FINAL_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/final_*.tcl))
+ECO_INPUTS       = flow/derates.tcl flow/eco_timing.tcl $(sort $(wildcard flow/final_*.tcl))
 
 # A stage runs again when the content of its inputs, the settings (not the
 # comments) in its own sections of flow/config.mk, or the stage before it
@@ -110,6 +111,18 @@ route: grt
 final: route
 	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds)
 
+# Timing repair on the routed database, written as the flow variant eco,
+# whose final report, database and GDS are the ones signed off. Margins
+# are in ps.
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/eco
+ECO_ARGS    = FLOW_VARIANT=eco PWB_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
+              PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
+              RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+.PHONY: eco
+eco: final
+	@$(call run_stage,eco,final,$(ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO_ARGS) run do-6_report do-gds)
+
 # ==========================================================================
 # Sign-off
 # ==========================================================================
@@ -133,12 +146,12 @@ floorplan-check-selftest:
 # while the signoff command runs beside them, whatever fails; the target
 # fails if anything did.
 # VARIANT judges the results of another flow variant without rebuilding.
-VARIANT    ?= base
+VARIANT    ?= eco
 OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved \
               floorplan-check-selftest checks-selftest
 
 .PHONY: signoff signoff-run floorplan-check-selftest
-signoff: final
+signoff: eco
 	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:

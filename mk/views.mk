@@ -2,7 +2,7 @@
 # views.mk  -  hand-off views of the routed block
 # ==========================================================================
 
-VIEWS_RESULTS  ?= build/flow/results/asap7/pwb/base
+VIEWS_RESULTS  ?= build/flow/results/asap7/pwb/eco
 VIEWS_OUT      ?= build/views
 VIEWS_WORK      = $(VIEWS_OUT)/work
 VIEWS_DATABASE  = $(VIEWS_RESULTS)/6_final.odb

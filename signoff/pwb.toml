@@ -9,7 +9,7 @@ design  = "design.json"
 # -D variant=NAME the results of another flow variant
 [vars]
 stage   = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/pwb/base/1_2_yosys.v"
