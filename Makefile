@@ -116,7 +116,8 @@ final: route
 # are in ps.
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/eco
 ECO_ARGS    = FLOW_VARIANT=eco PWB_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
-              PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
+              PWB_ECO_SETUP_MARGIN=30 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
+              PWB_PORT_BUFFER=BUFx4_ASAP7_75t_R \
               RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 .PHONY: eco
