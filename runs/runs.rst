@@ -25,6 +25,8 @@ place_grouped       c580d37  3_3 place   -44.9      -0.34       -2.80     1.11  
 tree1 (73076db)     c580d37  5_1 grt     -30.5      n/a         +10.0     0         n/a    n/a
 route_9c57ca9       c580d37  5_1 grt     +0.3       0           +10.0     0         n/a    16,963
 grt_2c878a4         c580d37  5_1 grt     +0.3       0           +10.0     0         n/a    n/a
+route_2c878a4       c580d37  6 final     -77.0      -3.28       -0.4      0         0      16,966
+signoff_1a1cea5     c580d37  eco, sign   -2.8       -0.003      +8.5      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -32,5 +34,9 @@ repair, so their hold figure is the worst before repair. From tree1 on, slack
 is from the flow's SDC with propagated clocks after the flow's repair, where
 ``scan_enable`` and ``scan_mode`` are free, and overflow is global routing's.
 tree1 was stopped in detailed routing to free memory for route_9c57ca9.
+route_2c878a4 is the detailed route of the saved global route, judged by the
+flow's final report (extracted parasitics read once for both corners), and
+its DRC count is the router's. signoff_1a1cea5 is the eco variant built on
+it, judged by the sign-off command, whose figures it gives.
 Areas at synthesis are standard cells only. Placed areas are ORFS's design
 area, macros included.
