@@ -81,8 +81,8 @@ that stage is reached.
        stage)
      - ``reset_clk`` passes. The sign-off gate-level simulation, every run
        from three random starts and from all ones, passes on the synthesized
-       netlist and on the netlist after global routing of run route_9c57ca9.
-       It has not yet run on a routed netlist.
+       netlist, on the netlist after global routing of run route_9c57ca9 and
+       on the routed netlist of run signoff_1a1cea5 (24 of 24 items).
    * - R6
      - After a reset of one domain alone the clk-domain copies of CTRL and
        WALK_LIMIT disagreed with the APB registers, and a configuration write
@@ -145,8 +145,10 @@ that stage is reached.
        (sign-off stage)
      - Placement run place_entries32 reached a WNS of -379.9 ps, and run
        route_9c57ca9 met setup after global routing (+0.3 ps with the flow's
-       SDC) with LVT and RVT cells only, so no SLVT flop was needed. The SLVT
-       share script has not yet run on a routed netlist.
+       SDC) with LVT and RVT cells only, so no SLVT flop was needed. On the
+       routed netlist of run signoff_1a1cea5 the SLVT share script measures
+       0.0%, and sign-off's setup misses by 2.8 ps on one endpoint of the
+       victim list's rank tree.
    * - R11
      - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
        macro clock pins, not 12, and a script counting 12 would miss 8 sinks.
@@ -154,8 +156,9 @@ that stage is reached.
      - Macro clock pins are found by query, 20 in all, both park pins on clk.
      - clock insertion and skew script (clock tree stage)
      - The script finds the 20 macro clock pins by query on the flow's trees
-       (runs/cts_tree_trials.rst), and its self-test fails when one park
-       ``rclk`` is disconnected.
+       (runs/cts_tree_trials.rst) and on the routed database of run
+       signoff_1a1cea5 (macro pins 332.8 to 357.6 ps), and its self-test
+       fails when one park ``rclk`` is disconnected.
    * - C1
      - Two consecutive beats could take one entry. The victim list is
        registered before the previous A beat's writes, so it could offer an

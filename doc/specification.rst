@@ -940,3 +940,12 @@ Each script is seen to fail once on a bad input (a self-test), and ``make
 signoff`` runs every script and its self-test beside the sign-off command on
 the routed block. The block is flat, with no hardened partition, so no timing
 script across levels is needed.
+
+The database that is signed off is the routed block after a last timing
+repair (the flow variant ``eco``). That repair reads the extracted
+parasitics of both corners, repairs setup to a margin of 30 ps and hold to
+10 ps, gives each scan output that shares the last flop's net with
+functional loads a port buffer of its own, and routes only the changed nets
+again. The setup margin covers the difference between the repair's estimate
+of new wires and sign-off's extraction, which was 18 ps in the first routed
+run.

@@ -9,38 +9,43 @@ ASAP7 PDK at 850 MHz, restricted to the yield-approved cell list, with 12 SRAM
 macros and a 24-entry merge table. The specification is in
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Global route of run route_9c57ca9: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
+![Routed layout of run signoff_1a1cea5: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-The block is not signed off. The furthest run, route_9c57ca9, has its clock
-tree and global route, with setup and hold met on the flow's estimate, but
-detailed routing has not finished, so no routed database, GDS or whole
-sign-off run exists yet. Every open target stands in `signoff/pending` with
-its figure. The measured column comes from the runs named in it, which are
-recorded in `runs/`.
+The block is not signed off. Run signoff_1a1cea5 routed the full design with
+no violation, repaired its timing on the routed database and ran the whole
+sign-off in both modes (`runs/signoff_1a1cea5.rst`). Its verdict is open on
+a 2.8 ps setup miss at one endpoint, four scan outputs without a port buffer,
+clock slew at the typical corner below the clock-gate clones, the clock limits, the planned instance count and the RTL comparison. Every
+open item stands in `signoff/pending` with its figure. The measured column
+comes from the runs named in it, which are recorded in `runs/`.
+
+The following table compares each target with its measured value.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | +0.3 ps after global routing and repair (flow SDC, estimated parasitics); sign-off not yet run | route_9c57ca9 |
-| clk setup slack, SS, shift | at least 0 ps | met at global placement; sign-off not yet run | place_rtlc580d37 |
-| Hold slack, SS and FF | at least 0 ps | +10.0 ps after global routing (flow repair to 10 ps); sign-off not yet run | route_9c57ca9 |
-| clk insertion delay, SS | at most 350 ps | 421.5 ps on the flow's tree, placement parasitics | route_9c57ca9 |
-| clk skew, SS | at most 80 ps | 117.2 ps on the same tree | route_9c57ca9 |
+| clk setup slack, SS, func | at least 0 ps | -2.8 ps at 1 of 22,001 endpoints (sign-off) | signoff_1a1cea5 |
+| Setup slack, SS, shift | at least 0 ps | met (sign-off) | signoff_1a1cea5 |
+| Hold slack, SS and FF, both modes | at least 0 ps | +8.5 ps (sign-off) | signoff_1a1cea5 |
+| clk insertion delay, SS | at most 350 ps | 430.7 ps on the routed tree | signoff_1a1cea5 |
+| clk skew, SS | at most 80 ps | 132.4 ps on the routed tree | signoff_1a1cea5 |
 | Placed instances | about 50,000 (planned) | 83,324 cells after synthesis, no legal table size reaches the plan | route_9c57ca9 |
-| Utilization at floorplan | 47% | 46.98% | route_9c57ca9 |
-| Outline aspect, height to width | 1.5 | 1.50 | route_9c57ca9 |
-| Static IR drop per rail | at most 2.5% | open (flow estimate 0.93% on VSS at 47.5 mW) | floorplan trial |
-| SLVT share of cells | at most 28% | 0.0% after global routing (LVT and RVT only); routed netlist not yet | route_9c57ca9 |
-| Cells outside the approved list, routed | 0 | 0 of 90,528 after global routing; routed netlist with fillers not yet | route_9c57ca9 |
-| Scan shift through all 8 chains | pass | pass on the netlist after global routing | route_9c57ca9 |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | testbench, 9c57ca9 |
-| Resident latency | at most 12 cycles | 9 cycles | testbench, 9c57ca9 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | testbench, 9c57ca9 |
-| Line and branch coverage | at least 90% | 99.6% and 98.5% | testbench, 9c57ca9 |
+| Utilization at floorplan | 47% | 46.98% | signoff_1a1cea5 |
+| Outline aspect, height to width | 1.5 | 1.50 | signoff_1a1cea5 |
+| Static IR drop per rail | at most 2.5% | 0.99% on VDD, 1.54% on VSS (sign-off) | signoff_1a1cea5 |
+| SLVT share of cells | at most 28% | 0.0% (LVT and RVT only) | signoff_1a1cea5 |
+| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_1a1cea5 |
+| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_1a1cea5 |
+| DRC and LVS | clean | clean (sign-off, DRC on 74 of 368 windows with the rules that stock blocks break left out, LVS by tracing metal to pins) | signoff_1a1cea5 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_1a1cea5 |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_1a1cea5 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_1a1cea5 |
+| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_1a1cea5 |
 
-On the netlist after global routing, the sign-off command's size, structure,
-crossing, equivalence and gate-level checks pass, and its comparison of the
-netlist with the RTL is open (`signoff/pending`). The clock limits are missed
-by every one of six trees compared in `runs/cts_tree_trials.rst`.
+The sign-off command's comparison of the netlist with the RTL fails on flop
+names that synthesis takes from the wrong element of register arrays. A trial
+that maps the arrays ahead of synthesis proves every register
+(`runs/synth_register_names.rst`), and is not yet in the flow. The clock limits
+are missed by every one of six trees compared in `runs/cts_tree_trials.rst`.
 
 ## RTL freeze
 
@@ -72,17 +77,19 @@ coverage with `signoff`, runs the four-state reset simulation of the RTL and its
 runs the flow through global placement, runs `signoff --early` on the placed
 database and holds the placement to the floorplan and scan targets. The stage
 targets are `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route` and `make final`, which ends with the GDS. The flow builds the
+`make grt`, `make route`, `make final`, which ends with the GDS, and
+`make eco`, which repairs timing on the routed database and writes the
+flow variant `eco` with its own GDS. The flow builds the
 RTL of the checked-out commit, and each stage runs again only when the content
 of its inputs or its settings have changed.
 
-`make signoff` builds the layout and then runs every own check and its
+`make signoff` builds the layout through the eco stage and then runs every own check and its
 self-test (floorplan, four-state reset simulation, scan shift, clock insertion
 and skew, SLVT share, approved cells) and `signoff run signoff/pwb.toml`, all of
 them whatever fails, and lists the outcome in `build/checks/summary.txt`.
 `make signoff-run VARIANT=NAME` judges the results of another flow variant
 without building. `make views` writes the hand-off views (GDS, LEF, Liberty at
-both corners, netlist, SPEF, SDC) into `build/views` after `make final`.
+both corners, netlist, SPEF, SDC) of the eco variant into `build/views`.
 `make timing` reports slow-corner timing of a database by unit, `make approved`
 writes the approved cell list and `make model` runs the Murphi models.
 
