@@ -85,6 +85,15 @@ macro_mw.fakeram7_256x34      = 3.0
 macro_mw.fakeram_256x64       = 3.0
 
 # --------------------------------------------------------------------------
+# Outline fixed at RTL freeze: die 154.602 um by 229.770 um, 47% at 1.5:1
+# --------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 35522.0
+max    = 35524.0
+
+# --------------------------------------------------------------------------
 # Bench figures
 # --------------------------------------------------------------------------
 
