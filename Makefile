@@ -15,21 +15,22 @@ COMMA        = ,
 APPROVED     = $(FLOW_DIR)/approved
 
 # The platform sets its own DONT_USE_CELLS after the design's config, so the
-# list goes on the command line. DFFHQx4 has no scan twin.
+# list goes on the command line. DFFHQx4 has no scan twin, and SLVT cells
+# are kept to the clock tree, which places them by name.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        PWB_RTL=$(CURDIR)/$(RTL_SNAPSHOT) \
-       DONT_USE_CELLS="$$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_*"
+       DONT_USE_CELLS="$$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL"
 
 # ==========================================================================
 # Stage inputs
 # ==========================================================================
 
-SYNTH_INPUTS     = $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt
-FLOORPLAN_INPUTS = flow/dont_use.tcl flow/scan_insert.tcl $(sort $(wildcard flow/floorplan/*.tcl)) \
-                   build/floorplan/outline.mk
-PLACE_INPUTS     = flow/derates.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_checks.tcl
-CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_post.tcl
+SYNTH_INPUTS     = $(RTL_SNAPSHOT)/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt \
+                   $(sort $(wildcard flow/synth/*.tcl))
+FLOORPLAN_INPUTS = flow/dont_use.tcl flow/scan_insert.tcl $(sort $(wildcard flow/floorplan/*.tcl))
+PLACE_INPUTS     = flow/derates.tcl flow/layer_rc.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_checks.tcl
+CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_tree.tcl flow/cts_post.tcl
 ROUTE_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/route_*.tcl))
 FINAL_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/final_*.tcl))
 ECO_INPUTS       = flow/derates.tcl flow/eco_timing.tcl $(sort $(wildcard flow/final_*.tcl))

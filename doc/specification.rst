@@ -681,6 +681,19 @@ every second pin. The west edge is the tightest. Each of its layers then has a
 pin every 0.384 µm, which is 8 tracks of M4 (pitch 0.048 µm). Signals route on
 M1 to M7, and M8 and M9 carry only power.
 
+6.5 Wire RC
+-----------
+
+Placement, the clock tree and global routing estimate wires with the RC per
+layer in ``flow/layer_rc.tcl``, which ``scripts/rc_calibrate.py`` fits to the
+extracted parasitics of a routed run (runs/rc_calibration.rst). On the
+platform's own values, long signal nets were estimated 14 to 16% below their
+extracted capacitance, and setup fell from +0.3 ps at global routing to
+-77.0 ps after routing (run route_2c878a4). With the fitted values the global
+route estimate of those nets comes within 3 to 4%. Setup is repaired on every
+failing endpoint before routing, so that the repair on the routed database
+only trims.
+
 7 Power Grid and IR Drop
 ========================
 
@@ -746,48 +759,95 @@ densest in the grid.
 8 Clock Tree
 ============
 
+8.1 Limits and measurement
+--------------------------
+
 The clk tree must stay within 350 ps of insertion delay and 80 ps of skew at
-SS. Both are measured at the sinks of the whole network, which are the clock
-pins of the flops and the 20 macro clock pins, found by query and not from a
-fixed list. A clock gate's clock pin is a node inside the network, and its
-enable is timed by the gating check. The clock enters at the south edge near
-the centre, and the farthest sink lies about 76 + 229 = 305 µm away.
+SS with 5% late derates on cells and wires. Insertion is the arrival at a sink
+from an ideal edge at the clk port, with the port driven by the constraints'
+BUFx2 driving cell, so the driving cell's delay counts. Both figures cover the
+sinks of the whole network, which are the clock pins of the flops and the 20
+macro clock pins, found by query and not from a fixed list. A clock gate's
+clock pin is a node inside the network, and its enable is timed by the gating
+check. The clock enters at the south edge near the centre.
 
-The RTL has one clock gate for each enable, and the largest of them gate 615 to
-767 flops (S1, S2 and A). Built as it stands, each such gate needs four or five
-buffer levels of its own below it, its clock pin then runs ahead of the flops
-that launch its enable by the whole gated branch, and the tree builder delays
-every ungated flop to match. The tree is therefore built in the steps below
-(``flow/cts_pre.tcl``, ``flow/cts_gates.tcl`` and ``flow/cts_post.tcl``).
-
-1. Every clock gate is cloned into as many ICGx4 gates as it takes to keep 20
-   flops or fewer on each, split by location and all on the same enable and
-   test enable. Each gate then drives its flops without buffers of its own.
-2. While the tree builder runs, a flop stands in for each gate's clock pin at
-   the gate's place, so that the gates sit on the leaves of the register tree
-   with the flops around them. The stand-ins are removed after the build.
-3. The 20 macro clock pins are taken off the clock net for the build and each
-   is hung on the nearest leaf afterwards, at most two on one leaf, so that a
-   macro is clocked with its neighbouring flops.
-4. A BUFx12 beside the clk pin drives the wire to the root. The pin's BUFx2
-   driving cell would otherwise drive that wire and lose about 80 ps.
-
-Clock wires are modelled on M5 during the build, where the platform default
-assumes 51 Ω/µm, nearly three times the resistance of M5. The sinks are listed
-below, with the counts of the netlist that the flow builds.
+The sinks are listed below, with the counts of the netlist that the flow
+builds.
 
 ==================================  ======================  ==================================
 Sink or node                        Count                   Note
 ==================================  ======================  ==================================
 Flops on clk                        10,428                  scan flops, 3,097 of them ungated
-Clock gates (nodes, not sinks)      403                     68 in the RTL (``ENTRIES`` + 44),
-                                                            335 clones
+Clock gates (nodes, not sinks)      781                     68 in the RTL (``ENTRIES`` + 44),
+                                                            713 clones
 Macro clock pins                    20                      8 ``wclk``, 8 ``rclk``, 4 ``clk``
+Flops on apb_clk                    71                      no clock gate
 ==================================  ======================  ==================================
 
-A gated flop is later than an ungated one by the gate's delay, so the skew
-is at least that delay. The apb_clk tree has no cap of its own beyond the
-setup and hold targets.
+8.2 Structure
+-------------
+
+The tree is built by ``flow/cts_tree.tcl`` from the placement, without the
+tree builder, in the steps below. Every tree cell is an SLVT buffer or clock
+gate, which the SLVT share of section 9 counts.
+
+1. Every clock gate of the RTL is cloned into as many gates as it takes to
+   keep 20 flops or fewer, within 40 µm of half-perimeter, on each
+   (``flow/cts_gates.tcl``). The clones share the enable and test enable. A
+   gate that gates 600 to 770 flops would otherwise need its own subtree, and
+   its clock pin would run ahead of the flops that launch its enable.
+2. The ungated flops and the macro clock pins are grouped into leaf clusters
+   of at most 20 sinks, 24 fF of estimated load and 40 µm of half-perimeter,
+   each driven by a leaf buffer at its centre.
+3. Each clock gate takes the place of a leaf buffer and drives its flops
+   directly. It is sized by its load (ICGx4, ICGx6p67DC or ICGx8DC), so that
+   gated and ungated leaves arrive together.
+4. The leaf drivers are split by location into equal halves, level by level,
+   with every leaf at the same depth. The root splits the die into halves,
+   the next level into quarters, and the two levels below split by eight, so
+   that each mid buffer drives about six leaf drivers. Each buffer stands at
+   the centre of its children and is sized by its estimated load (BUFx12f,
+   BUFx16f or BUFx24).
+5. A BUFx24 beside the clk pin drives the trunk to the root at the centre of
+   the sinks. The trunk and every net above the mid buffers get a rule of
+   double width and spacing.
+
+The apb_clk tree is built the same way and comes to a port buffer, a root and
+four leaf buffers. Clock wires are modelled on M5, and every tree net and
+gated net is marked as a clock net, so that global routing keeps them to M4 to
+M7, the floorplan's clock layers.
+
+8.3 Budget
+----------
+
+The budget below follows the latest sink, stage by stage, at SS with 5% late
+derates, on the placement estimate with the wire RC of section 6 and clock
+wires on M5 (trial tree4 on the placement of RTL c580d37,
+runs/cts_tree_trials.rst).
+
+==============================  ==========  ==========  ==================================
+Stage                           Budget      Trial       Load
+==============================  ==========  ==========  ==================================
+clk pin, driving cell           15          11.7        port buffer beside the pin
+Port buffer and trunk           70          65.9        140 µm to the root
+Root                            45          45.1        2 halves, 108 µm
+Half                            35          32.1        2 quarters
+Quarter                         55          52.8        8 branches, up to 183 µm
+Branch                          50          47.2        8 mid buffers
+Mid                             40          37.4        about 6 leaf drivers
+Leaf buffer or clock gate       30          27.9        up to 20 flops
+Sum at placement                340         320.1
+Margin for routed parasitics    10
+Insertion limit                 350
+==============================  ==========  ==========  ==================================
+
+The earliest sink of the same trial arrives at 274.5 ps, so the skew at
+placement is 45.6 ps. Its leaf drives one flop, and its quarter has a net of
+113 µm against 183 µm. The skew budget is 50 ps at placement, and 30 ps is
+kept for routed parasitics and the spread of leaf loads. The previous tree
+gained 9.7 ps of insertion from placement to the extracted routed database
+(run signoff_1a1cea5), which the margin covers. The routed figures of
+section 11 are the ones that count.
 
 9 Cell List and Threshold Voltages
 ==================================

@@ -14,7 +14,9 @@ export DESIGN_NICKNAME = pwb
 export WORK_HOME       = $(PWB_ROOT)/build/flow
 export NUM_CORES       = 8
 
-export ASAP7_USE_VT    = LVT RVT
+# SLVT serves the clock tree only. Every SLVT cell is on the don't-use list
+# of the Makefile, and flow/cts_tree.tcl places its SLVT cells by name.
+export ASAP7_USE_VT    = LVT RVT SLVT
 
 export MACRO_NAMES     = fakeregfile_128x64 fakeram7_256x34 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
@@ -43,6 +45,10 @@ export VERILOG_FILES           = $(PWB_RTL)/pwb_pkg.sv \
                                  $(filter-out %/pwb_pkg.sv,$(sort $(wildcard $(PWB_RTL)/*.sv)))
 export SYNTH_HDL_FRONTEND      = slang
 
+# Register arrays are mapped ahead of synthesis, so that every flop keeps the
+# element and bit of the RTL in its name (runs/synth_register_names.rst)
+export SYNTH_CANONICALIZE_TCL  = $(PWB_ROOT)/flow/synth/register_names.tcl
+
 # Modules stay whole, so every cell keeps its unit's name for counts,
 # placement regions and timing triage
 export SYNTH_HIERARCHICAL      = 1
@@ -64,8 +70,11 @@ export PWB_SCAN_FREE           = 1
 # Floorplan
 # ==========================================================================
 
-# flow/floorplan/outline.py writes the die and core from the synthesized area
--include $(PWB_ROOT)/build/floorplan/outline.mk
+# The outline of the frozen netlist, fixed so that a change to synthesis
+# never moves the die. flow/floorplan/outline.py reports the utilization
+# and aspect of each netlist on it.
+export DIE_AREA                = 0 0 154.602 229.770
+export CORE_AREA               = 2.160 2.160 152.442 227.610
 
 export PRE_FLOORPLAN_TCL       = $(PWB_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL      = $(PWB_ROOT)/flow/scan_insert.tcl
@@ -79,6 +88,10 @@ export PDN_TCL                 = $(PWB_ROOT)/flow/floorplan/pdn.tcl
 # ==========================================================================
 
 export PLACE_DENSITY           = 0.60
+
+# Wire RC by layer, fitted to the extracted parasitics of a routed run
+# (runs/rc_calibration.rst), for every estimate from placement on
+export LAYER_PARASITICS_FILE   = $(PWB_ROOT)/flow/layer_rc.tcl
 export PRE_GLOBAL_PLACE_TCL    = $(PWB_ROOT)/flow/derates.tcl
 export POST_GLOBAL_PLACE_TCL   = $(PWB_ROOT)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL          = $(PWB_ROOT)/flow/derates.tcl
@@ -87,28 +100,26 @@ export PRE_RESIZE_TCL          = $(PWB_ROOT)/flow/derates.tcl
 # Clock tree
 # ==========================================================================
 
-# cts_pre.tcl sets the clock wire model and takes the macro clock pins off
-# the clock net; cts_post.tcl hangs them on the register tree. Timing is
-# repaired in cts_post.tcl, after the port budgets are measured from the
-# built tree.
+# The clock trees are built by script from the placement (cts_tree.tcl,
+# called from cts_pre.tcl), with the budget of the specification, section
+# 7. Timing is repaired in route_pre.tcl, after the port budgets are
+# measured from the built tree.
 export PRE_CTS_TCL             = $(PWB_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(PWB_ROOT)/flow/cts_post.tcl
 
-# Clock gates are cloned to at most 20 flops each and stand in the register
-# tree as flops during the build (cts_gates.tcl)
+# Clock gates are cloned to at most 20 flops each (cts_gates.tcl)
 export PWB_GATE_SINKS          = 20
-export PWB_GATE_CELL           = ICGx4_ASAP7_75t_L
-export PWB_GATE_STAND_IN       = DFFHQNx1_ASAP7_75t_L
-export PWB_CLOCK_PORT_BUFFER   = BUFx12_ASAP7_75t_L
 
-# One strong buffer for the whole tree: with M5 wires, BUFx12 drives the
-# 50 um segments that the tree builder chooses without intermediate stages
-export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+# Leaf clusters of ungated sinks: flops, load in fF and half-perimeter in
+# um. Mid buffers drive about six leaf drivers each.
+export PWB_LEAF_SINKS          = 20
+export PWB_LEAF_LOAD           = 24
+export PWB_LEAF_SPAN           = 40
+export PWB_MID_FANOUT          = 6
 
-# Setup repair works on the worst fifth of the failing endpoints; the rest
-# follow the same paths and are met or listed after routing
-export TNS_END_PERCENT         = 20
+# Setup repair works on every failing endpoint
+export TNS_END_PERCENT         = 100
 
 # Hold is repaired to 10 ps, since flat sign-off reads a few ps worse
 export HOLD_SLACK_MARGIN       = 10

@@ -5,20 +5,15 @@
 # A clock gate's enable is checked at the gate's clock pin, which arrives
 # earlier than the registers it gates by the gate delay and by the whole
 # subtree under it. The RTL has one gate for each enable, and the largest
-# ones gate 600 to 770 flops, which takes a subtree of four or five buffer
-# levels and makes the tree builder delay the ungated registers to match.
-# Each gate is therefore cloned here into as many gates as it takes to keep
+# ones gate 600 to 770 flops, which would take a subtree of four or five
+# buffer levels and delay the ungated registers to match. Each gate is
+# therefore cloned here into as many gates as it takes to keep
 # PWB_GATE_SINKS flops or fewer on each, split by location, with every
-# clone on the same enable, test enable and clock. Every gate and clone
-# becomes the stronger PWB_GATE_CELL.
+# clone on the same enable, test enable and clock. Each gate then drives
+# its flops as a leaf of the tree, and cts_tree.tcl sizes it by its load.
 
 set gate_sinks [expr {int($::env(PWB_GATE_SINKS))}]
-set gate_cell  $::env(PWB_GATE_CELL)
 set block      [ord::get_db_block]
-set gate_master [[ord::get_db] findMaster $gate_cell]
-if {$gate_master eq "NULL"} {
-  error "no clock-gate cell $gate_cell"
-}
 
 # Location of an instance's centre
 proc pwb_centre {inst} {
@@ -48,6 +43,28 @@ proc pwb_split {sinks count} {
                  [pwb_split [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
+# Groups wider than the span are halved again, since a gate that drives
+# flops far apart gives a slow edge on its farthest flops
+set gate_span [expr {round($::env(PWB_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+proc pwb_bound {group span} {
+  set xs {}
+  set ys {}
+  foreach sink $group {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$extent <= $span || [llength $group] <= 1} {
+    return [list $group]
+  }
+  set bounded {}
+  foreach half [pwb_split $group 2] {
+    lappend bounded {*}[pwb_bound $half $span]
+  }
+  return $bounded
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match "ICG*" [[$inst getMaster] getName]]} {
@@ -65,13 +82,15 @@ foreach gate $gates {
       lappend sinks [list $iterm {*}[pwb_centre [$iterm getInst]]]
     }
   }
-  $gate swapMaster $gate_master
-  set count [expr {([llength $sinks] + $gate_sinks - 1) / $gate_sinks}]
-  if {$count <= 1} {
+  set count  [expr {([llength $sinks] + $gate_sinks - 1) / $gate_sinks}]
+  set groups {}
+  foreach group [pwb_split $sinks $count] {
+    lappend groups {*}[pwb_bound $group $gate_span]
+  }
+  if {[llength $groups] <= 1} {
     continue
   }
 
-  set groups [pwb_split $sinks $count]
   set enable      [[$gate findITerm ENA] getNet]
   set test_enable [[$gate findITerm SE] getNet]
   set clock       [[$gate findITerm CLK] getNet]
@@ -91,7 +110,7 @@ foreach gate $gates {
       $gate setLocation $x $y
     } else {
       set name  "[$gate getName]_clone$index"
-      set clone [odb::dbInst_create $block $gate_master $name]
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
       set gated [odb::dbNet_create $block "[$net getName]_clone$index"]
       [$clone findITerm ENA] connect $enable
       [$clone findITerm SE] connect $test_enable
@@ -109,30 +128,4 @@ foreach gate $gates {
     incr index
   }
 }
-puts "cts_gates: [llength $gates] clock gates, $clones clones added, at most $gate_sinks flops on each, all $gate_cell"
-
-# The tree builder puts clock gates on a macro tree of their own and then
-# delays the register tree to match the gated branches. Each gate's clock
-# pin is instead stood in for by a flop at the gate's place during the
-# build, so that the gates sit on the register tree's leaves like the
-# flops around them. cts_post.tcl moves each gate onto its stand-in's leaf
-# net and removes the stand-ins.
-set stand_in_master [[ord::get_db] findMaster $::env(PWB_GATE_STAND_IN)]
-if {$stand_in_master eq "NULL"} {
-  error "no stand-in flop $::env(PWB_GATE_STAND_IN)"
-}
-set ::pwb_gate_stand_ins {}
-foreach gate [$block getInsts] {
-  if {![string match "ICG*" [[$gate getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$gate findITerm CLK]
-  set clock     [$clock_pin getNet]
-  set stand_in  [odb::dbInst_create $block $stand_in_master "cts_stand_in_[llength $::pwb_gate_stand_ins]"]
-  [$stand_in findITerm CLK] connect $clock
-  $clock_pin disconnect
-  $stand_in setLocation {*}[$gate getLocation]
-  $stand_in setPlacementStatus PLACED
-  lappend ::pwb_gate_stand_ins [list $gate $stand_in [$clock getName]]
-}
-puts "cts_gates: [llength $::pwb_gate_stand_ins] gate clock pins stood in for by $::env(PWB_GATE_STAND_IN)"
+puts "cts_gates: [llength $gates] clock gates, $clones clones added, at most $gate_sinks flops within $::env(PWB_LEAF_SPAN) um on each"

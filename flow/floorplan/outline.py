@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# outline.py  -  PWB die and core outline from the synthesized area
+# outline.py  -  synthesized area against the frozen outline
 # ==========================================================================
 
 import argparse
 import gzip
-import math
 import os
 import re
 import sys
@@ -15,16 +14,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
-
-UTILIZATION = 0.47
-ASPECT = 1.5
-SITE_WIDTH = 0.054
-ROW_HEIGHT = 0.27
-PLACE_DENSITY = 0.60
-
-# The margin is a multiple of the site width, the row height and the M4, M5
-# and M8 track pitches, so the core corner sits on every grid.
-MARGIN = 2.16
 
 VT_OF_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
@@ -155,30 +144,24 @@ def layout_constants():
 # Outline
 # --------------------------------------------------------------------------
 
-def snap(value, step):
-    return round(round(value / step) * step, 4)
-
-
-def outline(area):
-    """Core width and height on the site and row grid, nearest to the target
-    utilization at an aspect of 1.5."""
-    target = area / UTILIZATION
-    width = math.sqrt(target / ASPECT)
-    best = None
-    for sites in range(int(width / SITE_WIDTH) - 20, int(width / SITE_WIDTH) + 21):
-        core_width = sites * SITE_WIDTH
-        core_height = snap(core_width * ASPECT, ROW_HEIGHT)
-        error = abs(area / (core_width * core_height) - UTILIZATION) / 0.01 \
-            + abs(core_height / core_width - ASPECT) / (0.01 * ASPECT)
-        if best is None or error < best[0]:
-            best = (error, round(core_width, 4), core_height)
-    return best[1], best[2]
+def frozen_outline():
+    """DIE_AREA and CORE_AREA as flow/config.mk pins them."""
+    path = ROOT / "flow" / "config.mk"
+    found = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        match = re.search(rf"^export\s+{name}\s*=\s*([0-9. ]+)$", path.read_text(), re.M)
+        if not match:
+            fail(f"{path} sets no {name}")
+        values = [float(value) for value in match.group(1).split()]
+        if len(values) != 4:
+            fail(f"{name} in {path} is not four figures")
+        found[name] = values
+    return found["DIE_AREA"], found["CORE_AREA"]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="PWB outline from the synthesized netlist")
+    parser = argparse.ArgumentParser(description="PWB synthesized area against the frozen outline")
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/results/asap7/pwb/base/1_2_yosys.v"))
-    parser.add_argument("--output", default=str(ROOT / "build/floorplan/outline.mk"))
     args = parser.parse_args()
 
     if not Path(args.netlist).exists():
@@ -225,9 +208,11 @@ def main():
     cell_count = sum(count for kind, count in kinds.items() if kind not in macros)
     macro_count = sum(count for kind, count in kinds.items() if kind in macros)
 
-    core_width, core_height = outline(cell_area + macro_area)
-    die_width = round(core_width + 2 * MARGIN, 4)
-    die_height = round(core_height + 2 * MARGIN, 4)
+    die, core = frozen_outline()
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
     utilization = (cell_area + macro_area) / (core_width * core_height)
 
     # Report
@@ -239,7 +224,7 @@ def main():
         print(f"  {kind:22s} {kinds[kind]:4d} x {width:.3f} x {height:.3f} um")
     print(f"core               {core_width:.3f} x {core_height:.3f} um   "
           f"{core_width * core_height:10.1f} um2")
-    print(f"die                {die_width:.3f} x {die_height:.3f} um   margin {MARGIN} um")
+    print(f"die                {die_width:.3f} x {die_height:.3f} um   {die_width * die_height:10.1f} um2")
     print(f"utilization        {100 * utilization:.2f} %")
     print(f"aspect             {core_height / core_width:.4f}")
 
@@ -271,18 +256,6 @@ def main():
               f"{region_cells[region]:10.0f} {100 * density:7.1f}%")
     unassigned = sum(area for unit, area in unit_area.items() if unit not in REGION_OF_UNIT)
     print(f"cells without a unit name: {unassigned:.0f} um2, counted in the centre")
-
-    # Flow settings
-    output = Path(args.output)
-    output.parent.mkdir(parents=True, exist_ok=True)
-    output.write_text(
-        f"# Written by flow/floorplan/outline.py from {args.netlist}\n"
-        f"# cells {cell_area:.1f} um2 with scan flops, macros {macro_area:.1f} um2, "
-        f"utilization {100 * utilization:.2f} %, aspect {core_height / core_width:.4f}\n"
-        f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"
-        f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} "
-        f"{MARGIN + core_width:.3f} {MARGIN + core_height:.3f}\n")
-    print(f"\nwrote {output}")
 
 
 if __name__ == "__main__":
