@@ -106,8 +106,11 @@ cts: place
 grt: cts
 	@$(call run_stage,grt,cts,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_1_grt)
 
+# Detailed routing's thread count, pinned: its memory grows with threads
+ROUTE_CORES = 10
+
 route: grt
-	@$(call run_stage,route,grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@$(call run_stage,route,grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds)
@@ -118,7 +121,6 @@ final: route
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/eco
 ECO_ARGS    = FLOW_VARIANT=eco PWB_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
               PWB_ECO_SETUP_MARGIN=30 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
-              PWB_PORT_BUFFER=BUFx4_ASAP7_75t_R \
               RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 .PHONY: eco

@@ -574,15 +574,40 @@ still keep 161 ps after the full 350 ps of insertion.
 ``ENTRIES`` was set by the first syntheses. At 32 entries the block came to
 106,657 cells (synthesis run synth_first), with the merge table holding two
 thirds of them. At 24 entries, the smallest legal size, it came to 90,652 cells
-(synthesis run synth_entries24), of which the merge table holds 57,055. The
-other units alone come to about 33,600 cells, so no legal size reaches the
-planned 50,000 instances, and 24 is the legal size nearest to it.
+(synthesis run synth_entries24). The plan estimated about 50,000 instances
+before any synthesis. That estimate is corrected here to the size of the
+frozen RTL, because no legal table size reaches it. The merge table compares
+every beat's pages and ASID with all 24 entries, ranks the victims and fans
+the release state out to every entry, and it alone holds 62% of the cells.
+Nothing was padded or cut to meet either figure.
+
+The following table gives the cells by unit after synthesis of the frozen RTL
+with the register arrays mapped ahead of synthesis (``make synth`` on commit
+2abbaf7, ``flow/synth/unit_report.py``).
+
+================  ==========  ==========  ==========  ============
+Unit              Cells       Flops       Buffers     Area (µm²)
+================  ==========  ==========  ==========  ============
+u_merge_table     51,821      3,734       7,549       6,536.3
+u_sorter          8,508       1,263       781         1,113.6
+u_walker          8,034       1,303       702         1,015.2
+u_park            6,142       1,424       358         787.0
+u_release         3,423       1,194       315         530.8
+u_intake          3,185       1,181       132         495.2
+u_counters        1,837       326         113         235.9
+u_apb             354         68          46          44.8
+Others            34          6           8           4.1
+Total             83,338      10,499      10,004      10,762.9
+================  ==========  ==========  ==========  ============
+
+The planned size of the block is therefore about 83,000 cells after synthesis.
+Scan, the clock tree and timing repair add to it in the flow.
 
 The core is sized for 47% utilization, counting the standard cells and the
 macros over the core, at 1.5 times taller than wide. The flops are replaced by
 scan flops before the floorplan is written, so the cell area includes them.
-``flow/floorplan/outline.py`` derives the outline from the synthesized netlist
-of the frozen RTL, as follows.
+The outline was derived from the synthesized netlist of the frozen RTL, as
+follows.
 
 ====================================  ==========================================
 Quantity                              Value
@@ -608,8 +633,12 @@ RTL freeze
 
 The RTL is frozen at commit c580d37, and ``rtl/`` has not changed since. The
 outline above, a die of 154.602 µm by 229.770 µm (35,522.9 µm²), is the
-outline of the frozen netlist. From the freeze on, a change to the RTL needs a
-reason from a report, a review finding or a failing test.
+outline of the frozen netlist. It is fixed in ``flow/config.mk`` as these
+figures, so that a change to synthesis cannot move the die, and
+``outline.py`` reports the utilization and aspect of each netlist on it
+(47.02% and 1.50 for the netlist of the table above). From the freeze on, a
+change to the RTL needs a reason from a report, a review finding or a failing
+test.
 
 6.2 Regions
 -----------

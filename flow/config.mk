@@ -12,7 +12,10 @@ export PLATFORM        = asap7
 export DESIGN_NAME     = pwb
 export DESIGN_NICKNAME = pwb
 export WORK_HOME       = $(PWB_ROOT)/build/flow
-export NUM_CORES       = 8
+# Threads of every stage but detailed routing, which the Makefile runs at
+# 10 to keep its memory inside the machine's 47 GB. Results repeat exactly
+# at a fixed thread count.
+export NUM_CORES       = 12
 
 # SLVT serves the clock tree only. Every SLVT cell is on the don't-use list
 # of the Makefile, and flow/cts_tree.tcl places its SLVT cells by name.

@@ -63,50 +63,6 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
-# Scan output buffers
-# --------------------------------------------------------------------------
-
-# Scan stitching runs after the flow buffers its ports, so a scan output
-# that shares the last flop's net with functional loads meets that logic
-# with no buffer between. Each such port gets a buffer of its own beside its
-# pin, which also keeps the port's load off the functional path.
-set port_buffer [[ord::get_db] findMaster $::env(PWB_PORT_BUFFER)]
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {![string match {scan_out*} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set logic_pins 0
-  foreach iterm [$net getITerms] {
-    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      incr logic_pins
-    }
-  }
-  if {$logic_pins == 0} {
-    continue
-  }
-
-  set index [string map {[ _ ] {}} [$bterm getName]]
-  set port_net [odb::dbNet_create $block ${index}_port]
-  $bterm disconnect
-  $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $port_buffer ${index}_port_buffer]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-
-  set pin_box [$bterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {[$pin_box yMax] + 4 * $dbu}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-}
-global_connect
-puts "eco: $port_buffers scan output buffers"
-
-# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 

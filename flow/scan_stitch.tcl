@@ -107,6 +107,23 @@ set chains [concat [scan_columns [dict get $domains clk] 7] [scan_columns [dict 
 # Stitching
 # ==========================================================================
 
+# Every scan output gets a buffer of its own, so the port and its wire to the
+# pin never load a functional net. Stitching runs after the flow has buffered
+# its ports, so nothing else will. The buffer is marked dont_touch, which
+# keeps setup repair from taking it out or resizing it.
+set scan_out_cell   BUFx4_ASAP7_75t_R
+set scan_out_master [[ord::get_db] findMaster $scan_out_cell]
+if {$scan_out_master eq "NULL"} {
+  error "scan_stitch: no master $scan_out_cell"
+}
+foreach pattern $::env(DONT_USE_CELLS) {
+  if {[string match $pattern $scan_out_cell]} {
+    error "scan_stitch: $scan_out_cell is a dont_use cell ($pattern)"
+  }
+}
+set core [$block getCoreArea]
+set scan_out_buffers {}
+
 set chain 0
 foreach flops $chains {
   if {[llength $flops] == 0} {
@@ -116,6 +133,9 @@ foreach flops $chains {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_stitch: no scan_in or scan_out port for chain $chain"
+  }
+  if {[$scan_out getFirstPinPlacementStatus] eq "NONE"} {
+    error "scan_stitch: [$scan_out getName] has no placed pin"
   }
 
   set previous [$scan_in getNet]
@@ -133,7 +153,6 @@ foreach flops $chains {
   # removed with their nets once nothing else reads them
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
   set unread [list $old_net]
   while {[llength $unread]} {
     set net [lindex $unread 0]
@@ -151,6 +170,34 @@ foreach flops $chains {
     odb::dbNet_destroy $net
   }
 
+  # Port buffer beside the pin
+  set port_net [odb::dbNet_create $block [$scan_out getName]]
+  if {$port_net eq "NULL"} {
+    error "scan_stitch: net [$scan_out getName] is still in use"
+  }
+  set buffer [odb::dbInst_create $block $scan_out_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  lappend scan_out_buffers $buffer
+
+  set pin    [$scan_out getBBox]
+  set width  [$scan_out_master getWidth]
+  set height [$scan_out_master getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   puts "scan_stitch: chain $chain holds [llength $flops] flops"
   incr chain
+}
+
+# Supplies are connected before dont_touch is set, since global_connect
+# skips dont_touch instances
+global_connect
+foreach buffer $scan_out_buffers {
+  $buffer setDoNotTouch 1
 }

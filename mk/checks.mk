@@ -53,9 +53,10 @@ check-scan-selftest:
 check-clock-tree:
 	python3 scripts/check_clock_tree.py $(FINAL_DATABASE) --spef $(FINAL_SPEF) --work $(CHECKS_WORK)/clock_tree/final
 
-# Estimate after the tree is built, from placement parasitics
+# Estimate after the tree is built, from placement parasitics with the
+# flow's fitted wire RC
 check-clock-tree-cts:
-	python3 scripts/check_clock_tree.py $(CTS_DATABASE) --work $(CHECKS_WORK)/clock_tree/cts
+	python3 scripts/check_clock_tree.py $(CTS_DATABASE) --rc flow/layer_rc.tcl --work $(CHECKS_WORK)/clock_tree/cts
 
 check-clock-tree-selftest:
 	python3 scripts/check_clock_tree.py $(FINAL_DATABASE) --spef $(FINAL_SPEF) --self-test \

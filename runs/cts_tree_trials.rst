@@ -75,3 +75,44 @@ The tree of 6279ff5 crashed in the same step (signal 11 in repair_design, in
 the session that had edited the netlist through odb). The same database
 repairs in a new session, so repair moved ahead of global routing
 (``flow/route_pre.tcl``, commit 9c57ca9).
+
+Scripted trees
+==============
+
+The tree builder's own structure missed both limits in every trial above, so
+the tree is now built by ``flow/cts_tree.tcl`` (specification, section 8).
+Each trial below ran the flow's CTS step at 4 threads as its own flow variant
+on a copy of the placed database of RTL c580d37 above, with the SLVT LEF read
+into it, and was judged by ``scripts/check_clock_tree.py`` on ``4_1_tree.odb``
+with the wire settings named in the table (``--rc``). "Platform, M5" is the
+platform's layer RC with clock wires on M5, "fitted, M5" is
+``flow/layer_rc.tcl`` with clock wires on M5, and "platform clock" is the
+platform's clock default of 51 ohm/um, which the check uses without ``--rc``.
+
+=====  ========================================  ===============  =========  ======
+Trial  Structure                                 Wire RC          Insertion  Skew
+=====  ========================================  ===============  =========  ======
+tree1  gate clones of 20 flops, 322 leaf         platform clock   429.1      110.6
+       buffers, root fanout 8, two levels of 8   platform, M5     332.3      83.3
+tree2  as tree1, clones also within 40 um,       platform, M5     302.7      42.4
+       root, halves and quarters, two levels
+       of 8 (781 gates, 256 mid buffers)
+tree3  as tree2, two trunk repeaters             platform, M5     316.9      42.4
+tree4  as tree2                                  fitted, M5       320.1      45.6
+                                                 platform clock   374.1      59.1
+=====  ========================================  ===============  =========  ======
+
+In tree1 the latest flop sat under a gate clone whose 18 flops spanned 129 µm
+of half-perimeter, with a 105 ps edge at the far flop::
+
+  u_merge_table/g_entry\[15\].ppn\[7\]$_DFF_P_/CLK      332.3 slew 105.0  fanout 18 hpwl 129
+  u_merge_table/g_entry\[15\].u_clock_gate/u_cell_clone1/CLK  269.9 slew 76.3
+  clk_tree_branch_3/A                                   161.0 slew 156.1  net clk_tree_root_0 fanout 8 hpwl 260
+
+The root drove eight branches across the whole die (260 µm), which took 90 ps
+and gave a 156 ps edge. Bounding each gate's flops to 40 µm and splitting the
+top into halves and quarters (tree2) took the slowest leaf to 28 ps and the
+root's children to 45 and 32 ps. The trunk repeaters of tree3 added 14 ps of
+insertion on the placement estimate and were dropped. The flow keeps tree2's
+structure, and tree4 is its figure with the fitted wire RC. The table of
+stages is in the specification, section 8.3.
