@@ -132,4 +132,9 @@ export HOLD_SLACK_MARGIN       = 10
 # ==========================================================================
 
 export PRE_GLOBAL_ROUTE_TCL    = $(PWB_ROOT)/flow/route_pre.tcl
+
+# Setup is repaired before global routing to 10 ps, since the fitted wire
+# model still reads single nets 10 to 20% apart from extraction (p10 and
+# p90, runs/rc_calibration.rst) and detailed routing adds detours
+export SETUP_SLACK_MARGIN      = 10
 export PRE_FINAL_REPORT_TCL    = $(PWB_ROOT)/flow/final_report_pre.tcl
