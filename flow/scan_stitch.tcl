@@ -109,8 +109,10 @@ set chains [concat [scan_columns [dict get $domains clk] 7] [scan_columns [dict 
 
 # Every scan output gets a buffer of its own, so the port and its wire to the
 # pin never load a functional net. Stitching runs after the flow has buffered
-# its ports, so nothing else will. The buffer is marked dont_touch, which
-# keeps setup repair from taking it out or resizing it.
+# its ports, so nothing else will. The port net is marked dont_touch, which
+# keeps repair from taking the buffer out. The buffer itself stays free,
+# because repair_design must still be able to buffer the functional loads of
+# the net that it shares with them (RSZ-3006 otherwise).
 set scan_out_cell   BUFx4_ASAP7_75t_R
 set scan_out_master [[ord::get_db] findMaster $scan_out_cell]
 if {$scan_out_master eq "NULL"} {
@@ -195,9 +197,7 @@ foreach flops $chains {
   incr chain
 }
 
-# Supplies are connected before dont_touch is set, since global_connect
-# skips dont_touch instances
 global_connect
 foreach buffer $scan_out_buffers {
-  $buffer setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
 }
