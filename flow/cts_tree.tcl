@@ -295,8 +295,11 @@ foreach clock {clk apb_clk} {
 }
 
 # The trunk and the nets above the mid buffers are long and carry the whole
-# tree, so they get double width and spacing
-create_ndr -name pwb_clock_wide -spacing {M4:M7 *2} -width {M4:M7 *2}
+# tree, so they get double spacing, and double width on M6 and M7. Double
+# width on M4 and M5 left notches at the via landings of those nets, which
+# break the rectangle-only rule of both layers, and detailed routing could not
+# clear them (156 violations after 15 passes, run signoff_174031f).
+create_ndr -name pwb_clock_wide -spacing {M4:M7 *2} -width {M6:M7 *2}
 set wide 0
 foreach clock {clk apb_clk} {
   foreach entry $::pwb_tree_nets($clock) {
