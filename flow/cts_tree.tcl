@@ -152,7 +152,7 @@ proc pwb_driver {clock level index master_name x y items} {
     set master_name [pwb_sized $::pwb_buffer_sizes [pwb_load [concat $items [list [list {} $x $y 0.0]]]]]
   }
   set master [pwb_master $master_name]
-  set inst   [odb::dbInst_create $block $master "${clock}_tree_${level}_$index"]
+  set inst   [odb::dbInst_create $block $master "${clock}_tree_${level}_${index}_buffer"]
   set net    [odb::dbNet_create $block "${clock}_tree_${level}_$index"]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
