@@ -112,6 +112,21 @@ def clock_source(iterm):
     return None
 
 
+def reaches_port(net, name, depth=4):
+    """True when net reaches the port through buffers alone"""
+    if any(b.getName() == name for b in net.getBTerms()):
+        return True
+    if depth == 0:
+        return False
+    for sink in net.getITerms():
+        if sink.isInputSignal() and passes_through(sink.getInst().getMaster()):
+            outputs = [i for i in sink.getInst().getITerms() if i.isOutputSignal()]
+            if outputs and outputs[0].getNet() is not None and \
+                    reaches_port(outputs[0].getNet(), name, depth - 1):
+                return True
+    return False
+
+
 def trace_chain(block, index):
     bterm = block.findBTerm(f"scan_in[{index}]")
     if bterm is None:
@@ -122,7 +137,7 @@ def trace_chain(block, index):
     seen = set()
     while net is not None and net.getName() not in seen:
         seen.add(net.getName())
-        if any(b.getName() == f"scan_out[{index}]" for b in net.getBTerms()):
+        if flops and reaches_port(net, f"scan_out[{index}]"):
             return {"flops": flops, "clocks": clocks, "end": True}
         sinks = [i for i in net.getITerms() if i.isInputSignal()]
         scan_sinks = [i for i in sinks if i.getMTerm().getName() == "SI"]
