@@ -33,7 +33,7 @@ PLACE_INPUTS     = flow/derates.tcl flow/layer_rc.tcl flow/global_place_post.tcl
 CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_tree.tcl flow/cts_post.tcl
 ROUTE_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/route_*.tcl))
 FINAL_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/final_*.tcl))
-ECO_INPUTS       = flow/derates.tcl flow/eco_timing.tcl $(sort $(wildcard flow/final_*.tcl))
+ECO_INPUTS       = flow/derates.tcl flow/layer_rc.tcl flow/eco_timing.tcl $(sort $(wildcard flow/final_*.tcl))
 
 # A stage runs again when the content of its inputs, the settings (not the
 # comments) in its own sections of flow/config.mk, or the stage before it
@@ -117,10 +117,11 @@ final: route
 
 # Timing repair on the routed database, written as the flow variant eco,
 # whose final report, database and GDS are the ones signed off. Margins
-# are in ps.
+# are in ps. The setup margin covers the estimate of the nets that the
+# repair changes, which are routed again after it.
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/eco
 ECO_ARGS    = FLOW_VARIANT=eco PWB_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
-              PWB_ECO_SETUP_MARGIN=30 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
+              PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
               RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 .PHONY: eco

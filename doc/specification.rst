@@ -839,7 +839,9 @@ gate, which the SLVT share of section 9 counts.
    BUFx16f or BUFx24).
 5. A BUFx24 beside the clk pin drives the trunk to the root at the centre of
    the sinks. The trunk and every net above the mid buffers get a rule of
-   double width and spacing.
+   double spacing on M4 to M7 and double width on M6 and M7. Double width on
+   M4 and M5 leaves notches where the wire lands on a via, which the
+   rectangle-only rule of those layers forbids (runs/route_174031f.rst).
 
 The apb_clk tree is built the same way and comes to a port buffer, a root and
 four leaf buffers. Clock wires are modelled on M5, and every tree net and
