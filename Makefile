@@ -106,7 +106,8 @@ cts: place
 grt: cts
 	@$(call run_stage,grt,cts,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_1_grt)
 
-# Detailed routing's thread count, pinned: its memory grows with threads
+# Detailed routing's thread count, here and in the eco stage, pinned: its
+# memory grows with threads (41 GB at 8 threads in the eco stage before)
 ROUTE_CORES = 10
 
 route: grt
@@ -122,7 +123,8 @@ final: route
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/eco
 ECO_ARGS    = FLOW_VARIANT=eco PWB_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
               PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
-              RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco
+              RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+              NUM_CORES=$(ROUTE_CORES)
 
 .PHONY: eco
 eco: final
