@@ -116,3 +116,24 @@ root's children to 45 and 32 ps. The trunk repeaters of tree3 added 14 ps of
 insertion on the placement estimate and were dropped. The flow keeps tree2's
 structure, and tree4 is its figure with the fitted wire RC. The table of
 stages is in the specification, section 8.3.
+
+The same structure was then built in the flow on the placement of the
+register-named netlist (run signoff_7a1b1f9). The gates were cloned into 727
+gates of at most 20 flops within 40 µm, the clk tree has 329 leaf buffers and
+481 tree nets, and the apb_clk tree four leaf buffers. The table gives the
+check's figures on that run, at SS with 5% late derate.
+
+===========================  ======================  =========  ======
+Database                     Parasitics              Insertion  Skew
+===========================  ======================  =========  ======
+4_cts.odb                    fitted RC (``--rc``)    327.5      52.6
+6_final.odb, base variant    extracted SPEF          299.0      52.2
+===========================  ======================  =========  ======
+
+On the routed tree the registers arrive between 246.8 and 299.0 ps, the
+clock gates between 227.3 and 271.6 ps and the 20 macro clock pins between
+259.4 and 277.8 ps. The routed tree is 28.5 ps faster than its placement
+estimate. The fitted clock value assumes the layer mix of the previous run's
+clock nets, two thirds of whose leaf wire lay on M2 and M3, while every tree
+and gated net is now a clock net that global routing keeps to M4 to M7. The
+routed layer mix of the clock nets was not measured in this run.
