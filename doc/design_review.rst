@@ -82,7 +82,8 @@ that stage is reached.
      - ``reset_clk`` passes. The sign-off gate-level simulation, every run
        from three random starts and from all ones, passes on the synthesized
        netlist, on the netlist after global routing of run route_9c57ca9 and
-       on the routed netlist of run signoff_1a1cea5 (24 of 24 items).
+       on the routed netlists of runs signoff_1a1cea5 and signoff_7a1b1f9
+       (24 of 24 items each).
    * - R6
      - After a reset of one domain alone the clk-domain copies of CTRL and
        WALK_LIMIT disagreed with the APB registers, and a configuration write
@@ -108,8 +109,9 @@ that stage is reached.
        clock gates of the S1, S2, A and intake registers. Placement run
        place_rtlc580d37 came to -27.6 ps with ideal clocks, and run
        route_9c57ca9 met setup (+0.3 ps with the flow's SDC) after the tree,
-       global routing and repair. Sign-off slack on a routed database is not
-       yet measured. Variant R7_FIX fails.
+       global routing and repair. On the routed database of run
+       signoff_7a1b1f9 sign-off's worst func setup slack at SS is +16.2 ps.
+       Variant R7_FIX fails.
    * - R8
      - The centre region would be about 84% full, and the units add up to
        56,000 to 60,000 instances rather than 50,000.
@@ -120,7 +122,9 @@ that stage is reached.
        (synthesis and placement stages, runs/)
      - 106,657 cells at 32 entries (synthesis run synth_first) and 83,324 at
        24 for the frozen RTL c580d37 (90,652 in synthesis run
-       synth_entries24). No legal size reaches 50,000. The centre is 56.2%
+       synth_entries24). No legal size reaches 50,000, so the planned size
+       is corrected to about 83,000 (83,338 cells with the register arrays
+       mapped ahead of synthesis, run signoff_7a1b1f9). The centre is 56.2%
        full at synthesis of the frozen RTL. Placed densities per region are
        not measured.
    * - R9
@@ -146,9 +150,9 @@ that stage is reached.
      - Placement run place_entries32 reached a WNS of -379.9 ps, and run
        route_9c57ca9 met setup after global routing (+0.3 ps with the flow's
        SDC) with LVT and RVT cells only, so no SLVT flop was needed. On the
-       routed netlist of run signoff_1a1cea5 the SLVT share script measures
-       0.0%, and sign-off's setup misses by 2.8 ps on one endpoint of the
-       victim list's rank tree.
+       routed netlist of run signoff_7a1b1f9 the SLVT share script measures
+       1.4%, all of it clock-tree cells, and sign-off's worst func setup
+       slack at SS is +16.2 ps.
    * - R11
      - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
        macro clock pins, not 12, and a script counting 12 would miss 8 sinks.
@@ -157,7 +161,7 @@ that stage is reached.
      - clock insertion and skew script (clock tree stage)
      - The script finds the 20 macro clock pins by query on the flow's trees
        (runs/cts_tree_trials.rst) and on the routed database of run
-       signoff_1a1cea5 (macro pins 332.8 to 357.6 ps), and its self-test
+       signoff_7a1b1f9 (macro pins 259.4 to 277.8 ps), and its self-test
        fails when one park ``rclk`` is disconnected.
    * - C1
      - Two consecutive beats could take one entry. The victim list is

@@ -877,8 +877,10 @@ placement is 45.6 ps. Its leaf drives one flop, and its quarter has a net of
 113 µm against 183 µm. The skew budget is 50 ps at placement, and 30 ps is
 kept for routed parasitics and the spread of leaf loads. The previous tree
 gained 9.7 ps of insertion from placement to the extracted routed database
-(run signoff_1a1cea5), which the margin covers. The routed figures of
-section 11 are the ones that count.
+(run signoff_1a1cea5), which the margin covers. On the routed database of
+run signoff_7a1b1f9 the tree measured 299.0 ps of insertion and 52.2 ps of
+skew with extracted parasitics, against 327.5 ps and 52.6 ps on its own
+placement estimate (runs/cts_tree_trials.rst).
 
 9 Cell List and Threshold Voltages
 ==================================
@@ -1034,9 +1036,10 @@ script across levels is needed.
 
 The database that is signed off is the routed block after a last timing
 repair (the flow variant ``eco``). That repair reads the extracted
-parasitics of both corners, repairs setup to a margin of 30 ps and hold to
-10 ps, gives each scan output that shares the last flop's net with
-functional loads a port buffer of its own, and routes only the changed nets
-again. The setup margin covers the difference between the repair's estimate
-of new wires and sign-off's extraction, which was 18 ps in the first routed
-run.
+parasitics of both corners, estimates the nets that it changes from their
+global route with the wire RC of section 6.5, repairs setup to a margin of
+15 ps and hold to 10 ps, and routes only the changed nets again. Each scan
+output already has a port buffer of its own from the stitch step, so the
+repair adds none. Setup and hold are repaired to 10 ps before and after
+global routing, so the detailed route keeps the slack (+7.5 ps after global
+routing, +15.0 ps routed, run signoff_7a1b1f9) and the repair only trims.

@@ -27,6 +27,10 @@ route_9c57ca9       c580d37  5_1 grt     +0.3       0           +10.0     0     
 grt_2c878a4         c580d37  5_1 grt     +0.3       0           +10.0     0         n/a    n/a
 route_2c878a4       c580d37  6 final     -77.0      -3.28       -0.4      0         0      16,966
 signoff_1a1cea5     c580d37  eco, sign   -2.8       -0.003      +8.5      0         0      n/a
+route_174031f       c580d37  5_2, cut    +10.0      0           +10.0     0         126    17,040
+grt_e5e1159         c580d37  5_1 grt     +7.5       0           +10.0     0         n/a    17,044
+route_7a1b1f9       c580d37  6 final     +15.0      0           +2.0      0         0      17,044
+signoff_7a1b1f9     c580d37  eco, sign   +16.2      0           +5.3      0         1      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -40,3 +44,11 @@ its DRC count is the router's. signoff_1a1cea5 is the eco variant built on
 it, judged by the sign-off command, whose figures it gives.
 Areas at synthesis are standard cells only. Placed areas are ORFS's design
 area, macros included.
+
+route_174031f was stopped in detailed routing with 126 rectangle-only
+violations of the wide clock rule, its DRC figure the router's, and
+grt_e5e1159 in detailed routing after a netlist name clash
+(runs/route_174031f.rst). route_7a1b1f9 is the base variant of run
+signoff_7a1b1f9, judged by the flow's final report, and signoff_7a1b1f9 its
+eco variant, judged by the sign-off command, whose DRC count is the deck's
+on 74 of 368 windows (runs/signoff_7a1b1f9.rst).

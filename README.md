@@ -9,55 +9,61 @@ ASAP7 PDK at 850 MHz, restricted to the yield-approved cell list, with 12 SRAM
 macros and a 24-entry merge table. The specification is in
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Routed layout of run signoff_1a1cea5: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
+![Routed layout of run signoff_7a1b1f9: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-The block is not signed off. Run signoff_1a1cea5 routed the full design with
-no violation, repaired its timing on the routed database and ran the whole
-sign-off in both modes (`runs/signoff_1a1cea5.rst`). Its verdict is open on
-a 2.8 ps setup miss at one endpoint, four scan outputs without a port buffer,
-clock slew at the typical corner below the clock-gate clones, the clock limits and the RTL comparison. Every
-open item stands in `signoff/pending` with its figure. The measured column
-comes from the runs named in it, which are recorded in `runs/`.
+The block is not signed off. Run signoff_7a1b1f9 built the full design from
+an empty build folder, with a clock tree built by script from the floorplan,
+routed it with no violation and repaired hold on the routed database
+(`runs/signoff_7a1b1f9.rst`). The sign-off command passed every check in both
+modes but one: its DRC deck found one V1 corner-spacing marker in the 74 of
+368 windows that it judged, at a via that detailed routing placed on the clock
+pin of an SLVT clock gate. The project's own checks all pass. The open item
+stands in `signoff/pending` with its figure. The measured column comes from
+the runs named in it, which are recorded in `runs/`.
 
 The following table compares each target with its measured value.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | -2.8 ps at 1 of 22,001 endpoints (sign-off) | signoff_1a1cea5 |
-| Setup slack, SS, shift | at least 0 ps | met (sign-off) | signoff_1a1cea5 |
-| Hold slack, SS and FF, both modes | at least 0 ps | +8.5 ps (sign-off) | signoff_1a1cea5 |
-| clk insertion delay, SS | at most 350 ps | 430.7 ps on the routed tree | signoff_1a1cea5 |
-| clk skew, SS | at most 80 ps | 132.4 ps on the routed tree | signoff_1a1cea5 |
-| Instances after synthesis | about 83,000 (planned, corrected from the first estimate of 50,000) | 83,338 cells | synthesis of commit 2abbaf7 |
-| Utilization at floorplan | 47% | 46.98% | signoff_1a1cea5 |
-| Outline aspect, height to width | 1.5 | 1.50 | signoff_1a1cea5 |
-| Static IR drop per rail | at most 2.5% | 0.99% on VDD, 1.54% on VSS (sign-off) | signoff_1a1cea5 |
-| SLVT share of cells | at most 28% | 0.0% (LVT and RVT only) | signoff_1a1cea5 |
-| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_1a1cea5 |
-| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_1a1cea5 |
-| DRC and LVS | clean | clean (sign-off, DRC on 74 of 368 windows with the rules that stock blocks break left out, LVS by tracing metal to pins) | signoff_1a1cea5 |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_1a1cea5 |
-| Resident latency | at most 12 cycles | 9 cycles | signoff_1a1cea5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_1a1cea5 |
-| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_1a1cea5 |
+| clk setup slack, SS, func | at least 0 ps | +16.2 ps (sign-off) | signoff_7a1b1f9 |
+| Setup slack, SS, shift | at least 0 ps | +451.5 ps (sign-off) | signoff_7a1b1f9 |
+| Hold slack, SS and FF, both modes | at least 0 ps | +5.3 ps at FF (sign-off) | signoff_7a1b1f9 |
+| clk insertion delay, SS | at most 350 ps | 299.0 ps on the routed tree | signoff_7a1b1f9 |
+| clk skew, SS | at most 80 ps | 52.2 ps on the routed tree | signoff_7a1b1f9 |
+| Clock slew at TT | at most 60 ps | 35.9 ps (sign-off) | signoff_7a1b1f9 |
+| Instances after synthesis | about 83,000 (planned, corrected from the first estimate of 50,000) | 83,338 cells | signoff_7a1b1f9 |
+| Utilization at floorplan | 47% | 47.02% on the frozen outline | signoff_7a1b1f9 |
+| Outline aspect, height to width | 1.5 | 1.50 | signoff_7a1b1f9 |
+| Die area | 35,522 to 35,524 µm² | 35,522.9 µm² (sign-off) | signoff_7a1b1f9 |
+| Static IR drop per rail | at most 2.5% | 1.17% on VDD, 1.27% on VSS (sign-off) | signoff_7a1b1f9 |
+| SLVT share of cells | at most 28% | 1.4%, the clock tree's 1,214 cells | signoff_7a1b1f9 |
+| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_7a1b1f9 |
+| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_7a1b1f9 |
+| Netlist against the RTL | proved | 7 of 7 items, 17 of 33,689 compare points by random cycles (sign-off) | signoff_7a1b1f9 |
+| DRC | clean | 1 V1.S.2 marker in 74 of 368 windows (sign-off, the rules that stock blocks break left out) | signoff_7a1b1f9 |
+| LVS | clean | clean (sign-off, metal traced to pins) | signoff_7a1b1f9 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_7a1b1f9 |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_7a1b1f9 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_7a1b1f9 |
+| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_7a1b1f9 |
 
 The plan's size of about 50,000 instances was an estimate made before any
 synthesis. It was corrected to the synthesized size of the frozen RTL, about
 83,000 cells, because no legal table size reaches the estimate (section 6.1
 of the specification). Nothing was padded or cut.
 
-The sign-off command's comparison of the netlist with the RTL fails on flop
-names that synthesis takes from the wrong element of register arrays. A trial
-that maps the arrays ahead of synthesis proves every register
-(`runs/synth_register_names.rst`), and is not yet in the flow. The clock limits
-are missed by every one of six trees compared in `runs/cts_tree_trials.rst`.
+The DRC deck judges 74 windows of the die, so the other 294 are not checked.
+The V1 marker lies where the router's via on a clock-gate pin meets a V1
+inside the cell's layout, under a rule that the technology LEF does not
+carry. It was not repaired in this run.
 
 ## RTL freeze
 
 The RTL is frozen at commit c580d37, and `rtl/` has not changed since. At 47%
 utilization and an aspect of 1.5, the frozen netlist (83,324 cells after
 synthesis) gives a core of 150.282 µm by 225.450 µm and a die of 154.602 µm by
-229.770 µm, 35,522.9 µm² (section 6.1 of the specification). From here on a
+229.770 µm, 35,522.9 µm² (section 6.1 of the specification). That outline is
+fixed in `flow/config.mk`, so a change to synthesis cannot move it. From here on a
 change to the RTL needs a reason from a report, a review finding or a failing
 test.
 
