@@ -119,7 +119,7 @@ foreach inst $unchanged {
 # under a rule that the technology LEF does not hold. Moving the cell by one
 # site to a free side gives its pins new access points, and its nets are
 # routed again below.
-set drc_cells {u_merge_table/g_entry\[1\].u_clock_gate/u_cell_clone8}
+set drc_cells [list {u_merge_table/g_entry\[1\].u_clock_gate/u_cell_clone8}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 proc eco_side_free {block inst x_min x_max} {
