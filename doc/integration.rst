@@ -24,10 +24,30 @@ clk        850 MHz (1.176 ns)   100 MHz              load unit, L2 port
 apb_clk    100 MHz              100 MHz              APB
 =========  ===================  ===================  ======================
 
-clk is the mesh rate, DDR5-6800 divided by 8. The clk tree inside the block has
-at most 350 ps of insertion delay and 80 ps of skew at SS. The load unit and the
-L2 side must balance their trees to the same insertion, so that the port
-budgets of section 4 hold.
+clk is the mesh rate, DDR5-6800 divided by 8. Both clocks enter on the south
+edge, ``clk`` at its middle, and each drives an SLVT port buffer beside its
+pin, which heads the block's own tree. The clk tree has at most 350 ps of
+insertion delay and 80 ps of skew at SS. The routed tree of run
+signoff_7a1b1f9 measured the figures below with extracted parasitics, from
+the ``clk`` pin (driven by a BUFx2) to the clock pins.
+
+===========================  ==============  ==============  ==============
+Figure                       SS              TT              FF
+===========================  ==============  ==============  ==============
+Latest register, clk         299.0 ps        n/a             n/a
+Skew over every clk sink     52.2 ps         n/a             n/a
+Mean register arrival, clk   245.9 ps        198.6 ps        174.4 ps
+Mean register arrival,       71.5 ps         54.6 ps         45.6 ps
+apb_clk
+===========================  ==============  ==============  ==============
+
+The first two rows come from ``scripts/check_clock_tree.py`` (5% late
+derate, registers, clock gates and the 20 macro clock pins) and the mean
+arrivals from the sign-off command, against which the port budgets of
+section 4 count. The chip's tree must balance the block to the mean arrival
+at each corner, as it balances its neighbours, so that the port budgets
+hold. Figures that involve the macros' clock pins rest on the macros'
+typical views and are estimates.
 
 3 Resets
 ========
@@ -116,45 +136,191 @@ South    110    APB, ``clk``, ``rst_n``, ``apb_clk``,      M5, M7
 =======  =====  =========================================  ========
 
 Signals inside the block route on M1 to M7. M8 and M9 carry only power, and
-the block's VDD and VSS pins are its M9 straps, reached from above. The static
-IR drop inside the block stays within 2.5% of the supply per rail (15.75 mV at
-0.63 V) measured from those pins. The block is signed off flat and takes the
-whole 2.5% as its share, so any drop in the grid above the M9 pins must be
-budgeted by the integration on top of it.
+the block's VDD and VSS pins are its M9 straps (14 shapes each), reached from
+above. The static IR drop inside the block stays within 2.5% of the supply per
+rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_7a1b1f9 measured
+1.17% (7.4 mV) on VDD and 1.27% (8.0 mV) on VSS, at 103.4 mW on the workload
+at SS, with ideal supplies at the M9 pins. The macros' share of that power
+rests on their stated figures, so the drop is an estimate. The block uses
+1.27% of the chip's 2.5%, which leaves 1.23% for the grid above the M9 pins.
 
 8 Hand-off Views
 ================
 
-The block is handed off as the views below. SRAM timing in the Liberty model
-and the SPEF-based timing rests on typical-only macro views, so those arcs are
-estimates.
+The block is handed off as the views below. ``make views`` builds them from
+the routed database of the eco variant (``6_final.odb``) into
+``build/views/``, and runs a check on each of them. A view whose check fails
+is not fit for hand-off. The reports of the checks and of their self-tests
+are kept in ``build/views/work/checks/``.
 
 =================================  ============================================
 View                               Content
 =================================  ============================================
-GDS                                routed layout of ``pwb``
-LEF                                abstract with pins, M8 and M9 power straps
-                                   and routing obstructions for M1 to M7
-Liberty                            timing model of the block at SS and FF
-Netlist                            routed Verilog netlist
-SPEF                               parasitics of the routed block
-SDC                                constraints of the func and shift modes
+``pwb.gds``                        routed layout, the file judged by sign-off
+``pwb.lef``                        abstract with pins, routing obstructions on
+                                   M1 to M7 and the M8 grid
+``pwb.v``                          routed netlist with every placed cell
+``pwb_slow.spef``,                 parasitics of the routed block, the same in
+``pwb_fast.spef``                  both files
+``pwb_func_slow.lib``,             timing model of func mode at SS and FF
+``pwb_func_fast.lib``
+``pwb_func.sdc``,                  constraints of each mode in plain SDC
+``pwb_shift.sdc``
 ``scripts/approved_cells.py``      derives the approved cell list from the
                                    installed libraries
 =================================  ============================================
 
-``make views`` builds them from the routed database into ``build/views/`` as
-``pwb.gds``, ``pwb.lef``, ``pwb.v``, ``pwb_slow.spef``, ``pwb_fast.spef``,
-``pwb_func_slow.lib``, ``pwb_func_fast.lib``, ``pwb_func.sdc`` and
-``pwb_shift.sdc``. Each Liberty model covers func mode at one corner and is
-written in a session that reads only that corner's cell libraries, with the
-extracted parasitics and the clock tree propagated. Its arcs include the
-block's derates of 5% on cells and nets and 10% on the SRAMs. The model is
-written without driving cells on the inputs, because the top times its own
-drivers, ``clk`` included. The kit's extraction rules hold one RC corner, so
-both SPEF files contain the same parasitics. The SDC files read the port budget
-helper of the sign-off installation (``/opt/signoff/sdc.tcl``) and must be
-read with it.
+SRAM macros have typical views only, and the block's constraints derate them
+by 10%. Every figure whose path passes a macro is therefore an estimate, and
+each check below marks such figures.
+
+8.1 GDS and Netlist
+-------------------
+
+``pwb.gds`` is a copy of the eco variant's ``6_final.gds``. The sign-off
+report records the SHA-256 of every file that it read, and the GDS and the
+database must match the files on which its DRC and LVS ran. The check reports
+the verdict of that run, which is open while the block is not signed off, and
+its self-test changes one byte of the GDS, which must fail.
+
+``pwb.v`` is written from the routed database, so it contains the fillers,
+decaps and tap cells that the flow's ``6_final.v`` leaves out. The views step
+requires the instance count of every master to be that of the database, and,
+without the physical-only cells, the netlist to equal ``6_final.v`` statement
+for statement, which is the netlist that sign-off simulates and compares. The
+approved-list check of ``scripts/approved_cells.py`` runs on it with the three
+SRAM masters allowed beside the list, and its self-test, one buffer replaced
+by the fractional ``HB1xp67``, must fail. The physical-only cells have no
+Liberty view, so a timer reads them from the cell LEF files.
+
+8.2 LEF Abstract
+----------------
+
+The abstract is written by OpenROAD's ``write_abstract_lef`` and its
+obstructions are then drawn again. Signals route on M1 to M7, and each of
+these layers is obstructed over the whole outline, as in the kit's macro
+abstracts. The tool alone bounds each layer by the shapes on it, which leaves a
+strip along the north edge open. M8 and M9 carry only the grid. The M9 straps
+are the ``VDD`` and ``VSS`` pins, and every M8 strap is an obstruction of its
+own extent, so the top can route M8 between the straps. The size is the frozen
+outline of 154.602 µm by 229.770 µm.
+
+The check (``scripts/check_views_lef.py``) reads the database again and fails
+on any difference from the abstract:
+
+- every pin of the database, and no other, with its direction, use, layer and
+  rectangles, exactly on the 1 nm grid;
+- M1 to M7, and every layer that a wire or a cell of the block uses, covered
+  over the whole outline;
+- every grid shape on M8 and M9 covered by an obstruction or a supply pin;
+- the size equal to the frozen outline, the origin at 0 0, and no obstruction
+  outside the outline.
+
+Its self-test moves one signal pin by 0.5 µm, which must fail.
+
+8.3 Parasitics
+--------------
+
+The SPEF is extracted from the routed database by OpenRCX with the kit's
+extraction rules. Those rules hold a single RC corner, with no minimum or
+maximum RC, so ``pwb_fast.spef`` is a copy of ``pwb_slow.spef`` and both files
+carry the same parasitics. The SS and FF corners differ only in their cell
+libraries. Sign-off extracts its own parasitics from the same database.
+
+8.4 Liberty Models
+------------------
+
+Each model is written in an OpenROAD session of its own that reads only that
+corner's cell libraries, the macros' typical views, the routed database and the
+SPEF, with the func constraints and every clock propagated. Two lines of the
+constraints are left out. A driving cell on the clock port would be counted
+into every arc by ``write_timing_model``, and the top times its own drivers.
+The output load is left out because each output table runs over the load that
+the top adds.
+
+``write_timing_model`` leaves out the timing derates and builds each output
+table from the driver's arc alone, without the resistance of the port wire.
+The same session therefore measures the port timing with the derates of the
+constraints (5% on cells and nets, 10% on the SRAMs), and
+``flow/views/derate_model.py`` sets these figures into the model:
+
+- setup and hold of every input, with the data at the port at time zero, an
+  ideal input slew and the clock edge at its port;
+- clock to output and output slew at external loads of 0, 2.88, 5.76, 11.52,
+  23.04, 46.08 and 92.16 fF, each table indexed by the model pin's own
+  capacitance plus that load, as a timer adds the two;
+- the earliest and latest clock latency at the registers.
+
+Setup and hold are scalars at ideal slew, so a top that drives an input with a
+slow edge must allow for it. Each clock-to-output arc holds the late arrival.
+The early arrival at an output can be much lower, and the check reports the
+largest difference. Hold on paths from the block's outputs must be taken from
+the block's own guarantee instead of the model. Sign-off holds every output to
+the minimum output delay of 0 ps against the mean clock arrival with the hold
+uncertainty of 8 ps, so no output changes earlier than 8 ps after the mean
+clock arrival at the block's registers. An arc whose path passes a macro
+carries the comment ``estimate`` in the model, and the library comment states
+how many do.
+
+The check (``scripts/check_views_liberty.py``) times the routed database with
+its SPEF flat, in a session of its own, with the block's own func constraints
+without the driving cells and with their load of 10 fF. It reads the model as a
+timer does and compares the figures listed below.
+
+=========================  =====================================  =========
+Figure                     Model value                            Tolerance
+=========================  =====================================  =========
+Setup and hold, inputs     constraint at zero slew                1.0 ps
+Clock to output, outputs   table at 10 fF plus the pin's          1.0 ps
+                           capacitance
+Clock pin capacitance      pin capacitance                        0.001 fF
+=========================  =====================================  =========
+
+Every port and arc that flat timing sees must be in the model, the model must
+hold no arc that flat timing does not see, and every figure whose flat path
+passes a macro must be marked as an estimate. Its self-test holds the FF model
+to SS flat timing and the SS model with one setup arc removed to the same
+timing, and both must fail.
+
+8.5 SDC
+-------
+
+The block's own constraints (``constraints/pwb_func.sdc`` and
+``constraints/pwb_shift.sdc``) use the port budget helper of the sign-off
+installation, which an integrator does not have. The hand-off SDC files need
+no helper and no other file. They are written in two steps:
+
+- ``flow/views/constraints.tcl`` reads the block's constraints at each mode and
+  corner in one session on the routed database and SPEF, as sign-off reads
+  them, and keeps every SDC command with the objects that it received;
+- ``flow/views/plain_sdc.py`` writes the commands of both corners as one file,
+  which must be the same at both, with the comments of the source above them.
+
+Every value is in ps and fF (``set_units``), every object is named (ports by
+name, a whole bus as ``name[*]``), the conditions of the source are resolved as
+sign-off resolves them, and every exception keeps the comment that gives its
+reason. ``set_propagated_clock`` is stated, which the helper sets itself. The
+port budgets count from the mean clock arrival at the registers. The helper
+names the register clock pin nearest that mean at each corner, which can be a
+different register at SS and FF. The plain SDC names the single register whose
+earliest and latest clock arrival lie nearest those of the helper's pick at
+both corners. Two registers with the same mean arrival can differ by a
+picosecond in their early and late arrival under the derates, so the mean
+alone is not enough to choose. A comment gives that pin, how close it comes
+and the mean at each corner.
+
+The check (``scripts/check_views_sdc.py``) reads the plain SDC in a new
+OpenROAD session with only the cell and macro LEF files, the corner's Liberty
+files, ``pwb.v`` and the SPEF. It fails when the file holds a ``source``,
+Tcl variables or filters, when the timer gives any warning or error from
+``read_sdc`` to the end of timing, when ``check_setup`` reports otherwise than
+with the block's own constraints, or when the worst setup or hold slack differs
+by more than 1.0 ps from the block's own at that mode and corner. The total
+negative slack may differ by 1.0 ps at each violating endpoint, since an
+endpoint within that of zero may change sides. A worst slack whose path passes
+a macro is marked as an estimate. Its self-test requires the block's own SDC to
+be refused, and the plain func SDC without ``set_propagated_clock`` to fail at
+SS.
 
 9 Test
 ======
@@ -162,5 +328,67 @@ read with it.
 The block has eight scan chains, split by clock domain, with chains 0 to 6 on
 clk and chain 7 on apb_clk. In shift mode ``scan_mode`` and ``scan_enable`` are
 1 and both clocks run at 100 MHz. The scan flops have only a QN output, so each
-chain may invert, and its polarity is given by the chain definition of the
-netlist.
+chain may invert. The chains of run signoff_7a1b1f9 are listed below, as the
+scan shift simulation traced them through the routed netlist. Each
+``scan_out`` pin is driven by a buffer of its own.
+
+=======  =========  ======  ==========
+Chain    Clock      Flops   Inverting
+=======  =========  ======  ==========
+0        clk        1,488   no
+1        clk        1,488   no
+2        clk        1,489   yes
+3        clk        1,488   no
+4        clk        1,489   yes
+5        clk        1,488   no
+6        clk        1,489   yes
+7        apb_clk    58      no
+=======  =========  ======  ==========
+
+The chain order follows the placement, so it is given by the netlist of each
+run and not by the RTL.
+
+10 Approved Cells
+=================
+
+Only cells of the yield-approved list may appear in the block. The list is
+derived from the installed libraries, and a netlist or database is checked
+against it, as follows.
+
+.. code-block:: sh
+
+   python3 scripts/approved_cells.py derive --out build/flow/approved
+   python3 scripts/approved_cells.py check build/views/pwb.v \
+       --approved build/flow/approved/approved.txt \
+       --allow fakeregfile_128x64 fakeram7_256x34 fakeram_256x64
+
+``derive`` reads ``$FLOW_HOME/platforms/asap7`` and writes ``approved.txt``
+and ``dont_use.txt``. ``check`` exits with 1 and lists every instance whose
+master is not on the list. The three SRAM masters are allowed beside it.
+
+11 Open Items
+=============
+
+The block is not signed off. The item below is open in run signoff_7a1b1f9.
+
+==============  =============================================================
+Item            Figure
+==============  =============================================================
+DRC, V1.S.2     1 marker at (81.54, 212.05) µm in the 74 of 368 windows that
+                the deck judged: a routed V1 on the CLK pin of a clock-gate
+                clone stands corner to corner with a V1 inside the cell's
+                layout, below the 23 nm of the rule
+==============  =============================================================
+
+The views have the following limits, which the checks of section 8 do not
+remove.
+
+- Each clock-to-output arc of the Liberty models holds the late arrival. The
+  early arrival is up to 371 ps lower at SS and 213 ps at FF (``release_pa``),
+  so hold at the top on the block's outputs must use the guarantee of
+  section 8.4. No early model is written.
+- Setup and hold of the inputs are scalars at ideal input slew.
+- The plain SDC files were read and checked in OpenROAD only.
+
+Every figure of the Liberty models, the SPEF-based timing and the power that
+passes an SRAM rests on typical-only macro views and is an estimate.

@@ -4,19 +4,38 @@
 
 VIEWS_RESULTS  ?= build/flow/results/asap7/pwb/eco
 VIEWS_OUT      ?= build/views
+VIEWS_SIGNOFF  ?= build/signoff/pwb/report.json
 VIEWS_WORK      = $(VIEWS_OUT)/work
+VIEWS_CHECKS    = $(VIEWS_WORK)/checks
 VIEWS_DATABASE  = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SCRIPTS   = flow/views
+
+VIEWS_MODES    = func shift
+VIEWS_CORNERS  = slow fast
 
 VIEWS = $(addprefix $(VIEWS_OUT)/,pwb.gds pwb.lef pwb.v pwb_slow.spef pwb_fast.spef \
           pwb_func_slow.lib pwb_func_fast.lib pwb_func.sdc pwb_shift.sdc)
 
+# The GDS is held to the sign-off report last, so that the other views are
+# built and checked while sign-off has not run yet
+VIEWS_VERDICTS = $(addprefix $(VIEWS_CHECKS)/,lef.txt lef_selftest.txt approved.txt approved_selftest.txt \
+                   liberty_slow.txt liberty_fast.txt liberty_selftest.txt \
+                   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),sdc_$(mode)_$(corner).txt)) \
+                   sdc_selftest.txt gds.txt gds_selftest.txt)
+
+# Timer outputs between the views stay, so that make does not delete them
+# as intermediate files and time the block again on the next run
+VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/constraints_$(mode)_$(corner).tsv)) \
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/pwb_func_$(corner).raw.lib)
+.SECONDARY: $(VIEWS_TIMING)
+
 .PHONY: views
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_VERDICTS)
 	ls -l $(VIEWS)
+	cat $(VIEWS_VERDICTS)
 
 # ==========================================================================
-# Liberty by corner
+# Kit files by corner
 # ==========================================================================
 
 # The platform's WC_NLDM_LIB_FILES and BC_NLDM_LIB_FILES for the flavours
@@ -25,7 +44,9 @@ views_setting = $(shell sed -n 's/^export *$(1) *= *//p' flow/config.mk)
 
 VIEWS_FLAVOURS = $(call views_setting,ASAP7_USE_VT)
 VIEWS_MACROS   = $(call views_setting,MACRO_NAMES)
+VIEWS_OUTLINE  = $(call views_setting,DIE_AREA)
 VIEWS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
 
 views_cell_libs = $(foreach flavour,$(VIEWS_FLAVOURS), \
                     $(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
@@ -38,8 +59,13 @@ VIEWS_MACRO_LIBS = $(foreach macro,$(VIEWS_MACROS),$(VIEWS_LIB_DIR)/$(macro).lib
 VIEWS_LIBS_slow  = $(call views_cell_libs,SS) $(VIEWS_MACRO_LIBS)
 VIEWS_LIBS_fast  = $(call views_cell_libs,FF) $(VIEWS_MACRO_LIBS)
 
+views_vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter LVT,$(1)),L,R))
+VIEWS_LEFS   = $(VIEWS_LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach flavour,$(VIEWS_FLAVOURS),$(VIEWS_LEF_DIR)/asap7sc7p5t_28_$(call views_vt_tag,$(flavour))_1x_220121a.lef) \
+               $(foreach macro,$(VIEWS_MACROS),$(VIEWS_LEF_DIR)/$(macro).lef)
+
 # ==========================================================================
-# OpenROAD sessions
+# OpenROAD sessions and checks
 # ==========================================================================
 
 # $(1) script, $(2) log name, $(3) environment. Each session runs in the
@@ -50,29 +76,83 @@ define views_openroad
 mkdir -p $(VIEWS_WORK)
 rm -f $@ $@.partial $@.raw
 cd $(VIEWS_WORK) && env FLOW_HOME=$(FLOW_HOME) VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) \
-  VIEWS_OUTPUT=$(abspath $@) $(3) \
+  VIEWS_OUTPUT=$(abspath $@) VIEWS_ROOT=$(CURDIR) $(3) \
   openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/$(VIEWS_SCRIPTS)/$(1) > $(2).log 2>&1 || \
   { tail -n 20 $(2).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(2).log"; exit 1; }
 grep '^$(basename $(1)):' $(VIEWS_WORK)/$(2).log
 endef
 
+# $(1) check command. Its report is kept only when the check passes and
+# says so, so a failed check runs again on the next make.
+define views_check
+mkdir -p $(VIEWS_CHECKS)
+rm -f $@
+$(1) > $@.partial 2>&1 || { cat $@.partial; exit 1; }
+cat $@.partial
+grep -q '^PASS' $@.partial
+mv $@.partial $@
+endef
+
 # ==========================================================================
-# Views
+# GDS
 # ==========================================================================
 
 $(VIEWS_OUT)/pwb.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_OUT)/pwb_%.sdc: constraints/pwb_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Sign-off records the content of every file it judged. The GDS and the
+# database must be those on which its drc and lvs ran.
+VIEWS_JUDGED = --view $(VIEWS_OUT)/pwb.gds $(VIEWS_RESULTS)/6_final.gds --view $(VIEWS_DATABASE) $(VIEWS_DATABASE)
+
+$(VIEWS_CHECKS)/gds.txt: $(VIEWS_OUT)/pwb.gds $(VIEWS_DATABASE) $(VIEWS_SIGNOFF) scripts/check_views_signoff.py
+	$(call views_check,python3 scripts/check_views_signoff.py $(VIEWS_SIGNOFF) $(VIEWS_JUDGED))
+
+# One byte of the GDS changed must fail
+$(VIEWS_CHECKS)/gds_selftest.txt: $(VIEWS_OUT)/pwb.gds $(VIEWS_SIGNOFF) scripts/check_views_signoff.py
+	$(call views_check,python3 scripts/check_views_signoff.py $(VIEWS_SIGNOFF) $(VIEWS_JUDGED) --self-test)
+
+# ==========================================================================
+# LEF abstract
+# ==========================================================================
 
 $(VIEWS_OUT)/pwb.lef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/abstract.tcl
 	$(call views_openroad,abstract.tcl,abstract)
 
+# Signals route on M1 to M7, the platform's top routing layer
+VIEWS_LEF_CHECK = python3 scripts/check_views_lef.py $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) \
+                    --outline $(VIEWS_OUTLINE) --top-signal-layer M7
+
+$(VIEWS_CHECKS)/lef.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) scripts/check_views_lef.py scripts/check_views_lef.tcl
+	$(call views_check,$(VIEWS_LEF_CHECK) --work $(VIEWS_WORK)/lef)
+
+# One pin moved by 0.5 um must fail
+$(VIEWS_CHECKS)/lef_selftest.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) scripts/check_views_lef.py scripts/check_views_lef.tcl
+	$(call views_check,$(VIEWS_LEF_CHECK) --work $(VIEWS_WORK)/lef_selftest --self-test)
+
+# ==========================================================================
+# Netlist
+# ==========================================================================
+
 $(VIEWS_OUT)/pwb.v: $(VIEWS_RESULTS)/6_final.v $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/netlist.tcl $(VIEWS_LIBS_slow)
 	$(call views_openroad,netlist.tcl,netlist,VIEWS_NETLIST=$(abspath $<) VIEWS_LIBS="$(VIEWS_LIBS_slow)")
+
+$(VIEWS_CHECKS)/approved.txt: $(VIEWS_OUT)/pwb.v $(APPROVED)/dont_use.txt scripts/approved_cells.py
+	$(call views_check,python3 scripts/approved_cells.py check $< --approved $(APPROVED)/approved.txt \
+	  --allow $(VIEWS_MACROS))
+
+# One buffer of the view made the fractional HB1xp67 must fail
+$(VIEWS_CHECKS)/approved_selftest.txt: $(VIEWS_OUT)/pwb.v $(APPROVED)/dont_use.txt scripts/approved_cells.py
+	mkdir -p $(VIEWS_WORK)/approved
+	sed -E '0,/\bBUFx2_ASAP7_75t_(SL|L|R)\b/s//HB1xp67_ASAP7_75t_\1/' $< > $(VIEWS_WORK)/approved/fractional.v
+	$(call views_check,! python3 scripts/approved_cells.py check $(VIEWS_WORK)/approved/fractional.v \
+	  --approved $(APPROVED)/approved.txt --allow $(VIEWS_MACROS) > $(VIEWS_WORK)/approved/selftest.log 2>&1; \
+	  grep 'not approved HB1xp67' $(VIEWS_WORK)/approved/selftest.log && \
+	  echo "PASS: approved-list self-test: one HB1xp67 in $(VIEWS_WORK)/approved/fractional.v caught")
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
 
 $(VIEWS_OUT)/pwb_slow.spef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/extract.tcl
 	$(call views_openroad,extract.tcl,extract,VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
@@ -82,8 +162,68 @@ $(VIEWS_OUT)/pwb_slow.spef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/extract.tcl
 $(VIEWS_OUT)/pwb_fast.spef: $(VIEWS_OUT)/pwb_slow.spef
 	cp $< $@
 
-$(VIEWS_OUT)/pwb_func_slow.lib $(VIEWS_OUT)/pwb_func_fast.lib: $(VIEWS_OUT)/pwb_func_%.lib: \
+# ==========================================================================
+# Liberty models
+# ==========================================================================
+
+$(VIEWS_WORK)/pwb_func_slow.raw.lib $(VIEWS_WORK)/pwb_func_fast.raw.lib: $(VIEWS_WORK)/pwb_func_%.raw.lib: \
     $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/pwb_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl \
     $(VIEWS_LIBS_slow) $(VIEWS_LIBS_fast)
 	$(call views_openroad,timing_model.tcl,timing_model_$*,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
 	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$*.spef) VIEWS_SDC=$(CURDIR)/constraints/pwb_func.sdc)
+
+$(VIEWS_OUT)/pwb_func_slow.lib $(VIEWS_OUT)/pwb_func_fast.lib: $(VIEWS_OUT)/pwb_func_%.lib: \
+    $(VIEWS_WORK)/pwb_func_%.raw.lib $(VIEWS_SCRIPTS)/derate_model.py
+	python3 $(VIEWS_SCRIPTS)/derate_model.py $< $<.derated --corner $(if $(filter slow,$*),SS,FF) --output $@
+
+$(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_CHECKS)/liberty_fast.txt: $(VIEWS_CHECKS)/liberty_%.txt: \
+    $(VIEWS_OUT)/pwb_func_%.lib $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/pwb_func.sdc \
+    scripts/check_views_liberty.py scripts/check_views_liberty.tcl
+	$(call views_check,python3 scripts/check_views_liberty.py $< --corner $(if $(filter slow,$*),SS,FF) \
+	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/pwb_func.sdc \
+	  --libs $(VIEWS_LIBS_$*) --work $(VIEWS_WORK)/liberty_$*)
+
+# The fast model against slow flat timing, and the slow model without one
+# setup arc, must both fail. The flat timing of the slow check is reused.
+$(VIEWS_CHECKS)/liberty_selftest.txt: $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_OUT)/pwb_func_fast.lib
+	$(call views_check,python3 scripts/check_views_liberty.py $(VIEWS_OUT)/pwb_func_slow.lib --corner SS \
+	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_slow.spef --sdc constraints/pwb_func.sdc \
+	  --libs $(VIEWS_LIBS_slow) --work $(VIEWS_WORK)/liberty_slow --flat $(VIEWS_WORK)/liberty_slow/flat.tsv \
+	  --self-test $(VIEWS_OUT)/pwb_func_fast.lib)
+
+# ==========================================================================
+# SDC
+# ==========================================================================
+
+# The block's own constraints, resolved by the timer at each mode and corner
+$(VIEWS_WORK)/constraints_%.tsv: $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_slow.spef $(VIEWS_OUT)/pwb_fast.spef \
+    $(VIEWS_SCRIPTS)/constraints.tcl \
+    $(foreach mode,$(VIEWS_MODES),constraints/pwb_$(mode).sdc)
+	$(call views_openroad,constraints.tcl,constraints_$*, \
+	  VIEWS_SDC=$(CURDIR)/constraints/pwb_$(word 1,$(subst _, ,$*)).sdc \
+	  VIEWS_LIBS="$(VIEWS_LIBS_$(word 2,$(subst _, ,$*)))" \
+	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$(word 2,$(subst _, ,$*)).spef))
+
+$(VIEWS_OUT)/pwb_%.sdc: $(VIEWS_WORK)/constraints_%_slow.tsv $(VIEWS_WORK)/constraints_%_fast.tsv \
+    $(VIEWS_SCRIPTS)/plain_sdc.py
+	python3 $(VIEWS_SCRIPTS)/plain_sdc.py --source constraints/pwb_$*.sdc \
+	  --corner SS $(word 1,$^) --corner FF $(word 2,$^) --output $@
+
+# The plain SDC alone on the hand-off netlist and SPEF, in a fresh session.
+# $(1) mode, $(2) corner.
+views_sdc_check = python3 scripts/check_views_sdc.py --label "$(1) $(2)" \
+  --sdc $(VIEWS_OUT)/pwb_$(1).sdc --netlist $(VIEWS_OUT)/pwb.v \
+  --spef $(VIEWS_OUT)/pwb_$(2).spef --libs $(VIEWS_LIBS_$(2)) --lefs $(VIEWS_LEFS) \
+  --reference $(VIEWS_WORK)/constraints_$(1)_$(2).tsv
+
+$(VIEWS_CHECKS)/sdc_%.txt: $(VIEWS_OUT)/pwb.v $(VIEWS_WORK)/constraints_%.tsv \
+    $(VIEWS_OUT)/pwb_slow.spef $(VIEWS_OUT)/pwb_fast.spef $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/pwb_$(mode).sdc) \
+    scripts/check_views_sdc.py scripts/check_views_sdc.tcl
+	$(call views_check,$(call views_sdc_check,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+	  --work $(VIEWS_WORK)/sdc_$*)
+
+# The block's own SDC must be refused, and the plain one without
+# set_propagated_clock must time differently
+$(VIEWS_CHECKS)/sdc_selftest.txt: $(VIEWS_CHECKS)/sdc_func_slow.txt
+	$(call views_check,$(call views_sdc_check,func,slow) --work $(VIEWS_WORK)/sdc_selftest \
+	  --self-test constraints/pwb_func.sdc)

@@ -57,16 +57,31 @@ set raw [open $output.raw]
 set lines [split [read $raw] "\n"]
 close $raw
 
+# write_abstract_lef bounds each signal layer by the shapes on it, which
+# leaves a strip along the north edge open. Every routing layer below the
+# grid is closed over the whole die instead.
+set die [$block getDieArea]
+set die_rect [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+  {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]]
+
 set kept {}
 set in_obstructions 0
 set skipping 0
 set replaced 0
+set closed {}
 foreach line $lines {
   if {$line eq "  OBS"} {
     set in_obstructions 1
   } elseif {$in_obstructions && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
     set skipping [expr {$layer in $power_layers}]
     incr replaced $skipping
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {!$skipping && $tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
+      lappend kept $line $die_rect
+      lappend closed $layer
+      set skipping 1
+      continue
+    }
   } elseif {$in_obstructions && $line eq "  END"} {
     foreach layer $power_layers {
       if {[llength [dict get $obstructions $layer]]} {
@@ -94,5 +109,5 @@ close $lef
 file rename -force $output.partial $output
 file delete $output.raw
 
-puts [format "abstract: %s with %d M8 and %d M9 obstructions" $output \
-  [llength [dict get $obstructions M8]] [llength [dict get $obstructions M9]]]
+puts [format "abstract: %s, %s closed over the die, %d M8 and %d M9 obstructions" $output \
+  [join $closed " "] [llength [dict get $obstructions M8]] [llength [dict get $obstructions M9]]]

@@ -1,9 +1,9 @@
 # ==========================================================================
-# netlist.tcl  -  routed netlist, held to its database
+# netlist.tcl  -  routed netlist with every placed cell
 # ==========================================================================
 
-set netlist $::env(VIEWS_NETLIST)
-set output  $::env(VIEWS_OUTPUT)
+set flow_netlist $::env(VIEWS_NETLIST)
+set output       $::env(VIEWS_OUTPUT)
 
 source [file join $::env(FLOW_HOME) platforms asap7 liberty_suppressions.tcl]
 foreach lib $::env(VIEWS_LIBS) {
@@ -11,22 +11,26 @@ foreach lib $::env(VIEWS_LIBS) {
 }
 read_db $::env(VIEWS_DATABASE)
 
+# Fillers, decaps and taps stay in, so that the netlist holds every
+# instance of the layout
+write_verilog $output.partial
+
 # --------------------------------------------------------------------------
 # Physical-only masters
 # --------------------------------------------------------------------------
 
 # The same rule as the flow's final stage, which leaves these out of its
-# netlist. Decaps have a Liberty view, so they stay in.
+# netlist
 set physical_types {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER
                     CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}
-set masters [dict create]
+set physical [dict create]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    set name     [$master getName]
-    set physical 0
+    set name [$master getName]
+    set only 0
     foreach pattern $physical_types {
       if {[string match $pattern [$master getType]]} {
-        set physical 1
+        set only 1
       }
     }
     set signal_pins 0
@@ -36,43 +40,54 @@ foreach lib [[ord::get_db] getLibs] {
       }
     }
     if {$signal_pins == 0 && [llength [get_lib_cells -quiet */$name]] == 0} {
-      set physical 1
+      set only 1
     }
-    dict set masters $name $physical
+    dict set physical $name $only
   }
 }
 
 # --------------------------------------------------------------------------
-# Instances by master
+# Statements
 # --------------------------------------------------------------------------
 
+# {normalized statement count} of a netlist, and its instances by master
+proc statements {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {//[^\n]*} $text {} text
+  set found [dict create]
+  foreach statement [split [string map {endmodule ";endmodule;"} $text] ";"] {
+    set statement [string trim [regsub -all {\s+} $statement " "]]
+    if {$statement ne ""} {
+      dict incr found $statement
+    }
+  }
+  return $found
+}
+
+proc masters {found} {
+  set counts [dict create]
+  dict for {statement count} $found {
+    if {[regexp {^(\S+) (\S+) \(} $statement -> master] && [dict exists $::physical $master]} {
+      dict incr counts $master $count
+    }
+  }
+  return $counts
+}
+
+set written [statements $output.partial]
+set modules [llength [lsearch -all -regexp [dict keys $written] {^module }]]
+if {$modules != 1} {
+  error "netlist: $output holds $modules modules, a flat netlist has one"
+}
+
+# Every instance of the database, by master
 set in_database [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![dict get $masters $name]} {
-    dict incr in_database $name
-  }
+  dict incr in_database [[$inst getMaster] getName]
 }
-
-set in_netlist [dict create]
-set modules 0
-set file [open $netlist]
-while {[gets $file line] >= 0} {
-  if {[regexp {^module\s} $line]} {
-    incr modules
-  } elseif {[regexp {^\s+(\S+)\s+(\S+)\s*\(} $line -> name instance] && [dict exists $masters $name]} {
-    if {[dict get $masters $name]} {
-      error "netlist: $netlist holds the physical-only cell $instance ($name)"
-    }
-    dict incr in_netlist $name
-  }
-}
-close $file
-if {$modules != 1} {
-  error "netlist: $netlist holds $modules modules, a flat netlist has one"
-}
-
-# A netlist written from another run of the flow differs in its cell counts
+set in_netlist [masters $written]
 set differences {}
 foreach name [lsort [dict keys [dict merge $in_database $in_netlist]]] {
   set database_count [expr {[dict exists $in_database $name] ? [dict get $in_database $name] : 0}]
@@ -82,14 +97,32 @@ foreach name [lsort [dict keys [dict merge $in_database $in_netlist]]] {
   }
 }
 if {[llength $differences]} {
-  error "netlist: $netlist does not match $::env(VIEWS_DATABASE):\n[join [lrange $differences 0 19] \n]"
+  error "netlist: $output does not match $::env(VIEWS_DATABASE):\n[join [lrange $differences 0 19] \n]"
 }
 
-# file copy keeps the source's date, which would leave the view older than
-# this script and rebuild it on every run
-file copy -force $netlist $output.partial
-file mtime $output.partial [clock seconds]
+# Without its physical-only cells, the view is the flow's own netlist, the
+# one that sign-off simulates, statement for statement
+set logical [dict filter $written script {statement count} {
+  expr {!([regexp {^(\S+) \S+ \(} $statement -> master] && [dict exists $physical $master]
+          && [dict get $physical $master])}
+}]
+set flow [statements $flow_netlist]
+set missing [dict keys [dict filter $flow script {statement count} {
+  expr {![dict exists $logical $statement] || [dict get $logical $statement] != $count}
+}]]
+set extra [dict keys [dict filter $logical script {statement count} {
+  expr {![dict exists $flow $statement]}
+}]]
+if {[llength $missing] || [llength $extra]} {
+  error "netlist: $output differs from $flow_netlist in [llength $missing] and [llength $extra] statements,\
+    first [string range [lindex [concat $missing $extra] 0] 0 120]"
+}
+
 file rename -force $output.partial $output
 
-set total [tcl::mathop::+ {*}[dict values $in_netlist]]
-puts "netlist: $output with $total cells of [dict size $in_netlist] masters, as in the database"
+set total    [tcl::mathop::+ {*}[dict values $in_netlist]]
+set physical_total [tcl::mathop::+ {*}[dict values [dict filter $in_netlist script {name count} {
+  dict get $physical $name
+}]]]
+puts [format "netlist: %s with %d cells of %d masters, %d of them physical-only, as in the database\
+  and equal to %s without those" $output $total [dict size $in_netlist] $physical_total $flow_netlist]

@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# derate_model.py  -  block timing model set to measured port timing
+# ==========================================================================
+
+import argparse
+import os
+import re
+import sys
+
+ESTIMATE = " /* estimate: passes a macro with a typical-only view */"
+
+
+def fail(message):
+    print(f"derate_model: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# {key: (value, estimate)} for constraints and the tree, and
+# {key: {load: (arrival, slew, estimate)}} for outputs
+def read_measured(path):
+    figures = {}
+    outputs = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "input" and len(fields) == 8:
+                    figures[("input",) + tuple(fields[1:6])] = (float(fields[6]), fields[7] == "1")
+                elif fields[0] == "tree" and len(fields) == 5:
+                    figures[("tree",) + tuple(fields[1:4])] = (float(fields[4]), False)
+                elif fields[0] == "output" and len(fields) == 9:
+                    key = ("output",) + tuple(fields[1:5])
+                    outputs.setdefault(key, {})[float(fields[5])] = \
+                        (float(fields[6]), float(fields[7]), fields[8] == "1")
+                else:
+                    fail(f"{path}: unparsed line {line.strip()!r}")
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    if not figures or not outputs:
+        fail(f"{path} lacks input, tree or output figures")
+    loads = {tuple(sorted(by_load)) for by_load in outputs.values()}
+    if len(loads) != 1:
+        fail(f"{path}: outputs are measured at different loads")
+    return figures, outputs, list(loads.pop())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="set measured port timing into a block model")
+    parser.add_argument("model", help="written by write_timing_model")
+    parser.add_argument("measured", help="port timing of the same session, with derates")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    figures, outputs, loads = read_measured(arguments.measured)
+    used = set()
+    estimates = set()
+    try:
+        with open(arguments.model) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        fail(str(error))
+
+    # Walk the groups line by line. OpenSTA writes related_pin and
+    # timing_type ahead of the tables of each timing group.
+    pin = None
+    capacitance = None
+    related = kind = table = None
+    changed = 0
+    for number, line in enumerate(lines):
+        stripped = line.strip()
+        match = re.match(r'pin\("([^"]+)"\)', stripped)
+        if match:
+            pin, capacitance = match.group(1), None
+            continue
+        match = re.match(r"capacitance : ([\d.eE+-]+);", stripped)
+        if match and pin:
+            capacitance = float(match.group(1))
+        if stripped == "timing() {":
+            related = kind = None
+        match = re.match(r'related_pin : "([^"]+)";', stripped)
+        if match:
+            related = match.group(1)
+        match = re.match(r"timing_type : (\w+);", stripped)
+        if match:
+            kind = match.group(1)
+            if not re.fullmatch(r"(setup|hold)_(rising|falling)|(rising|falling)_edge|(min|max)_clock_tree_path",
+                                kind):
+                fail(f"{arguments.model}: {pin} has a {kind} arc, which this script does not measure")
+        match = re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(",
+                         stripped)
+        if match:
+            table = match.group(1)
+        if kind is None or table is None:
+            continue
+
+        edge = "rise" if table.startswith("rise") or table == "cell_rise" else "fall"
+        check = re.fullmatch(r"(setup|hold)_(rising|falling)", kind)
+        clocked = re.fullmatch(r"(rising|falling)_edge", kind)
+        tree = re.fullmatch(r"(min|max)_clock_tree_path", kind)
+
+        # Output tables over the load that a timer adds to the pin's own
+        # capacitance, measured at each load
+        index = re.match(r"(\s*)index_1\(", line)
+        if index and clocked:
+            if capacitance is None:
+                fail(f"{arguments.model}: {pin} has no capacitance ahead of its tables")
+            lines[number] = f'{index.group(1)}index_1("{", ".join(f"{capacitance + load:.5f}" for load in loads)}");'
+            continue
+
+        match = re.match(r'(\s*)values\("([^"]+)"\);', line)
+        if not match:
+            continue
+        values = match.group(2).split(",")
+        if check and table.endswith("constraint"):
+            clock_edge = "rise" if check.group(2) == "rising" else "fall"
+            key = ("input", pin, edge, check.group(1), related, clock_edge)
+            if key not in figures or len(values) != 1:
+                fail(f"no measured {check.group(1)} figure for {pin} {edge} against {related}")
+            new, estimate = [figures[key][0]], figures[key][1]
+        elif clocked and table.startswith(("cell_", "rise_transition", "fall_transition")):
+            clock_edge = "rise" if clocked.group(1) == "rising" else "fall"
+            key = ("output", pin, edge, related, clock_edge)
+            if key not in outputs or len(values) != len(loads):
+                fail(f"no measured clock to output for {pin} {edge} from {related}")
+            column = 0 if table.startswith("cell_") else 1
+            new = [outputs[key][load][column] for load in loads]
+            estimate = any(outputs[key][load][2] for load in loads)
+        elif tree and table.startswith("cell_"):
+            key = ("tree", pin, tree.group(1), edge)
+            if key not in figures or len(values) != 1:
+                fail(f"no measured clock tree {tree.group(1)} for {pin} {edge}")
+            new, estimate = [figures[key][0]], False
+        else:
+            continue
+        used.add(key)
+        if estimate:
+            estimates.add(key)
+        lines[number] = (f'{match.group(1)}values("{",".join(f"{value:.5f}" for value in new)}");'
+                         + (ESTIMATE if estimate else ""))
+        changed += 1
+
+    # Every measured figure must have found its arc
+    unused = sorted((set(figures) | set(outputs)) - used)
+    if unused:
+        fail(f"{len(unused)} measured figures have no arc in the model, first {unused[0]}")
+
+    text = "\n".join(lines)
+    note = (f"{len(estimates)} arcs pass a macro and are estimates, marked in place"
+            if estimates else "No arc passes a macro, so none rests on the typical-only SRAM views")
+    comment = (f'comment                        : "pwb in func mode at {arguments.corner}, from the routed '
+               f'database with its extracted parasitics. Every arc carries the OCV derates of the '
+               f'block constraints. Clock to output is the late arrival. {note}.";')
+    text, count = re.subn(r'comment\s*: "";', comment, text, count=1)
+    if count != 1:
+        fail(f"{arguments.model}: no empty library comment to fill")
+    with open(arguments.output + ".partial", "w") as handle:
+        handle.write(text)
+    os.replace(arguments.output + ".partial", arguments.output)
+    print(f"derate_model: {arguments.output}, {changed} tables set to the measured port timing, "
+          f"{len(estimates)} of them estimates")
+
+
+if __name__ == "__main__":
+    main()
