@@ -28,7 +28,7 @@ clk is the mesh rate, DDR5-6800 divided by 8. Both clocks enter on the south
 edge, ``clk`` at its middle, and each drives an SLVT port buffer beside its
 pin, which heads the block's own tree. The clk tree has at most 350 ps of
 insertion delay and 80 ps of skew at SS. The routed tree of run
-signoff_7a1b1f9 measured the figures below with extracted parasitics, from
+signoff_e463f75 measured the figures below with extracted parasitics, from
 the ``clk`` pin (driven by a BUFx2) to the clock pins.
 
 ===========================  ==============  ==============  ==============
@@ -138,7 +138,7 @@ South    110    APB, ``clk``, ``rst_n``, ``apb_clk``,      M5, M7
 Signals inside the block route on M1 to M7. M8 and M9 carry only power, and
 the block's VDD and VSS pins are its M9 straps (14 shapes each), reached from
 above. The static IR drop inside the block stays within 2.5% of the supply per
-rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_7a1b1f9 measured
+rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_e463f75 measured
 1.17% (7.4 mV) on VDD and 1.27% (8.0 mV) on VSS, at 103.4 mW on the workload
 at SS, with ideal supplies at the M9 pins. The macros' share of that power
 rests on their stated figures, so the drop is an estimate. The block uses
@@ -328,7 +328,7 @@ SS.
 The block has eight scan chains, split by clock domain, with chains 0 to 6 on
 clk and chain 7 on apb_clk. In shift mode ``scan_mode`` and ``scan_enable`` are
 1 and both clocks run at 100 MHz. The scan flops have only a QN output, so each
-chain may invert. The chains of run signoff_7a1b1f9 are listed below, as the
+chain may invert. The chains of run signoff_e463f75 are listed below, as the
 scan shift simulation traced them through the routed netlist. Each
 ``scan_out`` pin is driven by a buffer of its own.
 
@@ -369,16 +369,8 @@ master is not on the list. The three SRAM masters are allowed beside it.
 11 Open Items
 =============
 
-The block is not signed off. The item below is open in run signoff_7a1b1f9.
-
-==============  =============================================================
-Item            Figure
-==============  =============================================================
-DRC, V1.S.2     1 marker at (81.54, 212.05) µm in the 74 of 368 windows that
-                the deck judged: a routed V1 on the CLK pin of a clock-gate
-                clone stands corner to corner with a V1 inside the cell's
-                layout, below the 23 nm of the rule
-==============  =============================================================
+The block is signed off (run signoff_e463f75, SIGNOFF PASS), and no sign-off
+item is open. Its DRC deck judged 74 of the die's 368 windows.
 
 The views have the following limits, which the checks of section 8 do not
 remove.

@@ -31,6 +31,7 @@ route_174031f       c580d37  5_2, cut    +10.0      0           +10.0     0     
 grt_e5e1159         c580d37  5_1 grt     +7.5       0           +10.0     0         n/a    17,044
 route_7a1b1f9       c580d37  6 final     +15.0      0           +2.0      0         0      17,044
 signoff_7a1b1f9     c580d37  eco, sign   +16.2      0           +5.3      0         1      n/a
+signoff_e463f75     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -51,4 +52,5 @@ grt_e5e1159 in detailed routing after a netlist name clash
 (runs/route_174031f.rst). route_7a1b1f9 is the base variant of run
 signoff_7a1b1f9, judged by the flow's final report, and signoff_7a1b1f9 its
 eco variant, judged by the sign-off command, whose DRC count is the deck's
-on 74 of 368 windows (runs/signoff_7a1b1f9.rst).
+on 74 of 368 windows (runs/signoff_7a1b1f9.rst). signoff_e463f75 is the eco
+variant with the DRC repair, on the same base, and gives SIGNOFF PASS.

@@ -15,4 +15,4 @@ pwb,power_mw,103.44
 pwb,setup_slack_ns,0.016224
 pwb,synth_cells,83338
 pwb,timed_endpoints,45964
-pwb,wire_length_um,835963
+pwb,wire_length_um,835965

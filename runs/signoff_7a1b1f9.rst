@@ -74,8 +74,8 @@ clone u_merge_table/g_entry[1].u_clock_gate/u_cell_clone8
 (ICGx8DC_ASAP7_75t_SL). The cell's layout holds 19 V1 shapes of its own. The
 deck's rule, which applies only to two V1 with 5 nm M2 end-caps, has no
 counterpart in the technology LEF, so detailed routing cannot see it. The
-miss stands in ``signoff/pending``. It was not repaired in this session, and
-the other 294 windows of the die were not judged.
+miss was repaired by the eco stage (run signoff_e463f75, below). The other
+294 windows of the die were not judged in either run.
 
 The following table gives each check's outcome.
 
@@ -171,5 +171,40 @@ Port register skew, clk     18.8 ps against 58.8 ps, 1,959 port registers
 Clock slew at TT            35.9 ps against 60 ps, 0 of 10,499 pins over
 ==========================  =========================================================
 
-A second sign-off ran on commit d3140d6 with the DRC miss in the pending
-list, to give the verdict of the committed state (runs/runs.rst).
+DRC repair and the passing sign-off (run signoff_e463f75)
+=========================================================
+
+A second sign-off on commit d3140d6, with the marker in the pending list,
+was stopped after two minutes in favour of a repair. The eco stage now moves
+the clock-gate clone under the marker by one free site before it routes the
+changed nets, so the clone's pins get new access points (commits fda79b8 and
+e463f75). The first try stopped at once, because Tcl list parsing removed
+the escaped brackets of the instance name (``eco: no instance``). The second
+ran the same repair as before and then::
+
+    eco: u_merge_table/g_entry\[1\].u_clock_gate/u_cell_clone8 moved by 0.054 um
+    eco: 284 nets to route again
+
+The incremental route ended with no violation after four passes (339, 24,
+16, 0). ``make signoff`` then judged the new eco variant on commit fa82c49
+with an empty pending list (``-j 8``, ``--record``, 21 min)::
+
+    PASS  drc          3 of 3 items passed, 1149 s
+    SIGNOFF PASS pwb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed with the figures of the table above to the digits
+shown, and every own check and self-test passed (``PASS  signoff, exit 0``
+in ``build/checks/summary.txt``). The moved cell changed the wire length by
+2 µm. The DRC deck still judged 74 of the die's 368 windows, with the 50,919
+markers of the 15 rules that stock blocks break too left out.
+
+==========================  ==================  ==================
+Figure                      signoff_7a1b1f9     signoff_e463f75
+==========================  ==================  ==================
+Verdict                     FAIL (drc)          PASS
+V1.S.2 markers              1                   0
+Setup, func, SS             +16.2 ps            +16.2 ps
+Hold, FF                    +5.3 ps             +5.3 ps
+Insertion and skew, clk     299.0 and 52.2 ps   299.0 and 52.2 ps
+Nets routed again by eco    280                 284
+==========================  ==================  ==================
