@@ -208,3 +208,10 @@ Hold, FF                    +5.3 ps             +5.3 ps
 Insertion and skew, clk     299.0 and 52.2 ps   299.0 and 52.2 ps
 Nets routed again by eco    280                 284
 ==========================  ==================  ==================
+
+The sign-off command's release bars (``--release``, ``-j 6``, 25 min) then
+ran on the same database and commit 3965e25, beside ``make views``, with the
+record check comparing the run to ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

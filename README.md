@@ -16,7 +16,8 @@ clock tree built by script from the floorplan, routed it with no violation,
 repaired hold and one DRC marker on the routed database, and gave SIGNOFF
 PASS in both modes with every project check and self-test passing
 (`runs/signoff_7a1b1f9.rst`, whose base variant it shares). `signoff/pending`
-is empty. The measured column comes from that run. Its build began in an
+is empty, and the release bars of the sign-off command (`--release`) pass on
+the same database. The measured column comes from that run. Its build began in an
 empty build folder, but the stages from the clock tree on ran again after two
 fixes and the eco stage after the DRC repair, so it was not one uninterrupted
 `make signoff` from a clean checkout. That run has not been made yet.
