@@ -151,7 +151,8 @@ The block is handed off as the views below. ``make views`` builds them from
 the routed database of the eco variant (``6_final.odb``) into
 ``build/views/``, and runs a check on each of them. A view whose check fails
 is not fit for hand-off. The reports of the checks and of their self-tests
-are kept in ``build/views/work/checks/``.
+are kept in ``build/views/work/checks/``. The views of this release were built
+from the eco database of run signoff_e463f75.
 
 =================================  ============================================
 View                               Content
@@ -162,8 +163,10 @@ View                               Content
 ``pwb.v``                          routed netlist with every placed cell
 ``pwb_slow.spef``,                 parasitics of the routed block, the same in
 ``pwb_fast.spef``                  both files
-``pwb_func_slow.lib``,             timing model of func mode at SS and FF
+``pwb_func_slow.lib``,             late timing model of func mode at SS and FF
 ``pwb_func_fast.lib``
+``pwb_func_slow_early.lib``,       early timing model of func mode at SS and
+``pwb_func_fast_early.lib``        FF, read beside the late model of its corner
 ``pwb_func.sdc``,                  constraints of each mode in plain SDC
 ``pwb_shift.sdc``
 ``scripts/approved_cells.py``      derives the approved cell list from the
@@ -230,9 +233,10 @@ libraries. Sign-off extracts its own parasitics from the same database.
 8.4 Liberty Models
 ------------------
 
-Each model is written in an OpenROAD session of its own that reads only that
-corner's cell libraries, the macros' typical views, the routed database and the
-SPEF, with the func constraints and every clock propagated. Two lines of the
+Each corner has a late model and an early library, both written in one
+OpenROAD session of their own that reads only that corner's cell libraries,
+the macros' typical views, the routed database and the SPEF, with the func
+constraints and every clock propagated. Two lines of the
 constraints are left out. A driving cell on the clock port would be counted
 into every arc by ``write_timing_model``, and the top times its own drivers.
 The output load is left out because each output table runs over the load that
@@ -242,45 +246,96 @@ the top adds.
 table from the driver's arc alone, without the resistance of the port wire.
 The same session therefore measures the port timing with the derates of the
 constraints (5% on cells and nets, 10% on the SRAMs), and
-``flow/views/derate_model.py`` sets these figures into the model:
+``flow/views/derate_model.py`` sets these figures into both libraries:
 
 - setup and hold of every input, with the data at the port at time zero, an
   ideal input slew and the clock edge at its port;
 - clock to output and output slew at external loads of 0, 2.88, 5.76, 11.52,
-  23.04, 46.08 and 92.16 fF, each table indexed by the model pin's own
-  capacitance plus that load, as a timer adds the two;
+  23.04, 46.08 and 92.16 fF, late in the late model and early in the early
+  library, each table indexed by the model pin's own capacitance plus that
+  load, as a timer adds the two;
 - the earliest and latest clock latency at the registers.
 
+The early library (library ``pwb_func_slow_early`` or ``pwb_func_fast_early``)
+holds the same cell ``pwb``, pins, setup, hold, clock latency and pin
+capacitance as the late model. Only its clock-to-output and output slew tables
+differ. Each early figure is at most the late one at the same load, and
+``derate_model.py`` reports every point that it lowers to the late figure. In
+run signoff_e463f75 no early arrival lay above the late one. The early slew
+did at 1,967 of 9,212 points at SS (by up to 2.241 ps) and at 503 points at FF
+(by up to 0.849 ps), and these points hold the late slew. A top reads the two
+libraries of a corner as a pair, the late one for max and the early one for
+min analysis.
+
+.. code-block:: tcl
+
+   read_liberty -max pwb_func_slow.lib
+   read_liberty -min pwb_func_slow_early.lib
+   set_propagated_clock [all_clocks]
+
+The early arrival cannot be held in the late model, because OpenSTA gives two
+``rising_edge`` groups of one cell the tables of the first. The two libraries
+carry different names, since a second library of the same name gives warning
+STA-1140. The clock at the block's pins must be propagated, because with an
+ideal clock OpenSTA takes the model's clock latency out of every
+clock-to-output arc.
+
 Setup and hold are scalars at ideal slew, so a top that drives an input with a
-slow edge must allow for it. Each clock-to-output arc holds the late arrival.
-The early arrival at an output can be much lower, and the check reports the
-largest difference. Hold on paths from the block's outputs must be taken from
-the block's own guarantee instead of the model. Sign-off holds every output to
-the minimum output delay of 0 ps against the mean clock arrival with the hold
-uncertainty of 8 ps, so no output changes earlier than 8 ps after the mean
-clock arrival at the block's registers. An arc whose path passes a macro
-carries the comment ``estimate`` in the model, and the library comment states
-how many do.
+slow edge must allow for it. Sign-off also holds every output to the minimum
+output delay of 0 ps against the mean clock arrival with the hold uncertainty
+of 8 ps, so no output changes earlier than 8 ps after the mean clock arrival at
+the block's registers. An arc whose path passes a macro carries the comment
+``estimate`` in either library, and the library comment states how many do.
 
 The check (``scripts/check_views_liberty.py``) times the routed database with
 its SPEF flat, in a session of its own, with the block's own func constraints
-without the driving cells and with their load of 10 fF. It reads the model as a
-timer does and compares the figures listed below.
+without the driving cells and with their load of 10 fF. It reads each library
+as a timer does and compares the figures listed below. The early library is
+held to the early flat arrival of the same session.
 
 =========================  =====================================  =========
-Figure                     Model value                            Tolerance
+Figure                     Library value                          Tolerance
 =========================  =====================================  =========
 Setup and hold, inputs     constraint at zero slew                1.0 ps
-Clock to output, outputs   table at 10 fF plus the pin's          1.0 ps
-                           capacitance
+Clock to output, outputs   late table at 10 fF plus the pin's     1.0 ps
+                           capacitance, against late flat
+Early clock to output      early table at 10 fF plus the pin's    1.0 ps
+                           capacitance, against early flat
 Clock pin capacitance      pin capacitance                        0.001 fF
+Early library, all but     the late model's figure                exact
+clock to output
+Arrival of the pair        late table for max, early table for    0.01 ps
+                           min
 =========================  =====================================  =========
 
-Every port and arc that flat timing sees must be in the model, the model must
-hold no arc that flat timing does not see, and every figure whose flat path
-passes a macro must be marked as an estimate. Its self-test holds the FF model
-to SS flat timing and the SS model with one setup arc removed to the same
-timing, and both must fail.
+Every port and arc that flat timing sees must be in the library, the library
+must hold no arc that flat timing does not see, and every figure whose flat
+path passes a macro must be marked as an estimate. The pair is read as shown
+above in an OpenROAD session with the technology LEF, ``pwb.lef`` and a top of
+one ``pwb`` instance, with a load of 10 fF on every output. Any warning of that
+session fails the check. The self-test must fail on each of the following
+inputs:
+
+- the FF model against SS flat timing;
+- the SS model with one setup arc removed;
+- the SS late model given as its own early library;
+- the SS early library with one hold figure raised by 0.5 ps;
+- the SS early library under the late model's name, read as a pair.
+
+The pair gave the arrivals below at ``release_pa[54]`` from the rising edge of
+``clk`` with 10 fF on the output, equal to the tables that the check read. Over
+the 2,632 arrivals of each corner the largest difference from the tables was
+below 0.001 ps. The early clock to output of this pin is the furthest below the
+late one at both corners.
+
+==========  =====  ==============  ==============  ==============  ==============
+Corner      Edge   Late table      Max arrival     Early table     Min arrival
+==========  =====  ==============  ==============  ==============  ==============
+SS          rise   724.647 ps      724.647 ps      355.055 ps      355.055 ps
+SS          fall   721.611 ps      721.611 ps      350.660 ps      350.660 ps
+FF          rise   430.965 ps      430.965 ps      218.199 ps      218.199 ps
+FF          fall   425.390 ps      425.390 ps      220.190 ps      220.190 ps
+==========  =====  ==============  ==============  ==============  ==============
 
 8.5 SDC
 -------
@@ -375,12 +430,14 @@ item is open. Its DRC deck judged 74 of the die's 368 windows.
 The views have the following limits, which the checks of section 8 do not
 remove.
 
-- Each clock-to-output arc of the Liberty models holds the late arrival. The
-  early arrival is up to 371 ps lower at SS and 213 ps at FF (``release_pa``),
-  so hold at the top on the block's outputs must use the guarantee of
-  section 8.4. No early model is written.
 - Setup and hold of the inputs are scalars at ideal input slew.
-- The plain SDC files were read and checked in OpenROAD only.
+- The plain SDC files, and the late and early Liberty libraries as a pair,
+  were read and checked in OpenROAD only.
+
+Hold at the top on the block's outputs is timed from the early libraries of
+section 8.4. Their early clock to output at 10 fF is up to 371.0 ps below the
+late one at SS and 212.8 ps at FF (``release_pa[54]``), so a top that reads
+only the late model is that much optimistic for hold.
 
 Every figure of the Liberty models, the SPEF-based timing and the power that
 passes an SRAM rests on typical-only macro views and is an estimate.

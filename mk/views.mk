@@ -14,12 +14,14 @@ VIEWS_MODES    = func shift
 VIEWS_CORNERS  = slow fast
 
 VIEWS = $(addprefix $(VIEWS_OUT)/,pwb.gds pwb.lef pwb.v pwb_slow.spef pwb_fast.spef \
-          pwb_func_slow.lib pwb_func_fast.lib pwb_func.sdc pwb_shift.sdc)
+          pwb_func_slow.lib pwb_func_fast.lib pwb_func_slow_early.lib pwb_func_fast_early.lib \
+          pwb_func.sdc pwb_shift.sdc)
 
 # The GDS is held to the sign-off report last, so that the other views are
 # built and checked while sign-off has not run yet
 VIEWS_VERDICTS = $(addprefix $(VIEWS_CHECKS)/,lef.txt lef_selftest.txt approved.txt approved_selftest.txt \
-                   liberty_slow.txt liberty_fast.txt liberty_selftest.txt \
+                   liberty_slow.txt liberty_fast.txt liberty_slow_early.txt liberty_fast_early.txt \
+                   liberty_selftest.txt \
                    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),sdc_$(mode)_$(corner).txt)) \
                    sdc_selftest.txt gds.txt gds_selftest.txt)
 
@@ -172,9 +174,16 @@ $(VIEWS_WORK)/pwb_func_slow.raw.lib $(VIEWS_WORK)/pwb_func_fast.raw.lib: $(VIEWS
 	$(call views_openroad,timing_model.tcl,timing_model_$*,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
 	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$*.spef) VIEWS_SDC=$(CURDIR)/constraints/pwb_func.sdc)
 
-$(VIEWS_OUT)/pwb_func_slow.lib $(VIEWS_OUT)/pwb_func_fast.lib: $(VIEWS_OUT)/pwb_func_%.lib: \
-    $(VIEWS_WORK)/pwb_func_%.raw.lib $(VIEWS_SCRIPTS)/derate_model.py
-	python3 $(VIEWS_SCRIPTS)/derate_model.py $< $<.derated --corner $(if $(filter slow,$*),SS,FF) --output $@
+# The late model and the early library of a corner come from one session
+# and one run of derate_model.py. $(1) corner, $(2) its name in the models.
+define views_models
+$(VIEWS_OUT)/pwb_func_$(1).lib $(VIEWS_OUT)/pwb_func_$(1)_early.lib &: \
+    $(VIEWS_WORK)/pwb_func_$(1).raw.lib $(VIEWS_SCRIPTS)/derate_model.py
+	python3 $(VIEWS_SCRIPTS)/derate_model.py $$< $$<.derated --corner $(2) \
+	  --output $(VIEWS_OUT)/pwb_func_$(1).lib --early $(VIEWS_OUT)/pwb_func_$(1)_early.lib
+endef
+$(eval $(call views_models,slow,SS))
+$(eval $(call views_models,fast,FF))
 
 $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_CHECKS)/liberty_fast.txt: $(VIEWS_CHECKS)/liberty_%.txt: \
     $(VIEWS_OUT)/pwb_func_%.lib $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/pwb_func.sdc \
@@ -183,13 +192,30 @@ $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_CHECKS)/liberty_fast.txt: $(VIEWS_CHECK
 	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/pwb_func.sdc \
 	  --libs $(VIEWS_LIBS_$*) --work $(VIEWS_WORK)/liberty_$*)
 
-# The fast model against slow flat timing, and the slow model without one
-# setup arc, must both fail. The flat timing of the slow check is reused.
-$(VIEWS_CHECKS)/liberty_selftest.txt: $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_OUT)/pwb_func_fast.lib
+# The early library is held to the early flat timing of the late check,
+# and read with the late model in a top of one instance
+VIEWS_PAIR_LEFS = $(firstword $(VIEWS_LEFS)) $(VIEWS_OUT)/pwb.lef
+
+$(VIEWS_CHECKS)/liberty_slow_early.txt $(VIEWS_CHECKS)/liberty_fast_early.txt: $(VIEWS_CHECKS)/liberty_%_early.txt: \
+    $(VIEWS_CHECKS)/liberty_%.txt $(VIEWS_OUT)/pwb_func_%_early.lib $(VIEWS_OUT)/pwb.lef \
+    scripts/check_views_liberty.py scripts/check_views_liberty_pair.tcl
+	$(call views_check,python3 scripts/check_views_liberty.py $(VIEWS_OUT)/pwb_func_$*_early.lib \
+	  --corner $(if $(filter slow,$*),SS,FF) --late $(VIEWS_OUT)/pwb_func_$*.lib \
+	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/pwb_func.sdc \
+	  --libs $(VIEWS_LIBS_$*) --work $(VIEWS_WORK)/liberty_$*_early --flat $(VIEWS_WORK)/liberty_$*/flat.tsv \
+	  --lefs $(VIEWS_PAIR_LEFS))
+
+# The fast model against slow flat timing, the slow model without one setup
+# arc, the slow model as its own early library, the early library with one
+# hold figure 0.5 ps higher and the early library under the late name must
+# all fail. The flat timing of the slow check is reused.
+$(VIEWS_CHECKS)/liberty_selftest.txt: $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_OUT)/pwb_func_fast.lib \
+    $(VIEWS_OUT)/pwb_func_slow_early.lib $(VIEWS_OUT)/pwb.lef scripts/check_views_liberty_pair.tcl
 	$(call views_check,python3 scripts/check_views_liberty.py $(VIEWS_OUT)/pwb_func_slow.lib --corner SS \
 	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_slow.spef --sdc constraints/pwb_func.sdc \
 	  --libs $(VIEWS_LIBS_slow) --work $(VIEWS_WORK)/liberty_slow --flat $(VIEWS_WORK)/liberty_slow/flat.tsv \
-	  --self-test $(VIEWS_OUT)/pwb_func_fast.lib)
+	  --self-test $(VIEWS_OUT)/pwb_func_fast.lib --early $(VIEWS_OUT)/pwb_func_slow_early.lib \
+	  --lefs $(VIEWS_PAIR_LEFS))
 
 # ==========================================================================
 # SDC

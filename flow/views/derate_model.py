@@ -17,10 +17,10 @@ def fail(message):
 
 
 # {key: (value, estimate)} for constraints and the tree, and
-# {key: {load: (arrival, slew, estimate)}} for outputs
+# {side: {key: {load: (arrival, slew, estimate)}}} for outputs
 def read_measured(path):
     figures = {}
-    outputs = {}
+    outputs = {"max": {}, "min": {}}
     try:
         with open(path) as handle:
             for line in handle:
@@ -29,41 +29,49 @@ def read_measured(path):
                     figures[("input",) + tuple(fields[1:6])] = (float(fields[6]), fields[7] == "1")
                 elif fields[0] == "tree" and len(fields) == 5:
                     figures[("tree",) + tuple(fields[1:4])] = (float(fields[4]), False)
-                elif fields[0] == "output" and len(fields) == 9:
-                    key = ("output",) + tuple(fields[1:5])
-                    outputs.setdefault(key, {})[float(fields[5])] = \
-                        (float(fields[6]), float(fields[7]), fields[8] == "1")
+                elif fields[0] == "output" and len(fields) == 10 and fields[3] in outputs:
+                    key = ("output", fields[1], fields[2], fields[4], fields[5])
+                    outputs[fields[3]].setdefault(key, {})[float(fields[6])] = \
+                        (float(fields[7]), float(fields[8]), fields[9] == "1")
                 else:
                     fail(f"{path}: unparsed line {line.strip()!r}")
     except (OSError, ValueError) as error:
         fail(str(error))
-    if not figures or not outputs:
+    if not figures or not outputs["max"]:
         fail(f"{path} lacks input, tree or output figures")
-    loads = {tuple(sorted(by_load)) for by_load in outputs.values()}
+    if set(outputs["max"]) != set(outputs["min"]):
+        different = sorted(set(outputs["max"]) ^ set(outputs["min"]))
+        fail(f"{path}: {len(different)} outputs are measured on one side only, first {different[0]}")
+    loads = {tuple(sorted(by_load)) for side in outputs.values() for by_load in side.values()}
     if len(loads) != 1:
         fail(f"{path}: outputs are measured at different loads")
     return figures, outputs, list(loads.pop())
 
 
-def main():
-    parser = argparse.ArgumentParser(description="set measured port timing into a block model")
-    parser.add_argument("model", help="written by write_timing_model")
-    parser.add_argument("measured", help="port timing of the same session, with derates")
-    parser.add_argument("--corner", required=True)
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
+# Early figures above the late ones are set to the late ones, so that a
+# top never sees an early arrival or slew after the late one. The early
+# slew measured at an output can exceed the late one by a few ps.
+def clamp_early(outputs):
+    early = {}
+    clamped = {"arrival": [0, 0.0], "slew": [0, 0.0]}
+    for key, by_load in outputs["min"].items():
+        early[key] = {}
+        for load, (arrival, slew, estimate) in by_load.items():
+            late_arrival, late_slew = outputs["max"][key][load][:2]
+            for name, value, late in (("arrival", arrival, late_arrival), ("slew", slew, late_slew)):
+                if value > late:
+                    clamped[name][0] += 1
+                    clamped[name][1] = max(clamped[name][1], value - late)
+            early[key][load] = (min(arrival, late_arrival), min(slew, late_slew), estimate)
+    return early, clamped
 
-    figures, outputs, loads = read_measured(arguments.measured)
+
+# Walk the groups line by line. OpenSTA writes related_pin and timing_type
+# ahead of the tables of each timing group.
+def set_tables(model, lines, figures, outputs, loads):
+    lines = list(lines)
     used = set()
     estimates = set()
-    try:
-        with open(arguments.model) as handle:
-            lines = handle.read().split("\n")
-    except OSError as error:
-        fail(str(error))
-
-    # Walk the groups line by line. OpenSTA writes related_pin and
-    # timing_type ahead of the tables of each timing group.
     pin = None
     capacitance = None
     related = kind = table = None
@@ -87,7 +95,7 @@ def main():
             kind = match.group(1)
             if not re.fullmatch(r"(setup|hold)_(rising|falling)|(rising|falling)_edge|(min|max)_clock_tree_path",
                                 kind):
-                fail(f"{arguments.model}: {pin} has a {kind} arc, which this script does not measure")
+                fail(f"{model}: {pin} has a {kind} arc, which this script does not measure")
         match = re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(",
                          stripped)
         if match:
@@ -105,7 +113,7 @@ def main():
         index = re.match(r"(\s*)index_1\(", line)
         if index and clocked:
             if capacitance is None:
-                fail(f"{arguments.model}: {pin} has no capacitance ahead of its tables")
+                fail(f"{model}: {pin} has no capacitance ahead of its tables")
             lines[number] = f'{index.group(1)}index_1("{", ".join(f"{capacitance + load:.5f}" for load in loads)}");'
             continue
 
@@ -145,21 +153,77 @@ def main():
     unused = sorted((set(figures) | set(outputs)) - used)
     if unused:
         fail(f"{len(unused)} measured figures have no arc in the model, first {unused[0]}")
+    return lines, changed, estimates
 
+
+def write_library(model, lines, name, comment, path):
     text = "\n".join(lines)
-    note = (f"{len(estimates)} arcs pass a macro and are estimates, marked in place"
-            if estimates else "No arc passes a macro, so none rests on the typical-only SRAM views")
-    comment = (f'comment                        : "pwb in func mode at {arguments.corner}, from the routed '
-               f'database with its extracted parasitics. Every arc carries the OCV derates of the '
-               f'block constraints. Clock to output is the late arrival. {note}.";')
-    text, count = re.subn(r'comment\s*: "";', comment, text, count=1)
+    text, count = re.subn(r'comment\s*: "";', f'comment                        : "{comment}";', text, count=1)
     if count != 1:
-        fail(f"{arguments.model}: no empty library comment to fill")
-    with open(arguments.output + ".partial", "w") as handle:
+        fail(f"{model}: no empty library comment to fill")
+    text, count = re.subn(r"^library \(\w+\) \{", f"library ({name}) {{", text, count=1)
+    if count != 1:
+        fail(f"{model}: no library header")
+    with open(path + ".partial", "w") as handle:
         handle.write(text)
+
+
+def macro_note(estimates):
+    if estimates:
+        return f"{len(estimates)} arcs pass a macro and are estimates, marked in place"
+    return "No arc passes a macro, so none rests on the typical-only SRAM views"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="set measured port timing into the late and early block models")
+    parser.add_argument("model", help="written by write_timing_model")
+    parser.add_argument("measured", help="port timing of the same session, with derates")
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--output", required=True, help="late model")
+    parser.add_argument("--early", required=True, help="early library")
+    arguments = parser.parse_args()
+
+    figures, outputs, loads = read_measured(arguments.measured)
+    try:
+        with open(arguments.model) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        fail(str(error))
+    header = re.match(r"library \((\w+)\) \{", lines[0])
+    if not header:
+        fail(f"{arguments.model}: no library header on the first line")
+    late_name = header.group(1)
+    early_name = f"{late_name}_early"
+    source = (f"pwb in func mode at {arguments.corner}, from the routed database with its extracted "
+              f"parasitics. Every arc carries the OCV derates of the block constraints.")
+
+    late_lines, late_changed, late_estimates = set_tables(arguments.model, lines, figures, outputs["max"], loads)
+    write_library(arguments.model, late_lines, late_name,
+                  f"{source} Clock to output is the late arrival, and library {early_name} holds the early "
+                  f"one. {macro_note(late_estimates)}.", arguments.output)
+
+    # OpenSTA gives two rising_edge groups of one cell the tables of the
+    # first, so the early arrival goes into a library of its own for
+    # read_liberty -min. Its name must differ from the late one, or the
+    # second read replaces the first.
+    early, clamped = clamp_early(outputs)
+    early_lines, early_changed, early_estimates = set_tables(arguments.model, lines, figures, early, loads)
+    write_library(arguments.model, early_lines, early_name,
+                  f"{source} Clock to output and output slew are the early figures, at most the late ones "
+                  f"at each load. Setup, hold, clock tree and pin capacitance are those of library {late_name}. "
+                  f"Read with read_liberty -min, and {late_name} with -max. {macro_note(early_estimates)}.",
+                  arguments.early)
+
     os.replace(arguments.output + ".partial", arguments.output)
-    print(f"derate_model: {arguments.output}, {changed} tables set to the measured port timing, "
-          f"{len(estimates)} of them estimates")
+    os.replace(arguments.early + ".partial", arguments.early)
+    print(f"derate_model: {arguments.output}, {late_changed} tables set to the measured port timing, "
+          f"{len(late_estimates)} of them estimates")
+    figures = sum(len(by_load) for by_load in early.values())
+    print(f"derate_model: {arguments.early}, {early_changed} tables set to the early port timing, "
+          f"{len(early_estimates)} of them estimates")
+    for name, (count, largest) in clamped.items():
+        print(f"derate_model: {count} of {figures} early {name} figures above the late ones by up to "
+              f"{largest:.3f} ps, set to the late ones")
 
 
 if __name__ == "__main__":

@@ -66,7 +66,7 @@ file rename -force $output.partial $output
 # write_timing_model leaves the timing derates out of every arc, and builds
 # each output table from the driver's arc alone, without the resistance of
 # the port wire. The port timing is measured here with the derates, for
-# derate_model.py to set into the model.
+# derate_model.py to set into the late and the early model.
 sta::worst_slack_cmd max
 set timing [open $output.derated w]
 
@@ -157,9 +157,10 @@ dict for {key time} $tree {
   puts $timing [join [list tree {*}$key [ps $time]] "\t"]
 }
 
-# Latest arrival and slew at each output from the clock edge, at each
-# external load of the output tables. OpenSTA keeps the parasitics reduced
-# for the earlier load after set_load, so the SPEF is read again each time.
+# Latest and earliest arrival and slew at each output from the clock edge,
+# at each external load of the output tables. OpenSTA keeps the parasitics
+# reduced for the earlier load after set_load, so the SPEF is read again
+# each time.
 set loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
 foreach load $loads {
   set_load $load [all_outputs]
@@ -168,22 +169,26 @@ foreach load $loads {
   foreach port [all_outputs] {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach edge {rise fall} {
-      set latest [dict create]
-      set paths [$vertex path_iterator $edge max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} {
-          set key [list $clock [expr {$mark eq "^" ? "rise" : "fall"}]]
-          set time [expr {[$path arrival] - [[sta::find_clock $clock] time [lindex $key 1]]}]
-          if {![dict exists $latest $key] || $time > [lindex [dict get $latest $key] 0]} {
-            dict set latest $key [list $time [through_macro $path]]
+      foreach side {max min} {
+        set found [dict create]
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} {
+            set key [list $clock [expr {$mark eq "^" ? "rise" : "fall"}]]
+            set time [expr {[$path arrival] - [[sta::find_clock $clock] time [lindex $key 1]]}]
+            if {![dict exists $found $key]
+                || ($side eq "max" ? $time > [lindex [dict get $found $key] 0]
+                                   : $time < [lindex [dict get $found $key] 0])} {
+              dict set found $key [list $time [through_macro $path]]
+            }
           }
         }
-      }
-      $paths finish
-      dict for {key value} $latest {
-        puts $timing [join [list output [get_full_name $port] $edge {*}$key $load \
-          [ps [lindex $value 0]] [ps [$vertex slew $edge max]] [lindex $value 1]] "\t"]
+        $paths finish
+        dict for {key value} $found {
+          puts $timing [join [list output [get_full_name $port] $edge $side {*}$key $load \
+            [ps [lindex $value 0]] [ps [$vertex slew $edge $side]] [lindex $value 1]] "\t"]
+        }
       }
     }
   }
@@ -191,4 +196,4 @@ foreach load $loads {
 close $timing
 
 puts "timing_model: $output, $dropped set_driving_cell and set_load lines left out,\
-  outputs measured at [llength $loads] loads, [expr {[clock seconds] - $start}] s"
+  outputs measured late and early at [llength $loads] loads, [expr {[clock seconds] - $start}] s"
