@@ -82,8 +82,8 @@ that stage is reached.
      - ``reset_clk`` passes. The sign-off gate-level simulation, every run
        from three random starts and from all ones, passes on the synthesized
        netlist, on the netlist after global routing of run route_9c57ca9 and
-       on the routed netlists of runs signoff_1a1cea5 and signoff_7a1b1f9
-       (24 of 24 items each).
+       on the routed netlists of runs signoff_1a1cea5, signoff_7a1b1f9 and
+       signoff_04a4fa2 (24 of 24 items each).
    * - R6
      - After a reset of one domain alone the clk-domain copies of CTRL and
        WALK_LIMIT disagreed with the APB registers, and a configuration write
@@ -109,8 +109,9 @@ that stage is reached.
        clock gates of the S1, S2, A and intake registers. Placement run
        place_rtlc580d37 came to -27.6 ps with ideal clocks, and run
        route_9c57ca9 met setup (+0.3 ps with the flow's SDC) after the tree,
-       global routing and repair. On the routed database of run
-       signoff_7a1b1f9 sign-off's worst func setup slack at SS is +16.2 ps.
+       global routing and repair. On the routed databases of runs
+       signoff_7a1b1f9 and signoff_04a4fa2 sign-off's worst func setup slack
+       at SS is +16.2 ps.
        Variant R7_FIX fails.
    * - R8
      - The centre region would be about 84% full, and the units add up to
@@ -124,8 +125,8 @@ that stage is reached.
        24 for the frozen RTL c580d37 (90,652 in synthesis run
        synth_entries24). No legal size reaches 50,000, so the planned size
        is corrected to about 83,000 (83,338 cells with the register arrays
-       mapped ahead of synthesis, run signoff_7a1b1f9). The centre is 56.2%
-       full at synthesis of the frozen RTL. Placed densities per region are
+       mapped ahead of synthesis, runs signoff_7a1b1f9 and signoff_04a4fa2).
+       The centre is 56.2% full at synthesis of the frozen RTL. Placed densities per region are
        not measured.
    * - R9
      - A 2 x 2 page-walk cache group with pins facing the walker did not fit
@@ -137,7 +138,8 @@ that stage is reached.
      - ``scripts/check_floorplan.py`` on the placed design (floorplan and
        placement stages)
      - passes on the placement of the frozen RTL c580d37 in a clean checkout
-       of commit 63b8c23, as in every CI run
+       of commit 63b8c23, as in every CI run, and on the placement of run
+       signoff_04a4fa2, built from a clean checkout
    * - R10
      - The stage budget assumed 55 ps of clock-to-Q, which only SLVT scan flops
        reach. RVT and LVT flops leave 913 to 955 ps for logic, and all-SLVT
@@ -150,8 +152,8 @@ that stage is reached.
      - Placement run place_entries32 reached a WNS of -379.9 ps, and run
        route_9c57ca9 met setup after global routing (+0.3 ps with the flow's
        SDC) with LVT and RVT cells only, so no SLVT flop was needed. On the
-       routed netlist of run signoff_7a1b1f9 the SLVT share script measures
-       1.4%, all of it clock-tree cells, and sign-off's worst func setup
+       routed netlists of runs signoff_7a1b1f9 and signoff_04a4fa2 the SLVT
+       share script measures 1.4%, all of it clock-tree cells, and sign-off's worst func setup
        slack at SS is +16.2 ps.
    * - R11
      - The park macros have separate ``wclk`` and ``rclk``, so the tree has 20
@@ -160,9 +162,9 @@ that stage is reached.
      - Macro clock pins are found by query, 20 in all, both park pins on clk.
      - clock insertion and skew script (clock tree stage)
      - The script finds the 20 macro clock pins by query on the flow's trees
-       (runs/cts_tree_trials.rst) and on the routed database of run
-       signoff_7a1b1f9 (macro pins 259.4 to 277.8 ps), and its self-test
-       fails when one park ``rclk`` is disconnected.
+       (runs/cts_tree_trials.rst) and on the routed databases of runs
+       signoff_7a1b1f9 and signoff_04a4fa2 (macro pins 259.4 to 277.8 ps),
+       and its self-test fails when one park ``rclk`` is disconnected.
    * - C1
      - Two consecutive beats could take one entry. The victim list is
        registered before the previous A beat's writes, so it could offer an

@@ -32,6 +32,7 @@ grt_e5e1159         c580d37  5_1 grt     +7.5       0           +10.0     0     
 route_7a1b1f9       c580d37  6 final     +15.0      0           +2.0      0         0      17,044
 signoff_7a1b1f9     c580d37  eco, sign   +16.2      0           +5.3      0         1      n/a
 signoff_e463f75     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
+signoff_04a4fa2     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -54,3 +55,6 @@ signoff_7a1b1f9, judged by the flow's final report, and signoff_7a1b1f9 its
 eco variant, judged by the sign-off command, whose DRC count is the deck's
 on 74 of 368 windows (runs/signoff_7a1b1f9.rst). signoff_e463f75 is the eco
 variant with the DRC repair, on the same base, and gives SIGNOFF PASS.
+signoff_04a4fa2 is one ``make signoff`` from a clean checkout into an empty
+build folder, through every stage to SIGNOFF PASS, and its eco database is
+the same file as that of signoff_e463f75 (runs/signoff_04a4fa2.rst).

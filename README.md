@@ -9,44 +9,45 @@ ASAP7 PDK at 850 MHz, restricted to the yield-approved cell list, with 12 SRAM
 macros and a 24-entry merge table. The specification is in
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Routed layout of run signoff_e463f75: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
+![Routed layout of run signoff_04a4fa2: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-PWB 1.0 is signed off. Run signoff_e463f75 built the full design, with a
-clock tree built by script from the floorplan, routed it with no violation,
-repaired hold and one DRC marker on the routed database, and gave SIGNOFF
-PASS in both modes with every project check and self-test passing
-(`runs/signoff_7a1b1f9.rst`, whose base variant it shares). `signoff/pending`
-is empty, and the release bars of the sign-off command (`--release`) pass on
-the same database. The measured column comes from that run. Its build began in an
-empty build folder, but the stages from the clock tree on ran again after two
-fixes and the eco stage after the DRC repair, so it was not one uninterrupted
-`make signoff` from a clean checkout. That run has not been made yet.
+PWB 1.0 is signed off. Run signoff_04a4fa2 was one `make signoff` from a
+clean checkout of commit 04a4fa2 into an empty build folder. It built the
+full design with a clock tree built by script from the floorplan, routed it
+with no violation, repaired hold and one DRC marker on the routed database,
+and gave SIGNOFF PASS in both modes with every project check and self-test
+passing, in 1 h 55 min (`runs/signoff_04a4fa2.rst`). `signoff/pending` is
+empty, and the release bars of the sign-off command (`--release`) pass on
+the same database. The measured column comes from that run. Its routed
+database is the same file, byte for byte, as that of the earlier run
+signoff_e463f75, whose stages had been run again after fixes
+(`runs/signoff_7a1b1f9.rst`).
 
 The following table compares each target with its measured value.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | +16.2 ps (sign-off) | signoff_e463f75 |
-| Setup slack, SS, shift | at least 0 ps | +451.5 ps (sign-off) | signoff_e463f75 |
-| Hold slack, SS and FF, both modes | at least 0 ps | +5.3 ps at FF (sign-off) | signoff_e463f75 |
-| clk insertion delay, SS | at most 350 ps | 299.0 ps on the routed tree | signoff_e463f75 |
-| clk skew, SS | at most 80 ps | 52.2 ps on the routed tree | signoff_e463f75 |
-| Clock slew at TT | at most 60 ps | 35.9 ps (sign-off) | signoff_e463f75 |
-| Instances after synthesis | about 83,000 (planned, corrected from the first estimate of 50,000) | 83,338 cells | signoff_e463f75 |
-| Utilization at floorplan | 47% | 47.02% on the frozen outline | signoff_e463f75 |
-| Outline aspect, height to width | 1.5 | 1.50 | signoff_e463f75 |
-| Die area | 35,522 to 35,524 µm² | 35,522.9 µm² (sign-off) | signoff_e463f75 |
-| Static IR drop per rail | at most 2.5% | 1.17% on VDD, 1.27% on VSS (sign-off) | signoff_e463f75 |
-| SLVT share of cells | at most 28% | 1.4%, the clock tree's 1,214 cells | signoff_e463f75 |
-| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_e463f75 |
-| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_e463f75 |
-| Netlist against the RTL | proved | 7 of 7 items, 17 of 33,689 compare points by random cycles (sign-off) | signoff_e463f75 |
-| DRC | clean | clean on 74 of 368 windows (sign-off, the rules that stock blocks break left out) | signoff_e463f75 |
-| LVS | clean | clean (sign-off, metal traced to pins) | signoff_e463f75 |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_e463f75 |
-| Resident latency | at most 12 cycles | 9 cycles | signoff_e463f75 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_e463f75 |
-| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_e463f75 |
+| clk setup slack, SS, func | at least 0 ps | +16.2 ps (sign-off) | signoff_04a4fa2 |
+| Setup slack, SS, shift | at least 0 ps | +451.5 ps (sign-off) | signoff_04a4fa2 |
+| Hold slack, SS and FF, both modes | at least 0 ps | +5.3 ps at FF (sign-off) | signoff_04a4fa2 |
+| clk insertion delay, SS | at most 350 ps | 299.0 ps on the routed tree | signoff_04a4fa2 |
+| clk skew, SS | at most 80 ps | 52.2 ps on the routed tree | signoff_04a4fa2 |
+| Clock slew at TT | at most 60 ps | 35.9 ps (sign-off) | signoff_04a4fa2 |
+| Instances after synthesis | about 83,000 (planned, corrected from the first estimate of 50,000) | 83,338 cells | signoff_04a4fa2 |
+| Utilization at floorplan | 47% | 47.02% on the frozen outline | signoff_04a4fa2 |
+| Outline aspect, height to width | 1.5 | 1.50 | signoff_04a4fa2 |
+| Die area | 35,522 to 35,524 µm² | 35,522.9 µm² (sign-off) | signoff_04a4fa2 |
+| Static IR drop per rail | at most 2.5% | 1.17% on VDD, 1.27% on VSS (sign-off) | signoff_04a4fa2 |
+| SLVT share of cells | at most 28% | 1.4%, the clock tree's 1,214 cells | signoff_04a4fa2 |
+| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_04a4fa2 |
+| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_04a4fa2 |
+| Netlist against the RTL | proved | 7 of 7 items, 17 of 33,689 compare points by random cycles (sign-off) | signoff_04a4fa2 |
+| DRC | clean | clean on 74 of 368 windows (sign-off, the rules that stock blocks break left out) | signoff_04a4fa2 |
+| LVS | clean | clean (sign-off, metal traced to pins) | signoff_04a4fa2 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_04a4fa2 |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_04a4fa2 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_04a4fa2 |
+| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_04a4fa2 |
 
 The plan's size of about 50,000 instances was an estimate made before any
 synthesis. It was corrected to the synthesized size of the frozen RTL, about
@@ -57,12 +58,12 @@ The DRC deck judges 74 windows of the die, so the other 294 are not checked.
 In run signoff_7a1b1f9 it found one V1 corner-spacing marker, where the
 router's via on a clock-gate pin met a V1 inside the cell's layout under a
 rule that the technology LEF does not carry. The eco stage moves that cell by
-one site, and run signoff_e463f75 is clean.
+one site, and runs signoff_e463f75 and signoff_04a4fa2 are clean.
 
 The hand-off views of `make views` are built from the signed-off database and
-each passes its own check (`doc/integration.rst`, section 8). The Liberty
-models hold late clock-to-output only, so hold on the block's outputs comes
-from the guarantee given there.
+each passes its own check (`doc/integration.rst`, section 8). Each corner has
+a late Liberty model and an early library, read as a max and min pair, so a
+top times hold at the block's outputs from the early clock-to-output.
 
 ## RTL freeze
 
@@ -106,8 +107,8 @@ self-test (floorplan, four-state reset simulation, scan shift, clock insertion
 and skew, SLVT share, approved cells) and `signoff run signoff/pwb.toml`, all of
 them whatever fails, and lists the outcome in `build/checks/summary.txt`.
 `make signoff-run VARIANT=NAME` judges the results of another flow variant
-without building. `make views` writes the hand-off views (GDS, LEF, Liberty at
-both corners, netlist, SPEF, plain SDC of both modes) of the eco variant into
+without building. `make views` writes the hand-off views (GDS, LEF, late and
+early Liberty at both corners, netlist, SPEF, plain SDC of both modes) of the eco variant into
 `build/views` and checks each of them, with a self-test that must fail
 (`doc/integration.rst`, section 8).
 `make timing` reports slow-corner timing of a database by unit, `make approved`
