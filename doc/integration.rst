@@ -28,7 +28,7 @@ clk is the mesh rate, DDR5-6800 divided by 8. Both clocks enter on the south
 edge, ``clk`` at its middle, and each drives an SLVT port buffer beside its
 pin, which heads the block's own tree. The clk tree has at most 350 ps of
 insertion delay and 80 ps of skew at SS. The routed tree of run
-signoff_e463f75 measured the figures below with extracted parasitics, from
+signoff_04a4fa2 measured the figures below with extracted parasitics, from
 the ``clk`` pin (driven by a BUFx2) to the clock pins.
 
 ===========================  ==============  ==============  ==============
@@ -138,7 +138,7 @@ South    110    APB, ``clk``, ``rst_n``, ``apb_clk``,      M5, M7
 Signals inside the block route on M1 to M7. M8 and M9 carry only power, and
 the block's VDD and VSS pins are its M9 straps (14 shapes each), reached from
 above. The static IR drop inside the block stays within 2.5% of the supply per
-rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_e463f75 measured
+rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_04a4fa2 measured
 1.17% (7.4 mV) on VDD and 1.27% (8.0 mV) on VSS, at 103.4 mW on the workload
 at SS, with ideal supplies at the M9 pins. The macros' share of that power
 rests on their stated figures, so the drop is an estimate. The block uses
@@ -152,7 +152,7 @@ the routed database of the eco variant (``6_final.odb``) into
 ``build/views/``, and runs a check on each of them. A view whose check fails
 is not fit for hand-off. The reports of the checks and of their self-tests
 are kept in ``build/views/work/checks/``. The views of this release were built
-from the eco database of run signoff_e463f75.
+from the eco database of run signoff_04a4fa2.
 
 =================================  ============================================
 View                               Content
@@ -261,7 +261,7 @@ holds the same cell ``pwb``, pins, setup, hold, clock latency and pin
 capacitance as the late model. Only its clock-to-output and output slew tables
 differ. Each early figure is at most the late one at the same load, and
 ``derate_model.py`` reports every point that it lowers to the late figure. In
-run signoff_e463f75 no early arrival lay above the late one. The early slew
+run signoff_04a4fa2 no early arrival lay above the late one. The early slew
 did at 1,967 of 9,212 points at SS (by up to 2.241 ps) and at 503 points at FF
 (by up to 0.849 ps), and these points hold the late slew. A top reads the two
 libraries of a corner as a pair, the late one for max and the early one for
@@ -383,7 +383,7 @@ SS.
 The block has eight scan chains, split by clock domain, with chains 0 to 6 on
 clk and chain 7 on apb_clk. In shift mode ``scan_mode`` and ``scan_enable`` are
 1 and both clocks run at 100 MHz. The scan flops have only a QN output, so each
-chain may invert. The chains of run signoff_e463f75 are listed below, as the
+chain may invert. The chains of run signoff_04a4fa2 are listed below, as the
 scan shift simulation traced them through the routed netlist. Each
 ``scan_out`` pin is driven by a buffer of its own.
 
@@ -424,7 +424,7 @@ master is not on the list. The three SRAM masters are allowed beside it.
 11 Open Items
 =============
 
-The block is signed off (run signoff_e463f75, SIGNOFF PASS), and no sign-off
+The block is signed off (run signoff_04a4fa2, SIGNOFF PASS), and no sign-off
 item is open. Its DRC deck judged 74 of the die's 368 windows.
 
 The views have the following limits, which the checks of section 8 do not
