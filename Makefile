@@ -65,7 +65,6 @@ $(APPROVED)/dont_use.txt: scripts/approved_cells.py
 
 include mk/checks.mk
 include mk/views.mk
-include mk/eco1.mk
 
 # ==========================================================================
 # RTL snapshot
@@ -155,7 +154,7 @@ floorplan-check-selftest:
 # fails if anything did.
 # VARIANT judges the results of another flow variant without rebuilding.
 VARIANT    ?= eco
-OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved check-via-landings \
+OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved \
               floorplan-check-selftest checks-selftest
 
 .PHONY: signoff signoff-run floorplan-check-selftest

@@ -111,6 +111,52 @@ foreach inst $unchanged {
 }
 
 # --------------------------------------------------------------------------
+# Cells moved for sign-off DRC
+# --------------------------------------------------------------------------
+
+# The router's V1 on the CLK pin of this clock-gate clone stood corner to
+# corner with a V1 inside the cell's layout (V1.S.2, run signoff_7a1b1f9),
+# under a rule that the technology LEF does not hold. Moving the cell by one
+# site to a free side gives its pins new access points, and its nets are
+# routed again below.
+set drc_cells [list {u_merge_table/g_entry\[1\].u_clock_gate/u_cell_clone8}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc eco_side_free {block inst x_min x_max} {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_max && [$other_box xMax] > $x_min &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach name $drc_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[eco_side_free $block $inst [$box xMax] [expr {[$box xMax] + $site_width}]]} {
+    set step $site_width
+  } elseif {[eco_side_free $block $inst [expr {[$box xMin] - $site_width}] [$box xMin]]} {
+    set step [expr {-$site_width}]
+  } else {
+    error "eco: no free site beside $name"
+  }
+  $inst setLocation [expr {$x + $step}] $y
+  puts "eco: $name moved by [expr {double($step) / [$block getDbUnitsPerMicron]}] um"
+}
+check_placement -verbose
+
+# --------------------------------------------------------------------------
 # Wires of changed nets
 # --------------------------------------------------------------------------
 

@@ -3,7 +3,6 @@
 # ==========================================================================
 
 source [file join $::env(PWB_ROOT) flow derates.tcl]
-source [file join $::env(PWB_ROOT) flow route_via_keepout.tcl]
 
 # The platform takes 25% off every layer, and global routing then puts 41% and
 # 52% of M2 and M3 to use against 13 to 34% above, which left 44,499 first-pass
