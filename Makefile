@@ -33,7 +33,7 @@ PLACE_INPUTS     = flow/derates.tcl flow/layer_rc.tcl flow/global_place_post.tcl
 CTS_INPUTS       = flow/derates.tcl flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_tree.tcl flow/cts_post.tcl
 ROUTE_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/route_*.tcl))
 FINAL_INPUTS     = flow/derates.tcl $(sort $(wildcard flow/final_*.tcl))
-ECO_INPUTS       = flow/derates.tcl flow/layer_rc.tcl flow/eco_timing.tcl $(sort $(wildcard flow/final_*.tcl))
+ECO_INPUTS       = flow/derates.tcl flow/layer_rc.tcl flow/eco_timing.tcl flow/eco_v1_landings.tcl $(sort $(wildcard flow/final_*.tcl))
 
 # A stage runs again when the content of its inputs, the settings (not the
 # comments) in its own sections of flow/config.mk, or the stage before it
@@ -154,7 +154,7 @@ floorplan-check-selftest:
 # fails if anything did.
 # VARIANT judges the results of another flow variant without rebuilding.
 VARIANT    ?= eco
-OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved \
+OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved check-via-landings \
               floorplan-check-selftest checks-selftest
 
 .PHONY: signoff signoff-run floorplan-check-selftest

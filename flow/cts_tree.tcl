@@ -295,22 +295,24 @@ foreach clock {clk apb_clk} {
 }
 
 # The trunk and the nets above the mid buffers are long and carry the whole
-# tree, so they get double spacing, and double width on M6 and M7. Double
-# width on M4 and M5 left notches at the via landings of those nets, which
-# break the rectangle-only rule of both layers, and detailed routing could not
-# clear them (156 violations after 15 passes, run signoff_174031f).
-create_ndr -name pwb_clock_wide -spacing {M4:M7 *2} -width {M6:M7 *2}
-set wide 0
+# tree, so they get double spacing on M4 to M7. They keep the minimum width:
+# double width on M4 and M5 left notches at the via landings, which break the
+# rectangle-only rule of both layers (run signoff_174031f), and 64 nm on M6
+# and M7 is an even multiple of the minimum width, which the design rules
+# forbid (M6.W.3 and M7.W.3, 22 wire segments in run signoff_04a4fa2). The
+# layers' width tables allow 160 nm as the next width up.
+create_ndr -name pwb_clock_spaced -spacing {M4:M7 *2}
+set spaced 0
 foreach clock {clk apb_clk} {
   foreach entry $::pwb_tree_nets($clock) {
     lassign $entry level net
     if {$level in {port root} || ([regexp {^l(\d+)$} $level - depth] && $depth >= 2)} {
-      assign_ndr -ndr pwb_clock_wide -net [$net getName]
-      incr wide
+      assign_ndr -ndr pwb_clock_spaced -net [$net getName]
+      incr spaced
     }
   }
 }
-puts "cts_tree: $wide nets above the mid buffers on the wide rule"
+puts "cts_tree: $spaced nets above the mid buffers on the spaced rule"
 
 detailed_placement
 check_placement -verbose

@@ -111,50 +111,16 @@ foreach inst $unchanged {
 }
 
 # --------------------------------------------------------------------------
-# Cells moved for sign-off DRC
+# V1 landings of the routed database
 # --------------------------------------------------------------------------
 
-# The router's V1 on the CLK pin of this clock-gate clone stood corner to
-# corner with a V1 inside the cell's layout (V1.S.2, run signoff_7a1b1f9),
-# under a rule that the technology LEF does not hold. Moving the cell by one
-# site to a free side gives its pins new access points, and its nets are
-# routed again below.
-set drc_cells [list {u_merge_table/g_entry\[1\].u_clock_gate/u_cell_clone8}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-
-proc eco_side_free {block inst x_min x_max} {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    if {$other eq $inst} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box xMin] < $x_max && [$other_box xMax] > $x_min &&
-        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-foreach name $drc_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  set box [$inst getBBox]
-  lassign [$inst getLocation] x y
-  if {[eco_side_free $block $inst [$box xMax] [expr {[$box xMax] + $site_width}]]} {
-    set step $site_width
-  } elseif {[eco_side_free $block $inst [expr {[$box xMin] - $site_width}] [$box xMin]]} {
-    set step [expr {-$site_width}]
-  } else {
-    error "eco: no free site beside $name"
-  }
-  $inst setLocation [expr {$x + $step}] $y
-  puts "eco: $name moved by [expr {double($step) / [$block getDbUnitsPerMicron]}] um"
-}
-check_placement -verbose
+# Landings that the source database holds are routed again with the changed
+# nets (eco_v1_landings.tcl)
+source [file join $::env(PWB_ROOT) flow eco_v1_landings.tcl]
+set v1_keepouts {}
+lassign [pwb_v1_keepouts $block [pwb_v1_landings $block 23] 5] keepouts landing_nets
+lappend v1_keepouts {*}$keepouts
+puts "eco: [llength $landing_nets] nets with V1 landings to route again"
 
 # --------------------------------------------------------------------------
 # Wires of changed nets
@@ -189,6 +155,31 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
+
+# Landings that the routing made: each round keeps the router off the cell cut
+# beside each one and routes its net again. The keep-outs go once the die has
+# none left.
+set v1_round 0
+while {[llength [set landings [pwb_v1_landings $block 23]]] > 0} {
+  incr v1_round
+  if {$v1_round > 3} {
+    error "eco: V1 landings are left after three rounds"
+  }
+  global_route -start_incremental
+  lassign [pwb_v1_keepouts $block $landings 5] keepouts landing_nets
+  lappend v1_keepouts {*}$keepouts
+  puts "eco: V1 landing round $v1_round routes [llength $landing_nets] nets again"
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc_v1_$v1_round.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$route_args
+}
+foreach keepout $v1_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+puts "eco: [llength $v1_keepouts] V1 keep-outs used in $v1_round rounds after routing, and removed"
 
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} {

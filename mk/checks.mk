@@ -9,17 +9,19 @@ CHECKS_MACROS   = fakeregfile_128x64 fakeram7_256x34 fakeram_256x64
 FINAL_NETLIST   = $(CHECKS_RESULTS)/6_final.v
 FINAL_DATABASE  = $(CHECKS_RESULTS)/6_final.odb
 FINAL_SPEF      = $(CHECKS_RESULTS)/6_final.spef
+FINAL_GDS       = $(CHECKS_RESULTS)/6_final.gds
 CTS_DATABASE    = $(CHECKS_RESULTS)/4_cts.odb
 APPROVED_LIST   = build/flow/approved/approved.txt
 
 .PHONY: checks checks-selftest
 .PHONY: check-xprop check-xprop-rtl check-scan check-clock-tree check-clock-tree-cts check-slvt check-approved
+.PHONY: check-via-landings check-via-landings-selftest
 .PHONY: check-xprop-selftest check-scan-selftest check-clock-tree-selftest check-slvt-selftest check-approved-selftest
 
-checks: check-xprop check-scan check-clock-tree check-slvt check-approved
+checks: check-xprop check-scan check-clock-tree check-slvt check-approved check-via-landings
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-clock-tree-selftest check-slvt-selftest \
-                 check-approved-selftest
+                 check-approved-selftest check-via-landings-selftest
 
 # ==========================================================================
 # Four-state reset simulation
@@ -95,3 +97,18 @@ check-approved-selftest: approved
 	     --allow $(CHECKS_MACROS) > $(CHECKS_WORK)/approved/selftest.log 2>&1; then \
 	  cat $(CHECKS_WORK)/approved/selftest.log; echo "check-approved-selftest: fault NOT caught"; exit 1; fi
 	grep 'not approved HB1xp67' $(CHECKS_WORK)/approved/selftest.log
+
+# ==========================================================================
+# V1 landings and wide wires over the whole die
+# ==========================================================================
+
+# The sign-off DRC deck runs on a sample of the die's windows, so the two
+# patterns that it found there are counted over the whole GDS
+PYTHON_EXE ?= python3
+
+check-via-landings:
+	mkdir -p $(CHECKS_WORK)/via_landings
+	$(PYTHON_EXE) scripts/via_landing_census.py $(FINAL_GDS) --report $(CHECKS_WORK)/via_landings/census.txt
+
+check-via-landings-selftest:
+	$(PYTHON_EXE) scripts/via_landing_census.py $(FINAL_GDS) --self-test
