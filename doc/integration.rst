@@ -28,15 +28,15 @@ clk is the mesh rate, DDR5-6800 divided by 8. Both clocks enter on the south
 edge, ``clk`` at its middle, and each drives an SLVT port buffer beside its
 pin, which heads the block's own tree. The clk tree has at most 350 ps of
 insertion delay and 80 ps of skew at SS. The routed tree of run
-signoff_04a4fa2 measured the figures below with extracted parasitics, from
+signoff_ef3e899 measured the figures below with extracted parasitics, from
 the ``clk`` pin (driven by a BUFx2) to the clock pins.
 
 ===========================  ==============  ==============  ==============
 Figure                       SS              TT              FF
 ===========================  ==============  ==============  ==============
 Latest register, clk         299.0 ps        n/a             n/a
-Skew over every clk sink     52.2 ps         n/a             n/a
-Mean register arrival, clk   245.9 ps        198.6 ps        174.4 ps
+Skew over every clk sink     51.9 ps         n/a             n/a
+Mean register arrival, clk   246.1 ps        198.9 ps        174.6 ps
 Mean register arrival,       71.5 ps         54.6 ps         45.6 ps
 apb_clk
 ===========================  ==============  ==============  ==============
@@ -138,11 +138,32 @@ South    110    APB, ``clk``, ``rst_n``, ``apb_clk``,      M5, M7
 Signals inside the block route on M1 to M7. M8 and M9 carry only power, and
 the block's VDD and VSS pins are its M9 straps (14 shapes each), reached from
 above. The static IR drop inside the block stays within 2.5% of the supply per
-rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_04a4fa2 measured
-1.17% (7.4 mV) on VDD and 1.27% (8.0 mV) on VSS, at 103.4 mW on the workload
-at SS, with ideal supplies at the M9 pins. The macros' share of that power
-rests on their stated figures, so the drop is an estimate. The block uses
-1.27% of the chip's 2.5%, which leaves 1.23% for the grid above the M9 pins.
+rail (15.75 mV at 0.63 V) measured from those pins. Run signoff_ef3e899 measured
+1.17% (7.4 mV) on VDD and 1.27% (8.0 mV) on VSS, with ideal supplies at the M9
+pins. The block uses 1.27% of the chip's 2.5%, which leaves 1.23% for the grid
+above the M9 pins.
+
+The block's power on the sustained workload at SS is given below, from the
+power check of run signoff_ef3e899. Budget a batcher at 56.1 mW. The sign-off
+figure of 103.4 mW counts the macros twice, once with their Liberty power
+(47.4 mW, typical-only views) and once with their stated figures (8 x 2.5 mW
+and 4 x 3 mW). The IR drop above was analysed at 103.4 mW and is therefore
+conservative.
+
+=====================================  ========
+Part                                   Power
+=====================================  ========
+Flops                                  8.0 mW
+Clock tree buffers                     6.6 mW
+Clock gates                            2.7 mW
+Other logic, hold buffers included     6.7 mW
+Logic                                  24.1 mW
+Macros at their stated figures         32.0 mW
+Block                                  56.1 mW
+=====================================  ========
+
+The logic's power by unit is in section 7.2 of the specification. The macro
+figures are estimates, so the block figure is too.
 
 8 Hand-off Views
 ================
@@ -152,7 +173,7 @@ the routed database of the eco variant (``6_final.odb``) into
 ``build/views/``, and runs a check on each of them. A view whose check fails
 is not fit for hand-off. The reports of the checks and of their self-tests
 are kept in ``build/views/work/checks/``. The views of this release were built
-from the eco database of run signoff_04a4fa2.
+from the eco database of run signoff_ef3e899 (``runs/views_ef3e899.rst``).
 
 =================================  ============================================
 View                               Content
@@ -261,9 +282,9 @@ holds the same cell ``pwb``, pins, setup, hold, clock latency and pin
 capacitance as the late model. Only its clock-to-output and output slew tables
 differ. Each early figure is at most the late one at the same load, and
 ``derate_model.py`` reports every point that it lowers to the late figure. In
-run signoff_04a4fa2 no early arrival lay above the late one. The early slew
-did at 1,967 of 9,212 points at SS (by up to 2.241 ps) and at 503 points at FF
-(by up to 0.849 ps), and these points hold the late slew. A top reads the two
+run signoff_ef3e899 no early arrival lay above the late one. The early slew
+did at 1,971 of 9,212 points at SS (by up to 2.242 ps) and at 526 points at FF
+(by up to 0.851 ps), and these points hold the late slew. A top reads the two
 libraries of a corner as a pair, the late one for max and the early one for
 min analysis.
 
@@ -322,19 +343,19 @@ inputs:
 - the SS early library with one hold figure raised by 0.5 ps;
 - the SS early library under the late model's name, read as a pair.
 
-The pair gave the arrivals below at ``release_pa[54]`` from the rising edge of
-``clk`` with 10 fF on the output, equal to the tables that the check read. Over
-the 2,632 arrivals of each corner the largest difference from the tables was
-below 0.001 ps. The early clock to output of this pin is the furthest below the
-late one at both corners.
+The pair gave the arrivals below at ``release_pa[55]`` from the rising edge of
+``clk`` with 10 fF on the output, equal to the tables that the check read
+(run views_ef3e899). Over the 2,632 arrivals of each corner the largest
+difference from the tables was below 0.001 ps. The early clock to output of
+this pin is the furthest below the late one at both corners.
 
 ==========  =====  ==============  ==============  ==============  ==============
 Corner      Edge   Late table      Max arrival     Early table     Min arrival
 ==========  =====  ==============  ==============  ==============  ==============
-SS          rise   724.647 ps      724.647 ps      355.055 ps      355.055 ps
-SS          fall   721.611 ps      721.611 ps      350.660 ps      350.660 ps
-FF          rise   430.965 ps      430.965 ps      218.199 ps      218.199 ps
-FF          fall   425.390 ps      425.390 ps      220.190 ps      220.190 ps
+SS          rise   720.662 ps      720.662 ps      352.618 ps      352.618 ps
+SS          fall   718.656 ps      718.656 ps      348.755 ps      348.755 ps
+FF          rise   428.053 ps      428.053 ps      217.023 ps      217.023 ps
+FF          fall   422.544 ps      422.544 ps      219.071 ps      219.071 ps
 ==========  =====  ==============  ==============  ==============  ==============
 
 8.5 SDC
@@ -383,7 +404,7 @@ SS.
 The block has eight scan chains, split by clock domain, with chains 0 to 6 on
 clk and chain 7 on apb_clk. In shift mode ``scan_mode`` and ``scan_enable`` are
 1 and both clocks run at 100 MHz. The scan flops have only a QN output, so each
-chain may invert. The chains of run signoff_04a4fa2 are listed below, as the
+chain may invert. The chains of run signoff_ef3e899 are listed below, as the
 scan shift simulation traced them through the routed netlist. Each
 ``scan_out`` pin is driven by a buffer of its own.
 
@@ -424,8 +445,11 @@ master is not on the list. The three SRAM masters are allowed beside it.
 11 Open Items
 =============
 
-The block is signed off (run signoff_04a4fa2, SIGNOFF PASS), and no sign-off
-item is open. Its DRC deck judged 74 of the die's 368 windows.
+Release 1.0.1 is signed off (run signoff_ef3e899, SIGNOFF PASS), and no
+sign-off check is open. Its DRC deck judged 74 of the die's 368 windows in the
+release run and 220 in five draws on the same database. The windows that no
+draw judged are open, and the census of section 11 of the specification
+covers only the two patterns that later draws found in release 1.0.
 
 The views have the following limits, which the checks of section 8 do not
 remove.
@@ -435,8 +459,8 @@ remove.
   were read and checked in OpenROAD only.
 
 Hold at the top on the block's outputs is timed from the early libraries of
-section 8.4. Their early clock to output at 10 fF is up to 371.0 ps below the
-late one at SS and 212.8 ps at FF (``release_pa[54]``), so a top that reads
+section 8.4. Their early clock to output at 10 fF is up to 369.9 ps below the
+late one at SS and 211.0 ps at FF (``release_pa[55]``), so a top that reads
 only the late model is that much optimistic for hold.
 
 Every figure of the Liberty models, the SPEF-based timing and the power that

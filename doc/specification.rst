@@ -531,10 +531,10 @@ Setup                               -44           -33
 Logic and wires                     913           955
 ==================================  ============  ============
 
-This allows about 20 gate levels at 45 ps. SLVT flops give about 15 ps more,
-but each SLVT cell counts against the cap in section 9, so they are kept for
-the flops of the critical stages (S2, P, A and L). Placed timing at SS must be
-within about 60 ps of the period before routing starts.
+This allows about 20 gate levels at 45 ps. SLVT flops would give about 15 ps
+more, but the stages close in RVT and LVT, and the flow places SLVT cells only
+in the clock tree (section 9). Placed timing at SS must be within about 60 ps
+of the period before routing starts.
 
 5.2 Port budgets
 ----------------
@@ -779,7 +779,49 @@ Total                              about 47 mW                 about 75 mA
 The logic estimate is made of the clock network (about 9,700 sinks at 1 fF
 each, about 7 mW with the tree's own buffers), data switching at 10% activity
 (about 6 mW with internal power) and leakage at 100 C (about 2 mW). The power
-analysis of the sustained workload replaces it. At 75 mA the effective
+analysis of the sustained workload replaces it, as follows.
+
+The sign-off power check of run signoff_ef3e899 gives 103.4 mW at SS on the
+workload run. That figure counts the macros twice. Its instance table sums to
+71.4 mW, of which 47.4 mW is the 12 macros' own Liberty power from their
+typical-only views, and the check then adds the per-macro figures above
+(32 mW). The table's power by cell group is listed below
+(``scripts/power_breakdown.py`` on the check's instance table).
+
+==================  ========  ========
+Group               Cells     Power
+==================  ========  ========
+Macros, Liberty     12        47.4 mW
+Flops               10,499    8.0 mW
+Clock tree buffers  487       6.6 mW
+Clock gates         727       2.7 mW
+Other logic         207,801   6.7 mW
+Table total                   71.4 mW
+==================  ========  ========
+
+The other logic includes fillers, taps and hold buffers. The logic without
+the macros draws 24.1 mW, which the table gives by unit as follows.
+
+==================  ========
+Unit                Power
+==================  ========
+Clock tree          6.6 mW
+Merge table         5.6 mW
+Sorter              2.7 mW
+Release             2.5 mW
+Park                2.2 mW
+Intake              1.8 mW
+Top-level buffers   1.2 mW
+Walker              1.1 mW
+Counters            0.3 mW
+APB                 below 0.05 mW
+==================  ========
+
+With the macros at the figures above, the block draws 56.1 mW (24.1 mW of
+logic and 32 mW of macros, about 89 mA at 0.63 V). This is the figure for a
+chip's power budget. The sign-off IR drop of the same run, 1.17% on VDD and
+1.27% on VSS, was analysed at the sign-off figure of 103.4 mW, which carries
+both macro figures, so the drop is conservative. At 75 mA the effective
 resistance from the M9 pins to the farthest cell must stay below
 15.75 mV / 75 mA = 0.21 Ω per rail. The park macros sit in two columns on the
 west and draw 31.7 mA there, so the straps over the park columns are the
@@ -800,15 +842,15 @@ macro clock pins, found by query and not from a fixed list. A clock gate's
 clock pin is a node inside the network, and its enable is timed by the gating
 check. The clock enters at the south edge near the centre.
 
-The sinks are listed below, with the counts of the netlist that the flow
-builds.
+The sinks are listed below, with the counts of the routed netlist of run
+signoff_ef3e899.
 
 ==================================  ======================  ==================================
 Sink or node                        Count                   Note
 ==================================  ======================  ==================================
 Flops on clk                        10,428                  scan flops, 3,097 of them ungated
-Clock gates (nodes, not sinks)      781                     68 in the RTL (``ENTRIES`` + 44),
-                                                            713 clones
+Clock gates (nodes, not sinks)      727                     68 in the RTL (``ENTRIES`` + 44),
+                                                            659 clones
 Macro clock pins                    20                      8 ``wclk``, 8 ``rclk``, 4 ``clk``
 Flops on apb_clk                    71                      no clock gate
 ==================================  ======================  ==================================
@@ -900,10 +942,11 @@ fractional buffers or inverters. The XNOR2xp5 is also removed, so each compare
 bit of the merge table costs an XNOR2x2.
 
 SLVT cells may make up at most 28% of the standard-cell instances of the routed
-netlist, counted without fillers, tap cells and decaps. At the 90,652 cells of
-synthesis run synth_entries24 that is about 25,400 cells. All-SLVT flops would
-use about 11% of the cells, so SLVT is kept for the flops and worst paths of
-the critical stages. LVT and RVT are unrestricted.
+netlist, counted without fillers, tap cells and decaps. LVT and RVT are
+unrestricted. Synthesis and timing repair are barred from SLVT, and only the
+scripted clock tree uses it, by name. The routed netlist of run
+signoff_ef3e899 holds 1,214 SLVT cells of 87,360 (1.4%), all of them in the
+clock tree.
 
 10 Verification
 ===============
@@ -1027,6 +1070,7 @@ Approved-list check on routed netlist    section 9
 Scan shift simulation                    each chain shifts through
 Four-state reset simulation              no control output unknown after
                                          reset
+V1 landings and M6, M7 wire widths       below, over the whole die
 =======================================  ====================================
 
 Each script is seen to fail once on a bad input (a self-test), and ``make
@@ -1043,3 +1087,14 @@ output already has a port buffer of its own from the stitch step, so the
 repair adds none. Setup and hold are repaired to 10 ps before and after
 global routing, so the detailed route keeps the slack (+7.5 ps after global
 routing, +15.0 ps routed, run signoff_7a1b1f9) and the repair only trims.
+
+The sign-off DRC deck judges a sample of the die's 10 µm windows in each run
+(74 of 368). Two rules that the router cannot see were found in further
+samples of release 1.0, and both are held over the whole die. A router V1
+must stand at least 23 nm corner to corner from a V1 inside a cell (V1.S.2),
+while the technology LEF gives the router only 18 nm of cut spacing. The eco
+stage finds every such landing on the routed database and routes its net
+again with a V1 keep-out round that one cell cut. M6 and M7 wires must not be
+an even multiple of the 32 nm minimum width (M6.W.3, M7.W.3), so the clock
+trunk's rule doubles spacing only. ``scripts/via_landing_census.py`` counts
+both patterns in the final GDS, and ``make signoff`` fails on any.

@@ -120,3 +120,71 @@ access point left. Commit 9803d03 was reverted so that ``make signoff``
 rebuilds the signed-off 1.0 database again. The markers above stay in the
 1.0 layout, the 54 windows that no draw reached and the 58 drawn windows
 that no run judged are not checked, and release 1.0.1 is not built.
+
+Draws on release 1.0.1 (run signoff_ef3e899)
+=============================================
+
+The fix of both patterns was built into run signoff_ef3e899
+(``runs/signoff_ef3e899.rst``). On its eco database the four draws that had
+found markers on release 1.0 ran again, each as
+``signoff run signoff/pwb.toml --only drc --seed N -j 2 --out DIR``, side by
+side. A draw depends on the database's wires, so these draws share 71 to 74
+windows with the draws of the same seeds on release 1.0.
+
+===========  =======  =========  ========================================
+Draw         Cores    Time (s)   Outcome
+===========  =======  =========  ========================================
+default      10       999        pass, 3 of 3 items (the release run)
+seed 2       2        1622       pass, 3 of 3 items
+seed 53      2        1538       pass, 3 of 3 items
+seed 61      2        1523       pass, 3 of 3 items
+seed 70      2        1556       pass, 3 of 3 items
+===========  =======  =========  ========================================
+
+Together the five draws judged 220 distinct windows. Every window in which
+release 1.0 had a marker was among them: the window of the V1.S.2 landing
+at (70.69, 156.23) was judged by seeds 2 and 61, the window of the M6.W.3
+markers at (94.13, 82.06) by seeds 53, 61 and 70, and that of the M7.W.3
+markers at (26.70, 75.70) by seed 61. None of them holds a marker now. The
+census over the whole GDS found no landing under 23 nm and no even-width M6
+or M7 segment.
+
+``scripts/drc_window_map.py`` reads the window files of each run folder and
+maps the windows that each draw judged (the die's 16 columns of 10 µm from
+west to east, and 23 rows)::
+
+    default: 74 windows
+    seed2: 74 windows
+    seed53: 74 windows
+    seed61: 74 windows
+    seed70: 73 windows
+    judged by at least one draw: 220 of 368
+    draws per window, north at the top, '.' for none:
+      22  ....14.11.......
+      21  ....11114.......
+      20  11...21.2.......
+      19  2211.2131....22.
+      18  ..11.22222.2114.
+      17  21211.1321..112.
+      16  112.233.111...13
+      15  11.1.222.13..1.1
+      14  21.1.121112..2.1
+      13  ...3.1.2314..1..
+      12  ...13321.2.1.1..
+      11  13111.2131211112
+      10  122.1242341..2..
+       9  .....322214....1
+       8  11.1.4332321...1
+       7  1111.12124.11...
+       6  .111112223221..1
+       5  1.3.2.1331111..2
+       4  1111.1.3.2.21...
+       3  ..21.31121111...
+       2  11.1.31321222...
+       1  ..11.21133322...
+       0  .....221311.1...
+
+The other 148 windows were not judged on release 1.0.1. The draw's weights
+make full coverage by seeds impractical (section above), so the census
+stands in for the two patterns over the whole die, and the item stays open
+as a row of the project's own in ``signoff/pending``.

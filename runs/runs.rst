@@ -33,6 +33,7 @@ route_7a1b1f9       c580d37  6 final     +15.0      0           +2.0      0     
 signoff_7a1b1f9     c580d37  eco, sign   +16.2      0           +5.3      0         1      n/a
 signoff_e463f75     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
 signoff_04a4fa2     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
+signoff_ef3e899     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -58,3 +59,9 @@ variant with the DRC repair, on the same base, and gives SIGNOFF PASS.
 signoff_04a4fa2 is one ``make signoff`` from a clean checkout into an empty
 build folder, through every stage to SIGNOFF PASS, and its eco database is
 the same file as that of signoff_e463f75 (runs/signoff_04a4fa2.rst).
+signoff_ef3e899 is one ``make signoff`` from a clean checkout of the commit
+that fixes the two DRC patterns that later draws found on signoff_04a4fa2,
+through every stage to SIGNOFF PASS (runs/signoff_ef3e899.rst). ecotest is
+its eco stage run alone on the base database of signoff_04a4fa2 at 6
+threads, which found and routed again the same two V1 landings, and is not
+signed off.

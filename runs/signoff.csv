@@ -3,16 +3,16 @@ pwb,bench_intake_elements_per_cycle,8
 pwb,bench_max_resident_latency_cycles,9
 pwb,bench_release_elements_per_cycle,8
 pwb,bench_resident_latency_cycles,9
-pwb,cell_area_um2,12456.4
+pwb,cell_area_um2,12458.9
 pwb,core_area_um2,33881.1
 pwb,die_area_um2,35522.9
 pwb,excepted_endpoints,1574
 pwb,exceptions,18
-pwb,hold_slack_ns,0.005278
+pwb,hold_slack_ns,0.007928
 pwb,max_delays_ns,1.176
 pwb,period_ns,1.176
-pwb,power_mw,103.44
-pwb,setup_slack_ns,0.016224
+pwb,power_mw,103.444
+pwb,setup_slack_ns,0.016113
 pwb,synth_cells,83338
 pwb,timed_endpoints,45964
-pwb,wire_length_um,835965
+pwb,wire_length_um,835907

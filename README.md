@@ -9,61 +9,86 @@ ASAP7 PDK at 850 MHz, restricted to the yield-approved cell list, with 12 SRAM
 macros and a 24-entry merge table. The specification is in
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Routed layout of run signoff_04a4fa2: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
+![Routed layout of run signoff_ef3e899: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-PWB 1.0 is signed off. Run signoff_04a4fa2 was one `make signoff` from a
-clean checkout of commit 04a4fa2 into an empty build folder. It built the
+PWB 1.0.1 is signed off. Run signoff_ef3e899 was one `make signoff` from a
+clean checkout of commit ef3e899 into an empty build folder. It built the
 full design with a clock tree built by script from the floorplan, routed it
-with no violation, repaired hold and one DRC marker on the routed database,
-and gave SIGNOFF PASS in both modes with every project check and self-test
-passing, in 1 h 55 min (`runs/signoff_04a4fa2.rst`). `signoff/pending` is
-empty, and the release bars of the sign-off command (`--release`) pass on
-the same database. The measured column comes from that run. Its routed
-database is the same file, byte for byte, as that of the earlier run
-signoff_e463f75, whose stages had been run again after fixes
-(`runs/signoff_7a1b1f9.rst`).
+with no violation, repaired hold and the two V1 landings of the routed
+database in the eco stage, and gave SIGNOFF PASS in both modes with every
+project check and self-test passing, in 2 h 15 min
+(`runs/signoff_ef3e899.rst`). No sign-off check is pending. `signoff/pending`
+holds one row of the project's own, the DRC windows that no draw of the
+sign-off deck reaches (below). The measured column comes from that run.
 
 The following table compares each target with its measured value.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | +16.2 ps (sign-off) | signoff_04a4fa2 |
-| Setup slack, SS, shift | at least 0 ps | +451.5 ps (sign-off) | signoff_04a4fa2 |
-| Hold slack, SS and FF, both modes | at least 0 ps | +5.3 ps at FF (sign-off) | signoff_04a4fa2 |
-| clk insertion delay, SS | at most 350 ps | 299.0 ps on the routed tree | signoff_04a4fa2 |
-| clk skew, SS | at most 80 ps | 52.2 ps on the routed tree | signoff_04a4fa2 |
-| Clock slew at TT | at most 60 ps | 35.9 ps (sign-off) | signoff_04a4fa2 |
-| Instances after synthesis | about 83,000 (planned, corrected from the first estimate of 50,000) | 83,338 cells | signoff_04a4fa2 |
-| Utilization at floorplan | 47% | 47.02% on the frozen outline | signoff_04a4fa2 |
-| Outline aspect, height to width | 1.5 | 1.50 | signoff_04a4fa2 |
-| Die area | 35,522 to 35,524 µm² | 35,522.9 µm² (sign-off) | signoff_04a4fa2 |
-| Static IR drop per rail | at most 2.5% | 1.17% on VDD, 1.27% on VSS (sign-off) | signoff_04a4fa2 |
-| SLVT share of cells | at most 28% | 1.4%, the clock tree's 1,214 cells | signoff_04a4fa2 |
-| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_04a4fa2 |
-| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_04a4fa2 |
-| Netlist against the RTL | proved | 7 of 7 items, 17 of 33,689 compare points by random cycles (sign-off) | signoff_04a4fa2 |
-| DRC | clean | clean on 74 of 368 windows (sign-off, the rules that stock blocks break left out) | signoff_04a4fa2 |
-| LVS | clean | clean (sign-off, metal traced to pins) | signoff_04a4fa2 |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_04a4fa2 |
-| Resident latency | at most 12 cycles | 9 cycles | signoff_04a4fa2 |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_04a4fa2 |
-| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_04a4fa2 |
+| clk setup slack, SS, func | at least 0 ps | +16.1 ps (sign-off) | signoff_ef3e899 |
+| Setup slack, SS, shift | at least 0 ps | +452.9 ps (sign-off) | signoff_ef3e899 |
+| Hold slack, SS and FF, both modes | at least 0 ps | +7.9 ps at FF (sign-off) | signoff_ef3e899 |
+| clk insertion delay, SS | at most 350 ps | 299.0 ps on the routed tree | signoff_ef3e899 |
+| clk skew, SS | at most 80 ps | 51.9 ps on the routed tree | signoff_ef3e899 |
+| Clock slew at TT | at most 60 ps | 36.7 ps (sign-off) | signoff_ef3e899 |
+| Instances after synthesis | about 83,000 (planned, corrected from the first estimate of 50,000) | 83,338 cells | signoff_ef3e899 |
+| Utilization at floorplan | 47% | 47.02% on the frozen outline | signoff_ef3e899 |
+| Outline aspect, height to width | 1.5 | 1.50 | signoff_ef3e899 |
+| Die area | 35,522 to 35,524 µm² | 35,522.9 µm² (sign-off) | signoff_ef3e899 |
+| Static IR drop per rail | at most 2.5% | 1.17% on VDD, 1.27% on VSS (sign-off) | signoff_ef3e899 |
+| SLVT share of cells | at most 28% | 1.4%, the clock tree's 1,214 cells | signoff_ef3e899 |
+| Cells outside the approved list, routed | 0 | 0, fillers, tree and hold buffers included | signoff_ef3e899 |
+| Scan shift through all 8 chains | pass | pass on the routed netlist | signoff_ef3e899 |
+| Netlist against the RTL | proved | 7 of 7 items, 17 of 33,689 compare points by random cycles (sign-off) | signoff_ef3e899 |
+| DRC | clean | clean on 74 of 368 windows (sign-off, the rules that stock blocks break left out) | signoff_ef3e899 |
+| V1 landings and even-width M6, M7 wires | none | none on the whole die (census) | signoff_ef3e899 |
+| LVS | clean | clean (sign-off, metal traced to pins) | signoff_ef3e899 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_ef3e899 |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_ef3e899 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_ef3e899 |
+| Line and branch coverage | at least 90% | 99.6% and 98.5% | signoff_ef3e899 |
 
 The plan's size of about 50,000 instances was an estimate made before any
 synthesis. It was corrected to the synthesized size of the frozen RTL, about
 83,000 cells, because no legal table size reaches the estimate (section 6.1
 of the specification). Nothing was padded or cut.
 
-The DRC deck judges 74 windows of the die, so the other 294 are not checked.
-In run signoff_7a1b1f9 it found one V1 corner-spacing marker, where the
-router's via on a clock-gate pin met a V1 inside the cell's layout under a
-rule that the technology LEF does not carry. The eco stage moves that cell by
-one site, and runs signoff_e463f75 and signoff_04a4fa2 are clean.
+The block draws 56.1 mW on the sustained workload at SS with the macros at
+their stated figures. The sign-off power figure of 103.4 mW counts the
+macros twice (section 7.2 of the specification).
+
+The DRC deck judges 74 windows of the die in each run, and its draw favours
+the windows that hold the most wires, so the other 294 are not checked in a
+run and some are drawn by no seed at all (`runs/drc_sweep_04a4fa2.rst`).
+The two rules that further draws found broken in release 1.0 are held over
+the whole die by the eco stage and by `scripts/via_landing_census.py`, which
+`make signoff` runs. No other rule is checked outside the drawn windows.
 
 The hand-off views of `make views` are built from the signed-off database and
 each passes its own check (`doc/integration.rst`, section 8). Each corner has
 a late Liberty model and an early library, read as a max and min pair, so a
 top times hold at the block's outputs from the early clock-to-output.
+
+## Releases
+
+Each release is tagged on the commit that records it.
+
+**1.0.1** (tag v1.0.1). The layout of run signoff_ef3e899, commit ef3e899,
+with the frozen RTL c580d37, the same outline, pins and floorplan, and the
+views of run views_ef3e899. It fixes the DRC markers that later draws found
+in the layout of 1.0. The clock trunk's rule keeps minimum width on M6 and
+M7, and the eco stage routes again every router V1 that lands under 23 nm
+from a cell's own V1. DRC judged 74 of 368 windows in the release run and
+four further draws on its database (`runs/drc_sweep_04a4fa2.rst`), and the
+census of both patterns covers the whole die. Open: windows that no draw
+judged, and every timing, power and view figure that involves a macro rests
+on the kit's typical-only macro views.
+
+**1.0** (tag v1.0). The layout of run signoff_04a4fa2, commit 04a4fa2, with
+the frozen RTL c580d37, and the views of run views_04a4fa2. Its release run
+judged 74 of 368 DRC windows. Seven further draws on its database found 15
+markers (12 M6.W.3 and 2 M7.W.3 at the ends of 64 nm clock-trunk segments,
+one V1.S.2 landing on a clock-gate pin), so 1.0 is replaced by 1.0.1.
 
 ## RTL freeze
 
@@ -81,7 +106,8 @@ timing figure that involves a macro is an estimate.
 ## Tools
 
 The flow needs OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`)
-with its OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3 and the
+with its OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3, KLayout with its
+Python module (`PYTHON_EXE`) and the
 `signoff` command, which is the sign-off of this project. `make model` also
 needs Rumur (Debian package `rumur`), and runs outside CI.
 
@@ -104,7 +130,7 @@ of its inputs or its settings have changed.
 
 `make signoff` builds the layout through the eco stage and then runs every own check and its
 self-test (floorplan, four-state reset simulation, scan shift, clock insertion
-and skew, SLVT share, approved cells) and `signoff run signoff/pwb.toml`, all of
+and skew, SLVT share, approved cells, V1 landings and wire widths) and `signoff run signoff/pwb.toml`, all of
 them whatever fails, and lists the outcome in `build/checks/summary.txt`.
 `make signoff-run VARIANT=NAME` judges the results of another flow variant
 without building. `make views` writes the hand-off views (GDS, LEF, late and
