@@ -65,6 +65,7 @@ $(APPROVED)/dont_use.txt: scripts/approved_cells.py
 
 include mk/checks.mk
 include mk/views.mk
+include mk/eco1.mk
 
 # ==========================================================================
 # RTL snapshot

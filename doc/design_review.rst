@@ -247,3 +247,110 @@ that stage is reached.
        without it) and the merge table's assertion ``victim_free``
      - The model passes with the claim and the two-entry variant without it
        fails. Bench 16 of 16 items pass on commit daea775.
+
+3 Release 1.1 Review
+====================
+
+The flush by ASID of release 1.1 (specification, section 2.8) was reviewed
+against the requirements, the specification and the RTL patch
+``eco/eco1/rtl.patch``, with private simulations of the patched RTL at the
+ports and of the walker alone. The review found the fault E1, which the
+Murphi model of section 10.2 of the specification also found, and the
+points E2 to E9. Its simulations showed the queue against the merge table of
+section 2.8 (400,000 random cycles, no mismatch), the 768-cycle sweep that
+keeps another ASID's pointer, a reset of the clk domain during a by-ASID
+sweep and a write with partial strobes behaving as specified. It did not
+cover the testbench, the gate-level netlist, scan, power, other table sizes
+or a reset of the APB domain during a by-ASID hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 16 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - A flush queued behind a by-ASID flush of another scope left intake
+       open. With ASID 2's page translated to 0xB001 and its PTE changed to
+       0xB002, a FLUSH of ASID 1 and then, 40 cycles into its sweep, a FLUSH
+       of ASID 2 completed with ``intake_ready`` high, and a beat of ASID 2
+       accepted the next cycle released 0xB001. A full FLUSH in place of the
+       second write, or the second write during the first flush's hold, gave
+       the same.
+     - high
+     - The walker's ``queue_hold`` flop holds intake from the cycle after a
+       request that gives the queue a scope other than the running by-ASID
+       scope, until the queued flush's own hold takes over. An assertion
+       ties it to a queued flush behind a by-ASID scope.
+     - Murphi model variant ``QUEUE_HOLDS_INTAKE`` and the directed tests
+       of the flush run
+     - The model passes with the fix and the variant fails.
+   * - E2
+     - The specification said that the by-ASID sweep registers its compare
+       into each tag macro's write enable, while the RTL registers it into
+       the chip enable and shares the write enable. A check of ``we_in`` per
+       way at the macro pins would report a fault that is not there.
+     - low
+     - The specification names the chip enable (section 2.8).
+     - reading
+     - closed
+   * - E3
+     - The patch adds 13 apb_clk flops (71 to 84, beyond four leaf buffers
+       of 20 sinks), 42 clk flops and longer scan chains, while the
+       specification said that every figure of 1.0 stays.
+     - medium
+     - The ECO's own figures (flops, chain lengths, clock insertion and skew)
+       are given from its run, and its clock and scan checks judge them.
+     - own checks on the ECO netlist
+     - open until the ECO's sign-off run
+   * - E4
+     - The crossing table of section 4.2 did not list the new held data.
+     - low
+     - ``config_flush_by_asid`` and ``config_flush_asid`` join crossing 6.
+     - reading, and the qualified crossing of ``signoff/pwb_eco1.toml``
+     - closed
+   * - E5
+     - The mark compares 12 ASID bits against 24 entries in one cycle, from
+       the walker on the east side into the merge table, about 620 to
+       700 ps against a budget of 913 ps.
+     - low
+     - None in the patch. Registering the compare per entry would cost 24
+       flops.
+     - routed timing of the ECO database
+     - open until the ECO's sign-off run
+   * - E6
+     - The tag read data gains a second load, the sweep's compare, while
+       section 3.3 said it meets only the hit compare.
+     - low
+     - Section 3.3 names the compare.
+     - routed timing of the ECO database
+     - text closed, timing open
+   * - E7
+     - The hold of a queued flush did not say which request starts it, the
+       FLUSH register was typed W1S while it carries data, and software of
+       1.0 that wrote bit 1 gets a smaller flush in 1.1.
+     - low
+     - Section 2.8 names the request, FLUSH is typed WO, and
+       doc/interface.rst gives the compatibility note.
+     - reading
+     - closed
+   * - E8
+     - No walk starts for 768 cycles of a by-ASID sweep, against 256 for a
+       full one, and in-order release keeps hits of other ASIDs behind a
+       miss (a hit accepted at cycle 900 released at 1589).
+     - low
+     - None. The sweep reads before it writes because the tag macros are
+       single-port, and the length is stated in section 2.8.
+     - reading
+     - accepted
+   * - E9
+     - Section 10.2 said that the RTL patch follows the model's rules, which
+       it did not until E1 was fixed.
+     - low
+     - The section says which rule the first patch broke.
+     - reading
+     - closed

@@ -112,7 +112,8 @@ apb_penable    in   1      access phase
 apb_pwrite     in   1      write
 apb_paddr      in   12     byte address
 apb_pwdata     in   32     write data
-apb_pstrb      in   4      write strobes, only bit 0 is used
+apb_pstrb      in   4      write strobes, bit 0 for every register, bits 2
+                           and 3 read by FLUSH
 apb_pprot      in   3      protection type, ignored
 apb_prdata     out  32     read data
 apb_pready     out  1      transfer complete
@@ -131,6 +132,9 @@ The load unit must keep the rules below. The block does not check them.
   ``intake_asid`` and ``intake_root``.
 * An ASID keeps one root while any of its elements are in the block. Changing
   the root, or any PTE that a translation used, needs a flush afterwards.
+  A by-ASID flush removes only the translations and page-walk cache pointers
+  of its own ASID, so a change to a page table that several ASIDs use needs a
+  flush of each of them or a full flush.
 * A first-fault gather is presented in element order, beats in order and lane
   0 first within a beat.
 * Every gather ends with ``intake_last`` set on one lane of an accepted beat,
@@ -284,7 +288,8 @@ Address  Name          Access  Reset    Fields
 0x000    CTRL          RW      0x3      [0] enable, [1] cache_enable
 0x004    WALK_LIMIT    RW      0x8      [3:0] limit, 1 to 8, a write of 0 stores 1
                                         and a write above 8 stores 8
-0x008    FLUSH         W1S     0x0      [0] a write of 1 starts a flush, reads 0
+0x008    FLUSH         WO      0x0      [0] start, [1] by_asid, [27:16] asid,
+                                        every field reads 0
 0x00C    STATUS        RO      note     [0] busy, [1] clk_reset, [2] idle
 0x010    ELEMENTS_IN   RO      0x0      valid elements accepted, counted at the
                                         intake handshake
@@ -302,6 +307,26 @@ Address  Name          Access  Reset    Fields
                                         beat leaves stage A
 0x02C    STALL_CYCLES  RO      0x0      cycles in which stage A held its beat
 =======  ============  ======  =======  ============================================
+
+The fields of FLUSH are listed below. Release 1.1 adds ``by_asid`` and
+``asid``, and section 7.2 gives the outcome of each write.
+
+=======  =======  ==============================================================
+Bits     Field    Meaning
+=======  =======  ==============================================================
+0        start    a write of 1 requests a flush
+1        by_asid  1 flushes only the ASID in ``asid``, 0 flushes every ASID
+27:16    asid     the ASID to flush when ``by_asid`` is 1
+=======  =======  ==============================================================
+
+A full flush marks every translated entry stale and clears the whole
+page-walk cache, exactly as in release 1.0. A by-ASID flush does so only for
+the entries and cache words of its ASID (doc/specification.rst, section 2.8).
+
+Release 1.0 ignored bit 1 of FLUSH. Software that wrote a value with bits 1:0
+set (0x3 or 0xFFFF_FFFF, say) got a full flush there and gets a by-ASID flush
+in release 1.1, which removes less, so such software must write 0x1 for a
+full flush.
 
 Stage A holds its beat for a cycle when the victim list, which is one cycle
 old, cannot serve the beat's missed pages. This happens in the cases below,
@@ -348,6 +373,12 @@ transfer. A write to CTRL
 or WALK_LIMIT changes the APB-side register only when the clk domain has
 acknowledged it, so a read made meanwhile returns the old value.
 
+A by-ASID write is a FLUSH write with ``apb_pstrb[0]`` set and bits 1:0 =
+11. It writes its ASID whole when ``apb_pstrb[2]`` and ``apb_pstrb[3]`` are
+both set. Otherwise the ASID is incomplete, and the write is taken as a full
+flush, which removes more than was asked and is always correct.
+``apb_pstrb[1]`` is not read.
+
 ==================================  =======================  =======================
 Access                              clk domain running       clk domain in reset
 ==================================  =======================  =======================
@@ -356,8 +387,16 @@ Read STATUS                         OKAY                     OKAY, clk_reset set
 Write CTRL, WALK_LIMIT              stored and sent,         PSLVERR, no effect
                                     completes after the clk
                                     domain has the value
-Write FLUSH with bit 0 set          completes after the clk  PSLVERR, no effect
+Write FLUSH with bits 1:0 = 01      full flush, completes    PSLVERR, no effect
+                                    after the clk domain
+                                    has the request
+By-ASID write, ASID whole           flush of the ASID in     PSLVERR, no effect
+                                    ``apb_pwdata[27:16]``,
+                                    completes after the clk
                                     domain has the request
+By-ASID write, ASID not whole       full flush, completes    PSLVERR, no effect
+                                    after the clk domain
+                                    has the request
 Write FLUSH with bit 0 clear        no effect, OKAY          no effect, OKAY
 Read a counter                      value at one clk cycle   PSLVERR, data 0
                                     between request and
@@ -457,7 +496,7 @@ given below. Where the order is free, verification must accept either order.
    * - Park queue full
      - ``intake_ready`` falls while 128 beats lie between their acceptance
        and the read of their words from the park queue.
-   * - Flush against walks
+   * - Full flush against walks
      - Walks in progress, and walks of entries that are still pending, run to
        completion. Their entries become stale at the end of the flush.
    * - Flush against parked beats
@@ -466,7 +505,8 @@ given below. Where the order is free, verification must accept either order.
    * - Flush against beats arriving
      - Intake is held while the flush waits. Beats accepted before the FLUSH
        write started use translations made before the flush. Beats accepted
-       after the FLUSH write completed use only translations made after it.
+       after the FLUSH write completed use only translations made after it
+       for the ASIDs in the flush's scope.
        Beats accepted while the write waits for the clk domain can fall on
        either side.
    * - Flush while stage A stalls
@@ -476,7 +516,77 @@ given below. Where the order is free, verification must accept either order.
    * - FLUSH written during a flush or a sweep
      - Any number of FLUSH writes made while a flush waits or a sweep runs,
        including the sweep after ``rst_n``, cause exactly one more flush,
-       which starts when the sweep ends.
+       which starts when the sweep ends. Its scope is merged from the
+       writes by the table of doc/specification.rst, section 2.8, and is
+       full when any write was full or when two ASIDs differ.
+   * - By-ASID FLUSH during a flush or sweep of the same ASID
+     - The request is merged into the queue by the table of
+       doc/specification.rst, section 2.8. With no flush of another scope
+       queued, one more flush of that ASID follows the sweep, and intake
+       stays open during the running sweep. Beats of that ASID accepted
+       after the write completed miss. Their pages are walked during the
+       hold of the queued flush, and they release with those translations,
+       which the queued flush then marks stale before its own 768-cycle
+       sweep.
+   * - By-ASID FLUSH during a flush or sweep of another ASID
+     - The request is merged into the queue by the same table, so a queued
+       flush of a third ASID becomes full. ``intake_ready`` is low by the
+       time the write completes. It stays low through the rest of the
+       running flush and its sweep and through the hold of the queued flush,
+       and rises one cycle after that hold ends. Beats of the requested ASID
+       accepted after the write completed are walked again and use only
+       translations made after it. Beats of ASIDs outside both scopes hit
+       their entries again once intake reopens.
+   * - By-ASID and full FLUSH writes together
+     - A full write during a by-ASID flush or its sweep is queued as a full
+       flush and holds intake as in the case above. A by-ASID write during a
+       full flush or its sweep is merged into the queue by the same table,
+       and intake stays open during the full sweep. A by-ASID write behind a
+       queued full flush, or a full write behind a queued by-ASID flush,
+       leaves one queued full flush.
+   * - A FLUSH request in the cycle in which a queued flush starts
+     - The request is merged into the starting flush by the same table, so
+       neither is lost. In every case of this table, a page of an ASID in
+       the scope of a completed write that was translated before the write
+       completed is walked again when a beat accepted after the write uses
+       it.
+   * - By-ASID flush against walks
+     - Walks of every ASID that are in progress or pending run to completion
+       during the hold. At the mark, entries of the flushed ASID become
+       stale and entries of other ASIDs stay translated and keep hitting.
+       Beats parked before the flush release with the translations, and
+       faults, of the stale entries. Walks that complete during the hold
+       fill the page-walk cache, and the sweep clears the words of the
+       flushed ASID among them.
+   * - A beat on a page of the flushed ASID around the mark
+     - No beat compares in the cycle in which entries are marked, because
+       intake is held and stage P is empty. Beats accepted before the FLUSH
+       write started hit the entry and release with its translation. Beats
+       accepted after the write completed miss, take a new entry, and are
+       walked after the 768-cycle sweep from the root or from a pointer
+       filled after the flush. Beats accepted while the write waits for the
+       clk domain can fall on either side. Beats of other ASIDs accepted
+       after the hold hit their translated entries without a walk, and
+       MERGE_HITS counts them.
+   * - Page-walk cache after a by-ASID flush
+     - Each way of a set is compared and cleared on its own. Words of the
+       flushed ASID are invalid after the sweep, and words of other ASIDs
+       stay valid, also where they share a set with a cleared word. A walk
+       of another ASID that finds its pointer starts below it and counts in
+       PWC_HITS.
+   * - ``rst_n`` during a by-ASID hold or sweep
+     - As for any reset of the clk domain (sections 7.2 and 8). Beats,
+       entries, walks, the hold and a queued flush are discarded, and the
+       full 256-cycle sweep runs whatever scope the flush had. No pointer of
+       any ASID from before the reset is used after it. Every walk after the
+       reset starts at the root or below a pointer filled after the reset,
+       and PWC_HITS stays 0 until such a pointer exists.
+   * - ``apb_rst_n`` during a by-ASID hold or sweep
+     - The clk domain finishes the hold, the sweep and a queued flush, and
+       traffic goes on with CTRL and WALK_LIMIT at their reset values
+       (section 8). After the reset, STATUS reads busy until they end. A
+       FLUSH write cut short by the reset may or may not have reached the
+       clk domain, so its flush may or may not take place.
    * - Two walks and one cache set
      - A fill goes to a way that the walk's own lookup found invalid,
        otherwise to the round-robin way. Two walks can fill the same pointer

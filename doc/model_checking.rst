@@ -11,9 +11,10 @@ the L2 port. Each has a small Murphi model in ``model/``, checked with Rumur
 at the smallest size at which requests collide. The models use the
 identifiers of the RTL (``stage_p``, ``in_use``, ``youngest_seq``,
 ``l2_req_id``) and follow the merge and walker rules of doc/specification.rst
-with the stalls and bypasses that it states, and no others.
+with the stalls and bypasses that it states, and no others. Release 1.1 adds
+a third model, ``merge_flush_asid.m``, for the flush by ASID (section 7).
 
-``make model`` runs both models as designed, which must pass, and then runs
+``make model`` runs every model as designed, which must pass, and then runs
 every variant in which one fix is switched off by a constant at the top of the
 model, which must fail with its own property. The merge model passes twice,
 once with the victim rule of the RTL and once with the earlier skip rule
@@ -526,3 +527,236 @@ slot 1 started a new walk first, the old data would have been taken as the
 answer. The testbench run ``+test=reset_clk`` asserts ``rst_n`` with reads
 outstanding, with its L2 model reset by ``rst_n`` as the integration requires,
 and checks that no response crosses the reset.
+
+7 Flush by ASID model
+=====================
+
+7.1 Contents
+------------
+
+``merge_flush_asid.m`` is ``merge_pipeline.m`` with two ASIDs and the flush
+by ASID of doc/specification.rst, section 2.8. It keeps the cycle-by-cycle
+stages P and A, the victim list with the wait rule, the bypass and its claim,
+the park queue and in-order release, and adds the flush sequencer, the ASID
+of each beat and entry, and the page-walk cache. The state and its sizes are
+listed below.
+
+===========================  ======================================================
+Item                         Model
+===========================  ======================================================
+Merge table                  2 entries: state, ASID, page, ``in_use``,
+                             ``youngest_seq``
+ASIDs and pages              2 ASIDs with 2 pages each, so four pages compete for
+                             two entries
+Beat                         one lane, with its ASID and page
+Park queue                   2 beats, credits counted from P
+Page-walk cache              one pointer flag per ASID and page. The pointers of
+                             both ASIDs for one page share a set, one in each way.
+Walk results                 any pending entry, at most one per cycle, never
+                             during a sweep. A walk starts below a valid pointer,
+                             and otherwise fills it.
+Flush requests               none, full, or by ASID, in any cycle, as they reach
+                             the clk domain
+Flush sequencer              hold, mark in the scope, sweep of the scope ending at
+                             any time, one queued flush merged by the table of
+                             the specification, and the cycle between the end of
+                             a sweep and the start of the queued hold
+Intake hold                  during a hold, and while a flush is queued behind a
+                             by-ASID flush of another scope
+clk reset                    ``rst_n`` in any cycle: pipeline and table emptied,
+                             hold and queue cleared, full sweep started. The
+                             pointers keep their words.
+===========================  ======================================================
+
+The reset state has the sweep running and every pointer valid, because the
+tag macros hold random words after power-up.
+
+Two flags that the design does not have follow the age of translations for
+the properties. A flush request marks as old every translated entry of its
+scope, every pending entry of its scope outside a sweep (its walk may have
+read a PTE before the request), and every valid pointer of its scope. It also
+clears the late flag of every beat of its scope in flight, including one
+accepted in the same cycle, and every beat accepted afterwards is late. A
+walk that starts below an old pointer gives an old translation. A reset makes
+every pointer old. A stale entry that no beat uses has its age undefined, like
+other idle fields.
+
+7.2 Properties
+--------------
+
+The model checks the properties below, together with the five invariants of
+section 2.3 with the ASID included in the page compare, and the checks of
+``merge_pipeline.m`` at allocation, at A and at release. Its two checks of
+stale entries are replaced by the first property below.
+
+==================================================================  ==============  ============
+Property                                                            Kind            Checks
+==================================================================  ==============  ============
+No beat accepted after a flush request binds an older translation   invariant       data
+Entries of another ASID are never marked by a by-ASID flush         at mark         ownership
+Pointers of another ASID survive a by-ASID sweep                    at sweep end    data
+No flush request is lost                                            invariant       order
+Beats leave and flushes end within 24 cycles of a friendly drain    every state     deadlock
+==================================================================  ==============  ============
+
+The first property fails when a late beat in A or in the park queue is bound
+to an old entry. A request is lost when an ASID requested since its last mark
+is covered neither by the hold nor by the queue. The last check is the drain
+rule of section 2.3, which here also ends the sweep, lets a queued flush run,
+and requires that every requested ASID has been marked.
+
+7.3 What the model leaves out
+-----------------------------
+
+The model leaves out the following:
+
+* a second lane. At two lanes and three entries the model fails the deadlock
+  check in a case that cannot arise at 24 entries (section 7.6), and at four
+  entries it ran past 5 minutes. Own hits and the collapse of equal pages are
+  left to ``merge_pipeline.m``,
+* the sweep's 768 cycles and its three cycles per set. No walk runs and no
+  word is written during a sweep, so the words are cleared when the sweep
+  ends, at any time,
+* the ways and replacement of the page-walk cache, ``CTRL.cache_enable``,
+  and the pointers of levels 2 and 3,
+* the APB side: the strobes, the crossing (a request reaches the clk domain
+  in one cycle) and a reset of the APB domain, which leaves the clk domain's
+  flush state alone,
+* the cycles between acceptance and stage P. A beat accepted in the cycle of
+  a request belongs to the translations before it, and the testbench covers
+  the window in which a beat accepted while the FLUSH write waits falls on
+  either side,
+* the walker slots and the L2 port, which ``walker_l2.m`` covers, and the
+  PPN, fault and permission values, as in ``merge_pipeline.m``.
+
+7.4 Results
+-----------
+
+The figures below come from the ``make model`` targets of this model alone,
+its pass run and its six variants, on four threads with Rumur 2025.02.02 and
+``cc -O2 -mcx16``. The other models were not run again, and section 4 keeps
+their figures. The runs took 262 s in all, with compiling. Each state takes
+150 bits.
+
+==================================  ============  ===========  ========  =========  ===================
+Run                                 States        Rules        Time      Result     Trace length
+==================================  ============  ===========  ========  =========  ===================
+merge_flush_asid                    3,298,661     54,323,449   215 s     pass
+MARK_MATCHES_ASID                   175           405          < 1 s     fail       2 cycles + drain
+SWEEP_WAY_ENABLES                   861           2,596        < 1 s     fail       3 cycles + drain
+QUEUE_MERGES                        54            67           < 1 s     fail       2 cycles
+MERGE_AT_START                      76            127          < 1 s     fail       3 cycles
+QUEUE_HOLDS_INTAKE                  36,752        234,088      1 s       fail       7 cycles
+RESET_CLEARS_SCOPE                  17,309        97,611       < 1 s     fail       reset + 6 cycles
+==================================  ============  ===========  ========  =========  ===================
+
+The model was cut down to fit the limit of 300 s. The first version, with two
+lanes and three entries, failed the deadlock check (section 7.6). With four
+entries it ran past 5 minutes at 5.6 million states with about a million
+still queued, and one lane at three entries ran past 5 minutes at 7.2
+million states, also with the cache cut to one pointer per ASID. One lane at
+two entries took 261 s for 4,590,673 states. Leaving the age of a stale entry
+undefined when no beat uses it brought that to 2,635,537 states in 158 s, and
+the rule that keeps intake open behind a by-ASID flush of the same ASID gives
+the figures above.
+
+7.5 Decisions for the specification
+-----------------------------------
+
+Writing the model forced the choices below. Section 2.8 of
+doc/specification.rst states them, and the RTL patch of release 1.1 follows
+them since the fix of doc/design_review.rst, E1.
+
+==  ==========================================================================
+No  Decision
+==  ==========================================================================
+17  A flush queued behind a by-ASID flush of another scope holds intake from
+    the cycle after its request until it marks its own entries. Behind a
+    full flush or a by-ASID flush of the same ASID, intake stays open
+    during the sweep, because no entry of the queued scope is translated
+    then (variant QUEUE_HOLDS_INTAKE).
+18  A request that arrives in the cycle in which a queued flush starts is
+    merged into it by the queue table. With a one-cycle gap between the end
+    of a sweep and the start of the queued hold, as in the 1.0 sequencer,
+    taking either scope alone loses the other (variant MERGE_AT_START).
+19  The queue keeps its own scope and merges each request into it: equal
+    ASIDs stay, anything else becomes full (variant QUEUE_MERGES).
+20  The sweep after ``rst_n`` is full whatever scope the interrupted flush
+    had registered (variant RESET_CLEARS_SCOPE).
+21  The mark compares each entry's ASID with the scope, and the by-ASID
+    sweep writes each way under its own enable (variants MARK_MATCHES_ASID
+    and SWEEP_WAY_ENABLES).
+22  A pending entry of the flushed ASID whose walk may have read a PTE before
+    the request is treated as old. The hold lets it finish, and the mark
+    makes it stale, so no beat accepted after the request uses it.
+==  ==========================================================================
+
+7.6 Counterexamples
+-------------------
+
+Each variant below switches one fix off with a constant at the top of
+``merge_flush_asid.m`` and must fail with the property given. Pages are
+written as ASID and page (A1 p0), and entries as e0 and e1. Requests are
+named by their scope as they reach the clk domain.
+
+==================  ===================  ==================================================
+Constant set false  Case                 Failing property
+==================  ===================  ==================================================
+MARK_MATCHES_ASID   mark of another      entry of another ASID marked by a by-ASID flush
+                    ASID
+SWEEP_WAY_ENABLES   shared set           cached pointer of another ASID cleared by a
+                                         by-ASID sweep
+QUEUE_MERGES        two queued ASIDs     flush request lost
+MERGE_AT_START      request at the       flush request lost
+                    queued start
+QUEUE_HOLDS_INTAKE  queue behind a       no beat accepted after a flush request binds an
+                    by-ASID sweep        older translation
+RESET_CLEARS_SCOPE  reset in a by-ASID   no beat accepted after a flush request binds an
+                    hold                 older translation
+==================  ===================  ==================================================
+
+QUEUE_HOLDS_INTAKE. During the reset sweep a request for A1 is queued and a
+beat of A0 p0 takes e0. The sweep ends, the walk of e0 returns, and the
+queued flush of A1 holds and marks. A request for A0 arrives in that mark
+cycle and is queued behind the A1 sweep. Intake is open during that sweep, so
+a beat of A0 p0 is accepted, hits e0 and is bound to a translation made before
+the A0 request. The same happens for a full request queued behind a by-ASID
+sweep.
+
+MERGE_AT_START. A request for A0 is queued during the reset sweep, and a
+request for A1 in its last cycle turns the queue full. In the next cycle, the
+one before the queued hold starts, a new request for A0 arrives. The hold
+takes the scope of the new request, A0, and drops the queued full flush, so
+the request for A1 is never marked.
+
+QUEUE_MERGES. Requests for A1 and then A0 arrive during the reset sweep. A
+queue that keeps the latest scope holds A0 only, and the A1 request is lost.
+
+RESET_CLEARS_SCOPE. A flush of A0 holds when ``rst_n`` arrives. The scope
+register keeps A0, so the sweep after the reset clears only the pointers of
+A0. A beat of A1 p0 allocates e0 after the reset, and its walk starts below
+the A1 pointer left in the tag macro from before the reset.
+
+SWEEP_WAY_ENABLES. A request for A1 is queued during the reset sweep, and
+beats of A1 p0 and A0 p0 follow. Their walks fill both ways of one set, the
+flush of A1 marks e0, and its sweep finds A1 in one way and writes both ways,
+so the pointer of A0 is lost.
+
+MARK_MATCHES_ASID. A flush of A0 starts its hold in the cycle in which a beat
+of A1 p0 is accepted. The walk of its entry finishes during the hold, and a
+mark without the ASID compare makes that A1 entry stale.
+
+Two lanes at three entries. The first version, with two lanes and three
+entries, failed the deadlock check as designed. Beat X of A1 {p0, p1} is in A
+and takes e0 and e1, which hold A0 p0 and A0 p1 translated and unused, while
+beat Y of A0 {p0, p1} compares in P. Both pages of Y match entries that A
+replaces in that cycle, so Y records two misses, and from the edge that loads
+A it counts e0 and e1 as its own hits. Only e2 is left as a candidate, Y
+needs two, and e0 and e1 never leave Y, so Y waits forever. The single-ASID
+model cannot reach the case, because two misses of X would need two pages
+outside the table. At 24 entries with eight lanes Y holds at most eight
+entries and needs at most eight, and the 16 others are freed as older beats
+release, so the case cannot arise in the RTL. The model was cut to one lane.
+
+Each case is to become a directed testbench run at the ports. No testbench
+run covers them yet.

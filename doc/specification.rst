@@ -260,6 +260,91 @@ A flush needs stage A to drain. While A waits for victims and the load unit
 holds ``release_ready`` low, no entry is freed, so the flush completes only
 once the load unit takes releases again.
 
+2.8 Flush by ASID
+-----------------
+
+Release 1.1 adds a flush of one address space, as an ECO on the routed 1.0
+layout with no change at the pins. A FLUSH write with ``by_asid`` set asks for
+a flush of the ASID in the same write (doc/interface.rst, section 7). A write
+with ``by_asid`` clear is the full flush of section 2.7 and behaves exactly as
+in 1.0. The ``by_asid`` bit and the ASID cross with the flush bit as held data
+of crossing 6 (section 4.2). The clk domain registers the scope of a flush,
+full or by ASID with its ASID, in the cycle in which its hold starts.
+
+A by-ASID flush holds intake and waits exactly as in section 2.7, for beats
+and walks of every ASID. In the cycle after it is ready, it marks stale every
+translated entry whose ASID equals the scope's ASID. Entries of other ASIDs
+stay translated and keep hitting. The hold has drained stage P, so no beat
+compares in the mark cycle and a beat never hits an entry in the cycle in
+which it is marked. The hold ends in the mark cycle and intake reopens one
+cycle later, unless a queued flush holds it (below).
+
+The by-ASID sweep then clears only the page-walk cache words whose tag is
+valid and holds the scope's ASID. The tag macros are single-port, so each set
+is read before it is written, in the three cycles below. The sweep covers the
+256 sets in 768 cycles and leaves the entry macros untouched.
+
+=====  ==================================================================
+Cycle  Work
+=====  ==================================================================
+1      both tag macros read at the set's address
+2      each read word compared (valid set and ASID field equal to the
+       scope's ASID), with the result registered into the chip enable
+       (``ce_in``) of its tag macro, while the write enable is shared
+3      each matching way written with an invalid word, while a way that
+       does not match is not written
+=====  ==================================================================
+
+As during the full sweep, no walk starts (``walk_req_ready`` low), and intake
+accepts, parks and releases beats whose pages hit translated entries. A beat
+that misses allocates its entry and waits, with the beats behind it, until
+the sweep ends and its walk returns.
+
+A request that reaches the clk domain while a flush holds or a sweep runs,
+including the sweep after ``rst_n``, is queued and never dropped. At most one
+flush is queued, and it starts when the sweep ends. A new request changes the
+queued scope as listed below.
+
+================  ====================  ==================================
+Queued flush      New request           Queued flush afterwards
+================  ====================  ==================================
+none              full, or by ASID A    the request
+by ASID A         by ASID A             by ASID A
+by ASID A         by ASID B             full
+by ASID A         full                  full
+full              any                   full
+================  ====================  ==================================
+
+A request that arrives in the cycle in which a queued flush starts is merged
+into it by the same table, and the flush starts with the merged scope. A
+by-ASID request of the ASID that is being flushed is queued like any other
+and causes one more flush of that ASID. Any number of requests made during a
+flush therefore cause exactly one more flush, with the scope that the table
+gives.
+
+A queued flush whose scope differs from that of a running by-ASID flush holds
+intake as a hold does, from the cycle after the request that gives the queue
+that scope until the queued flush marks its own entries. A request that only
+repeats the running ASID does not hold intake, and a later request of another
+ASID then does. Entries of the queued scope stay translated through the running
+flush and its sweep, so a beat accepted meanwhile would hit a translation made
+before the request. Behind a full flush, or behind a by-ASID flush of the same
+ASID, no entry of the queued scope is translated during the sweep, and intake
+stays open as in 1.0.
+
+A reset of the clk domain during a by-ASID hold or sweep clears the hold, the
+scope and the queue. The sweep that follows ``rst_n`` is the full sweep of
+section 2.7 whatever scope was registered, because the tag macros keep their
+words through the reset. A reset of the APB domain alone leaves the clk domain
+to finish the hold, the sweep and a queued flush, and only the request
+crossing returns to idle (section 4.5).
+
+``STATUS.busy`` is set during the hold, either sweep and while a flush is
+queued, and ``STATUS.idle`` is clear during each of them, as for a full flush.
+The counters are unchanged. A walk that starts below a pointer that a by-ASID
+flush kept counts in PWC_HITS. Throughput, the resident latency of 9 cycles
+and every other figure of 1.0 are unchanged.
+
 3 Memories
 ==========
 
@@ -336,7 +421,9 @@ clock-to-output, or 240 ps with the derate. With the period, uncertainty,
 derates and an RVT setup of section 5.1, that leaves 1176 - 35 - 59 - 240 - 44
 = 798 ps after a macro output. The park read data therefore goes straight into
 the head register or a read skid word, and the tag read data meets only the
-hit compare before a register.
+hit compare before a register. In release 1.1 the tag read data also feeds
+the by-ASID sweep's compare, which ends in the tag macros' chip-enable
+register.
 
 4 Clocks, Resets and Modes
 ==========================
@@ -395,7 +482,8 @@ hold check. The crossings are listed below, with instance paths from ``pwb``.
      - synchronizer, request
    * - 6
      - ``u_apb.config_enable``, ``config_cache_enable``,
-       ``config_walk_limit``, ``config_flush``
+       ``config_walk_limit``, ``config_flush``, and in release 1.1
+       ``config_flush_by_asid`` and ``config_flush_asid``
      - ``u_counters`` configuration copies, flush request and busy flag,
        loaded when the synchronized request is new
      - held data
@@ -1026,6 +1114,27 @@ alternative. The model found that a waiting beat could take an entry that it
 held through the bypass, a case that cannot arise at 24 entries but is closed
 in the RTL all the same (doc/design_review.rst, I3).
 
+The flush by ASID of section 2.8 has a third model, with two ASIDs and the
+page-walk cache reduced to one pointer flag per ASID and page. It passes, and
+each of its six variants fails with its own property. It settled the rules
+below, which section 2.8 states and the RTL patch of release 1.1 follows. The
+patch first broke the first rule, which the model and a review both found
+(doc/design_review.rst, E1).
+
+* A flush queued behind a by-ASID flush of another scope holds intake from
+  the cycle after its request. Without this, a beat accepted during the
+  by-ASID sweep hits a translation of the queued ASID made before its
+  request.
+* A request that arrives in the cycle in which a queued flush starts is
+  merged into that flush. Taking the scope of either alone loses the other.
+* The queue merges requests by the table of section 2.8. A queue that keeps
+  only the latest scope loses the earlier request.
+* The sweep after ``rst_n`` is full whatever scope was registered. A scope
+  register that survives the reset leaves pointers of other ASIDs from before
+  the reset in the cache.
+* The mark compares each entry's ASID, and the sweep writes only the ways
+  that match, each enabled by its own chip enable.
+
 10.3 Limits
 -----------
 
@@ -1038,7 +1147,12 @@ The testbench and the models leave the points below open.
 * An element may take any translation made between the last flush and its
   release. A flush that returns a newer translation than allowed is caught
   only where the testbench pins the version.
-* A second FLUSH during a flush has no effect that the ports show.
+* A second full FLUSH during a full flush has no effect that the ports
+  show.
+* The by-ASID model does not count the sweep's cycles per set or model the
+  sweep's use of the cache port, and its cache holds one pointer per ASID and
+  page. Only the testbench covers the 768-cycle length and the set shared by
+  two ASIDs at full size.
 * The mutant run on commit 9c57ca9 caught all 50 drawn mutants, two of them
   by a hang. The four survivors of commit c580d37 are caught by the capacity
   run's sweep, which holds and frees each entry in turn, and by the APB

@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco1.mk  -  release 1.1 sources: flush by ASID as patches
+# eco1.mk  -  release 1.1 ECO: flush by ASID
 # ==========================================================================
 
 # The frozen sources stay as they are. The patches in eco/eco1 apply to a
@@ -18,3 +18,83 @@ eco1-sources:
 	  echo "eco1: applying $$patch"; \
 	  patch -d $(ECO1_SOURCES) -p1 --forward --batch --no-backup-if-mismatch < $$patch; \
 	done
+
+# ==========================================================================
+# Reference netlist
+# ==========================================================================
+
+# The patched RTL with the settings of 1.0, in the flow variant eco1. Its
+# 1_2_yosys.v is the netlist that the ECO database is proved against.
+ECO1_RESULTS      = $(FLOW_DIR)/results/asap7/pwb/eco1
+ECO1_SYNTH_INPUTS = $(ECO1_SOURCES)/rtl/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt \
+                    $(sort $(wildcard flow/synth/*.tcl))
+
+.PHONY: eco1-synth
+eco1-synth: approved eco1-sources
+	@$(call run_stage,eco1-synth,none,$(ECO1_SYNTH_INPUTS),1$(COMMA)/^# Floorplan$$/p,FLOW_VARIANT=eco1 PWB_RTL=$(CURDIR)/$(ECO1_SOURCES)/rtl do-yosys-canonicalize do-yosys do-1_synth)
+
+# ==========================================================================
+# Cones of the changed logic
+# ==========================================================================
+
+# The patch is found by comparing the two synthesized netlists module by
+# module, and applies to the instances of the routed 1.0 database
+ECO1_CONES     = build/eco1/cones
+ECO1_PATCH     = $(ECO1_CONES)/patch.txt
+ECO1_START     = $(FLOW_DIR)/results/asap7/pwb/eco
+ECO1_CELL_LIBS = $(foreach flavour,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE, \
+                   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)) \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+ECO1_LIBS      = $(ECO1_CELL_LIBS) $(foreach macro,fakeregfile_128x64 fakeram7_256x34 fakeram_256x64, \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+$(ECO1_PATCH): $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_START)/6_final.odb \
+               flow/eco1/cones.py flow/eco1/inventory.tcl
+	mkdir -p $(ECO1_CONES)
+	ECO1_DATABASE=$(ECO1_START)/6_final.odb ECO1_INVENTORY=$(ECO1_CONES)/inventory.txt \
+	  openroad -no_init -no_splash -exit flow/eco1/inventory.tcl > $(ECO1_CONES)/inventory.log 2>&1
+	python3 flow/eco1/cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_RESULTS)/1_2_yosys.v \
+	  --inventory $(ECO1_CONES)/inventory.txt --libs $(ECO1_LIBS) --work $(ECO1_CONES) \
+	  --patch $@ --report $(ECO1_CONES)/report.txt
+
+.PHONY: eco1-cones
+eco1-cones: eco eco1-synth
+	@$(MAKE) --no-print-directory $(ECO1_PATCH)
+
+# ==========================================================================
+# ECO on the routed database
+# ==========================================================================
+
+# Four sessions, each of which saves what it made: the patch with its
+# placement and global route, the detailed route, its extraction, and
+# timing repair with the final route and fill. Margins are those of the eco stage.
+ECO1_ARGS = FLOW_VARIANT=eco1 PWB_ECO1_START=$(CURDIR)/$(ECO1_START) PWB_ECO1_PATCH=$(CURDIR)/$(ECO1_PATCH) \
+            PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 NUM_CORES=$(ROUTE_CORES)
+
+.PHONY: eco1-patch eco1-route eco1-extract eco1
+eco1-patch: eco1-cones
+	@$(call run_stage,eco1-patch,eco,$(ECO1_PATCH) flow/eco1/apply.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/apply.tcl RUN_LOG_NAME_STEM=6_0_patch run)
+
+ECO1_ROUTE_INPUTS = flow/eco1/detail_route.tcl flow/eco_v1_landings.tcl
+
+eco1-route: eco1-patch
+	@$(call run_stage,eco1-route,eco1-patch,flow/eco1/route.tcl $(ECO1_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=6_0_route run)
+
+eco1-extract: eco1-route
+	@$(call run_stage,eco1-extract,eco1-route,flow/eco1/extract.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/extract.tcl RUN_LOG_NAME_STEM=6_0_extract run)
+
+eco1: eco1-extract
+	@$(call run_stage,eco1,eco1-extract,$(ECO_INPUTS) flow/eco1/repair.tcl $(ECO1_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds)
+
+# ==========================================================================
+# Read-out
+# ==========================================================================
+
+# Slack of the 1.0 and the ECO database from their own parasitics, and the
+# paths to the endpoints that the patch drives, into the eco1 logs
+.PHONY: eco1-report
+eco1-report:
+	$(ORFS) $(ECO1_ARGS) PWB_ECO1_REPORT=$(CURDIR)/$(ECO1_START) RUN_SCRIPT=$(CURDIR)/flow/eco1/report.tcl \
+	  RUN_LOG_NAME_STEM=6_eco1_report_before run
+	$(ORFS) $(ECO1_ARGS) PWB_ECO1_REPORT=$(CURDIR)/$(ECO1_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco1/report.tcl \
+	  RUN_LOG_NAME_STEM=6_eco1_report_after run

@@ -11,17 +11,18 @@ TIME_LIMIT  := 300
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --pack-state off
 CFLAGS      := -O2 -mcx16
 
-MODELS      := walker_l2 merge_pipeline merge_skip
+MODELS      := walker_l2 merge_pipeline merge_skip merge_flush_asid
 
 .DEFAULT_GOAL := all
 
 # --------------------------------------------------------------------------
 # Models derived from merge_pipeline.m by one constant
 # --------------------------------------------------------------------------
-source_walker_l2      := walker_l2.m
-source_merge_pipeline := merge_pipeline.m
-source_merge_skip     := $(BUILD)/merge_skip.m
-source_merge_small    := $(BUILD)/merge_small.m
+source_walker_l2        := walker_l2.m
+source_merge_pipeline   := merge_pipeline.m
+source_merge_flush_asid := merge_flush_asid.m
+source_merge_skip       := $(BUILD)/merge_skip.m
+source_merge_small      := $(BUILD)/merge_small.m
 
 edit_merge_skip  := s/^  VICTIM_RULE : WAIT;/  VICTIM_RULE : SKIP;/; s/^  CLAIM_BYPASS          : true;/  CLAIM_BYPASS          : false;/
 edit_merge_small := s/^  ENTRIES     : 3;/  ENTRIES     : 2;/; s/^  CLAIM_BYPASS          : true;/  CLAIM_BYPASS          : false;/
@@ -33,10 +34,12 @@ $(BUILD)/merge_skip.m $(BUILD)/merge_small.m: $(BUILD)/%.m: merge_pipeline.m | t
 # --------------------------------------------------------------------------
 # Fixes switched off, and the property each must break
 # --------------------------------------------------------------------------
-walker_l2_VARIANTS      := FLUSH_WAITS_FOR_WALKS L2_RESET_WITH_BLOCK
-merge_pipeline_VARIANTS := WAIT_AFTER_ALLOCATION WAIT_ON_OWN_HIT CLAIM_ON_ENTRY \
-                           R7_FIX BYPASS_ON C3_FIX R2_FIX
-merge_skip_VARIANTS     := C1_FIX C1_HITS R1_FIX
+walker_l2_VARIANTS        := FLUSH_WAITS_FOR_WALKS L2_RESET_WITH_BLOCK
+merge_pipeline_VARIANTS   := WAIT_AFTER_ALLOCATION WAIT_ON_OWN_HIT CLAIM_ON_ENTRY \
+                             R7_FIX BYPASS_ON C3_FIX R2_FIX
+merge_skip_VARIANTS       := C1_FIX C1_HITS R1_FIX
+merge_flush_asid_VARIANTS := MARK_MATCHES_ASID SWEEP_WAY_ENABLES QUEUE_MERGES \
+                             MERGE_AT_START QUEUE_HOLDS_INTAKE RESET_CLEARS_SCOPE
 
 expect_FLUSH_WAITS_FOR_WALKS := translation read before a flush written after it
 expect_L2_RESET_WITH_BLOCK   := response for a slot with no outstanding read
@@ -50,6 +53,12 @@ expect_R1_FIX                := A binds an element to an entry that holds anothe
 expect_R2_FIX                := beats wait forever
 expect_R7_FIX                := A binds an element to an entry that holds another page
 expect_BYPASS_ON             := page walked twice while pending or translated
+expect_MARK_MATCHES_ASID     := entry of another ASID marked by a by-ASID flush
+expect_SWEEP_WAY_ENABLES     := cached pointer of another ASID cleared by a by-ASID sweep
+expect_QUEUE_MERGES          := flush request lost
+expect_MERGE_AT_START        := flush request lost
+expect_QUEUE_HOLDS_INTAKE    := no beat accepted after a flush request binds an older translation
+expect_RESET_CLEARS_SCOPE    := no beat accepted after a flush request binds an older translation
 
 # The bypass claim also marks hits as the beat enters A, so the variant that
 # marks hits late must drop it too

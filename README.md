@@ -73,6 +73,19 @@ top times hold at the block's outputs from the early clock-to-output.
 
 Each release is tagged on the commit that records it.
 
+**1.1** (in progress, not signed off). Flush by ASID (section 2.8 of the
+specification), as a functional ECO on the routed 1.0.1 database with no
+change at the pins. The RTL and testbench changes are patches in `eco/eco1`,
+which `make eco1-sources` applies to a copy, so `rtl/` stays frozen. The
+Murphi model of the new flush passes with each of its six variants failing
+(`doc/model_checking.rst`, section 7), and a review's findings are in
+`doc/design_review.rst`, section 3. `make eco1` synthesizes the patched RTL,
+finds the changed cones, brings them into the routed database, routes and
+repairs it as the flow variant `eco1`, and `signoff/pwb_eco1.toml` judges
+it. A trial on the 1.0 database is recorded in
+`runs/eco1_trial_04a4fa2.rst`. Release 1.0.1 remains the signed-off
+release.
+
 **1.0.1** (tag v1.0.1). The layout of run signoff_ef3e899, commit ef3e899,
 with the frozen RTL c580d37, the same outline, pins and floorplan, and the
 views of run views_ef3e899. It fixes the DRC markers that later draws found
