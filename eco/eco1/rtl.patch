@@ -1,13 +1,14 @@
 diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
 --- a/rtl/pwb.sv
 +++ b/rtl/pwb.sv
-@@ -108,9 +108,13 @@
+@@ -108,9 +108,14 @@
    logic [3:0]                   cfg_walk_limit;
    logic                         cfg_received;
    logic                         flush_request;
 +  logic                         flush_by_asid;
 +  logic [ASID_W-1:0]            flush_asid;
    logic                         flush_hold;
++  logic                         queue_hold;
    logic                         flush_busy;
    logic                         mark_stale;
 +  logic                         mark_by_asid;
@@ -15,7 +16,7 @@ diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
    logic                         pending_none;
    logic                         walker_idle;
    logic                         accept_enable;
-@@ -220,6 +224,8 @@
+@@ -220,6 +225,8 @@
    logic                         config_cache_enable;
    logic [3:0]                   config_walk_limit;
    logic                         config_flush;
@@ -24,7 +25,16 @@ diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
    logic                         counter_request;
    logic                         counter_acknowledge;
    logic [2:0]                   counter_select;
-@@ -375,6 +381,8 @@
+@@ -231,7 +238,7 @@
+   // Glue
+   // ========================================================================
+ 
+-  assign accept_enable = cfg_enable & cfg_received & ~flush_hold;
++  assign accept_enable = cfg_enable & cfg_received & ~flush_hold & ~queue_hold;
+   assign front_empty   = intake_empty & sort_empty & table_front_empty;
+   assign block_idle    = front_empty & park_empty & ~release_valid & walker_idle;
+ 
+@@ -375,6 +382,8 @@
      .release_done        (release_done),
      .release_seq         (release_seq),
      .mark_stale          (mark_stale),
@@ -33,7 +43,7 @@ diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
      .pending_none        (pending_none),
      .front_empty         (table_front_empty),
      .event_merge_hits    (event_merge_hits),
-@@ -454,10 +462,14 @@
+@@ -454,10 +463,15 @@
      .cfg_cache_enable (cfg_cache_enable),
      .cfg_walk_limit   (cfg_walk_limit),
      .flush_request    (flush_request),
@@ -42,13 +52,14 @@ diff -ruN a/rtl/pwb.sv b/rtl/pwb.sv
      .front_empty      (front_empty),
      .pending_none     (pending_none),
      .flush_hold       (flush_hold),
++    .queue_hold       (queue_hold),
      .mark_stale       (mark_stale),
 +    .mark_by_asid     (mark_by_asid),
 +    .mark_asid        (mark_asid),
      .flush_busy       (flush_busy),
      .walker_idle      (walker_idle),
      .walk_req_valid   (walk_req_valid),
-@@ -492,64 +504,70 @@
+@@ -492,64 +506,70 @@
    // ========================================================================
  
    pwb_apb u_apb (
@@ -322,7 +333,7 @@ diff -ruN a/rtl/pwb_merge_table.sv b/rtl/pwb_merge_table.sv
 diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
 --- a/rtl/pwb_walker.sv
 +++ b/rtl/pwb_walker.sv
-@@ -14,10 +14,14 @@
+@@ -14,10 +14,15 @@
    input  logic                   cfg_cache_enable,
    input  logic [3:0]             cfg_walk_limit,
    input  logic                   flush_request,
@@ -331,13 +342,14 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
    input  logic                   front_empty,
    input  logic                   pending_none,
    output logic                   flush_hold,
++  output logic                   queue_hold,
    output logic                   mark_stale,
 +  output logic                   mark_by_asid,
 +  output logic [ASID_W-1:0]      mark_asid,
    output logic                   flush_busy,
    output logic                   walker_idle,
  
-@@ -122,6 +126,20 @@
+@@ -122,6 +127,21 @@
    logic [1:0]              flush_settle;
    logic                    flush_again;
    logic                    flush_ready;
@@ -355,10 +367,11 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
 +  logic [ASID_W-1:0]       queue_asid;
 +  logic                    merged_by_asid;
 +  logic [ASID_W-1:0]       merged_asid;
++  logic                    queue_other_scope;
  
    always_comb begin
      for (int s = 0; s < SLOTS; s++) begin
-@@ -289,9 +307,9 @@
+@@ -289,9 +309,9 @@
        port_lookup       <= 1'b0;
        replace_way       <= 1'b0;
      end else if (sweep_active) begin
@@ -370,7 +383,7 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
        port_lookup       <= 1'b0;
      end else if (grant_held_fill) begin
        port_tag_enable   <= fill_way;
-@@ -710,6 +728,7 @@
+@@ -710,6 +730,7 @@
    // The checks start two cycles into the hold, because intake_ready is a
    // flop and one more beat can enter in the first cycle.
    assign flush_ready = flush_hold & flush_settle[1] & front_empty & pending_none & walker_idle & ~walk_done_valid;
@@ -378,7 +391,7 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -725,14 +744,14 @@
+@@ -725,14 +746,14 @@
        if (flush_ready) begin
          sweep_active <= 1'b1;
          sweep_index  <= '0;
@@ -395,7 +408,7 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
          flush_hold <= 1'b1;
        end
  
-@@ -752,4 +771,117 @@
+@@ -752,4 +773,135 @@
  
    assign flush_busy = flush_hold | sweep_active | flush_again;
  
@@ -428,6 +441,22 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
 +      end else if (!flush_hold && !sweep_active) begin
 +        queue_by_asid <= 1'b0;
 +      end
++    end
++  end
++
++  // A queued flush of another scope than the running by-ASID flush keeps
++  // intake closed until its own hold takes over. Its entries stay translated
++  // through the running sweep, so a beat accepted then would hit a
++  // translation made before its request.
++  assign queue_other_scope = scope_by_asid & ~(merged_by_asid & (merged_asid == scope_asid));
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      queue_hold <= 1'b0;
++    end else if (flush_request && (flush_hold || sweep_active) && queue_other_scope) begin
++      queue_hold <= 1'b1;
++    end else if (!flush_hold && !sweep_active) begin
++      queue_hold <= 1'b0;
 +    end
 +  end
 +
@@ -509,6 +538,8 @@ diff -ruN a/rtl/pwb_walker.sv b/rtl/pwb_walker.sv
 +  sweep_phase_scope: assert property (@(posedge clk) disable iff (checks_off) sweep_phase == 2'd0 || (sweep_active && scope_by_asid && sweep_phase != 2'd3));
 +
 +  queue_scope_queued: assert property (@(posedge clk) disable iff (checks_off) !queue_by_asid || flush_again);
++
++  queue_hold_queued: assert property (@(posedge clk) disable iff (checks_off) !queue_hold || (flush_again && scope_by_asid));
 +
 +  mark_in_sweep: assert property (@(posedge clk) disable iff (checks_off) !mark_stale || (sweep_active && sweep_index == '0 && sweep_phase == 2'd0));
 +

@@ -68,9 +68,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 repair_design -verbose
 
-# Cells of 1.0 keep their masters through timing repair, since an upsized one
-# can be legalized off its frozen site. repair_design stays free, because it
-# cannot buffer in front of a dont_touch load (RSZ-3006).
+repair_timing -setup -setup_margin $::env(PWB_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(PWB_ECO_HOLD_MARGIN) -verbose
+
+# A 1.0 cell that timing repair widened goes back to its own master, since
+# legalization would move it off its frozen site. Holding the 1.0 cells
+# dont_touch instead stopped repair_timing with ODB-0370 when it rebuffered
+# a clock-gate enable. Swaps of the same width, Vt swaps among them, stay.
 set patch_cells [dict create]
 set added_file [open $::env(REPORTS_DIR)/eco1_added.txt r]
 foreach line [split [read $added_file] "\n"] {
@@ -79,21 +83,20 @@ foreach line [split [read $added_file] "\n"] {
   }
 }
 close $added_file
-set held {}
+
+set restored 0
 foreach inst [$block getInsts] {
-  if {![dict exists $patch_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [dict exists $patch_cells $name]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster [lindex [dict get $placed_before $name] 0]]
+  if {[[$inst getMaster] getWidth] > [$master getWidth]} {
+    $inst swapMaster $master
+    incr restored
   }
 }
-puts "eco1: [llength $held] cells of 1.0 held during timing repair"
-
-repair_timing -setup -setup_margin $::env(PWB_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(PWB_ECO_HOLD_MARGIN) -verbose
-
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+puts "eco1: $restored widened cells of 1.0 back on their own masters"
 
 puts "eco1: after repair, before routing"
 report_worst_slack -max
