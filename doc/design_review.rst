@@ -286,9 +286,11 @@ or a reset of the APB domain during a by-ASID hold.
        request that gives the queue a scope other than the running by-ASID
        scope, until the queued flush's own hold takes over. An assertion
        ties it to a queued flush behind a by-ASID scope.
-     - Murphi model variant ``QUEUE_HOLDS_INTAKE`` and the directed tests
-       of the flush run
-     - The model passes with the fix and the variant fails.
+     - Murphi model variant ``QUEUE_HOLDS_INTAKE``, and the directed test
+       ``flush_asid_queue_hold`` (four cases) of ``+test=flush``
+     - The model passes with the fix and the variant fails. Cases a, b and
+       d fail on the earlier patch and pass on the fixed one, and the bench
+       of the fixed patch passes 16 of 16 items.
    * - E2
      - The specification said that the by-ASID sweep registers its compare
        into each tag macro's write enable, while the RTL registers it into
