@@ -144,44 +144,69 @@ bench:
 early:
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
+FLOORPLAN_WORK ?= build/floorplan
+
 floorplan-check:
-	python3 scripts/check_floorplan.py
+	FLOORPLAN_WORK=$(FLOORPLAN_WORK) python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS)
 
 floorplan-check-selftest:
-	python3 scripts/check_floorplan.py --self-test
+	FLOORPLAN_WORK=$(FLOORPLAN_WORK) python3 scripts/check_floorplan.py --self-test
 
 # The project's own checks and their self-tests all run, one after another,
 # while the signoff command runs beside them, whatever fails; the target
 # fails if anything did.
-# VARIANT judges the results of another flow variant without rebuilding.
-VARIANT    ?= eco
-OWN_CHECKS  = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved check-via-landings \
-              floorplan-check-selftest checks-selftest
+# VARIANT judges the results of another flow variant without rebuilding,
+# SIGNOFF_CONFIG names its configuration and SIGNOFF_FLAGS adds to the
+# command (--record, --release).
+VARIANT        ?= eco
+SIGNOFF_CONFIG ?= signoff/pwb.toml
+SIGNOFF_FLAGS  ?=
+OWN_CHECKS      = floorplan-check check-xprop check-scan check-clock-tree check-slvt check-approved check-via-landings \
+                  floorplan-check-selftest checks-selftest
 
-.PHONY: signoff signoff-run floorplan-check-selftest
-signoff: eco
+# Release 1.1, the ECO database: the same checks on its netlist, with the
+# floorplan check on the routed database (its outline and rows are those of
+# 1.0), four-state reset on the patched RTL, and the except list of its
+# configuration held to the ECO stage's reports
+OWN_CHECKS_ECO1 = $(OWN_CHECKS) eco1-frozen-check eco1-frozen-selftest
+ECO1_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb_eco1.toml VARIANT=eco1 OWN_CHECKS="$(OWN_CHECKS_ECO1)" \
+                  XPROP_RTL=$(ECO1_SOURCES)/rtl \
+                  FLOORPLAN_ARGS="--placed $(ECO1_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb"
+
+.PHONY: signoff signoff-run signoff-1.0 signoff-1.1 floorplan-check-selftest
+signoff: eco eco1
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-1.0 signoff-1.1
+
+signoff-1.0:
 	$(MAKE) --no-print-directory signoff-run
 
+signoff-1.1: eco1-sources
+	$(MAKE) --no-print-directory signoff-run $(ECO1_CHECK_ARGS) SIGNOFF_FLAGS="$(or $(SIGNOFF_ECO1_FLAGS),$(SIGNOFF_FLAGS))"
+
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_WORK = build/checks/$(VARIANT)
+
 signoff-run:
-	@mkdir -p build/checks; : > build/checks/summary.txt; failed=0; \
-	$(SIGNOFF) -D variant=$(VARIANT) > build/checks/signoff.log 2>&1 & signoff_job=$$!; \
+	@mkdir -p $(SIGNOFF_WORK); : > $(SIGNOFF_WORK)/summary.txt; failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D variant=$(VARIANT) $(SIGNOFF_FLAGS) > $(SIGNOFF_WORK)/signoff.log 2>&1 & signoff_job=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check CHECKS_RESULTS=build/flow/results/asap7/pwb/$(VARIANT); then \
-	    echo "PASS  $$check" >> build/checks/summary.txt; \
+	  if $(MAKE) --no-print-directory $$check CHECKS_RESULTS=build/flow/results/asap7/pwb/$(VARIANT) \
+	       CHECKS_WORK=$(SIGNOFF_WORK) FLOORPLAN_WORK=$(SIGNOFF_WORK)/floorplan; then \
+	    echo "PASS  $$check" >> $(SIGNOFF_WORK)/summary.txt; \
 	  else \
-	    echo "FAIL  $$check" >> build/checks/summary.txt; failed=$$((failed + 1)); \
+	    echo "FAIL  $$check" >> $(SIGNOFF_WORK)/summary.txt; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "=== signoff"; \
 	if wait $$signoff_job; then \
-	  echo "PASS  signoff, exit 0 (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; \
+	  echo "PASS  signoff, exit 0 (verdict in build/signoff/$(SIGNOFF_NAME)/report.json)" >> $(SIGNOFF_WORK)/summary.txt; \
 	else \
-	  echo "FAIL  signoff, exit 1 or 2 (verdict in build/signoff/pwb/report.json)" >> build/checks/summary.txt; \
+	  echo "FAIL  signoff, exit 1 or 2 (verdict in build/signoff/$(SIGNOFF_NAME)/report.json)" >> $(SIGNOFF_WORK)/summary.txt; \
 	  failed=$$((failed + 1)); \
 	fi; \
-	tail -n 40 build/checks/signoff.log; \
-	cat build/checks/summary.txt; \
+	tail -n 40 $(SIGNOFF_WORK)/signoff.log; \
+	cat $(SIGNOFF_WORK)/summary.txt; \
 	[ $$failed -eq 0 ]
 
 # ==========================================================================
@@ -219,19 +244,36 @@ model:
 # CI
 # ==========================================================================
 
-CI_STEPS = bench check-xprop-rtl check-xprop-selftest place early floorplan-check
+# Two lanes side by side, each step after the other within its lane: the
+# function lane (the benches of 1.0 and of the 1.1 patch, with mutants and
+# coverage, and the four-state reset check) and the layout lane (synthesis,
+# floorplan and placement of 1.0, the early sign-off and the floorplan
+# check). A step that does not report PASS fails the target.
+CI_STEPS_function = bench eco1-bench check-xprop-rtl check-xprop-selftest
+CI_STEPS_layout   = place early floorplan-check
+CI_LANES          = function layout
 
+# The lanes are pattern targets, which make would not search if they were
+# declared phony; no file of their names is ever made
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p build/ci; rm -f $(foreach lane,$(CI_LANES),build/ci/$(lane).txt); \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-lane-,$(CI_LANES)) || true; \
+	expected=$(words $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))); \
+	cat $(foreach lane,$(CI_LANES),build/ci/$(lane).txt) 2>/dev/null || true; \
+	passed=$$(cat $(foreach lane,$(CI_LANES),build/ci/$(lane).txt) 2>/dev/null | grep -c '^PASS' || true); \
+	echo "$$passed of $$expected steps passed"; \
+	[ "$$passed" -eq "$$expected" ]
+
+ci-lane-%:
+	@: > build/ci/$*.txt; \
+	for step in $(CI_STEPS_$*); do \
 	  echo "=== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
+	    echo "PASS  $$step ($$(( $$(date +%s) - start )) s)" >> build/ci/$*.txt; \
 	  else \
-	    failed=$$((failed + 1)); \
+	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s)" >> build/ci/$*.txt; \
 	    echo "=== $$step failed"; \
 	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	done

@@ -342,8 +342,57 @@ crossing returns to idle (section 4.5).
 ``STATUS.busy`` is set during the hold, either sweep and while a flush is
 queued, and ``STATUS.idle`` is clear during each of them, as for a full flush.
 The counters are unchanged. A walk that starts below a pointer that a by-ASID
-flush kept counts in PWC_HITS. Throughput, the resident latency of 9 cycles
-and every other figure of 1.0 are unchanged.
+flush kept counts in PWC_HITS. Throughput, the resident latency of 9 cycles,
+the pins, the outline, the floorplan and every target of 1.0 are unchanged.
+The figures that the ECO changes are given in section 2.9.
+
+2.9 ECO plan of release 1.1
+---------------------------
+
+Release 1.1 is built by a functional ECO on the routed, signed-off 1.0.1
+database (the flow variant ``eco``), which stays as it is: no cell of 1.0
+moves, no pin or outline changes, and the clock tree keeps its cells and
+sinks. The ECO stage (``make eco1``, flow variant ``eco1``) synthesizes the
+patched RTL with the settings of 1.0 as the reference netlist, finds the
+changed register, macro and port inputs by comparing it with the 1.0 netlist
+module by module (structural hash, then a miter of the two cones reduced by
+ABC's fraig), and copies the fan-in cones of those inputs into the routed
+database, back to registers, ports or 1.0 nets of the same function. Each
+1.0 net that a cone reads goes through a tap buffer beside its driver. 1.0
+cells whose outputs reach no load any more are removed. New cells are placed
+in free sites near their loads with every other cell locked, new registers
+are clocked from the nearest leaf of the 1.0 tree (at most four on a leaf)
+and stitched into the existing scan chains, only the changed nets are
+routed, and timing is repaired on the routed database with the margins of
+the eco stage (15 ps setup, 10 ps hold). A 1.0 cell that repair widens goes
+back to its own master; repair may change a 1.0 cell's threshold voltage on
+the same footprint.
+
+The plan's figures come from the patch step, before routing, on the 1.0.1
+database. They and the allowances for routing and repair are the goals of
+``signoff/pwb_eco1.toml``.
+
+=================================  ===================  ===================
+Figure                             Patch step           Goal
+=================================  ===================  ===================
+Cells added (cones, taps, flops)   1,487 cells, of      at most 1,700 (a
+                                   them 656 taps, and   tenth more for
+                                   55 registers         repair)
+Cells of 1.0 removed               81                   at most 81
+Nets routed                        2,319                at most 3,480 (half
+                                                        as many again for
+                                                        the router's
+                                                        neighbours)
+Cells of 1.0 resized               0                    at most 50 (Vt only)
+Cells of 1.0 moved                 0                    0
+=================================  ===================  ===================
+
+The patch's new registers change these figures of 1.0, which the own checks
+of section 11 judge on the ECO netlist: 55 registers more (42 in clk, 13 in
+apb_clk, which then clocks 84 registers), scan chains of 1,491, 1,495 (six
+chains) and 71 flops in place of 1,488 to 1,489 and 58, and the clock tree's
+leaves each take at most four more sinks. Section 11 gives the measured
+figures of the release run.
 
 3 Memories
 ==========
@@ -1212,3 +1261,18 @@ again with a V1 keep-out round that one cell cut. M6 and M7 wires must not be
 an even multiple of the 32 nm minimum width (M6.W.3, M7.W.3), so the clock
 trunk's rule doubles spacing only. ``scripts/via_landing_census.py`` counts
 both patterns in the final GDS, and ``make signoff`` fails on any.
+
+Release 1.1 is a second level, ``pwb_eco1``, configured in
+``signoff/pwb_eco1.toml`` with the same locked limits, modes and clocks. It
+judges the ECO database (flow variant ``eco1``) and proves it against the
+netlist synthesized from the patched RTL. Its ``[frozen]`` table starts from
+the 1.0.1 database and keeps the pins, the pin order, the outline, the
+placement of every cell and the clock tree. Its except list names each cell
+that the patch removes and each register that it clocks from the tree; it is
+written by ``scripts/eco1_frozen.py`` from the ECO stage's own reports
+(``make eco1-frozen``), and ``make signoff`` fails when the committed list and
+the reports differ. Its goals are the plan of section 2.9. ``make signoff``
+runs both levels side by side, each with every own check of the table above
+on its own database: for 1.1 the floorplan check reads the routed ECO
+database against the 1.0.1 floorplan, and the four-state reset simulation
+runs on the patched RTL and the ECO netlist.

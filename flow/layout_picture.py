@@ -19,6 +19,7 @@ COLOURS = {
     "u_apb":         (188, 189, 34),
 }
 OTHER = (127, 127, 127)
+UNMARKED = (215, 215, 215)
 MACRO = (60, 60, 60)
 BACKGROUND = (255, 255, 255)
 
@@ -73,15 +74,22 @@ def main():
     boxes = [line for line in lines[1:] if len(line) == 6]
     if len(boxes) != len(lines) - 1:
         fail(f"{arguments.boxes} has malformed lines")
+    # With cells of kind "new" (an ECO's), the others are drawn pale and the
+    # new ones in their unit's colour on top
+    marked = any(kind == "new" for kind, *_ in boxes)
     for kind, unit, *box in boxes:
         if kind == "cell":
+            paint(*map(float, box), UNMARKED if marked else COLOURS.get(unit, OTHER))
+    for kind, unit, *box in boxes:
+        if kind == "new":
             paint(*map(float, box), COLOURS.get(unit, OTHER))
     for kind, unit, *box in boxes:
         if kind == "macro":
             paint(*map(float, box), MACRO)
 
     write_png(arguments.picture, width, height, pixels)
-    print(f"layout_picture: {len(boxes)} instances, {width} x {height} pixels, {arguments.picture}")
+    news = sum(1 for kind, *_ in boxes if kind == "new")
+    print(f"layout_picture: {len(boxes)} instances ({news} new), {width} x {height} pixels, {arguments.picture}")
 
 
 if __name__ == "__main__":

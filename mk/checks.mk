@@ -12,6 +12,7 @@ FINAL_SPEF      = $(CHECKS_RESULTS)/6_final.spef
 FINAL_GDS       = $(CHECKS_RESULTS)/6_final.gds
 CTS_DATABASE    = $(CHECKS_RESULTS)/4_cts.odb
 APPROVED_LIST   = build/flow/approved/approved.txt
+XPROP_RTL      ?= rtl
 
 .PHONY: checks checks-selftest
 .PHONY: check-xprop check-xprop-rtl check-scan check-clock-tree check-clock-tree-cts check-slvt check-approved
@@ -28,7 +29,7 @@ checks-selftest: check-xprop-selftest check-scan-selftest check-clock-tree-selft
 # ==========================================================================
 
 check-xprop-rtl:
-	python3 tests/xprop/run_xprop.py --work $(CHECKS_WORK)/xprop/rtl
+	python3 tests/xprop/run_xprop.py --rtl $(XPROP_RTL) --work $(CHECKS_WORK)/xprop/rtl
 
 check-xprop: check-xprop-rtl
 	python3 tests/xprop/run_xprop.py --netlist $(FINAL_NETLIST) --work $(CHECKS_WORK)/xprop/final

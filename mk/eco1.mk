@@ -98,3 +98,61 @@ eco1-report:
 	  RUN_LOG_NAME_STEM=6_eco1_report_before run
 	$(ORFS) $(ECO1_ARGS) PWB_ECO1_REPORT=$(CURDIR)/$(ECO1_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco1/report.tcl \
 	  RUN_LOG_NAME_STEM=6_eco1_report_after run
+
+# ==========================================================================
+# Except list of the frozen layout
+# ==========================================================================
+
+# The cells that the sweep removed and the registers clocked from the 1.0
+# tree, as the stage reports them, are the except list of [frozen] in
+# signoff/pwb_eco1.toml. eco1-frozen writes it there; the check fails when
+# the committed list and the stage's reports differ.
+ECO1_FROZEN = python3 scripts/eco1_frozen.py --config signoff/pwb_eco1.toml \
+                --removed $(FLOW_DIR)/reports/asap7/pwb/eco1/eco1_removed.txt \
+                --registers $(FLOW_DIR)/reports/asap7/pwb/eco1/eco1_registers.txt \
+                --inventory $(ECO1_CONES)/inventory.txt
+
+.PHONY: eco1-frozen eco1-frozen-check eco1-frozen-selftest
+eco1-frozen: eco1
+	$(ECO1_FROZEN) --write
+
+eco1-frozen-check:
+	$(ECO1_FROZEN) --check
+
+eco1-frozen-selftest:
+	$(ECO1_FROZEN) --self-test
+
+# ==========================================================================
+# Bench of the patched sources
+# ==========================================================================
+
+.PHONY: eco1-bench
+eco1-bench: eco1-sources
+	signoff run signoff/pwb_eco1.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/eco1-bench
+
+# ==========================================================================
+# Hand-off views of release 1.1
+# ==========================================================================
+
+# The views of mk/views.mk, from the ECO database and its sign-off report,
+# in a folder of their own
+.PHONY: views-eco1
+views-eco1:
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_OUT=build/views-eco1 \
+	  VIEWS_SIGNOFF=build/signoff/pwb_eco1/report.json
+
+# ==========================================================================
+# Picture of the change
+# ==========================================================================
+
+# The ECO database with the cells that are not in 1.0 (the patch's and its
+# repair's) in their units' colours over the pale 1.0 cells;
+# runs/eco1_layout.png is a copy of its output
+.PHONY: eco1-picture
+eco1-picture:
+	mkdir -p build/flow/images/eco1
+	IMAGE_DB=$(ECO1_RESULTS)/6_final.odb IMAGE_BOXES=build/flow/images/eco1/boxes.csv \
+	  IMAGE_BASE=$(ECO1_CONES)/inventory.txt \
+	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/eco1/log.txt 2>&1
+	grep '^layout_image:' build/flow/images/eco1/log.txt
+	python3 flow/layout_picture.py build/flow/images/eco1/boxes.csv build/flow/images/eco1/layout.png

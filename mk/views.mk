@@ -31,8 +31,15 @@ VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/pwb_func_$(corner).raw.lib)
 .SECONDARY: $(VIEWS_TIMING)
 
-.PHONY: views
-views: $(VIEWS) $(VIEWS_VERDICTS)
+# make views builds the views of both releases, each from its own database
+# and sign-off report: 1.0 in build/views, 1.1 in build/views-eco1
+.PHONY: views views-1.0 views-one
+views: views-1.0 views-eco1
+
+views-1.0:
+	$(MAKE) --no-print-directory views-one
+
+views-one: $(VIEWS) $(VIEWS_VERDICTS)
 	ls -l $(VIEWS)
 	cat $(VIEWS_VERDICTS)
 

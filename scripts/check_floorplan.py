@@ -14,7 +14,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 RESULTS = ROOT / "build/flow/results/asap7/pwb/base"
-WORK = ROOT / "build/floorplan/check"
+# FLOORPLAN_WORK moves the check's folders, so that two variants can be
+# judged side by side
+WORK_BASE = Path(os.environ.get("FLOORPLAN_WORK") or ROOT / "build/floorplan")
+WORK = WORK_BASE / "check"
 TIMEOUT = 1800
 
 # --------------------------------------------------------------------------
@@ -139,8 +142,9 @@ def trace_chain(block, index):
         seen.add(net.getName())
         if flops and reaches_port(net, f"scan_out[{index}]"):
             return {"flops": flops, "clocks": clocks, "end": True}
-        sinks = [i for i in net.getITerms() if i.isInputSignal()]
-        scan_sinks = [i for i in sinks if i.getMTerm().getName() == "SI"]
+        scan_sinks = next_scan_inputs(net)
+        if len(scan_sinks) > 1:
+            return {"error": f"chain {index}: net {net.getName()} reaches {len(scan_sinks)} scan inputs"}
         if scan_sinks:
             flop = scan_sinks[0].getInst()
             flops += 1
@@ -150,12 +154,34 @@ def trace_chain(block, index):
             outputs = [i for i in flop.getITerms() if i.isOutputSignal()]
             net = outputs[0].getNet() if outputs else None
             continue
-        passing = [i for i in sinks if passes_through(i.getInst().getMaster())]
-        if len(passing) != 1:
-            break
-        outputs = [i for i in passing[0].getInst().getITerms() if i.isOutputSignal()]
-        net = outputs[0].getNet() if outputs else None
+        break
     return {"flops": flops, "clocks": clocks, "end": False}
+
+
+def next_scan_inputs(net, depth=8):
+    """Scan inputs that net reaches through buffers and inverters alone.
+    After routing, hold buffers stand in the shift paths, and a flop's
+    output can also feed functional buffers, so every branch is searched."""
+    found = []
+    frontier = [net]
+    seen = set()
+    for _ in range(depth + 1):
+        following = []
+        for here in frontier:
+            if here is None or here.getName() in seen:
+                continue
+            seen.add(here.getName())
+            for sink in here.getITerms():
+                if not sink.isInputSignal():
+                    continue
+                if sink.getMTerm().getName() == "SI":
+                    found.append(sink)
+                elif passes_through(sink.getInst().getMaster()):
+                    outputs = [i for i in sink.getInst().getITerms() if i.isOutputSignal()]
+                    if outputs:
+                        following.append(outputs[0].getNet())
+        frontier = following
+    return found
 
 
 def read_database(path, output, outline_only):
@@ -292,8 +318,8 @@ def read_database(path, output, outline_only):
 
 
 def corrupt_database(source, target):
-    """Bad copy for the self-test: one park macro turned to R0 and two west
-    pins swapped."""
+    """Bad copy for the self-test: one park macro turned to R0, two west
+    pins swapped and the first scan input of chain 0 left open."""
     import odb
     from openroad import Design, Tech
 
@@ -325,8 +351,14 @@ def corrupt_database(source, target):
         for shape in list(pin.getBoxes()):
             odb.dbBox.destroy(shape)
         odb.dbBox.create(pin, layer, x0, y0, x1, y1)
+    # The scan input of chain 0's first flop left open
+    cut = next_scan_inputs(block.findBTerm("scan_in[0]").getNet())
+    if len(cut) != 1:
+        raise RuntimeError(f"scan_in[0] reaches {len(cut)} scan inputs, not one")
+    cut_name = f"{cut[0].getInst().getName()}/SI"
+    cut[0].disconnect()
     design.writeDb(str(target))
-    print(f"flipped {flipped}; swapped intake_va[0] and intake_va[1]")
+    print(f"flipped {flipped}; swapped intake_va[0] and intake_va[1]; opened {cut_name}")
 
 
 # --------------------------------------------------------------------------
@@ -648,28 +680,29 @@ def check(args):
 def self_test(args):
     """The check must fail on a bad copy of the placed design and when its
     database is missing."""
-    work = ROOT / "build/floorplan/selftest"
+    work = WORK_BASE / "selftest"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     bad = work / "bad_place.odb"
     run_openroad(["--corrupt", str(args.placed), str(bad)], work / "corrupt.log")
     script = str(Path(__file__).resolve())
-    common = ["--config", args.config, "--floorplan", args.floorplan, "--skip", "scan"]
+    common = ["--config", args.config, "--floorplan", args.floorplan]
 
     result = subprocess.run([sys.executable, script, "--placed", str(bad)] + common,
                             capture_output=True, text=True, timeout=2 * TIMEOUT)
     (work / "bad.log").write_text(result.stdout + result.stderr)
     flipped = re.search(r"FAIL\s+orientation", result.stdout) is not None
     swapped = re.search(r"FAIL\s+pin order .*intake_va\[1\] below intake_va\[0\]", result.stdout) is not None
+    opened = re.search(r"FAIL\s+scan\s+chain 0: .*does not reach scan_out\[0\]", result.stdout) is not None
     print(f"bad copy:        exit {result.returncode}, orientation caught {flipped}, "
-          f"pin order caught {swapped}")
+          f"pin order caught {swapped}, open scan input caught {opened}")
 
     missing = subprocess.run([sys.executable, script, "--placed", str(work / "missing.odb")] + common,
                              capture_output=True, text=True, timeout=2 * TIMEOUT)
     (work / "missing.log").write_text(missing.stdout + missing.stderr)
     print(f"missing design:  exit {missing.returncode}")
 
-    if result.returncode == 1 and flipped and swapped and missing.returncode != 0:
+    if result.returncode == 1 and flipped and swapped and opened and missing.returncode != 0:
         print("self-test: PASS (the check failed on both bad inputs)")
         return 0
     print(f"self-test: FAIL, see {work}")
