@@ -246,10 +246,11 @@ model:
 
 # Two lanes side by side, each step after the other within its lane: the
 # function lane (the benches of 1.0 and of the 1.1 patch, with mutants and
-# coverage, and the four-state reset check) and the layout lane (synthesis,
+# coverage, mutants drawn from the modules that the patch changes, and the
+# four-state reset check) and the layout lane (synthesis,
 # floorplan and placement of 1.0, the early sign-off and the floorplan
 # check). A step that does not report PASS fails the target.
-CI_STEPS_function = bench eco1-bench check-xprop-rtl check-xprop-selftest
+CI_STEPS_function = bench eco1-bench eco1-mutants check-xprop-rtl check-xprop-selftest
 CI_STEPS_layout   = place early floorplan-check
 CI_LANES          = function layout
 

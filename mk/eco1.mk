@@ -156,3 +156,8 @@ eco1-picture:
 	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/eco1/log.txt 2>&1
 	grep '^layout_image:' build/flow/images/eco1/log.txt
 	python3 flow/layout_picture.py build/flow/images/eco1/boxes.csv build/flow/images/eco1/layout.png
+
+# Mutants drawn only from the modules that the patch changes
+.PHONY: eco1-mutants
+eco1-mutants: eco1-sources
+	signoff run signoff/pwb_eco1_changed.toml -j 4 --only mutants --out build/signoff/eco1-mutants
