@@ -250,7 +250,7 @@ model:
 # four-state reset check) and the layout lane (synthesis,
 # floorplan and placement of 1.0, the early sign-off and the floorplan
 # check). A step that does not report PASS fails the target.
-CI_STEPS_function = bench eco1-bench eco1-mutants check-xprop-rtl check-xprop-selftest
+CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest
 CI_STEPS_layout   = place early floorplan-check
 CI_LANES          = function layout
 

@@ -113,3 +113,22 @@ check-via-landings:
 
 check-via-landings-selftest:
 	$(PYTHON_EXE) scripts/via_landing_census.py $(FINAL_GDS) --self-test
+
+# ==========================================================================
+# Reference model
+# ==========================================================================
+
+# Both releases' models pass their own checks and write the cases run's
+# files that the testbench reads
+MODEL_WORK = $(CHECKS_WORK)/model
+
+.PHONY: check-model
+check-model: eco1-sources
+	rm -rf $(MODEL_WORK)
+	mkdir -p $(MODEL_WORK)/1.0 $(MODEL_WORK)/1.1
+	python3 model/pwb_ref.py --check
+	python3 $(ECO1_SOURCES)/model/pwb_ref.py --check
+	python3 model/pwb_ref.py --cases $(MODEL_WORK)/1.0
+	python3 $(ECO1_SOURCES)/model/pwb_ref.py --cases $(MODEL_WORK)/1.1
+	diff -r tests/cases $(MODEL_WORK)/1.0
+	diff -r tests/cases $(MODEL_WORK)/1.1

@@ -79,6 +79,24 @@ if {[llength $pins]} {
 }
 
 # --------------------------------------------------------------------------
+# Tag macro read data
+# --------------------------------------------------------------------------
+
+# The by-ASID sweep's compare is a second load on the tag macros' read data,
+# beside the page-walk cache hit compare of 1.0
+set tag_outputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x34"} {
+    lappend tag_outputs {*}[get_pins -quiet "[$inst getName]/rd_out*"]
+  }
+}
+puts "eco1 report: [llength $tag_outputs] tag macro read data pins"
+if {[llength $tag_outputs]} {
+  puts "eco1 report: worst setup path from the tag macros' read data, slow corner"
+  report_checks -path_delay max -corner slow -through $tag_outputs -fields {slew cap fanout} -digits 1
+}
+
+# --------------------------------------------------------------------------
 # Layout around the patch
 # --------------------------------------------------------------------------
 

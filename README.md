@@ -130,27 +130,53 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the lock, the design description, the testbench, its mutants and its
-coverage with `signoff`, runs the four-state reset simulation of the RTL and its self-test,
-runs the flow through global placement, runs `signoff --early` on the placed
-database and holds the placement to the floorplan and scan targets. The stage
-targets are `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make final`, which ends with the GDS, and
-`make eco`, which repairs timing on the routed database and writes the
-flow variant `eco` with its own GDS. The flow builds the
-RTL of the checked-out commit, and each stage runs again only when the content
-of its inputs or its settings have changed.
+It runs two lanes side by side and passes only when every step of both
+passes (`build/ci/function.txt`, `build/ci/layout.txt`). The function lane
+checks the lock, the design description, the testbench, its mutants and its
+coverage of release 1.0 with `signoff`, then the same for the patched
+sources of release 1.1 (`make eco1-bench`), the mutants drawn from the
+modules that the 1.1 patch changes (`make eco1-mutants`), the self-checks of
+both releases' reference models with the cases that they write
+(`make check-model`), and the four-state reset simulation of the RTL with its
+self-test. The layout lane runs the flow
+through global placement, runs `signoff --early` on the placed database and
+holds the placement to the floorplan and scan targets.
 
-`make signoff` builds the layout through the eco stage and then runs every own check and its
-self-test (floorplan, four-state reset simulation, scan shift, clock insertion
-and skew, SLVT share, approved cells, V1 landings and wire widths) and `signoff run signoff/pwb.toml`, all of
-them whatever fails, and lists the outcome in `build/checks/summary.txt`.
-`make signoff-run VARIANT=NAME` judges the results of another flow variant
-without building. `make views` writes the hand-off views (GDS, LEF, late and
-early Liberty at both corners, netlist, SPEF, plain SDC of both modes) of the eco variant into
-`build/views` and checks each of them, with a self-test that must fail
-(`doc/integration.rst`, section 8).
+The stage targets are `make synth`, `make floorplan`, `make place`,
+`make cts`, `make grt`, `make route`, `make final`, which ends with the GDS,
+and `make eco`, which repairs timing on the routed database and writes the
+flow variant `eco` with its own GDS. The flow builds the RTL of the
+checked-out commit, and each stage runs again only when the content of its
+inputs or its settings have changed.
+
+Release 1.1 has its own targets. `make eco1-sources` applies the patches in
+`eco/eco1` to a copy of the sources in `build/eco1/src`. `make eco1` runs the
+ECO on the routed database of `make eco`: `eco1-synth` synthesizes the
+patched RTL, `eco1-cones` finds the changed cones, and `eco1-patch`,
+`eco1-route`, `eco1-extract` and `eco1` patch, route, extract and repair the
+flow variant `eco1`. `make eco1-report` reports the slack of both databases
+and the paths to the patched endpoints, `make eco1-picture` draws the new
+cells over the 1.0 layout, and `make eco1-frozen` writes the except list of
+`signoff/pwb_eco1.toml` from the stage's reports.
+
+`make signoff` builds both releases and then judges them side by side. Each
+level runs `signoff run` on its configuration (`signoff/pwb.toml` on the
+variant `eco`, `signoff/pwb_eco1.toml` on the variant `eco1`) beside every own
+check and its self-test (floorplan, four-state reset simulation, scan shift,
+clock insertion and skew, SLVT share, approved cells, V1 landings and wire
+widths, and for 1.1 the except list of its frozen layout), all of them
+whatever fails, and lists the outcome in `build/checks/eco/summary.txt` and
+`build/checks/eco1/summary.txt`. `SIGNOFF_FLAGS` adds to the command line of
+both (`--record`), and `SIGNOFF_ECO1_FLAGS`, when given, takes its place for
+1.1 (`--record --release`). `make signoff-run VARIANT=NAME` judges the results of another
+flow variant without building.
+
+`make views` writes the hand-off views (GDS, LEF, late and early Liberty at
+both corners, netlist, SPEF, plain SDC of both modes) of 1.0 into
+`build/views` and of 1.1 into `build/views-eco1`, and checks each of them,
+with a self-test that must fail (`doc/integration.rst`, sections 8 and 12).
 `make timing` reports slow-corner timing of a database by unit, `make approved`
 writes the approved cell list and `make model` runs the Murphi models.
 
-Figures in this file come from the runs named above, on the frozen RTL c580d37.
+Figures in this file come from the runs named above, on the frozen RTL c580d37
+and, for release 1.1, the patches in `eco/eco1`.
