@@ -308,7 +308,11 @@ or a reset of the APB domain during a by-ASID hold.
      - The ECO's own figures (flops, chain lengths, clock insertion and skew)
        are given from its run, and its clock and scan checks judge them.
      - own checks on the ECO netlist
-     - open until the ECO's sign-off run
+     - closed. In run signoff_198d61a the scan shift simulation passed
+       through chains of 1,491, 1,495 (six) and 71 flops with no wrong bit,
+       and the clk tree measured 300.5 ps of insertion and 51.9 ps of skew
+       against 350 ps and 80 ps (specification, section 2.9, and
+       doc/integration.rst, section 12).
    * - E4
      - The crossing table of section 4.2 did not list the new held data.
      - low
@@ -323,14 +327,19 @@ or a reset of the APB domain during a by-ASID hold.
      - None in the patch. Registering the compare per entry would cost 24
        flops.
      - routed timing of the ECO database
-     - open until the ECO's sign-off run
+     - closed. In run signoff_198d61a the worst mark path, into
+       ``entry_stale``, has +74.6 ps of setup slack at SS after repair
+       (``make eco1-report``), and the block +14.8 ps.
    * - E6
      - The tag read data gains a second load, the sweep's compare, while
        section 3.3 said it meets only the hit compare.
      - low
      - Section 3.3 names the compare.
      - routed timing of the ECO database
-     - text closed, timing open
+     - closed. In run signoff_198d61a the worst path through the tag read
+       data, the hit compare into ``result_pointer``, has +294.6 ps at SS
+       against +298.0 ps on the 1.0.1 database, and the sweep's compare into
+       ``port_tag_enable`` +83.8 ps (``make eco1-report``).
    * - E7
      - The hold of a queued flush did not say which request starts it, the
        FLUSH register was typed W1S while it carries data, and software of

@@ -465,3 +465,88 @@ only the late model is that much optimistic for hold.
 
 Every figure of the Liberty models, the SPEF-based timing and the power that
 passes an SRAM rests on typical-only macro views and is an estimate.
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the flush by ASID (doc/specification.rst, section 2.8) as a
+functional ECO on the routed 1.0.1 database. Nothing changes at the pins: the
+outline, the pin names, their order, sides, layers and places, the supplies
+and the power grid are those of 1.0.1, so a top that placed 1.0.1 takes 1.1
+in the same place without a change of its own floorplan or routing.
+
+12.1 Software
+-------------
+
+The new fields are in bits of FLUSH that 1.0 did not read, and every other
+register is unchanged (doc/interface.rst, section 7). A write of 0x1 is the
+full flush of 1.0. A write with bits 1:0 = 11 and both upper strobes set
+flushes the ASID in bits 27:16, and one whose ASID strobes are not both set
+is taken as a full flush. Software of 1.0 that wrote bit 1 as well now gets a
+by-ASID flush and must write 0x1 instead. While a by-ASID sweep runs, no walk
+starts for 768 clk cycles against 256 for a full one, and ``STATUS.busy``
+is set until every queued flush has ended.
+
+12.2 Views
+----------
+
+``make views`` builds the views of both releases. Those of 1.1 come from the
+routed ECO database (flow variant ``eco1``) into ``build/views-eco1/`` and
+pass the same checks as those of section 8, against the sign-off report of
+level ``pwb_eco1``. A top that takes 1.1 must take every view from
+``build/views-eco1/``: the LEF and the pins equal those of 1.0.1, but the
+netlist, GDS, parasitics and timing models differ. The views of this release
+were built in run views_198d61a (``runs/views_198d61a.rst``).
+
+12.3 Clocks and Test
+--------------------
+
+The patch adds 42 registers on clk and 13 on apb_clk, each clocked from the
+nearest leaf buffer of the 1.0 tree, so the tree keeps its cells and its
+trunk. The figures of run signoff_198d61a are compared below with those of
+1.0.1, measured as in section 2.
+
+===========================  ==================  ==================
+Figure, SS                   1.0.1               1.1
+===========================  ==================  ==================
+Latest register, clk         299.0 ps            300.5 ps
+Skew over every clk sink     51.9 ps             51.9 ps
+Mean register arrival, clk   246.1 ps            247.8 ps
+Mean register arrival,       71.5 ps             73.9 ps
+apb_clk
+===========================  ==================  ==================
+
+At TT and FF the mean register arrivals of 1.1 are 200.1 ps and 175.5 ps on
+clk, and 56.5 ps and 47.2 ps on apb_clk. The plain SDC files of section 8.5
+carry these latencies, so a top that balanced 1.0.1 to its mean arrival
+must move it by 1.7 ps on clk and 2.4 ps on apb_clk at SS.
+
+The new scan flops join the existing chains, with no new scan port. The
+chains of run signoff_198d61a, as the scan shift simulation traced them
+through the routed netlist, are listed below. Each added scan flop inverts
+the shift data, so chains that gained an odd number of flops changed their
+parity, and every chain of 1.1 inverts.
+
+=======  =========  ======  ==========
+Chain    Clock      Flops   Inverting
+=======  =========  ======  ==========
+0        clk        1,491   yes
+1        clk        1,495   yes
+2        clk        1,495   yes
+3        clk        1,495   yes
+4        clk        1,495   yes
+5        clk        1,495   yes
+6        clk        1,495   yes
+7        apb_clk    71      yes
+=======  =========  ======  ==========
+
+12.4 Open Items
+---------------
+
+Release 1.1 is signed off on level ``pwb_eco1`` (run signoff_198d61a,
+SIGNOFF PASS), with the same open items as 1.0.1 in section 11: the DRC deck
+judged 74 of the 368 windows, and every figure that passes an SRAM rests on
+typical-only macro views and is an estimate. The limits of the views in
+section 11 hold for those of 1.1 too. Their early clock to output at 10 fF is
+up to 370.0 ps below the late one at SS and 211.1 ps at FF
+(``release_pa[55]``).

@@ -1276,3 +1276,12 @@ runs both levels side by side, each with every own check of the table above
 on its own database: for 1.1 the floorplan check reads the routed ECO
 database against the 1.0.1 floorplan, and the four-state reset simulation
 runs on the patched RTL and the ECO netlist.
+
+In the release run of 1.1 (run signoff_198d61a) both levels gave SIGNOFF
+PASS. The ECO added 1,593 cells, the patch's 1,542 (55 of them registers
+and 656 taps) and 51 buffers from repair. It removed 81 cells of 1.0,
+changed 39 only in threshold voltage, moved none and routed 2,892 nets, all
+within the goals of section 2.9. Setup slack was +14.8 ps at SS and hold
+slack +10.0 ps at FF, against +16.1 ps and +7.9 ps for 1.0.1. The clk tree
+measured 300.5 ps of insertion and 51.9 ps of skew, and the scan chains
+1,491, 1,495 (six chains) and 71 flops, as planned.

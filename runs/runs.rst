@@ -34,6 +34,8 @@ signoff_7a1b1f9     c580d37  eco, sign   +16.2      0           +5.3      0     
 signoff_e463f75     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
 signoff_04a4fa2     c580d37  eco, sign   +16.2      0           +5.3      0         0      n/a
 signoff_ef3e899     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+signoff_198d61a     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+eco1_198d61a        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -65,3 +67,12 @@ through every stage to SIGNOFF PASS (runs/signoff_ef3e899.rst). ecotest is
 its eco stage run alone on the base database of signoff_04a4fa2 at 6
 threads, which found and routed again the same two V1 landings, and is not
 signed off.
+
+signoff_198d61a is one ``make signoff`` from a clean checkout that built both
+releases through every stage, and its eco database is the same file as that
+of signoff_ef3e899. eco1_198d61a is the ECO database of release 1.1 in the
+same run, built from the RTL c580d37 with the patches of ``eco/eco1`` and
+judged by ``signoff/pwb_eco1.toml``, with SIGNOFF PASS on both levels
+(runs/signoff_198d61a.rst). The trial of the ECO stage on the 1.0 database
+is recorded in runs/eco1_trial_04a4fa2.rst and has no row, since it gave no
+verdict.

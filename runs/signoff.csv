@@ -16,3 +16,20 @@ pwb,setup_slack_ns,0.016113
 pwb,synth_cells,83338
 pwb,timed_endpoints,45964
 pwb,wire_length_um,835907
+pwb_eco1,bench_intake_elements_per_cycle,8
+pwb_eco1,bench_max_resident_latency_cycles,9
+pwb_eco1,bench_release_elements_per_cycle,8
+pwb_eco1,bench_resident_latency_cycles,9
+pwb_eco1,cell_area_um2,12626.6
+pwb_eco1,core_area_um2,33881.1
+pwb_eco1,die_area_um2,35522.9
+pwb_eco1,excepted_endpoints,1662
+pwb_eco1,exceptions,18
+pwb_eco1,hold_slack_ns,0.010031
+pwb_eco1,max_delays_ns,1.176
+pwb_eco1,period_ns,1.176
+pwb_eco1,power_mw,103.533
+pwb_eco1,setup_slack_ns,0.014792
+pwb_eco1,synth_cells,84273
+pwb_eco1,timed_endpoints,46184
+pwb_eco1,wire_length_um,857499

@@ -20,6 +20,8 @@ project check and self-test passing, in 2 h 15 min
 (`runs/signoff_ef3e899.rst`). No sign-off check is pending. `signoff/pending`
 holds one row of the project's own, the DRC windows that no draw of the
 sign-off deck reaches (below). The measured column comes from that run.
+Release 1.1, which adds the flush by ASID as an ECO on this layout, is
+signed off too, with a table of its own under Releases.
 
 The following table compares each target with its measured value.
 
@@ -73,18 +75,67 @@ top times hold at the block's outputs from the early clock-to-output.
 
 Each release is tagged on the commit that records it.
 
-**1.1** (in progress, not signed off). Flush by ASID (section 2.8 of the
-specification), as a functional ECO on the routed 1.0.1 database with no
-change at the pins. The RTL and testbench changes are patches in `eco/eco1`,
-which `make eco1-sources` applies to a copy, so `rtl/` stays frozen. The
-Murphi model of the new flush passes with each of its six variants failing
+**1.1** (tag v1.1). Flush by ASID (section 2.8 of the specification), as
+a functional ECO on the routed 1.0.1 database with no change at the pins.
+The RTL and testbench changes are patches in `eco/eco1`, which
+`make eco1-sources` applies to a copy, so `rtl/` stays frozen. The Murphi
+model of the new flush passes with each of its six variants failing
 (`doc/model_checking.rst`, section 7), and a review's findings are in
 `doc/design_review.rst`, section 3. `make eco1` synthesizes the patched RTL,
 finds the changed cones, brings them into the routed database, routes and
 repairs it as the flow variant `eco1`, and `signoff/pwb_eco1.toml` judges
-it. A trial on the 1.0 database is recorded in
-`runs/eco1_trial_04a4fa2.rst`. Release 1.0.1 remains the signed-off
-release.
+it against the netlist of the patched RTL with a frozen table that starts
+from 1.0.1. A trial of the stage on the 1.0 database is recorded in
+`runs/eco1_trial_04a4fa2.rst`.
+
+Release 1.1 is signed off. Run signoff_198d61a was one `make signoff` from
+a clean checkout, brought to commit 198d61a before sign-off with no stage
+input changed. It rebuilt 1.0.1 to the same database file and built the ECO,
+and both levels gave SIGNOFF PASS with every own check and self-test
+passing. The recorded run of level `pwb_eco1` was followed by
+`make signoff-1.1 SIGNOFF_ECO1_FLAGS=--release`, which gave SIGNOFF PASS
+with the release bars (`runs/signoff_198d61a.rst`). The views of 1.1 are
+those of run views_198d61a, and `doc/integration.rst`, section 12, says what
+changed for a top. The following table compares each target of 1.1 with the
+figures of that run.
+
+![ECO database of run signoff_198d61a: the 1,593 cells that 1.0.1 does not have, merge table red, walker green, counters pink, APB olive, cells outside these units grey, macros dark grey, over the pale 1.0.1 layout](runs/eco1_layout.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk setup slack, SS, func | at least 0 ps | +14.8 ps (sign-off) | signoff_198d61a |
+| Setup slack, SS, shift | at least 0 ps | +451.0 ps (sign-off) | signoff_198d61a |
+| Hold slack, SS and FF, both modes | at least 0 ps | +10.0 ps at FF (sign-off) | signoff_198d61a |
+| clk insertion delay, SS | at most 350 ps | 300.5 ps on the routed tree | signoff_198d61a |
+| clk skew, SS | at most 80 ps | 51.9 ps on the routed tree | signoff_198d61a |
+| Clock slew at TT | at most 60 ps | 36.6 ps (sign-off) | signoff_198d61a |
+| Pins, pin order, outline, clock tree and placement of 1.0.1 | unchanged but for the listed cells | 0 changes, 81 removed cells and 55 new clock sinks listed (sign-off) | signoff_198d61a |
+| Cells added | at most 1,700 | 1,593 (1,542 by the patch, 51 by repair) | signoff_198d61a |
+| Cells of 1.0.1 removed | at most 81 | 81 | signoff_198d61a |
+| Cells of 1.0.1 resized, threshold voltage only | at most 50 | 39 | signoff_198d61a |
+| Cells of 1.0.1 moved | 0 | 0 | signoff_198d61a |
+| Nets routed | at most 3,480 | 2,892 | signoff_198d61a |
+| Die area | 35,522 to 35,524 µm² | 35,522.9 µm², the 1.0.1 outline | signoff_198d61a |
+| Static IR drop per rail | at most 2.5% | 1.17% on VDD, 1.28% on VSS (sign-off) | signoff_198d61a |
+| SLVT share of cells | at most 28% | 1.4% | signoff_198d61a |
+| Cells outside the approved list, routed | 0 | 0 | signoff_198d61a |
+| Scan shift through all 8 chains | pass | pass at 1,491, 1,495 (six chains) and 71 flops | signoff_198d61a |
+| Four-state reset | no control output unknown | pass on the patched RTL and the ECO netlist | signoff_198d61a |
+| Floorplan check | pass | pass on the routed ECO database | signoff_198d61a |
+| Netlist against the patched RTL | proved | 6 of 6 items against its synthesized netlist, 17 of 33,854 compare points against the RTL by random cycles (sign-off) | signoff_198d61a |
+| DRC | clean | clean on 74 of 368 windows (sign-off, the rules that stock blocks break left out) | signoff_198d61a |
+| V1 landings and even-width M6, M7 wires | none | none on the whole die (census) | signoff_198d61a |
+| LVS | clean | clean (sign-off, metal traced to pins) | signoff_198d61a |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_198d61a |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_198d61a |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff_198d61a |
+| Mutants of the changed modules caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20, one of each proved equivalent | make eco1-mutants at 198d61a |
+| Line and branch coverage | at least 90% | 99.6% and 98.7% | signoff_198d61a |
+
+The goals on cells and nets come from the ECO plan of section 2.9 of the
+specification. The 1.1 testbench binds the APB reset synchronizer's release
+count exactly only with the clk domain held in reset. The DRC windows that no
+draw reaches are open for 1.1 as for 1.0.1.
 
 **1.0.1** (tag v1.0.1). The layout of run signoff_ef3e899, commit ef3e899,
 with the frozen RTL c580d37, the same outline, pins and floorplan, and the
@@ -168,7 +219,9 @@ widths, and for 1.1 the except list of its frozen layout), all of them
 whatever fails, and lists the outcome in `build/checks/eco/summary.txt` and
 `build/checks/eco1/summary.txt`. `SIGNOFF_FLAGS` adds to the command line of
 both (`--record`), and `SIGNOFF_ECO1_FLAGS`, when given, takes its place for
-1.1 (`--record --release`). `make signoff-run VARIANT=NAME` judges the results of another
+1.1. The command refuses `--record` and `--release` together, because a
+release run compares its figures with the record, so a release is judged by
+`make signoff-1.1 SIGNOFF_ECO1_FLAGS=--release` after a recorded run. `make signoff-run VARIANT=NAME` judges the results of another
 flow variant without building.
 
 `make views` writes the hand-off views (GDS, LEF, late and early Liberty at
