@@ -40,14 +40,15 @@ ECO_INPUTS       = flow/derates.tcl flow/layer_rc.tcl flow/eco_timing.tcl flow/e
 # has changed. ORFS alone would
 # compare dates, which a fresh checkout resets.
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) sed range of config.mk,
-# $(5) ORFS targets
+# $(5) ORFS targets, and for another flow variant $(6) its ORFS command and
+# $(7) its config file, whose same range counts too
 define run_stage
-hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); sed -n '$(4)' flow/config.mk | grep -v -e '^ *#' -e '^ *$$' || true; } | sha256sum | cut -d' ' -f1 ); \
+hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); for config in flow/config.mk $(7); do sed -n '$(4)' $$config | grep -v -e '^ *#' -e '^ *$$' || true; done; } | sha256sum | cut -d' ' -f1 ); \
 if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null || true)" ]; then \
   echo "$(1): inputs unchanged since the last run"; \
 else \
   rm -f $(STAMPS)/$(1).sha; \
-  $(ORFS) $(5); \
+  $(or $(6),$(ORFS)) $(5); \
   mkdir -p $(STAMPS); \
   echo "$$hash" > $(STAMPS)/$(1).sha; \
 fi
@@ -66,6 +67,7 @@ $(APPROVED)/dont_use.txt: scripts/approved_cells.py
 include mk/checks.mk
 include mk/views.mk
 include mk/eco1.mk
+include mk/g900.mk
 
 # ==========================================================================
 # RTL snapshot

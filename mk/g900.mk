@@ -1,0 +1,104 @@
+# ==========================================================================
+# g900.mk  -  release 1.2, the 900 MHz speed grade
+# ==========================================================================
+
+# The grade is the function of release 1.1 (the patches of eco/eco1 on a
+# copy of rtl, tb, model and tests) in a source folder of its own, which no
+# 1.1 target writes, then any patch of the grade's own in eco/g900.
+G900_SOURCES = build/g900/src
+G900_PATCHES = $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/g900/*.patch))
+
+.PHONY: g900-sources
+g900-sources:
+	rm -rf $(G900_SOURCES)
+	mkdir -p $(G900_SOURCES)
+	cp -r rtl tb model tests $(G900_SOURCES)/
+	for patch in $(G900_PATCHES); do \
+	  echo "g900: applying $$patch"; \
+	  patch -d $(G900_SOURCES) -p1 --forward --batch --no-backup-if-mismatch < $$patch; \
+	done
+
+# ==========================================================================
+# Flow stages
+# ==========================================================================
+
+# The stages of 1.0.1 in the flow variant g900, with the grade's settings
+# (flow/g900/config.mk) and constraints. Synthesis keeps to LVT and RVT,
+# as 1.0.1 does; from the floorplan on, repair may also take SLVT cells,
+# on the paths that need them (specification 12.3).
+G900_CONFIG   = flow/g900/config.mk
+G900_SDC      = constraints/pwb900_func.sdc
+G900_RESULTS  = $(FLOW_DIR)/results/asap7/pwb/g900
+G900_DONT_USE = $$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_*
+G900_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/$(G900_CONFIG) PWB_ROOT=$(CURDIR) FLOW_VARIANT=g900 \
+                PWB_RTL=$(CURDIR)/$(G900_SOURCES)/rtl
+G900_SYNTH    = $(G900_ORFS) DONT_USE_CELLS="$(G900_DONT_USE) *_ASAP7_75t_SL"
+G900_STAGE    = $(G900_ORFS) DONT_USE_CELLS="$(G900_DONT_USE)"
+
+G900_SYNTH_INPUTS     = $(G900_SOURCES)/rtl/*.sv $(G900_SDC) $(APPROVED)/dont_use.txt \
+                        $(sort $(wildcard flow/synth/*.tcl))
+G900_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS)
+G900_PLACE_INPUTS     = $(PLACE_INPUTS)
+G900_CTS_INPUTS       = $(CTS_INPUTS)
+G900_ROUTE_INPUTS     = $(ROUTE_INPUTS)
+G900_FINAL_INPUTS     = $(FINAL_INPUTS)
+G900_ECO_INPUTS       = $(ECO_INPUTS)
+
+.PHONY: g900-synth g900-floorplan g900-place g900-cts g900-grt g900-route g900-final g900-eco
+g900-synth: approved g900-sources
+	@$(call run_stage,g900-synth,none,$(G900_SYNTH_INPUTS),1$(COMMA)/^# Floorplan$$/p,do-yosys-canonicalize do-yosys do-1_synth,$(G900_SYNTH),$(G900_CONFIG))
+
+g900-floorplan: g900-synth
+	python3 flow/floorplan/outline.py --netlist $(G900_RESULTS)/1_2_yosys.v
+	@$(call run_stage,g900-floorplan,g900-synth,$(G900_FLOORPLAN_INPUTS),/^# Floorplan$$/$(COMMA)/^# Placement$$/p,do-floorplan,$(G900_STAGE),$(G900_CONFIG))
+
+g900-place: g900-floorplan
+	@$(call run_stage,g900-place,g900-floorplan,$(G900_PLACE_INPUTS),/^# Placement$$/$(COMMA)/^# Clock tree$$/p,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(G900_STAGE),$(G900_CONFIG))
+
+g900-cts: g900-place
+	@$(call run_stage,g900-cts,g900-place,$(G900_CTS_INPUTS),/^# Clock tree$$/$(COMMA)/^# Routing and reports$$/p,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(G900_STAGE),$(G900_CONFIG))
+
+g900-grt: g900-cts
+	@$(call run_stage,g900-grt,g900-cts,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_1_grt,$(G900_STAGE),$(G900_CONFIG))
+
+# Detailed routing at the grade's pinned thread count
+G900_ROUTE_CORES = 8
+
+g900-route: g900-grt
+	@$(call run_stage,g900-route,g900-grt,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(G900_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(G900_STAGE),$(G900_CONFIG))
+
+g900-final: g900-route
+	@$(call run_stage,g900-final,g900-route,$(G900_FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds,$(G900_STAGE),$(G900_CONFIG))
+
+# The last timing repair on the routed database, as the eco stage of 1.0.1,
+# written as the flow variant g900eco, which is signed off
+G900ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/g900eco
+G900_ECO_ARGS   = FLOW_VARIANT=g900eco PWB_ECO_SOURCE=$(CURDIR)/$(G900_RESULTS) \
+                  PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
+                  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+                  NUM_CORES=$(G900_ROUTE_CORES)
+
+g900-eco: g900-final
+	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_STAGE),$(G900_CONFIG))
+
+# ==========================================================================
+# Bench, early sign-off and timing
+# ==========================================================================
+
+G900_SIGNOFF = signoff run signoff/pwb900.toml -j 4
+
+.PHONY: g900-bench g900-early g900-early-synth g900-timing
+g900-bench: g900-sources
+	$(G900_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/g900-bench
+
+# CI judges the synthesized netlist, since the grade is placed in make signoff
+g900-early-synth: g900-synth
+	$(G900_SIGNOFF) --early $(G900_RESULTS)/1_2_yosys.v --out build/signoff/g900-early
+
+g900-early:
+	$(G900_SIGNOFF) --early $(G900_RESULTS)/3_3_place_gp.odb --out build/signoff/g900-early
+
+g900-timing:
+	$(MAKE) --no-print-directory timing TIMING_DB=$(or $(G900_TIMING_DB),$(G900_RESULTS)/3_3_place_gp.odb) \
+	  TIMING=build/flow/timing/g900 PWB_SDC_FILE=$(CURDIR)/$(G900_SDC)
