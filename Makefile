@@ -16,8 +16,10 @@ APPROVED     = $(FLOW_DIR)/approved
 
 # The platform sets its own DONT_USE_CELLS after the design's config, so the
 # list goes on the command line. DFFHQx4 has no scan twin, and SLVT cells
-# are kept to the clock tree, which places them by name.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# are kept to the clock tree, which places them by name. The flow's steps
+# run one after another (-j1) even where make runs stages of two variants
+# side by side, because its do- targets do not depend on each other.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        PWB_RTL=$(CURDIR)/$(RTL_SNAPSHOT) \
        DONT_USE_CELLS="$$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL"
@@ -176,8 +178,11 @@ ECO1_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb_eco1.toml VARIANT=eco1 OWN_CHECKS="
                   FLOORPLAN_ARGS="--placed $(ECO1_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb"
 
 .PHONY: signoff signoff-run signoff-1.0 signoff-1.1 floorplan-check-selftest
-signoff: eco eco1
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-1.0 signoff-1.1
+# The 1.0.1 and 1.1 chain and the 900 MHz grade's chain build side by side,
+# then the three levels are judged side by side
+signoff:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-eco
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0:
 	$(MAKE) --no-print-directory signoff-run
@@ -246,22 +251,27 @@ model:
 # CI
 # ==========================================================================
 
-# Two lanes side by side, each step after the other within its lane: the
+# Three lanes side by side, each step after the other within its lane: the
 # function lane (the benches of 1.0 and of the 1.1 patch, with mutants and
 # coverage, mutants drawn from the modules that the patch changes, and the
-# four-state reset check) and the layout lane (synthesis,
+# four-state reset check), the layout lane (synthesis,
 # floorplan and placement of 1.0, the early sign-off and the floorplan
-# check). A step that does not report PASS fails the target.
+# check) and the grade lane (lock and design of the 900 MHz grade, its
+# synthesis and the early sign-off of its synthesized netlist; the grade is
+# placed in make signoff). A step that does not report PASS fails the
+# target.
 CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest
 CI_STEPS_layout   = place early floorplan-check
-CI_LANES          = function layout
+CI_STEPS_grade    = g900-design g900-early-synth
+CI_LANES          = function layout grade
 
 # The lanes are pattern targets, which make would not search if they were
 # declared phony; no file of their names is ever made
 .PHONY: ci
 ci:
 	@mkdir -p build/ci; rm -f $(foreach lane,$(CI_LANES),build/ci/$(lane).txt); \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-lane-,$(CI_LANES)) || true; \
+	$(MAKE) --no-print-directory approved; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(addprefix ci-lane-,$(CI_LANES)) || true; \
 	expected=$(words $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))); \
 	cat $(foreach lane,$(CI_LANES),build/ci/$(lane).txt) 2>/dev/null || true; \
 	passed=$$(cat $(foreach lane,$(CI_LANES),build/ci/$(lane).txt) 2>/dev/null | grep -c '^PASS' || true); \

@@ -1285,3 +1285,209 @@ within the goals of section 2.9. Setup slack was +14.8 ps at SS and hold
 slack +10.0 ps at FF, against +16.1 ps and +7.9 ps for 1.0.1. The clk tree
 measured 300.5 ps of insertion and 51.9 ps of skew, and the scan chains
 1,491, 1,495 (six chains) and 71 flops, as planned.
+
+12 Speed Grade of 900 MHz (Release 1.2)
+=======================================
+
+12.1 Grade
+----------
+
+The MMU complex is also built at a mesh rate of 900 MHz (DDR5-7200 divided by
+8). Release 1.2 is the same block at that rate, with clk at 1.111 ns in func.
+It has the function of release 1.1 (flush by ASID) and is closed from
+synthesis on the outline of 1.0.1, so that a top can put either grade in the
+same slot. What the grade keeps and what it changes is listed below.
+
+==============================  ==============================================
+Item                            Grade of 900 MHz
+==============================  ==============================================
+Function                        release 1.1, the patches of ``eco/eco1`` on
+                                a copy of ``rtl``, ``tb``, ``model`` and
+                                ``tests`` in ``build/g900/src``, which no 1.1
+                                target writes
+clk                             1.111 ns in func, 10 ns in shift
+apb_clk, shift mode             10 ns, as in 1.0.1
+Uncertainty, OCV                35 ps setup, 8 ps hold, 5% derates
+Crossing and reset bound        1,111 ps (``constraints/pwb900_func.sdc``
+                                and ``pwb900_shift.sdc``)
+Port budgets                    470 ps, 590 ps and 4.5 ns, as in 1.0.1
+Outline, pins, pin order        those of 1.0.1 (die 154.602 µm by
+                                229.770 µm)
+Macro placement, power grid     those of 1.0.1
+Macro power at full activity    2.65 mW per park macro, 3.18 mW per
+                                page-walk cache macro
+Sign-off level                  ``pwb900`` (``signoff/pwb900.toml``)
+Flow variant                    ``g900``, then ``g900eco`` for the last
+                                timing repair on the routed database
+==============================  ==============================================
+
+The grade's flow settings are those of ``flow/config.mk``, which
+``flow/g900/config.mk`` includes before it sets the period for synthesis,
+the SDC and the grade's own thread count. The floorplan, pin, macro, power
+grid, scan, clock tree and eco scripts are those of 1.0.1. Releases 1.0.1
+and 1.1 keep their sources, SDCs and stage inputs, so they rebuild to the
+same database files.
+
+12.2 Stage budget
+-----------------
+
+The stage budget of section 5.1 at 1,111 ps is derived below. The derates
+are 5% of the period.
+
+==================================  ============  ============  ============
+Item (ps)                           RVT flops     LVT flops     SLVT flops
+==================================  ============  ============  ============
+Period                              1111          1111          1111
+Setup uncertainty                   -35           -35           -35
+Derates, 5% of the period           -56           -56           -56
+Clock-to-QN, worst edge             -125          -94           -81
+Setup                               -44           -33           -31
+Logic and wires                     851           893           908
+==================================  ============  ============  ============
+
+The flops are LVT (the first flavour of ``ASAP7_USE_VT``), so a stage has
+893 ps, 62 ps less than at 850 MHz. The worst path of 1.0.1 runs from stage
+A's miss flags through the victim choice into an entry's clock-gate enable,
+with +16.2 ps at 1,176 ps. The same logic is about 50 ps short at 1,111 ps.
+It and the paths behind it close by cell choice first: LVT cells in
+synthesis, SLVT where repair finds a failing path (section 12.4), and
+placement. An RTL change would be a patch of the grade in ``eco/g900``,
+applied to its copy of the sources, with the report that calls for it.
+``rtl/`` stays as it is.
+
+A macro read costs 240 ps with the derate of section 3.3, which leaves
+1111 - 35 - 56 - 240 - 33 = 747 ps after a macro output with an LVT setup.
+
+12.3 Port budgets
+-----------------
+
+The external delays stay in picoseconds, because the neighbours' delays are
+clock-to-output and wire, which do not shrink with the period. The part left
+inside the block shrinks by the 65 ps of the period, as follows.
+
+=====================================  ===========  ===========  ===========
+Item (ps)                              Load unit    L2 port      APB, scan
+=====================================  ===========  ===========  ===========
+Period                                 1111         1111         10000
+External delay                         -470         -590         -4500
+Inside the block                       641          521          5500
+Setup uncertainty                      -35          -35          -35
+Derates, 5% of the inside part         -32          -26          -275
+Output: clock-to-QN (LVT)              -94          -94          -94
+Output: left for buffers and wire      480          366          5096
+Input: setup (LVT)                     -33          -33          -33
+Input: left for fan-out and wire       541          427          5157
+=====================================  ===========  ===========  ===========
+
+The port registers and buffers of 1.0.1 stand beside the pins, so each
+output needs one flop and one or two buffers, which take 60 to 100 ps. The
+inputs with a wide fan-out (``intake_valid``, ``release_ready`` and
+``l2_req_ready``) drive several hundred enables through a buffer tree of
+about four levels, about 200 ps. Both fit the budgets above with the
+neighbours' insertion delay balanced to the same cap.
+
+12.4 Threshold voltages
+-----------------------
+
+SLVT cells may make up at most 28% of the standard cells of the routed
+netlist (section 9). The grade uses them as follows.
+
+* Synthesis maps to LVT and RVT only, as in 1.0.1, so that no path is fast
+  by default and the share starts at zero.
+* The scripted clock tree uses SLVT buffers and clock gates by name, as in
+  1.0.1 (1,214 cells, 1.4% in run signoff_ef3e899).
+* From the floorplan on, timing repair may also take SLVT cells: sizing and
+  threshold swaps on failing paths, and buffers where it inserts them.
+  Repair only touches the cells of paths that fail at its margin, so the
+  share follows the number of failing paths and not the size of the block.
+
+The flow's limit for the grade is half the cap, 14% of cells, which keeps a
+margin of 14 points for the eco stage and for a later change. The share is
+read at placement, after the repair before global routing and on the
+routed netlist (``scripts/check_slvt.py``, which fails above 28%). If repair
+took more than 14%, buffering would be barred from SLVT and only sizing
+would keep it. An SLVT cell leaks about six times as much as its LVT twin
+at SS and 100 C (82 nW against 13 nW for a BUFx2), so 1,000 swapped cells
+cost about 0.07 mW of leakage at the slow corner. Section 12.7 gives the
+measured figure.
+
+12.5 Hold at FF
+---------------
+
+Hold is checked at SS and FF with 8 ps of uncertainty. SLVT cells are faster
+at FF too, so a path that repair makes faster for setup also loses hold
+margin, most of all between neighbouring flops of one register bank. Hold is
+repaired at FF with a margin of 10 ps before global routing and again on the
+routed database, as in 1.0.1, with approved buffers only (BUFx2 and larger,
+since the fractional HB delay cells are off the list). Hold buffers count in
+the cell figures and, where they are SLVT, in the share of section 12.4. The
+macros' inputs need about 50 ps of hold at every corner, for which the
+floorplan keeps a 2.16 µm strip along each macro's pin edge.
+
+12.6 Clock tree
+---------------
+
+The limits of 350 ps of insertion and 80 ps of skew are figures in
+picoseconds and do not change with the period. The tree is the scripted
+tree of section 8 with its sizes and clustering unchanged, so it comes to
+about 300 ps of insertion and about 52 ps of skew as on 1.0.1 (299.0 ps and
+52.2 ps in run signoff_7a1b1f9). At 1,111 ps the skew is 4.7% of the period,
+against 4.4% at 1,176 ps.
+
+The worst paths end at clock-gate enables. The tree clocks each gate about
+55 ps before the flops that launch its enable, since the gate stands one
+leaf above them, and 28.5 ps of that returns by common-path pessimism
+removal. A gate's enable therefore has about 27 ps less at the routed tree
+than at an ideal clock.
+
+12.7 Power and IR drop
+----------------------
+
+Dynamic power scales with the clock, by 900 / 850 = 1.059, and leakage does
+not. The estimate below starts from the logic power of run signoff_ef3e899
+(section 7.2) and the locked macro figures.
+
+=================================  ==========================  ============
+Load                               Power at 900 MHz            Current
+                                                               at 0.63 V
+=================================  ==========================  ============
+Park macros                        8 x 2.65 mW = 21.2 mW       33.7 mA
+Page-walk cache macros             4 x 3.18 mW = 12.72 mW      20.2 mA
+All macros                         33.92 mW                    53.8 mA
+Logic, dynamic                     22.1 mW x 1.059 = 23.4 mW   37.1 mA
+Logic, leakage (estimate)          about 2 mW, with SLVT       about 3 mA
+Total (estimate)                   about 59 mW                 about 94 mA
+=================================  ==========================  ============
+
+The grid of section 7.1 is unchanged, so the drop scales with the current.
+On run signoff_ef3e899 the sign-off drop was 1.17% on VDD and 1.27% on VSS at
+the sign-off power figure, which counts the macros twice. The same count
+at 900 MHz gives about 1.24% and 1.35%, within the limit of 2.5%. The block
+is signed off flat with the whole 2.5%, and in a hierarchy the top keeps
+the difference between 2.5% and the block's measured drop for its own grid
+above the M9 pins. The sign-off figures of the grade replace these estimates
+in section 12.9.
+
+12.8 Placement and routing plan
+-------------------------------
+
+The grade is judged at placement before the tree is built. Slow-corner setup
+with scan flops, clock gates, OCV and uncertainty must be within about 5% of
+the period (56 ps) of closing, with each clock-gate enable timed against its
+gate's clock 27 ps early (``make g900-timing``, which lists the worst
+gate-enable paths). Detailed routing starts only with no overflow in global
+routing and setup within a few picoseconds of closing. The repairs before
+global routing (10 ps of setup and hold margin) and on the routed database
+(15 ps and 10 ps) are those of 1.0.1.
+
+12.9 Sign-off of the grade
+--------------------------
+
+The grade is the sign-off level ``pwb900``, configured in
+``signoff/pwb900.toml`` with the locked limits in
+``signoff/pwb900.limits.toml``, in the modes func and shift with the
+grade's own SDCs. It judges the routed database of the variant ``g900eco``
+and proves it against the netlist that the grade synthesized. Every own check
+of section 11 runs on that database as for 1.0.1. ``make signoff`` builds
+and judges all three levels, ``pwb`` (1.0.1), ``pwb_eco1`` (1.1) and
+``pwb900`` (1.2).

@@ -14,9 +14,28 @@ foreach macro {fakeregfile_128x64 fakeram7_256x34 fakeram_256x64} {
   read_liberty $libs/$macro.lib
 }
 read_db $::env(TIMING_DB)
-read_sdc [file join $::env(PWB_ROOT) constraints pwb_$mode.sdc]
+set sdc_prefix pwb
+if {[info exists ::env(TIMING_SDC_PREFIX)]} {
+  set sdc_prefix $::env(TIMING_SDC_PREFIX)
+}
+read_sdc [file join $::env(PWB_ROOT) constraints ${sdc_prefix}_$mode.sdc]
 if {[info exists ::env(TIMING_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
+}
+
+# Before the tree, every clock pin is ideal. The built tree clocks each
+# clock gate ahead of the flops that launch its enable (by about 27 ps after
+# CRPR at 850 MHz), so TIMING_GATE_EARLY moves the gates' clock pins that
+# much earlier and their enables are judged as the tree will time them.
+if {[info exists ::env(TIMING_GATE_EARLY)] && ![info exists ::env(TIMING_PROPAGATED)]} {
+  set gate_clock_pins {}
+  foreach inst [get_cells -hierarchical *] {
+    if {[string match "ICG*" [get_property [get_lib_cells -of_objects $inst] name]]} {
+      lappend gate_clock_pins [get_pins -of_objects $inst -filter "name == CLK"]
+    }
+  }
+  set_clock_latency -[expr {double($::env(TIMING_GATE_EARLY))}] $gate_clock_pins
+  puts "timing_report: [llength $gate_clock_pins] clock gates clocked $::env(TIMING_GATE_EARLY) ps early"
 }
 
 source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
@@ -32,6 +51,13 @@ report_worst_slack -min >> $out/$mode.summary
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/$mode.paths
 report_checks -path_delay max -slack_max 0 -group_path_count 200000 -endpoint_path_count 1 -format end > $out/$mode.endpoints
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$mode.hold
+
+# Worst paths into the clock gates' enables
+set gate_enables [get_pins -quiet -hierarchical */ENA]
+if {[llength $gate_enables]} {
+  report_checks -path_delay max -to $gate_enables -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout} -digits 1 > $out/$mode.gates
+}
 
 # Worst path into each unit
 set units [dict create]

@@ -30,7 +30,7 @@ G900_CONFIG   = flow/g900/config.mk
 G900_SDC      = constraints/pwb900_func.sdc
 G900_RESULTS  = $(FLOW_DIR)/results/asap7/pwb/g900
 G900_DONT_USE = $$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP7_75t_*
-G900_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+G900_ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/$(G900_CONFIG) PWB_ROOT=$(CURDIR) FLOW_VARIANT=g900 \
                 PWB_RTL=$(CURDIR)/$(G900_SOURCES)/rtl
 G900_SYNTH    = $(G900_ORFS) DONT_USE_CELLS="$(G900_DONT_USE) *_ASAP7_75t_SL"
@@ -88,7 +88,10 @@ g900-eco: g900-final
 
 G900_SIGNOFF = signoff run signoff/pwb900.toml -j 4
 
-.PHONY: g900-bench g900-early g900-early-synth g900-timing
+.PHONY: g900-design g900-bench g900-early g900-early-synth g900-timing
+g900-design: g900-sources
+	$(G900_SIGNOFF) --only lock,design --out build/signoff/g900-design
+
 g900-bench: g900-sources
 	$(G900_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/g900-bench
 
@@ -99,6 +102,49 @@ g900-early-synth: g900-synth
 g900-early:
 	$(G900_SIGNOFF) --early $(G900_RESULTS)/3_3_place_gp.odb --out build/signoff/g900-early
 
+# Placement timing with the clock gates clocked as early as the 1.0.1 tree
+# clocks them against their enables' launching flops (specification 12.8)
+G900_GATE_EARLY = 27
+
 g900-timing:
-	$(MAKE) --no-print-directory timing TIMING_DB=$(or $(G900_TIMING_DB),$(G900_RESULTS)/3_3_place_gp.odb) \
-	  TIMING=build/flow/timing/g900 PWB_SDC_FILE=$(CURDIR)/$(G900_SDC)
+	TIMING_SDC_PREFIX=pwb900 TIMING_GATE_EARLY=$(G900_GATE_EARLY) \
+	  $(MAKE) --no-print-directory timing TIMING_DB=$(or $(G900_TIMING_DB),$(G900_RESULTS)/3_3_place_gp.odb) \
+	  TIMING=build/flow/timing/g900
+
+# ==========================================================================
+# Sign-off of the grade
+# ==========================================================================
+
+# The own checks of 1.0.1 on the grade's routed database, with the floorplan
+# check on the grade's own floorplan and placement and four-state reset on
+# its sources
+G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900eco OWN_CHECKS="$(OWN_CHECKS)" \
+                  XPROP_RTL=$(G900_SOURCES)/rtl FLOORPLAN_ARGS="--results $(G900_RESULTS)"
+
+.PHONY: signoff-1.2
+signoff-1.2: g900-sources
+	$(MAKE) --no-print-directory signoff-run $(G900_CHECK_ARGS) SIGNOFF_FLAGS="$(or $(SIGNOFF_G900_FLAGS),$(SIGNOFF_FLAGS))"
+
+# ==========================================================================
+# Hand-off views of the grade
+# ==========================================================================
+
+# The views of mk/views.mk from the grade's database, report and SDCs. Its
+# abstract is also held to the 1.0.1 database, so that either grade fits
+# the same slot.
+.PHONY: views-g900
+views-g900:
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900ECO_RESULTS) VIEWS_OUT=build/views-g900 \
+	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 \
+	  VIEWS_LEF_REFERENCE=$(ECO_RESULTS)/6_final.odb
+
+# ==========================================================================
+# Picture
+# ==========================================================================
+
+.PHONY: g900-picture
+g900-picture:
+	mkdir -p build/flow/images/g900
+	IMAGE_DB=$(G900ECO_RESULTS)/6_final.odb IMAGE_BOXES=build/flow/images/g900/boxes.csv \
+	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/g900/log.txt 2>&1
+	python3 flow/layout_picture.py build/flow/images/g900/boxes.csv build/flow/images/g900/layout.png

@@ -5,6 +5,7 @@
 VIEWS_RESULTS  ?= build/flow/results/asap7/pwb/eco
 VIEWS_OUT      ?= build/views
 VIEWS_SIGNOFF  ?= build/signoff/pwb/report.json
+VIEWS_SDC_PREFIX ?= pwb
 VIEWS_WORK      = $(VIEWS_OUT)/work
 VIEWS_CHECKS    = $(VIEWS_WORK)/checks
 VIEWS_DATABASE  = $(VIEWS_RESULTS)/6_final.odb
@@ -23,7 +24,8 @@ VIEWS_VERDICTS = $(addprefix $(VIEWS_CHECKS)/,lef.txt lef_selftest.txt approved.
                    liberty_slow.txt liberty_fast.txt liberty_slow_early.txt liberty_fast_early.txt \
                    liberty_selftest.txt \
                    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),sdc_$(mode)_$(corner).txt)) \
-                   sdc_selftest.txt gds.txt gds_selftest.txt)
+                   sdc_selftest.txt gds.txt gds_selftest.txt \
+                   $(if $(VIEWS_LEF_REFERENCE),lef_reference.txt))
 
 # Timer outputs between the views stay, so that make does not delete them
 # as intermediate files and time the block again on the next run
@@ -31,10 +33,11 @@ VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/pwb_func_$(corner).raw.lib)
 .SECONDARY: $(VIEWS_TIMING)
 
-# make views builds the views of both releases, each from its own database
-# and sign-off report: 1.0 in build/views, 1.1 in build/views-eco1
+# make views builds the views of every release, each from its own database
+# and sign-off report: 1.0 in build/views, 1.1 in build/views-eco1 and the
+# 900 MHz grade in build/views-g900
 .PHONY: views views-1.0 views-one
-views: views-1.0 views-eco1
+views: views-1.0 views-eco1 views-g900
 
 views-1.0:
 	$(MAKE) --no-print-directory views-one
@@ -135,6 +138,12 @@ VIEWS_LEF_CHECK = python3 scripts/check_views_lef.py $(VIEWS_OUT)/pwb.lef $(VIEW
 $(VIEWS_CHECKS)/lef.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) scripts/check_views_lef.py scripts/check_views_lef.tcl
 	$(call views_check,$(VIEWS_LEF_CHECK) --work $(VIEWS_WORK)/lef)
 
+# A grade that takes the slot of another holds its abstract to the pins,
+# outline and grid of the other's database as well
+$(VIEWS_CHECKS)/lef_reference.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_REFERENCE) scripts/check_views_lef.py scripts/check_views_lef.tcl
+	$(call views_check,python3 scripts/check_views_lef.py $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_REFERENCE) \
+	  --outline $(VIEWS_OUTLINE) --top-signal-layer M7 --work $(VIEWS_WORK)/lef_reference)
+
 # One pin moved by 0.5 um must fail
 $(VIEWS_CHECKS)/lef_selftest.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) scripts/check_views_lef.py scripts/check_views_lef.tcl
 	$(call views_check,$(VIEWS_LEF_CHECK) --work $(VIEWS_WORK)/lef_selftest --self-test)
@@ -176,10 +185,10 @@ $(VIEWS_OUT)/pwb_fast.spef: $(VIEWS_OUT)/pwb_slow.spef
 # ==========================================================================
 
 $(VIEWS_WORK)/pwb_func_slow.raw.lib $(VIEWS_WORK)/pwb_func_fast.raw.lib: $(VIEWS_WORK)/pwb_func_%.raw.lib: \
-    $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/pwb_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl \
+    $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/$(VIEWS_SDC_PREFIX)_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl \
     $(VIEWS_LIBS_slow) $(VIEWS_LIBS_fast)
 	$(call views_openroad,timing_model.tcl,timing_model_$*,VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" \
-	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$*.spef) VIEWS_SDC=$(CURDIR)/constraints/pwb_func.sdc)
+	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$*.spef) VIEWS_SDC=$(CURDIR)/constraints/$(VIEWS_SDC_PREFIX)_func.sdc)
 
 # The late model and the early library of a corner come from one session
 # and one run of derate_model.py. $(1) corner, $(2) its name in the models.
@@ -193,10 +202,10 @@ $(eval $(call views_models,slow,SS))
 $(eval $(call views_models,fast,FF))
 
 $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_CHECKS)/liberty_fast.txt: $(VIEWS_CHECKS)/liberty_%.txt: \
-    $(VIEWS_OUT)/pwb_func_%.lib $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/pwb_func.sdc \
+    $(VIEWS_OUT)/pwb_func_%.lib $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_%.spef constraints/$(VIEWS_SDC_PREFIX)_func.sdc \
     scripts/check_views_liberty.py scripts/check_views_liberty.tcl
 	$(call views_check,python3 scripts/check_views_liberty.py $< --corner $(if $(filter slow,$*),SS,FF) \
-	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/pwb_func.sdc \
+	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/$(VIEWS_SDC_PREFIX)_func.sdc \
 	  --libs $(VIEWS_LIBS_$*) --work $(VIEWS_WORK)/liberty_$*)
 
 # The early library is held to the early flat timing of the late check,
@@ -208,7 +217,7 @@ $(VIEWS_CHECKS)/liberty_slow_early.txt $(VIEWS_CHECKS)/liberty_fast_early.txt: $
     scripts/check_views_liberty.py scripts/check_views_liberty_pair.tcl
 	$(call views_check,python3 scripts/check_views_liberty.py $(VIEWS_OUT)/pwb_func_$*_early.lib \
 	  --corner $(if $(filter slow,$*),SS,FF) --late $(VIEWS_OUT)/pwb_func_$*.lib \
-	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/pwb_func.sdc \
+	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_$*.spef --sdc constraints/$(VIEWS_SDC_PREFIX)_func.sdc \
 	  --libs $(VIEWS_LIBS_$*) --work $(VIEWS_WORK)/liberty_$*_early --flat $(VIEWS_WORK)/liberty_$*/flat.tsv \
 	  --lefs $(VIEWS_PAIR_LEFS))
 
@@ -219,7 +228,7 @@ $(VIEWS_CHECKS)/liberty_slow_early.txt $(VIEWS_CHECKS)/liberty_fast_early.txt: $
 $(VIEWS_CHECKS)/liberty_selftest.txt: $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_OUT)/pwb_func_fast.lib \
     $(VIEWS_OUT)/pwb_func_slow_early.lib $(VIEWS_OUT)/pwb.lef scripts/check_views_liberty_pair.tcl
 	$(call views_check,python3 scripts/check_views_liberty.py $(VIEWS_OUT)/pwb_func_slow.lib --corner SS \
-	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_slow.spef --sdc constraints/pwb_func.sdc \
+	  --database $(VIEWS_DATABASE) --spef $(VIEWS_OUT)/pwb_slow.spef --sdc constraints/$(VIEWS_SDC_PREFIX)_func.sdc \
 	  --libs $(VIEWS_LIBS_slow) --work $(VIEWS_WORK)/liberty_slow --flat $(VIEWS_WORK)/liberty_slow/flat.tsv \
 	  --self-test $(VIEWS_OUT)/pwb_func_fast.lib --early $(VIEWS_OUT)/pwb_func_slow_early.lib \
 	  --lefs $(VIEWS_PAIR_LEFS))
@@ -231,15 +240,15 @@ $(VIEWS_CHECKS)/liberty_selftest.txt: $(VIEWS_CHECKS)/liberty_slow.txt $(VIEWS_O
 # The block's own constraints, resolved by the timer at each mode and corner
 $(VIEWS_WORK)/constraints_%.tsv: $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_slow.spef $(VIEWS_OUT)/pwb_fast.spef \
     $(VIEWS_SCRIPTS)/constraints.tcl \
-    $(foreach mode,$(VIEWS_MODES),constraints/pwb_$(mode).sdc)
+    $(foreach mode,$(VIEWS_MODES),constraints/$(VIEWS_SDC_PREFIX)_$(mode).sdc)
 	$(call views_openroad,constraints.tcl,constraints_$*, \
-	  VIEWS_SDC=$(CURDIR)/constraints/pwb_$(word 1,$(subst _, ,$*)).sdc \
+	  VIEWS_SDC=$(CURDIR)/constraints/$(VIEWS_SDC_PREFIX)_$(word 1,$(subst _, ,$*)).sdc \
 	  VIEWS_LIBS="$(VIEWS_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$(word 2,$(subst _, ,$*)).spef))
 
 $(VIEWS_OUT)/pwb_%.sdc: $(VIEWS_WORK)/constraints_%_slow.tsv $(VIEWS_WORK)/constraints_%_fast.tsv \
     $(VIEWS_SCRIPTS)/plain_sdc.py
-	python3 $(VIEWS_SCRIPTS)/plain_sdc.py --source constraints/pwb_$*.sdc \
+	python3 $(VIEWS_SCRIPTS)/plain_sdc.py --source constraints/$(VIEWS_SDC_PREFIX)_$*.sdc \
 	  --corner SS $(word 1,$^) --corner FF $(word 2,$^) --output $@
 
 # The plain SDC alone on the hand-off netlist and SPEF, in a fresh session.
@@ -259,4 +268,4 @@ $(VIEWS_CHECKS)/sdc_%.txt: $(VIEWS_OUT)/pwb.v $(VIEWS_WORK)/constraints_%.tsv \
 # set_propagated_clock must time differently
 $(VIEWS_CHECKS)/sdc_selftest.txt: $(VIEWS_CHECKS)/sdc_func_slow.txt
 	$(call views_check,$(call views_sdc_check,func,slow) --work $(VIEWS_WORK)/sdc_selftest \
-	  --self-test constraints/pwb_func.sdc)
+	  --self-test constraints/$(VIEWS_SDC_PREFIX)_func.sdc)
