@@ -30,7 +30,7 @@ if {[info exists ::env(TIMING_PROPAGATED)]} {
 if {[info exists ::env(TIMING_GATE_EARLY)] && ![info exists ::env(TIMING_PROPAGATED)]} {
   set gate_clock_pins {}
   foreach inst [get_cells -hierarchical *] {
-    if {[string match "ICG*" [get_property [get_lib_cells -of_objects $inst] name]]} {
+    if {[string match "ICG*" [get_property $inst ref_name]]} {
       lappend gate_clock_pins [get_pins -of_objects $inst -filter "name == CLK"]
     }
   }
