@@ -49,6 +49,7 @@ report_worst_slack -min >> $out/$mode.summary
 
 # Worst paths and every failing endpoint
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/$mode.paths
+file delete $out/$mode.ports
 report_checks -path_delay max -slack_max 0 -group_path_count 200000 -endpoint_path_count 1 -format end > $out/$mode.endpoints
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$mode.hold
 
@@ -57,6 +58,13 @@ set gate_enables [get_pins -quiet -hierarchical */ENA]
 if {[llength $gate_enables]} {
   report_checks -path_delay max -to $gate_enables -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout} -digits 1 > $out/$mode.gates
+}
+
+# Worst path from each input with a wide fan-out
+foreach port {intake_valid release_ready l2_req_ready} {
+  if {[llength [get_ports -quiet $port]]} {
+    report_checks -path_delay max -from [get_ports $port] -fields {fanout} -digits 1 >> $out/$mode.ports
+  }
 }
 
 # Worst path into each unit

@@ -25,7 +25,8 @@ g900-sources:
 # The stages of 1.0.1 in the flow variant g900, with the grade's settings
 # (flow/g900/config.mk) and constraints. Synthesis keeps to LVT and RVT,
 # as 1.0.1 does; from the floorplan on, repair may also take SLVT cells,
-# on the paths that need them (specification 12.3).
+# on the paths that need them, and from global routing on no SLVT buffer
+# or inverter (specification 12.4).
 G900_CONFIG   = flow/g900/config.mk
 G900_SDC      = constraints/pwb900_func.sdc
 G900_RESULTS  = $(FLOW_DIR)/results/asap7/pwb/g900
@@ -33,8 +34,10 @@ G900_DONT_USE = $$(tr "\n" " " < $(CURDIR)/$(APPROVED)/dont_use.txt)DFFHQx4_ASAP
 G900_ORFS     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/$(G900_CONFIG) PWB_ROOT=$(CURDIR) FLOW_VARIANT=g900 \
                 PWB_RTL=$(CURDIR)/$(G900_SOURCES)/rtl
+G900_BARRED   = $(shell sed -n 's/^export *PWB_SLVT_BARRED *= *//p' $(G900_CONFIG))
 G900_SYNTH    = $(G900_ORFS) DONT_USE_CELLS="$(G900_DONT_USE) *_ASAP7_75t_SL"
 G900_STAGE    = $(G900_ORFS) DONT_USE_CELLS="$(G900_DONT_USE)"
+G900_ROUTE    = $(G900_ORFS) DONT_USE_CELLS="$(G900_DONT_USE) $(or $(G900_BARRED),$(error g900: no PWB_SLVT_BARRED in $(G900_CONFIG)))"
 
 G900_SYNTH_INPUTS     = $(G900_SOURCES)/rtl/*.sv $(G900_SDC) $(APPROVED)/dont_use.txt \
                         $(sort $(wildcard flow/synth/*.tcl))
@@ -60,16 +63,16 @@ g900-cts: g900-place
 	@$(call run_stage,g900-cts,g900-place,$(G900_CTS_INPUTS),/^# Clock tree$$/$(COMMA)/^# Routing and reports$$/p,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(G900_STAGE),$(G900_CONFIG))
 
 g900-grt: g900-cts
-	@$(call run_stage,g900-grt,g900-cts,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_1_grt,$(G900_STAGE),$(G900_CONFIG))
+	@$(call run_stage,g900-grt,g900-cts,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-5_1_grt,$(G900_ROUTE),$(G900_CONFIG))
 
 # Detailed routing at the grade's pinned thread count
 G900_ROUTE_CORES = 8
 
 g900-route: g900-grt
-	@$(call run_stage,g900-route,g900-grt,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(G900_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(G900_STAGE),$(G900_CONFIG))
+	@$(call run_stage,g900-route,g900-grt,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(G900_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(G900_ROUTE),$(G900_CONFIG))
 
 g900-final: g900-route
-	@$(call run_stage,g900-final,g900-route,$(G900_FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds,$(G900_STAGE),$(G900_CONFIG))
+	@$(call run_stage,g900-final,g900-route,$(G900_FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds,$(G900_ROUTE),$(G900_CONFIG))
 
 # The last timing repair on the routed database, as the eco stage of 1.0.1,
 # written as the flow variant g900eco, which is signed off
@@ -80,13 +83,25 @@ G900_ECO_ARGS   = FLOW_VARIANT=g900eco PWB_ECO_SOURCE=$(CURDIR)/$(G900_RESULTS) 
                   NUM_CORES=$(G900_ROUTE_CORES)
 
 g900-eco: g900-final
-	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_STAGE),$(G900_CONFIG))
+	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
 
 # ==========================================================================
 # Bench, early sign-off and timing
 # ==========================================================================
 
 G900_SIGNOFF = signoff run signoff/pwb900.toml -j 4
+
+# SLVT share after each step that repairs, against the flow's limit of half
+# the cap (specification 12.4)
+G900_SLVT_LIMIT = 14
+G900_SLVT_STEPS = $(G900_RESULTS)/3_4_place_resized.odb $(G900_RESULTS)/4_cts.odb $(G900_RESULTS)/5_1_grt.odb \
+                  $(G900_RESULTS)/6_final.odb $(G900ECO_RESULTS)/6_final.odb
+
+.PHONY: g900-slvt
+g900-slvt:
+	for database in $(G900_SLVT_STEPS); do \
+	  python3 scripts/check_slvt.py $$database --limit $(G900_SLVT_LIMIT) | grep -e '^SLVT' -e '^PASS' -e '^FAIL'; \
+	done
 
 .PHONY: g900-design g900-bench g900-early g900-early-synth g900-timing
 g900-design: g900-sources

@@ -38,3 +38,10 @@ export SDC_FILE                = $(PWB_ROOT)/constraints/pwb900_func.sdc
 # ==========================================================================
 # Routing and reports
 # ==========================================================================
+
+# From the repair before global routing on, buffers and inverters stay off
+# SLVT, so that buffering and hold repair, which grow with the block, never
+# count in the SLVT share; only sizing and threshold swaps on failing paths
+# take SLVT (specification 12.4). The root Makefile adds these names to the
+# don't-use list of every stage from global routing on.
+export PWB_SLVT_BARRED         = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
