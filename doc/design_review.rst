@@ -365,3 +365,136 @@ or a reset of the APB domain during a by-ASID hold.
      - The section says which rule the first patch broke.
      - reading
      - closed
+
+4 Release 1.2 Review
+====================
+
+The plan of the 900 MHz grade (specification, section 12) was reviewed
+twice against the requirements. The first pass, over the plan and its
+limits, found G1 to G5, and the plan and limits were fixed before any work.
+The second pass was made by a reviewer who had no part in the plan and was
+given only the requirements, the specification with section 12 and the
+plan. It recomputed the budgets from the kit's Liberty files and the 1.0.1
+sign-off report and found H1 to H8. It ran no flow and no timer, so its
+figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 16 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The grade took its sources from the folder that ``make eco1-sources``
+       empties, which five 1.1 targets run first, so a 1.1 target beside the
+       grade deletes its inputs, and a grade patch there would change 1.1's
+       synthesis and database.
+     - high
+     - The grade has its own source folder (``build/g900/src``), which no
+       1.1 target writes.
+     - ``make signoff`` from a clean checkout with all three levels, and the
+       1.0.1 and 1.1 database hashes
+     - open
+   * - G2
+     - The macro power figures were those of 850 MHz, so the macros would
+       draw 32.0 mW in the analysis against 33.9 mW at 900 MHz.
+     - medium
+     - The locked figures are 2.65 mW and 3.18 mW (section 12.7).
+     - IR drop of pwb900 at sign-off, and the drop table of the integration
+       notes
+     - open
+   * - G3
+     - A second placement in CI would run past 20 minutes on 15 cores.
+     - medium
+     - CI runs lock, design, synthesis and the early sign-off of the
+       synthesized netlist for the grade, and the grade is placed in ``make
+       signoff``.
+     - CI time of the landing that adds the grade lane
+     - open
+   * - G4
+     - The worst paths end at clock-gate enables, and the tree clocks each
+       gate about 55 ps before the launching flops (27 ps after CRPR), so
+       ideal-clock timing at placement is about 27 ps optimistic there.
+     - medium
+     - The placement report clocks every clock gate 27 ps early (``make
+       g900-timing``).
+     - placed timing report of the grade with the gate-enable paths listed
+     - open
+   * - G5
+     - The SDCs of 1.0.1 and 1.1 bound crossings and reset inputs at
+       1,176 ps against the locked 1.111 ns, and editing them would change
+       the signed-off releases.
+     - low
+     - The grade has its own func and shift SDCs at 1,111 ps.
+     - sdc check of pwb900, and the 1.0.1 and 1.1 SDCs unchanged
+     - open
+   * - H1
+     - ``release_ready`` into the park head register's clock gates was the
+       worst path of 1.0.1 at TT (+191 ps), about 610 ps inside the block at
+       SS by the kit's SS to TT ratio, against the 200 ps that section 12.3
+       allowed, and it ends at a gate with no common clock path to credit.
+     - high
+     - Section 12.3 budgets the wide fan-out inputs as gate-enable paths
+       (about 440 ps), and the placement report lists their worst paths.
+     - placed and routed timing of the grade, ``func.ports`` of ``make
+       g900-timing``
+     - open
+   * - H2
+     - The plan named the victim choice into an entry's gate as the worst
+       path of 1.0.1, while sign-off gives A's own-hit stall into A's clock
+       gate (+16.1 ps), with ``walk_req_vpn`` also near failing.
+     - medium
+     - Section 12.2 names the path and its fan-out.
+     - placed timing report of the grade
+     - closed
+   * - H3
+     - Gate-enable paths were budgeted with a flop's 33 ps of setup, while
+       the tree's gates need 45 to 77 ps, so such a stage has 822 ps, not
+       893 ps.
+     - medium
+     - Section 12.2 gives the gate-enable column.
+     - placed and routed timing of the grade
+     - closed
+   * - H4
+     - 1.0.1 holds 12,112 repair buffers. As SLVT, with the tree, they would
+       take the share to 15.3%, above the flow's limit of 14%, and the
+       fallback did not bound it.
+     - medium
+     - No SLVT buffer or inverter from global routing on (section 12.4), and
+       the share is read after each repairing step.
+     - ``make g900-slvt`` and the SLVT check of sign-off
+     - open
+   * - H5
+     - The SLVT flop figures of section 12.2 (81 ps and 31 ps) were not the
+       kit's (76 ps and 28 ps).
+     - low
+     - The column is corrected (916 ps).
+     - reading of the kit's SEQ Liberty files
+     - closed
+   * - H6
+     - Leakage was put at about 2 mW, below the 2.46 mW that 1.0.1 measured
+       with 1.4% SLVT.
+     - low
+     - Section 12.7 starts from 21.6 mW dynamic and 2.46 mW of leakage.
+     - power check of pwb900 with the SLVT leakage
+     - open
+   * - H7
+     - A top grid sized for the 1.0.1 drop and given the 1.2 block drops
+       about 2.58%, over 2.5%.
+     - medium
+     - The slot's share is that of the grade with the larger drop (section
+       12.7).
+     - IR drop of both grades at sign-off and the integration notes' table
+     - open
+   * - H8
+     - Sign-off checks that the bench ran clk at the signed-off period, and
+       the plan did not say how the locked bench runs at 1.111 ns.
+     - medium
+     - None in the bench: it reads ``+period_ns``, which sign-off adds from
+       ``design_pwb900.json`` (section 12.9).
+     - bench and power checks of pwb900
+     - open

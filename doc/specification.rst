@@ -1331,27 +1331,40 @@ same database files.
 12.2 Stage budget
 -----------------
 
-The stage budget of section 5.1 at 1,111 ps is derived below. The derates
-are 5% of the period.
+The stage budget of section 5.1 at 1,111 ps is derived below for a path
+from an SDFHx1 to another SDFHx1 and to a clock gate's enable. The derates
+are 5% of the period, and the kit's figures are taken at SS with 40 ps
+slews.
 
-==================================  ============  ============  ============
-Item (ps)                           RVT flops     LVT flops     SLVT flops
-==================================  ============  ============  ============
-Period                              1111          1111          1111
-Setup uncertainty                   -35           -35           -35
-Derates, 5% of the period           -56           -56           -56
-Clock-to-QN, worst edge             -125          -94           -81
-Setup                               -44           -33           -31
-Logic and wires                     851           893           908
-==================================  ============  ============  ============
+==================================  ==========  ==========  ==========  ==============
+Item (ps)                           RVT flops   LVT flops   SLVT flops  LVT flop to
+                                                                        gate enable
+==================================  ==========  ==========  ==========  ==============
+Period                              1111        1111        1111        1111
+Setup uncertainty                   -35         -35         -35         -35
+Derates, 5% of the period           -56         -56         -56         -56
+Clock-to-QN, worst edge             -125        -94         -76         -94
+Setup                               -44         -33         -28         -77
+Gate clocked early (section 12.6)                                       -27
+Logic and wires                     851         893         916         822
+==================================  ==========  ==========  ==========  ==============
 
-The flops are LVT (the first flavour of ``ASAP7_USE_VT``), so a stage has
-893 ps, 62 ps less than at 850 MHz. The worst path of 1.0.1 runs from stage
-A's miss flags through the victim choice into an entry's clock-gate enable,
-with +16.2 ps at 1,176 ps. The same logic is about 50 ps short at 1,111 ps.
-It and the paths behind it close by cell choice first: LVT cells in
-synthesis, SLVT where repair finds a failing path (section 12.4), and
-placement. An RTL change would be a patch of the grade in ``eco/g900``,
+The flops are LVT (the first flavour of ``ASAP7_USE_VT``), so a stage between
+flops has 893 ps, 62 ps less than at 850 MHz. A path into a clock gate has
+822 ps, because the larger tree gates (ICGx6p67DC and ICGx8DC in SLVT) need
+77 ps of enable setup, against 45 ps for an ICGx4, and the tree clocks the
+gate early. The tree sizes each gate by its load after placement, so the
+placement report times the enables with the setup of the gate size that the
+tree will choose.
+
+The worst path of 1.0.1 at sign-off runs from stage A's own-hit flags
+(``a_own_hit``) through the stall into the enable of A's clock gate
+(``u_a_clock_gate``, with its clones), with +16.1 ps at 1,176 ps. The stall
+also drives the gates of S2, S1 and the intake stage. The walk request
+(``walk_req_vpn``) was among the last endpoints that the eco stage repaired.
+At 1,111 ps both are about 50 ps short. They and the paths behind them
+close by cell choice first: LVT cells in synthesis, SLVT where repair finds
+a failing path (section 12.4), and placement. An RTL change would be a patch of the grade in ``eco/g900``,
 applied to its copy of the sources, with the report that calls for it.
 ``rtl/`` stays as it is.
 
@@ -1380,11 +1393,23 @@ Input: left for fan-out and wire       541          427          5157
 =====================================  ===========  ===========  ===========
 
 The port registers and buffers of 1.0.1 stand beside the pins, so each
-output needs one flop and one or two buffers, which take 60 to 100 ps. The
-inputs with a wide fan-out (``intake_valid``, ``release_ready`` and
-``l2_req_ready``) drive several hundred enables through a buffer tree of
-about four levels, about 200 ps. Both fit the budgets above with the
-neighbours' insertion delay balanced to the same cap.
+output needs one flop and one or two buffers, which take 60 to 100 ps, well
+inside the budgets above with the neighbours' insertion delay balanced to
+the same cap.
+
+The inputs with a wide fan-out (``intake_valid``, ``release_ready`` and
+``l2_req_ready``) end at clock-gate enables, not at flops. Against the 541 ps
+of an input into a flop, such an input loses the gate's larger setup (up to
+44 ps more) and the gate's early clock (about 55 ps, of which nothing returns
+by common-path pessimism removal, since a port shares no clock path with the
+gate), which leaves about 440 ps for its fan-out and logic. On 1.0.1 the
+worst of them, ``release_ready`` into the park head register's gates, was the
+worst setup path at TT (+191 ps), and no SS figure of it was reported. These
+three inputs are listed in the placement report (``make g900-timing``,
+``func.ports``) and must close before detailed routing. The logic behind
+them is the release lookup, which repair can speed up with SLVT. A port
+input that still fails after the repairs calls for a patch of the grade that
+registers it.
 
 12.4 Threshold voltages
 -----------------------
@@ -1396,20 +1421,24 @@ netlist (section 9). The grade uses them as follows.
   by default and the share starts at zero.
 * The scripted clock tree uses SLVT buffers and clock gates by name, as in
   1.0.1 (1,214 cells, 1.4% in run signoff_ef3e899).
-* From the floorplan on, timing repair may also take SLVT cells: sizing and
-  threshold swaps on failing paths, and buffers where it inserts them.
-  Repair only touches the cells of paths that fail at its margin, so the
-  share follows the number of failing paths and not the size of the block.
+* From the floorplan on, timing repair may also take SLVT cells, by sizing
+  and threshold swaps on failing paths. Repair only touches the cells of
+  paths that fail at its margin, so this part of the share follows the
+  number of failing paths and not the size of the block.
+* From global routing on, no buffer or inverter may be SLVT
+  (``PWB_SLVT_BARRED`` in ``flow/g900/config.mk``). Buffering and hold
+  repair grow with the block (1.0.1 holds 12,112 repair buffers, 13.9% of
+  its cells), so as SLVT they alone would take the share to 15%.
 
 The flow's limit for the grade is half the cap, 14% of cells, which keeps a
-margin of 14 points for the eco stage and for a later change. The share is
-read at placement, after the repair before global routing and on the
-routed netlist (``scripts/check_slvt.py``, which fails above 28%). If repair
-took more than 14%, buffering would be barred from SLVT and only sizing
-would keep it. An SLVT cell leaks about six times as much as its LVT twin
-at SS and 100 C (82 nW against 13 nW for a BUFx2), so 1,000 swapped cells
-cost about 0.07 mW of leakage at the slow corner. Section 12.7 gives the
-measured figure.
+margin of 14 points for the eco stage and for a later change. ``make
+g900-slvt`` reads the share after each step that repairs (resizing after
+placement, the tree, global routing, detailed routing and the eco stage)
+against that limit, and ``scripts/check_slvt.py`` fails the routed netlist
+above 28% at sign-off. An SLVT cell leaks about six times as much as its
+LVT twin at SS and 100 C (82 nW against 13 nW for a BUFx2, 415 nW more for a
+BUFx12f), so each 1,000 swapped small cells cost at least 0.07 mW of
+leakage at the slow corner. Section 12.9 gives the measured figure.
 
 12.5 Hold at FF
 ---------------
@@ -1454,19 +1483,23 @@ Load                               Power at 900 MHz            Current
 Park macros                        8 x 2.65 mW = 21.2 mW       33.7 mA
 Page-walk cache macros             4 x 3.18 mW = 12.72 mW      20.2 mA
 All macros                         33.92 mW                    53.8 mA
-Logic, dynamic                     22.1 mW x 1.059 = 23.4 mW   37.1 mA
-Logic, leakage (estimate)          about 2 mW, with SLVT       about 3 mA
-Total (estimate)                   about 59 mW                 about 94 mA
+Logic, dynamic                     21.6 mW x 1.059 = 22.9 mW   36.3 mA
+Logic, leakage                     2.46 mW, and at least       about 5 mA
+                                   0.76 mW more at 14% SLVT
+Total (estimate)                   about 60 mW                 about 95 mA
 =================================  ==========================  ============
 
 The grid of section 7.1 is unchanged, so the drop scales with the current.
 On run signoff_ef3e899 the sign-off drop was 1.17% on VDD and 1.27% on VSS at
 the sign-off power figure, which counts the macros twice. The same count
 at 900 MHz gives about 1.24% and 1.35%, within the limit of 2.5%. The block
-is signed off flat with the whole 2.5%, and in a hierarchy the top keeps
-the difference between 2.5% and the block's measured drop for its own grid
-above the M9 pins. The sign-off figures of the grade replace these estimates
-in section 12.9.
+is signed off flat with the whole 2.5%. In a hierarchy the top keeps the
+difference between 2.5% and the block's drop for its own grid above the M9
+pins. Because either grade can stand in the slot, the slot's share is that
+of the grade with the larger drop, and the top is sized for it (the
+integration notes give the figure). A top sized for the 1.0.1 share of
+about 1.27% and given the 1.2 block would otherwise drop about 2.58%. The
+sign-off figures of the grade replace these estimates in section 12.9.
 
 12.8 Placement and routing plan
 -------------------------------
@@ -1488,6 +1521,9 @@ The grade is the sign-off level ``pwb900``, configured in
 ``signoff/pwb900.limits.toml``, in the modes func and shift with the
 grade's own SDCs. It judges the routed database of the variant ``g900eco``
 and proves it against the netlist that the grade synthesized. Every own check
-of section 11 runs on that database as for 1.0.1. ``make signoff`` builds
+of section 11 runs on that database as for 1.0.1. The testbench is that of
+release 1.1. Sign-off gives it the period of ``design_pwb900.json``
+(``+period_ns=1.111``), which it reads, so the bench, gate-level runs and
+the workload's activity for power run clk at 1.111 ns. ``make signoff`` builds
 and judges all three levels, ``pwb`` (1.0.1), ``pwb_eco1`` (1.1) and
 ``pwb900`` (1.2).
