@@ -73,9 +73,10 @@ top times hold at the block's outputs from the early clock-to-output.
 
 ## Releases
 
-Each release is tagged on the commit that records it.
+Each release note names the commit that records its release run. The
+repository holds no tags.
 
-**1.1** (tag v1.1). Flush by ASID (section 2.8 of the specification), as
+**1.1** (release commit 8b0aef0). Flush by ASID (section 2.8 of the specification), as
 a functional ECO on the routed 1.0.1 database with no change at the pins.
 The RTL and testbench changes are patches in `eco/eco1`, which
 `make eco1-sources` applies to a copy, so `rtl/` stays frozen. The Murphi
@@ -137,7 +138,7 @@ specification. The 1.1 testbench binds the APB reset synchronizer's release
 count exactly only with the clk domain held in reset. The DRC windows that no
 draw reaches are open for 1.1 as for 1.0.1.
 
-**1.0.1** (tag v1.0.1). The layout of run signoff_ef3e899, commit ef3e899,
+**1.0.1** (release commit ef1d26b). The layout of run signoff_ef3e899, commit ef3e899,
 with the frozen RTL c580d37, the same outline, pins and floorplan, and the
 views of run views_ef3e899. It fixes the DRC markers that later draws found
 in the layout of 1.0. The clock trunk's rule keeps minimum width on M6 and
@@ -148,7 +149,7 @@ census of both patterns covers the whole die. Open: windows that no draw
 judged, and every timing, power and view figure that involves a macro rests
 on the kit's typical-only macro views.
 
-**1.0** (tag v1.0). The layout of run signoff_04a4fa2, commit 04a4fa2, with
+**1.0** (release commit 585c0d1). The layout of run signoff_04a4fa2, commit 04a4fa2, with
 the frozen RTL c580d37, and the views of run views_04a4fa2. Its release run
 judged 74 of 368 DRC windows. Seven further draws on its database found 15
 markers (12 M6.W.3 and 2 M7.W.3 at the ends of 64 nm clock-trunk segments,
