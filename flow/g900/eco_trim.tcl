@@ -13,4 +13,12 @@ proc ::repair_timing {args} {
   ::pwb_repair_timing -skip_gate_cloning {*}$args
 }
 
+# Sign-off read up to 350 ps of slew on clock-gate test enables behind one
+# long-wire buffer, against the 320 ps limit, where this flow's parasitics
+# read them just inside it. Buffering works to a fifth below the limit.
+rename ::repair_design ::pwb_repair_design
+proc ::repair_design {args} {
+  ::pwb_repair_design -slew_margin 20 {*}$args
+}
+
 source [file join $::env(PWB_ROOT) flow eco_timing.tcl]
