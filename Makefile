@@ -181,7 +181,7 @@ ECO1_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb_eco1.toml VARIANT=eco1 OWN_CHECKS="
 # The 1.0.1 and 1.1 chain and the 900 MHz grade's chain build side by side,
 # then the three levels are judged side by side
 signoff:
-	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-trim
+	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-eco
 	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0:

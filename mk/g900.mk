@@ -74,30 +74,18 @@ g900-route: g900-grt
 g900-final: g900-route
 	@$(call run_stage,g900-final,g900-route,$(G900_FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds,$(G900_ROUTE),$(G900_CONFIG))
 
-# Timing repair on the routed database, as the eco stage of 1.0.1, written
-# as the flow variant g900eco
+# Timing repair on the routed database, the eco stage of 1.0.1 without gate
+# cloning (flow/g900/eco_repair.tcl), written as the flow variant g900eco,
+# which is signed off. The setup margin of 25 ps covers the moves that
+# legalization among the locked cells gives repaired cells.
 G900ECO_RESULTS = $(FLOW_DIR)/results/asap7/pwb/g900eco
 G900_ECO_ARGS   = FLOW_VARIANT=g900eco PWB_ECO_SOURCE=$(CURDIR)/$(G900_RESULTS) \
-                  PWB_ECO_SETUP_MARGIN=15 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
-                  RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+                  PWB_ECO_SETUP_MARGIN=25 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
+                  RUN_SCRIPT=$(CURDIR)/flow/g900/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco \
                   NUM_CORES=$(G900_ROUTE_CORES)
 
 g900-eco: g900-final
-	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
-
-# A second pass of the same repair on the first one's routed database and
-# extracted parasitics, without gate cloning (flow/g900/eco_trim.tcl), with
-# a setup margin that covers the moves of legalization among locked cells.
-# Its database, the flow variant g900trim, is the one signed off.
-G900TRIM_RESULTS = $(FLOW_DIR)/results/asap7/pwb/g900trim
-G900_TRIM_ARGS   = FLOW_VARIANT=g900trim PWB_ECO_SOURCE=$(CURDIR)/$(G900ECO_RESULTS) \
-                   PWB_ECO_SETUP_MARGIN=20 PWB_ECO_HOLD_MARGIN=10 SKIP_REPORT_METRICS=1 \
-                   RUN_SCRIPT=$(CURDIR)/flow/g900/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim \
-                   NUM_CORES=$(G900_ROUTE_CORES)
-
-.PHONY: g900-trim
-g900-trim: g900-eco
-	@$(call run_stage,g900-trim,g900-eco,$(G900_ECO_INPUTS) flow/g900/eco_trim.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_TRIM_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
+	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS) flow/g900/eco_repair.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
 
 # ==========================================================================
 # Bench, early sign-off and timing
@@ -109,7 +97,7 @@ G900_SIGNOFF = signoff run signoff/pwb900.toml -j 4
 # the cap (specification 12.4)
 G900_SLVT_LIMIT = 14
 G900_SLVT_STEPS = $(G900_RESULTS)/3_4_place_resized.odb $(G900_RESULTS)/4_cts.odb $(G900_RESULTS)/5_1_grt.odb \
-                  $(G900_RESULTS)/6_final.odb $(G900ECO_RESULTS)/6_final.odb $(G900TRIM_RESULTS)/6_final.odb
+                  $(G900_RESULTS)/6_final.odb $(G900ECO_RESULTS)/6_final.odb
 
 .PHONY: g900-slvt
 g900-slvt:
@@ -147,7 +135,7 @@ g900-timing:
 # The own checks of 1.0.1 on the grade's routed database, with the floorplan
 # check on the grade's own floorplan and placement and four-state reset on
 # its sources
-G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900trim OWN_CHECKS="$(OWN_CHECKS)" \
+G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900eco OWN_CHECKS="$(OWN_CHECKS)" \
                   XPROP_RTL=$(G900_SOURCES)/rtl FLOORPLAN_ARGS="--results $(G900_RESULTS)"
 
 .PHONY: signoff-1.2
@@ -163,7 +151,7 @@ signoff-1.2: g900-sources
 # the same slot.
 .PHONY: views-g900
 views-g900:
-	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900TRIM_RESULTS) VIEWS_OUT=build/views-g900 \
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900ECO_RESULTS) VIEWS_OUT=build/views-g900 \
 	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 \
 	  VIEWS_LEF_REFERENCE=$(ECO_RESULTS)/6_final.odb
 
@@ -174,6 +162,6 @@ views-g900:
 .PHONY: g900-picture
 g900-picture:
 	mkdir -p build/flow/images/g900
-	IMAGE_DB=$(G900TRIM_RESULTS)/6_final.odb IMAGE_BOXES=build/flow/images/g900/boxes.csv \
+	IMAGE_DB=$(G900ECO_RESULTS)/6_final.odb IMAGE_BOXES=build/flow/images/g900/boxes.csv \
 	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/g900/log.txt 2>&1
 	python3 flow/layout_picture.py build/flow/images/g900/boxes.csv build/flow/images/g900/layout.png
