@@ -1317,9 +1317,8 @@ Macro placement, power grid     those of 1.0.1
 Macro power at full activity    2.65 mW per park macro, 3.18 mW per
                                 page-walk cache macro
 Sign-off level                  ``pwb900`` (``signoff/pwb900.toml``)
-Flow variant                    ``g900``, then ``g900eco`` and ``g900trim``
-                                for two timing repairs on the routed
-                                database
+Flow variant                    ``g900``, then ``g900eco`` for the last
+                                timing repair on the routed database
 ==============================  ==============================================
 
 The grade's flow settings are those of ``flow/config.mk``, which
@@ -1520,14 +1519,14 @@ global routing (10 ps of setup and hold margin) and on the routed database
 The grade is the sign-off level ``pwb900``, configured in
 ``signoff/pwb900.toml`` with the locked limits in
 ``signoff/pwb900.limits.toml``, in the modes func and shift with the
-grade's own SDCs. It judges the routed database of the variant
-``g900trim`` and proves it against the netlist that the grade synthesized.
-``g900trim`` is a second pass of the eco stage's repair on the routed
-database of ``g900eco`` (``flow/g900/eco_trim.tcl``), without gate cloning
-and with buffering to a slew margin of 20%, because the first pass's clones
-were legalized far from their drivers and sign-off then read 20.8 ps of
-setup and 30 ps of slew over the limits where the repair's estimate had
-none (runs/g900_bbf4ba2.rst). Every own check
+grade's own SDCs. It judges the routed database of the variant ``g900eco``
+and proves it against the netlist that the grade synthesized. The grade's
+eco stage is that of 1.0.1 with gate cloning left out
+(``flow/g900/eco_repair.tcl``) and a setup margin of 25 ps, because with
+cloning the repair's clones were legalized far from their drivers among the
+locked cells, and sign-off then read 20.8 ps of setup and 30 ps of slew
+over the limits where the repair's estimate had none
+(runs/g900_bbf4ba2.rst). Every own check
 of section 11 runs on that database as for 1.0.1. The testbench is that of
 release 1.1. Sign-off gives it the period of ``design_pwb900.json``
 (``+period_ns=1.111``), which it reads, so the bench, gate-level runs and

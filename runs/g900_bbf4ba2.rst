@@ -89,6 +89,47 @@ Detailed routing took 41.5 min at 8 threads with a peak of 17.2 GB, and its
 violations fell 37287, 7612, 6349, 283, 12, 1, 1, 0. The flow's final report
 read -19.5 ps of setup (TNS -52 ps) and +0.16 ps of hold with the extracted
 parasitics, against +15.0 ps on 1.0.1, so routing lost about 30 ps against
-the global route's estimate. The eco stage repaired it to +16.18 ps and
-+10.00 ps on its estimate and routed 569 nets again, with no V1 landing to
-route again.
+the global route's estimate.
+
+Three repairs of the routed database
+====================================
+
+The repair on the routed database was tried three ways. The first two were
+judged by the sign-off command on their databases (``signoff run
+signoff/pwb900.toml`` with its own output folder, and the pwb900 level of a
+``make signoff`` that was stopped once its slack and electrical checks had
+failed).
+
+==================  ==========================  ============  ============  ==============
+Repair              Change                      Estimate      Sign-off      Slew over
+                                                after repair  setup, SS     0.32 ns, SS
+==================  ==========================  ============  ============  ==============
+eco, cloning on     the eco stage of 1.0.1,     +16.18 ps     -20.8 ps      20 pins, up
+(first)             15 ps margin, 569 nets                    (4 ends)      to 0.350 ns
+                    routed again
+trim on the first   same script again without   +20.27 ps     -38.5 ps      8 pins, up
+                    cloning, buffering to a                   (8 ends)      to 0.335 ns
+                    20% slew margin, 254 nets
+eco, cloning off    the eco stage of 1.0.1      see below     see below     see below
+(third)             without cloning, 25 ps
+                    margin, on the base route
+==================  ==========================  ============  ============  ==============
+
+The first repair's worst path ran from ``head_number[4]`` into
+``walk_req_vpn[8]`` through ``clone23705``, a gate clone of the repair,
+whose input net cost 190 ps::
+
+     7   10.4061    0.0501    0.1902    0.6443 v clone23705/Y (BUFx4_ASAP7_75t_R)
+                                       -0.0208   slack (VIOLATED)
+
+The repair places a clone beside its loads, and legalization among the
+locked cells of the merge table then moved it away, after the estimate was
+taken. The same cloning moved loads of the ``scan_enable`` tree, so that one
+BUFx24 drove 35 clock-gate test enables over a long net, which sign-off
+read at up to 350 ps of slew (the flow's parasitics read it just inside
+320 ps). The second repair left cloning out, and buffered to 20% below the
+slew limit. That put three slew buffers on a clock-gate enable path
+(``a_miss[0]`` into the gate of entry 3), which sign-off read at -38.5 ps,
+and still left 8 test enables over the limit. The third repair therefore
+starts again from the base route, with cloning left out and the stock slew
+limit, and a setup margin of 25 ps for the moves of legalization.

@@ -182,8 +182,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two lanes side by side and passes only when every step of both
-passes (`build/ci/function.txt`, `build/ci/layout.txt`). The function lane
+It runs three lanes side by side and passes only when every step of each
+passes (`build/ci/function.txt`, `build/ci/layout.txt`,
+`build/ci/grade.txt`). The function lane
 checks the lock, the design description, the testbench, its mutants and its
 coverage of release 1.0 with `signoff`, then the same for the patched
 sources of release 1.1 (`make eco1-bench`), the mutants drawn from the
@@ -192,7 +193,12 @@ both releases' reference models with the cases that they write
 (`make check-model`), and the four-state reset simulation of the RTL with its
 self-test. The layout lane runs the flow
 through global placement, runs `signoff --early` on the placed database and
-holds the placement to the floorplan and scan targets.
+holds the placement to the floorplan and scan targets. The grade lane checks
+the lock and design description of the 900 MHz grade (`make g900-design`),
+synthesizes it and runs `signoff --early` on its synthesized netlist
+(`make g900-early-synth`). The grade is placed and routed only in
+`make signoff`, because a second placement does not fit beside the layout
+lane on this machine's 15 cores.
 
 The stage targets are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route`, `make final`, which ends with the GDS,
@@ -211,26 +217,42 @@ and the paths to the patched endpoints, `make eco1-picture` draws the new
 cells over the 1.0 layout, and `make eco1-frozen` writes the except list of
 `signoff/pwb_eco1.toml` from the stage's reports.
 
-`make signoff` builds both releases and then judges them side by side. Each
+The 900 MHz grade (release 1.2) has targets of its own. `make g900-sources`
+applies the patches of `eco/eco1`, and then any of `eco/g900`, to a copy of
+the sources in `build/g900/src`, which no 1.1 target writes. The stages
+`make g900-synth`, `g900-floorplan`, `g900-place`, `g900-cts`, `g900-grt`,
+`g900-route`, `g900-final` and `g900-eco` are those of 1.0.1 in the flow
+variants `g900` and `g900eco`, with `flow/g900/config.mk`, which includes
+`flow/config.mk`, and the SDCs `constraints/pwb900_func.sdc` and
+`pwb900_shift.sdc`. `make g900-timing` reports placement timing with the
+clock gates clocked as early as the tree clocks them, and `make g900-slvt`
+the SLVT share after each step that repairs.
+
+`make signoff` builds the 1.0.1 and 1.1 chain and the grade's chain side by
+side, and then judges the three levels side by side. Each
 level runs `signoff run` on its configuration (`signoff/pwb.toml` on the
-variant `eco`, `signoff/pwb_eco1.toml` on the variant `eco1`) beside every own
+variant `eco`, `signoff/pwb_eco1.toml` on the variant `eco1`,
+`signoff/pwb900.toml` on the variant `g900eco`) beside every own
 check and its self-test (floorplan, four-state reset simulation, scan shift,
 clock insertion and skew, SLVT share, approved cells, V1 landings and wire
 widths, and for 1.1 the except list of its frozen layout), all of them
 whatever fails, and lists the outcome in `build/checks/eco/summary.txt` and
-`build/checks/eco1/summary.txt`. `SIGNOFF_FLAGS` adds to the command line of
-both (`--record`), and `SIGNOFF_ECO1_FLAGS`, when given, takes its place for
-1.1. The command refuses `--record` and `--release` together, because a
+`build/checks/eco1/summary.txt` and `build/checks/g900eco/summary.txt`.
+`SIGNOFF_FLAGS` adds to the command line of every level (`--record`), and
+`SIGNOFF_ECO1_FLAGS` and `SIGNOFF_G900_FLAGS`, when given, take its place for
+1.1 and 1.2. The command refuses `--record` and `--release` together, because a
 release run compares its figures with the record, so a release is judged by
 `make signoff-1.1 SIGNOFF_ECO1_FLAGS=--release` after a recorded run. `make signoff-run VARIANT=NAME` judges the results of another
 flow variant without building.
 
 `make views` writes the hand-off views (GDS, LEF, late and early Liberty at
 both corners, netlist, SPEF, plain SDC of both modes) of 1.0 into
-`build/views` and of 1.1 into `build/views-eco1`, and checks each of them,
+`build/views`, of 1.1 into `build/views-eco1` and of the 900 MHz grade into
+`build/views-g900`, whose LEF is also held to the 1.0.1 database, and checks
+each of them,
 with a self-test that must fail (`doc/integration.rst`, sections 8 and 12).
 `make timing` reports slow-corner timing of a database by unit, `make approved`
 writes the approved cell list and `make model` runs the Murphi models.
 
 Figures in this file come from the runs named above, on the frozen RTL c580d37
-and, for release 1.1, the patches in `eco/eco1`.
+and, for releases 1.1 and 1.2, the patches in `eco/eco1`.
