@@ -49,12 +49,23 @@ def unit_of(instance):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table")
+    parser.add_argument("--macro-mw", nargs="*", default=[], metavar="NAME=MW",
+                        help="macro power at full activity, in place of the 850 MHz figures")
     args = parser.parse_args()
+
+    macro_mw = dict(SPEC_MACRO_MW)
+    for item in args.macro_mw:
+        name, _, value = item.partition("=")
+        if name not in MACROS or not value:
+            raise SystemExit(f"power_breakdown: unreadable macro figure {item!r}")
+        macro_mw[name] = float(value)
 
     by_group = collections.Counter()
     by_unit = collections.Counter()
     cells = collections.Counter()
     macro_count = collections.Counter()
+    leakage_by_vt = collections.Counter()
+    cells_by_vt = collections.Counter()
     rows = 0
     with open(args.table) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -67,6 +78,13 @@ def main():
             except ValueError:
                 raise SystemExit(f"power_breakdown: unreadable power in row {rows + 2}: {row}")
             group = group_of(row["instance"], row["cell"])
+            flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", row["cell"])
+            if flavour and "leakage_w" in row:
+                try:
+                    leakage_by_vt[flavour.group(1)] += float(row["leakage_w"]) * 1000.0
+                except ValueError:
+                    raise SystemExit(f"power_breakdown: unreadable leakage in row {rows + 2}: {row}")
+                cells_by_vt[flavour.group(1)] += 1
             by_group[group] += total
             cells[group] += 1
             if group == "macros":
@@ -79,7 +97,7 @@ def main():
         raise SystemExit("power_breakdown: the table has no rows")
 
     table_total = sum(by_group.values())
-    spec_macros = sum(SPEC_MACRO_MW[name] * count for name, count in macro_count.items())
+    spec_macros = sum(macro_mw[name] * count for name, count in macro_count.items())
     print(f"instances: {rows}, table total {table_total:.1f} mW")
     print("group                 cells      mW")
     for group in GROUPS:
@@ -87,6 +105,10 @@ def main():
     print("unit                       mW")
     for unit, power in sorted(by_unit.items(), key=lambda item: -item[1]):
         print(f"{unit:20s} {power:7.1f}")
+    if leakage_by_vt:
+        print("leakage by threshold voltage   cells      mW")
+        for flavour, label in (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT")):
+            print(f"{label:28s} {cells_by_vt[flavour]:7d} {leakage_by_vt[flavour]:7.3f}")
     logic = table_total - by_group["macros"]
     print(f"logic without macros: {logic:.1f} mW")
     print(f"macros at the specification's figures: {spec_macros:.1f} mW "
