@@ -398,7 +398,11 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
        1.1 target writes.
      - ``make signoff`` from a clean checkout with all three levels, and the
        1.0.1 and 1.1 database hashes
-     - open
+     - open. A clean clone rebuilt 1.0.1 and 1.1 (run signoff_fa94d60). The
+       DEF written from each final database (cells, places and wires) and
+       each netlist are byte for byte those of run signoff_198d61a, but the
+       database files are not: they first differ after global routing,
+       whose guides are the same for every net.
    * - G2
      - The macro power figures were those of 850 MHz, so the macros would
        draw 32.0 mW in the analysis against 33.9 mW at 900 MHz.
@@ -406,7 +410,9 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - The locked figures are 2.65 mW and 3.18 mW (section 12.7).
      - IR drop of pwb900 at sign-off, and the drop table of the integration
        notes
-     - open
+     - closed. IR drop of pwb900 1.24% on VDD and 1.38% on VSS
+       at the 900 MHz macro figures (run signoff_fa94d60), and the drop table of
+       doc/integration.rst, section 13.3.
    * - G3
      - A second placement in CI would run past 20 minutes on 15 cores.
      - medium
@@ -414,7 +420,9 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
        synthesized netlist for the grade, and the grade is placed in ``make
        signoff``.
      - CI time of the landing that adds the grade lane
-     - open
+     - open. A local run of ``.ci/run`` on a clean clone passed all 11
+       steps in 30.5 min while three sign-off levels ran beside it (grade
+       lane 5.4 min); the landing's own CI time is the figure.
    * - G4
      - The worst paths end at clock-gate enables, and the tree clocks each
        gate about 55 ps before the launching flops (27 ps after CRPR), so
@@ -423,7 +431,9 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - The placement report clocks every clock gate 27 ps early (``make
        g900-timing``).
      - placed timing report of the grade with the gate-enable paths listed
-     - open
+     - closed. ``make g900-timing`` clocks the 68 clock gates 27 ps early
+       at placement and lists the worst gate-enable paths
+       (runs/g900_bbf4ba2.rst).
    * - G5
      - The SDCs of 1.0.1 and 1.1 bound crossings and reset inputs at
        1,176 ps against the locked 1.111 ns, and editing them would change
@@ -431,7 +441,9 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - low
      - The grade has its own func and shift SDCs at 1,111 ps.
      - sdc check of pwb900, and the 1.0.1 and 1.1 SDCs unchanged
-     - open
+     - closed. The sdc check of pwb900 passes with the bound of 1.111 ns
+       (run signoff_fa94d60), and ``constraints/pwb_func.sdc`` and
+       ``pwb_shift.sdc`` are unchanged.
    * - H1
      - ``release_ready`` into the park head register's clock gates was the
        worst path of 1.0.1 at TT (+191 ps), about 610 ps inside the block at
@@ -442,7 +454,9 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
        (about 440 ps), and the placement report lists their worst paths.
      - placed and routed timing of the grade, ``func.ports`` of ``make
        g900-timing``
-     - open
+     - closed at placement. ``release_ready`` into the park head gates
+       had +85.7 ps, ``intake_valid`` +179.3 ps and ``l2_req_ready``
+       +136.2 ps with the gates clocked 27 ps early (runs/g900_bbf4ba2.rst).
    * - H2
      - The plan named the victim choice into an entry's gate as the worst
        path of 1.0.1, while sign-off gives A's own-hit stall into A's clock
@@ -467,7 +481,8 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - No SLVT buffer or inverter from global routing on (section 12.4), and
        the share is read after each repairing step.
      - ``make g900-slvt`` and the SLVT check of sign-off
-     - open
+     - closed. The share was 0.0% after placement's resizing, 1.7% after
+       global routing and 1.7% on the routed netlist (run signoff_fa94d60).
    * - H5
      - The SLVT flop figures of section 12.2 (81 ps and 31 ps) were not the
        kit's (76 ps and 28 ps).
@@ -481,7 +496,8 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - low
      - Section 12.7 starts from 21.6 mW dynamic and 2.46 mW of leakage.
      - power check of pwb900 with the SLVT leakage
-     - open
+     - closed. The power check gives 2.60 mW of leakage, of which the
+       SLVT cells' is 0.48 mW (run signoff_fa94d60).
    * - H7
      - A top grid sized for the 1.0.1 drop and given the 1.2 block drops
        about 2.58%, over 2.5%.
@@ -489,7 +505,8 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - The slot's share is that of the grade with the larger drop (section
        12.7).
      - IR drop of both grades at sign-off and the integration notes' table
-     - open
+     - closed in the integration notes, section 13.3, which give the slot's
+       share from the larger drop.
    * - H8
      - Sign-off checks that the bench ran clk at the signed-off period, and
        the plan did not say how the locked bench runs at 1.111 ns.
@@ -497,4 +514,6 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
      - None in the bench: it reads ``+period_ns``, which sign-off adds from
        ``design_pwb900.json`` (section 12.9).
      - bench and power checks of pwb900
-     - open
+     - closed. The bench and gate-level runs of pwb900 ran clk at
+       1.111 ns. One run of the locked bench, test=flush, fails at that
+       period because it cannot aim its write (signoff/pending).

@@ -1533,3 +1533,25 @@ release 1.1. Sign-off gives it the period of ``design_pwb900.json``
 the workload's activity for power run clk at 1.111 ns. ``make signoff`` builds
 and judges all three levels, ``pwb`` (1.0.1), ``pwb_eco1`` (1.1) and
 ``pwb900`` (1.2).
+
+In run signoff_fa94d60 the grade gave the figures below, from ``make signoff`` in a
+clean clone, with every own check of section 11 on its database.
+
+==================================  ======================================
+Figure                              Value
+==================================  ======================================
+clk setup slack, SS                 -7.9 ps
+Hold slack, FF                      +9.8 ps
+clk insertion and skew, SS          304.5 ps and 63.6 ps
+SLVT share                          1.7% (1,530 cells)
+Power on the workload, SS           59.5 mW with the macros at 33.92 mW
+of it leakage, and the SLVT cells'  2.60 mW and 0.48 mW
+Static IR drop, VDD and VSS         1.24% and 1.38%
+==================================  ======================================
+
+Setup missed by 7.9 ps on two endpoints, stage A's miss flags into the
+clock gate of entry 3, after three different repairs on the routed
+database (runs/g900_bbf4ba2.rst), and 13 clock-gate test enables of the
+merge table, held at 0 in function mode, exceed the slew limit. Both stand
+in ``signoff/pending`` with their causes, as does the one run of the locked
+testbench that cannot aim its write at 1.111 ns.

@@ -110,9 +110,9 @@ eco, cloning on     the eco stage of 1.0.1,     +16.18 ps     -20.8 ps      20 p
 trim on the first   same script again without   +20.27 ps     -38.5 ps      8 pins, up
                     cloning, buffering to a                   (8 ends)      to 0.335 ns
                     20% slew margin, 254 nets
-eco, cloning off    the eco stage of 1.0.1      see below     see below     see below
-(third)             without cloning, 25 ps
-                    margin, on the base route
+eco, cloning off    the eco stage of 1.0.1      +25.06 ps     -7.9 ps       13 pins, up
+(third)             without cloning, 25 ps                    (2 ends)      to 0.349 ns
+                    margin, 571 nets
 ==================  ==========================  ============  ============  ==============
 
 The first repair's worst path ran from ``head_number[4]`` into
@@ -133,3 +133,12 @@ slew limit. That put three slew buffers on a clock-gate enable path
 and still left 8 test enables over the limit. The third repair therefore
 starts again from the base route, with cloning left out and the stock slew
 limit, and a setup margin of 25 ps for the moves of legalization.
+
+The third repair found 105 failing endpoints at its margin, resized 89
+cells (71 of them in threshold voltage only), added 7 buffers and 144 hold
+buffers, and routed 571 nets again (violations 2734, 199, 78, 1, 1, 0). Its
+database is the one signed off, in run signoff_fa94d60 (runs/signoff_fa94d60.rst). The SLVT
+share after each step that repairs (``make g900-slvt``) was 0.0% after
+placement's resizing, 1.4% with the tree (1,196 cells), 1.7% after global
+and detailed routing (1,470) and 1.7% after the repair (1,530), against the
+flow's limit of 14%.

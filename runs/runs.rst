@@ -36,6 +36,14 @@ signoff_04a4fa2     c580d37  eco, sign   +16.2      0           +5.3      0     
 signoff_ef3e899     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 signoff_198d61a     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 eco1_198d61a        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
+g900_place          patched  3_3 place   -69.5      -2.36       -5.55     1.05      n/a    16,274
+g900_grt            patched  5_1 grt     +10.1      0           +10.0     0         n/a    17,165
+g900_route          patched  6 final     -19.5      -0.052      +0.2      0         0      n/a
+g900eco_clone       patched  eco, sign   -20.8      -0.066      +9.8      0         0      n/a
+g900trim            patched  eco, sign   -38.5      -0.129      n/a       0         0      n/a
+signoff_fa94d60     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+eco1_fa94d60        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
+g900_fa94d60        patched  eco, sign   -7.9       -0.015      +9.8      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -76,3 +84,12 @@ judged by ``signoff/pwb_eco1.toml``, with SIGNOFF PASS on both levels
 (runs/signoff_198d61a.rst). The trial of the ECO stage on the 1.0 database
 is recorded in runs/eco1_trial_04a4fa2.rst and has no row, since it gave no
 verdict.
+
+The g900 rows are the 900 MHz grade of release 1.2, built from the RTL
+c580d37 with the patches of ``eco/eco1`` at clk = 1.111 ns
+(runs/g900_bbf4ba2.rst). g900_place is judged with the clock gates clocked
+27 ps early, g900_route by the flow's final report, and the three eco rows
+by the sign-off command: g900eco_clone is the first repair with gate
+cloning, g900trim a second pass on it, and g900_fa94d60 the third repair, without
+cloning, judged in the same ``make signoff`` as 1.0.1 and 1.1
+(runs/signoff_fa94d60.rst). None of them is signed off.

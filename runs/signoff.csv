@@ -16,6 +16,23 @@ pwb,setup_slack_ns,0.016113
 pwb,synth_cells,83338
 pwb,timed_endpoints,45964
 pwb,wire_length_um,835907
+pwb900,bench_intake_elements_per_cycle,8
+pwb900,bench_max_resident_latency_cycles,9
+pwb900,bench_release_elements_per_cycle,8
+pwb900,bench_resident_latency_cycles,9
+pwb900,cell_area_um2,12581
+pwb900,core_area_um2,33881.1
+pwb900,die_area_um2,35522.9
+pwb900,excepted_endpoints,1662
+pwb900,exceptions,18
+pwb900,hold_slack_ns,0.009829
+pwb900,max_delays_ns,1.111
+pwb900,period_ns,1.111
+pwb900,power_mw,109.501
+pwb900,setup_slack_ns,-0.007897
+pwb900,synth_cells,84273
+pwb900,timed_endpoints,46166
+pwb900,wire_length_um,847776
 pwb_eco1,bench_intake_elements_per_cycle,8
 pwb_eco1,bench_max_resident_latency_cycles,9
 pwb_eco1,bench_release_elements_per_cycle,8

@@ -21,7 +21,9 @@ project check and self-test passing, in 2 h 15 min
 holds one row of the project's own, the DRC windows that no draw of the
 sign-off deck reaches (below). The measured column comes from that run.
 Release 1.1, which adds the flush by ASID as an ECO on this layout, is
-signed off too, with a table of its own under Releases.
+signed off too, with a table of its own under Releases. Release 1.2, a
+second speed grade at 900 MHz, is built and judged but not signed off, with
+its open items under Releases.
 
 The following table compares each target with its measured value.
 
@@ -75,6 +77,52 @@ top times hold at the block's outputs from the early clock-to-output.
 
 Each release note names the commit that records its release run. The
 repository holds no tags.
+
+**1.2** (the 900 MHz speed grade, not signed off; run signoff_fa94d60 at commit fa94d60).
+The function of 1.1 with clk at 1.111 ns (DDR5-7200 divided by 8), closed
+from synthesis on the outline, pins, macro placement and power grid of
+1.0.1, so that a top can put either grade in the same slot (section 12 of
+the specification, `doc/integration.rst`, section 13). Its flow settings
+include those of 1.0.1 (`flow/g900/config.mk`), its SDCs bound crossings at
+1,111 ps, and `signoff/pwb900.toml` judges it against the locked limits of
+the grade. The plan was reviewed twice before any run was judged
+(`doc/design_review.rst`, section 4). Repair may use SLVT cells on failing
+paths from the floorplan on, but no SLVT buffer from global routing on, and
+the grade ends at 1.7% SLVT.
+
+Release 1.2 is not signed off. Run signoff_fa94d60 was one `make signoff` in a clean
+clone that had built all three levels from committed files and judged them
+side by side: 1.0.1 and 1.1 gave SIGNOFF PASS, and the grade `SIGNOFF FAIL pwb900 (not signed off)`. The grade misses two targets after three different
+repairs on the routed database, setup at SS by 7.9 ps on two endpoints and
+the slew limit on 13 clock-gate test enables, and the locked testbench's run
+test=flush cannot aim its write at 1.111 ns, which leaves the grade's bench,
+gate-level, coverage and mutant items open. Each is listed in
+`signoff/pending` with its cause (`runs/g900_bbf4ba2.rst`,
+`runs/signoff_fa94d60.rst`). The grade's views were not built. The following table
+compares each target of the grade with the figures of that run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk setup slack, SS, func | at least 0 ps | -7.9 ps on 2 endpoints (sign-off, pending) | signoff_fa94d60 |
+| Setup slack, SS, shift | at least 0 ps | +464.8 ps (sign-off) | signoff_fa94d60 |
+| Hold slack, SS and FF, both modes | at least 0 ps | +9.8 ps at FF (sign-off) | signoff_fa94d60 |
+| clk insertion delay, SS | at most 350 ps | 304.5 ps on the routed tree | signoff_fa94d60 |
+| clk skew, SS | at most 80 ps | 63.6 ps on the routed tree | signoff_fa94d60 |
+| Clock slew at TT | at most 60 ps | 30.0 ps (sign-off) | signoff_fa94d60 |
+| Signal slew | at most 320 ps | 349 ps on 13 clock-gate test enables (sign-off, pending) | signoff_fa94d60 |
+| Die area, pins and outline of 1.0.1 | 35,522 to 35,524 µm² | 35,522.9 µm², the 1.0.1 outline and floorplan | signoff_fa94d60 |
+| Static IR drop per rail, macros at 2.65 and 3.18 mW | at most 2.5% | 1.24% on VDD, 1.38% on VSS (sign-off) | signoff_fa94d60 |
+| SLVT share of cells | at most 28% | 1.7% (1,530 cells) | signoff_fa94d60 |
+| Cells outside the approved list, routed | 0 | 0 | signoff_fa94d60 |
+| Scan shift through all 8 chains | pass | pass at 1,494 and 1,495 (seven chains) and 71 flops | signoff_fa94d60 |
+| Four-state reset | no control output unknown | pass on the grade's RTL and netlist | signoff_fa94d60 |
+| Netlist against the RTL | proved | 6 of 6 items (sign-off) | signoff_fa94d60 |
+| DRC | clean | clean on 74 of 368 windows (sign-off) | signoff_fa94d60 |
+| V1 landings and even-width M6, M7 wires | none | none on the whole die (census) | signoff_fa94d60 |
+| LVS | clean | clean (sign-off, metal traced to pins) | signoff_fa94d60 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_fa94d60 |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_fa94d60 |
+| Testbench at 1.111 ns | every run passes | 15 of 16 items; run test=flush cannot aim its write (pending) | signoff_fa94d60 |
 
 **1.1** (release commit 8b0aef0). Flush by ASID (section 2.8 of the specification), as
 a functional ECO on the routed 1.0.1 database with no change at the pins.
