@@ -101,6 +101,8 @@ gate-level, coverage and mutant items open. Each is listed in
 `runs/signoff_fa94d60.rst`). The grade's views were not built. The following table
 compares each target of the grade with the figures of that run.
 
+![Routed layout of the 900 MHz grade, run signoff_fa94d60 (make g900-picture): merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/g900_layout.png)
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | clk setup slack, SS, func | at least 0 ps | -7.9 ps on 2 endpoints (sign-off, pending) | signoff_fa94d60 |
