@@ -181,8 +181,23 @@ ECO1_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb_eco1.toml VARIANT=eco1 OWN_CHECKS="
 # The 1.0.1 and 1.1 chain and the 900 MHz grade's chain build side by side,
 # then the three levels are judged side by side
 signoff:
-	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-eco
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse signoff-1.0 signoff-1.1 signoff-1.2
+	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-fix
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-1.0 signoff-1.1 signoff-1.2 rebuild-check
+
+# The result files of 1.0.1 and 1.1 against those of the build of run
+# signoff_198d61a (runs/release_files.txt), after the script's self-test:
+# DEF, netlists, SPEF and GDS must have the same contents, stamps aside.
+# OpenROAD's .odb files are compared and counted, and may differ, since
+# their object ids follow the order of creation.
+REBUILD_RECORD = runs/release_files.txt
+
+.PHONY: rebuild-check
+rebuild-check:
+	@mkdir -p build/checks/rebuild
+	python3 scripts/compare_builds.py selftest > build/checks/rebuild/selftest.txt
+	tail -n 1 build/checks/rebuild/selftest.txt
+	python3 scripts/compare_builds.py check $(FLOW_DIR)/results/asap7/pwb $(REBUILD_RECORD) | tee build/checks/rebuild/check.txt; \
+	  exit $${PIPESTATUS[0]}
 
 signoff-1.0:
 	$(MAKE) --no-print-directory signoff-run

@@ -87,6 +87,22 @@ G900_ECO_ARGS   = FLOW_VARIANT=g900eco PWB_ECO_SOURCE=$(CURDIR)/$(G900_RESULTS) 
 g900-eco: g900-final
 	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS) flow/g900/eco_repair.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
 
+# A second round on the repaired database (flow/g900/eco_fix.tcl), written
+# as the flow variant g900fix, which is signed off: threshold-voltage swaps
+# for setup, which move no cell, and a split of each net with a load pin
+# over the 320 ps slew limit, both judged on the extracted parasitics of
+# g900eco. Hold is repaired as in g900eco.
+G900FIX_RESULTS = $(FLOW_DIR)/results/asap7/pwb/g900fix
+G900_FIX_ARGS   = FLOW_VARIANT=g900fix PWB_ECO_SOURCE=$(CURDIR)/$(G900ECO_RESULTS) \
+                  PWB_ECO_SETUP_MARGIN=20 PWB_ECO_HOLD_MARGIN=10 \
+                  PWB_FIX_SLEW_PS=320 PWB_FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_R SKIP_REPORT_METRICS=1 \
+                  RUN_SCRIPT=$(CURDIR)/flow/g900/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco \
+                  NUM_CORES=$(G900_ROUTE_CORES)
+
+.PHONY: g900-fix
+g900-fix: g900-eco
+	@$(call run_stage,g900-fix,g900-eco,$(G900_ECO_INPUTS) flow/g900/eco_fix.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_FIX_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
+
 # ==========================================================================
 # Bench, early sign-off and timing
 # ==========================================================================
@@ -97,7 +113,8 @@ G900_SIGNOFF = signoff run signoff/pwb900.toml -j 4
 # the cap (specification 12.4)
 G900_SLVT_LIMIT = 14
 G900_SLVT_STEPS = $(G900_RESULTS)/3_4_place_resized.odb $(G900_RESULTS)/4_cts.odb $(G900_RESULTS)/5_1_grt.odb \
-                  $(G900_RESULTS)/6_final.odb $(G900ECO_RESULTS)/6_final.odb
+                  $(G900_RESULTS)/6_final.odb $(G900ECO_RESULTS)/6_final.odb \
+                  $(G900FIX_RESULTS)/6_final.odb
 
 .PHONY: g900-slvt
 g900-slvt:
@@ -135,7 +152,7 @@ g900-timing:
 # The own checks of 1.0.1 on the grade's routed database, with the floorplan
 # check on the grade's own floorplan and placement and four-state reset on
 # its sources
-G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900eco OWN_CHECKS="$(OWN_CHECKS)" \
+G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900fix OWN_CHECKS="$(OWN_CHECKS)" \
                   XPROP_RTL=$(G900_SOURCES)/rtl FLOORPLAN_ARGS="--results $(G900_RESULTS)"
 
 .PHONY: signoff-1.2
@@ -151,7 +168,7 @@ signoff-1.2: g900-sources
 # the same slot.
 .PHONY: views-g900
 views-g900:
-	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900ECO_RESULTS) VIEWS_OUT=build/views-g900 \
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900FIX_RESULTS) VIEWS_OUT=build/views-g900 \
 	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 \
 	  VIEWS_LEF_REFERENCE=$(ECO_RESULTS)/6_final.odb
 
@@ -162,6 +179,6 @@ views-g900:
 .PHONY: g900-picture
 g900-picture:
 	mkdir -p build/flow/images/g900
-	IMAGE_DB=$(G900ECO_RESULTS)/6_final.odb IMAGE_BOXES=build/flow/images/g900/boxes.csv \
+	IMAGE_DB=$(G900FIX_RESULTS)/6_final.odb IMAGE_BOXES=build/flow/images/g900/boxes.csv \
 	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/g900/log.txt 2>&1
 	python3 flow/layout_picture.py build/flow/images/g900/boxes.csv build/flow/images/g900/layout.png

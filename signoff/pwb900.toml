@@ -5,12 +5,12 @@
 include = "signoff/pwb900.limits.toml"
 design  = "design_pwb900.json"
 
-# The grade's routed database after its timing repair (flow variant
-# g900eco), proved against the netlist that the grade synthesized from its
-# own copy of the 1.1 sources
+# The grade's routed database after its two repair rounds (flow variants
+# g900eco and g900fix), proved against the netlist that the grade
+# synthesized from its own copy of the 1.1 sources
 [vars]
 stage   = "6_final"
-variant = "g900eco"
+variant = "g900fix"
 
 [files]
 synth = "build/flow/results/asap7/pwb/g900/1_2_yosys.v"
