@@ -191,11 +191,13 @@ signoff:
 # their object ids follow the order of creation.
 REBUILD_RECORD = runs/release_files.txt
 
-.PHONY: rebuild-check
-rebuild-check:
+.PHONY: rebuild-check rebuild-selftest
+rebuild-selftest:
 	@mkdir -p build/checks/rebuild
 	python3 scripts/compare_builds.py selftest > build/checks/rebuild/selftest.txt
 	tail -n 1 build/checks/rebuild/selftest.txt
+
+rebuild-check: rebuild-selftest
 	python3 scripts/compare_builds.py check $(FLOW_DIR)/results/asap7/pwb $(REBUILD_RECORD) | tee build/checks/rebuild/check.txt; \
 	  exit $${PIPESTATUS[0]}
 
@@ -275,7 +277,7 @@ model:
 # synthesis and the early sign-off of its synthesized netlist; the grade is
 # placed in make signoff). A step that does not report PASS fails the
 # target.
-CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest
+CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest rebuild-selftest
 CI_STEPS_layout   = place early floorplan-check
 CI_STEPS_grade    = g900-design g900-early-synth
 CI_LANES          = function layout grade

@@ -398,11 +398,19 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
        1.1 target writes.
      - ``make signoff`` from a clean checkout with all three levels, and the
        1.0.1 and 1.1 database hashes
-     - open. A clean clone rebuilt 1.0.1 and 1.1 (run signoff_fa94d60). The
-       DEF written from each final database (cells, places and wires) and
-       each netlist are byte for byte those of run signoff_198d61a, but the
-       database files are not: they first differ after global routing,
-       whose guides are the same for every net.
+     - open in part. A clean clone rebuilt 1.0.1 and 1.1 (run
+       signoff_fa94d60), and ``make rebuild-check`` in run signoff_c934640
+       found the DEF, both netlists, the SPEF and the GDS of both releases
+       with the contents of run signoff_198d61a (the SPEF's date, the GDS
+       dates and the build folder in the synthesized netlists' source
+       attributes aside), but not the .odb files. They first differ after
+       global routing, whose guides and DEF are the same. A third run of the
+       1.0.1 global-routing stage from the same ``4_cts.odb``, in a clone
+       whose path has the length of the release build's, wrote a third
+       database file (101,290,677 bytes, against 101,290,685 and
+       101,290,669) with the same guides and the same DEF, so that stage's
+       database bytes do not repeat from run to run, and the check compares
+       contents.
    * - G2
      - The macro power figures were those of 850 MHz, so the macros would
        draw 32.0 mW in the analysis against 33.9 mW at 900 MHz.
@@ -420,9 +428,10 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
        synthesized netlist for the grade, and the grade is placed in ``make
        signoff``.
      - CI time of the landing that adds the grade lane
-     - open. A local run of ``.ci/run`` on a clean clone passed all 11
-       steps in 30.5 min while three sign-off levels ran beside it (grade
-       lane 5.4 min); the landing's own CI time is the figure.
+     - closed. CI of the landing that added the grade lane (commit 894000f)
+       passed in 1,243 s (20.7 min); a local run of ``.ci/run`` on a clean
+       clone had passed all 11 steps in 30.5 min while three sign-off levels
+       ran beside it (grade lane 5.4 min).
    * - G4
      - The worst paths end at clock-gate enables, and the tree clocks each
        gate about 55 ps before the launching flops (27 ps after CRPR), so

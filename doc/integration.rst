@@ -558,9 +558,9 @@ Release 1.2 is the block at clk = 1.111 ns (900 MHz, DDR5-7200 divided by
 8) with the function of release 1.1 (doc/specification.rst, section 12). It
 has the outline, pins, pin order, macro placement and power grid of 1.0.1,
 so a top can put either grade in the same slot. Its views come from the
-routed database of the flow variant ``g900eco`` into ``build/views-g900/``
-(``make views-g900``, part of ``make views``) and pass the checks of
-section 8.
+routed database of the flow variant ``g900fix`` into ``build/views-g900/``
+(``make views-g900``, part of ``make views``), which checks them as section
+8 does and holds the grade's LEF to the 1.0.1 database.
 
 13.1 What Differs for a Top
 ---------------------------
@@ -572,15 +572,19 @@ grade in place of 1.0.1 or 1.1.
 Item                           900 MHz grade
 =============================  ============================================
 LEF, pins, outline, supplies   none: the grade has the 1.0.1 pins, outline
-                               and grid, and its abstract is to be held to
-                               the 1.0.1 database (``make views-g900``)
+                               and grid, and its abstract passes the LEF
+                               check against the 1.0.1 database (1,378
+                               pins, outline 154.602 by 229.77 µm, run
+                               signoff_c934640)
 GDS, netlist, SPEF             all different: take them from
                                ``build/views-g900/``
 Liberty models                 different: the block's arcs at 1.111 ns,
                                from the grade's database
 SDC                            ``pwb_func.sdc`` with clk at 1,111 ps and the
                                crossing bound of 1,111 ps; ``pwb_shift.sdc``
-                               as before
+                               as before. The func SDC times setup at FF
+                               1.19 ps apart from the block's own
+                               constraints (section 13.5)
 Software                       that of release 1.1 (section 12.1)
 Clock latency                  the figures of section 13.2
 Power and IR drop              the figures of section 13.3
@@ -591,7 +595,7 @@ Scan chains                    the lengths of section 13.4
 -----------
 
 The clk tree is built by the same script as for 1.0.1, on the grade's own
-placement. The figures of run signoff_fa94d60 are compared below with those of 1.1,
+placement. The figures of run signoff_c934640 are compared below with those of 1.1,
 measured as in section 2.
 
 ===========================  ==================  ==================
@@ -614,7 +618,7 @@ places.
 ----------------------
 
 The grade's power on the sustained workload at SS, from the power check of
-run signoff_fa94d60 with the macros at the locked figures of 900 MHz (2.65 mW per park
+run signoff_c934640 with the macros at the locked figures of 900 MHz (2.65 mW per park
 macro and 3.18 mW per page-walk-cache macro), is given below.
 
 =====================================  ==========  ==========
@@ -639,7 +643,7 @@ slot's share of the 2.5% is that of the grade with the larger drop,
 ---------
 
 The grade's scan chains, as the scan shift simulation traced them through
-its routed netlist in run signoff_fa94d60, are listed below. The chains keep their
+its routed netlist in run signoff_c934640, are listed below. The chains keep their
 ports and clocks, and their lengths follow the grade's own placement.
 
 The following table gives each chain.
@@ -663,22 +667,25 @@ those of 1.1, so a tester's patterns for 1.1 must not be reused.
 13.5 Open Items
 ---------------
 
-Release 1.2 is not signed off. In run signoff_fa94d60 level ``pwb900`` missed two
-targets after three different repairs on the routed database, and one run
-of the locked testbench fails at the grade's period. Each stands in
-``signoff/pending`` with its figure:
+Release 1.2 is not signed off. In run signoff_c934640 level ``pwb900``
+met every target but one run of the locked testbench: test=flush aims a
+FLUSH write at the start of a queued flush with delays set for 1.176 ns,
+and at 1.111 ns every step lands after the start. Bench, gate-level runs,
+coverage and mutants of pwb900 stand in ``signoff/pending`` for that
+reason. The grade's RTL is that of 1.1, whose bench passes this run.
 
-* setup at SS: -7.9 ps on 2 endpoints, from stage A's miss flags into the
-  clock gate of entry 3;
-* slew at SS: up to 349 ps against 320 ps on 13 clock-gate test enables of
-  the merge table, which are held at 0 in function mode;
-* the testbench's run test=flush aims a FLUSH write at the start of a queued
-  flush with delays set for 1.176 ns and misses it at 1.111 ns, so bench,
-  gate-level runs, coverage and mutants of pwb900 are open. The grade's RTL
-  is that of 1.1, whose bench passes.
+The grade's views pass every check of section 8 but one. The plain func
+SDC names one register as the port budgets' reference at both corners,
+while the block's own constraints take the register nearest the mean
+arrival at each corner, and no register of the grade stands within 1.0 ps
+of both: at FF the view times setup 236.68 ps where the own constraints
+time 235.49 ps, on the path from ``release_ready`` into a park head gate.
+On that path the view starts the input budget at 187.30 ps of clock
+arrival against 188.49 ps, so a top that times the block at FF with this
+SDC reads such paths up to 1.2 ps optimistic. The item stands in
+``signoff/pending`` (row ``views_sdc_g900``).
 
-The views of the grade were not built in this session, so ``build/views-g900``
-and the check that holds its LEF to the 1.0.1 database are open. The same
-items as for 1.0.1 and 1.1 hold besides: the DRC deck judged 74 of the 368
-windows of the grade, and every figure that passes an SRAM rests on
+The same items as for 1.0.1 and 1.1 hold besides: the DRC deck judged 74
+of the 368 windows of the grade in sign-off and 201 with four further
+draws (runs/g900fix_034ac7a.rst), and every figure that passes an SRAM rests on
 typical-only views.

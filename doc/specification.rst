@@ -1317,8 +1317,9 @@ Macro placement, power grid     those of 1.0.1
 Macro power at full activity    2.65 mW per park macro, 3.18 mW per
                                 page-walk cache macro
 Sign-off level                  ``pwb900`` (``signoff/pwb900.toml``)
-Flow variant                    ``g900``, then ``g900eco`` for the last
-                                timing repair on the routed database
+Flow variant                    ``g900``, then ``g900eco`` and
+                                ``g900fix`` for the two timing repairs on
+                                the routed database
 ==============================  ==============================================
 
 The grade's flow settings are those of ``flow/config.mk``, which
@@ -1326,7 +1327,10 @@ The grade's flow settings are those of ``flow/config.mk``, which
 the SDC and the grade's own thread count. The floorplan, pin, macro, power
 grid, scan, clock tree and eco scripts are those of 1.0.1. Releases 1.0.1
 and 1.1 keep their sources, SDCs and stage inputs, so they rebuild to the
-same database files.
+same design: the same DEF, netlists, SPEF and GDS, dates aside (``make
+rebuild-check``), though not the same .odb bytes, since the global-routing
+stage does not write the same database bytes from run to run (run
+signoff_c934640).
 
 12.2 Stage budget
 -----------------
@@ -1511,7 +1515,8 @@ gate's clock 27 ps early (``make g900-timing``, which lists the worst
 gate-enable paths). Detailed routing starts only with no overflow in global
 routing and setup within a few picoseconds of closing. The repairs before
 global routing (10 ps of setup and hold margin) and on the routed database
-(15 ps and 10 ps) are those of 1.0.1.
+(15 ps and 10 ps) are those of 1.0.1; section 12.9 gives the routed
+database's two repair rounds as built.
 
 12.9 Sign-off of the grade
 --------------------------
@@ -1519,39 +1524,50 @@ global routing (10 ps of setup and hold margin) and on the routed database
 The grade is the sign-off level ``pwb900``, configured in
 ``signoff/pwb900.toml`` with the locked limits in
 ``signoff/pwb900.limits.toml``, in the modes func and shift with the
-grade's own SDCs. It judges the routed database of the variant ``g900eco``
-and proves it against the netlist that the grade synthesized. The grade's
-eco stage is that of 1.0.1 with gate cloning left out
-(``flow/g900/eco_repair.tcl``) and a setup margin of 25 ps, because with
-cloning the repair's clones were legalized far from their drivers among the
-locked cells, and sign-off then read 20.8 ps of setup and 30 ps of slew
-over the limits where the repair's estimate had none
-(runs/g900_bbf4ba2.rst). Every own check
-of section 11 runs on that database as for 1.0.1. The testbench is that of
-release 1.1. Sign-off gives it the period of ``design_pwb900.json``
-(``+period_ns=1.111``), which it reads, so the bench, gate-level runs and
-the workload's activity for power run clk at 1.111 ns. ``make signoff`` builds
-and judges all three levels, ``pwb`` (1.0.1), ``pwb_eco1`` (1.1) and
-``pwb900`` (1.2).
+grade's own SDCs. It judges the routed database of the variant ``g900fix``
+and proves it against the netlist that the grade synthesized. The routed
+database is repaired twice:
 
-In run signoff_fa94d60 the grade gave the figures below, from ``make signoff`` in a
-clean clone, with every own check of section 11 on its database.
+- ``g900eco``, the eco stage of 1.0.1 with gate cloning left out
+  (``flow/g900/eco_repair.tcl``) and a setup margin of 25 ps, because with
+  cloning the repair's clones were legalized far from their drivers among
+  the locked cells, and sign-off then read 20.8 ps of setup and 30 ps of
+  slew over the limits where the repair's estimate had none
+  (runs/g900_bbf4ba2.rst). Sign-off still read -7.9 ps on two clock-gate
+  enables and 349 ps of slew on 13 clock-gate test enables.
+- ``g900fix``, the same eco stage once more on ``g900eco`` and its
+  extracted parasitics, which read the same slack and slew as sign-off
+  (``flow/g900/eco_fix.tcl``). Setup is repaired by threshold-voltage swaps
+  alone, which move no cell, in the function mode's view (scan pins held
+  low), with a margin of 20 ps; each net with a load pin over 320 ps has
+  its far loads moved to a new buffer at their centre; hold is repaired as
+  before (runs/g900fix_034ac7a.rst).
+
+Every own check of section 11 runs on that database as for 1.0.1. The
+testbench is that of release 1.1. Sign-off gives it the period of
+``design_pwb900.json`` (``+period_ns=1.111``), which it reads, so the bench,
+gate-level runs and the workload's activity for power run clk at 1.111 ns.
+``make signoff`` builds and judges all three levels, ``pwb`` (1.0.1),
+``pwb_eco1`` (1.1) and ``pwb900`` (1.2).
+
+In run signoff_c934640 the grade gave the figures below, from ``make
+signoff`` in a clean clone, with every own check of section 11 on its
+database.
 
 ==================================  ======================================
 Figure                              Value
 ==================================  ======================================
-clk setup slack, SS                 -7.9 ps
+clk setup slack, SS                 +21.4 ps
 Hold slack, FF                      +9.8 ps
 clk insertion and skew, SS          304.5 ps and 63.6 ps
-SLVT share                          1.7% (1,530 cells)
+SLVT share                          1.7% (1,536 cells)
 Power on the workload, SS           59.5 mW with the macros at 33.92 mW
 of it leakage, and the SLVT cells'  2.60 mW and 0.48 mW
 Static IR drop, VDD and VSS         1.24% and 1.38%
 ==================================  ======================================
 
-Setup missed by 7.9 ps on two endpoints, stage A's miss flags into the
-clock gate of entry 3, after three different repairs on the routed
-database (runs/g900_bbf4ba2.rst), and 13 clock-gate test enables of the
-merge table, held at 0 in function mode, exceed the slew limit. Both stand
-in ``signoff/pending`` with their causes, as does the one run of the locked
-testbench that cannot aim its write at 1.111 ns.
+Every check passes but bench, gate-level runs, coverage and mutants, which
+rest on the one run of the locked testbench, test=flush, that cannot aim
+its write at the start of a queued flush at 1.111 ns. These stand in
+``signoff/pending``, so the grade is not signed off, and a release run,
+which allows no open item, cannot pass.

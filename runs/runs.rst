@@ -44,6 +44,10 @@ g900trim            patched  eco, sign   -38.5      -0.129      n/a       0     
 signoff_fa94d60     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 eco1_fa94d60        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
 g900_fa94d60        patched  eco, sign   -7.9       -0.015      +9.8      0         0      n/a
+g900fix_034ac7a     patched  fix, sign   +21.4      0           +9.8      0         0      n/a
+signoff_c934640     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+eco1_c934640        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
+g900_c934640        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -93,3 +97,10 @@ by the sign-off command: g900eco_clone is the first repair with gate
 cloning, g900trim a second pass on it, and g900_fa94d60 the third repair, without
 cloning, judged in the same ``make signoff`` as 1.0.1 and 1.1
 (runs/signoff_fa94d60.rst). None of them is signed off.
+g900fix_034ac7a is the grade's second repair round on the third repair's
+database (``make g900-fix``), judged by the sign-off command
+(runs/g900fix_034ac7a.rst), and signoff_c934640, eco1_c934640 and
+g900_c934640 are the three levels of one ``make signoff`` in the same clone
+(runs/signoff_c934640.rst): 1.0.1 and 1.1 give SIGNOFF PASS, and the grade
+SIGNOFF OPEN, with every check passing but the four that rest on the locked
+testbench's run test=flush.

@@ -20,7 +20,7 @@ pwb900,bench_intake_elements_per_cycle,8
 pwb900,bench_max_resident_latency_cycles,9
 pwb900,bench_release_elements_per_cycle,8
 pwb900,bench_resident_latency_cycles,9
-pwb900,cell_area_um2,12581
+pwb900,cell_area_um2,12581.3
 pwb900,core_area_um2,33881.1
 pwb900,die_area_um2,35522.9
 pwb900,excepted_endpoints,1662
@@ -28,11 +28,11 @@ pwb900,exceptions,18
 pwb900,hold_slack_ns,0.009829
 pwb900,max_delays_ns,1.111
 pwb900,period_ns,1.111
-pwb900,power_mw,109.501
-pwb900,setup_slack_ns,-0.007897
+pwb900,power_mw,109.502
+pwb900,setup_slack_ns,0.021444
 pwb900,synth_cells,84273
 pwb900,timed_endpoints,46166
-pwb900,wire_length_um,847776
+pwb900,wire_length_um,847804
 pwb_eco1,bench_intake_elements_per_cycle,8
 pwb_eco1,bench_max_resident_latency_cycles,9
 pwb_eco1,bench_release_elements_per_cycle,8

@@ -17,13 +17,15 @@ full design with a clock tree built by script from the floorplan, routed it
 with no violation, repaired hold and the two V1 landings of the routed
 database in the eco stage, and gave SIGNOFF PASS in both modes with every
 project check and self-test passing, in 2 h 15 min
-(`runs/signoff_ef3e899.rst`). No sign-off check is pending. `signoff/pending`
-holds one row of the project's own, the DRC windows that no draw of the
-sign-off deck reaches (below). The measured column comes from that run.
+(`runs/signoff_ef3e899.rst`). No sign-off check of 1.0.1 is pending.
+`signoff/pending` holds for it one row of the project's own, the DRC
+windows that no draw of the sign-off deck reaches (below); its other rows
+are those of release 1.2. The measured column comes from that run.
 Release 1.1, which adds the flush by ASID as an ECO on this layout, is
 signed off too, with a table of its own under Releases. Release 1.2, a
-second speed grade at 900 MHz, is built and judged but not signed off, with
-its open items under Releases.
+second speed grade at 900 MHz, is built and judged, and passes every
+sign-off check but those that rest on one run of the locked testbench, so
+it is not signed off; its open items are under Releases.
 
 The following table compares each target with its measured value.
 
@@ -78,7 +80,7 @@ top times hold at the block's outputs from the early clock-to-output.
 Each release note names the commit that records its release run. The
 repository holds no tags.
 
-**1.2** (the 900 MHz speed grade, not signed off; run signoff_fa94d60 at commit fa94d60).
+**1.2** (the 900 MHz speed grade, not signed off; run signoff_c934640 at commit c934640).
 The function of 1.1 with clk at 1.111 ns (DDR5-7200 divided by 8), closed
 from synthesis on the outline, pins, macro placement and power grid of
 1.0.1, so that a top can put either grade in the same slot (section 12 of
@@ -90,41 +92,56 @@ the grade. The plan was reviewed twice before any run was judged
 paths from the floorplan on, but no SLVT buffer from global routing on, and
 the grade ends at 1.7% SLVT.
 
-Release 1.2 is not signed off. Run signoff_fa94d60 was one `make signoff` in a clean
-clone that had built all three levels from committed files and judged them
-side by side: 1.0.1 and 1.1 gave SIGNOFF PASS, and the grade `SIGNOFF FAIL pwb900 (not signed off)`. The grade misses two targets after three different
-repairs on the routed database, setup at SS by 7.9 ps on two endpoints and
-the slew limit on 13 clock-gate test enables, and the locked testbench's run
-test=flush cannot aim its write at 1.111 ns, which leaves the grade's bench,
-gate-level, coverage and mutant items open. Each is listed in
-`signoff/pending` with its cause (`runs/g900_bbf4ba2.rst`,
-`runs/signoff_fa94d60.rst`). The grade's views were not built. The following table
-compares each target of the grade with the figures of that run.
+Release 1.2 is not signed off. Run signoff_c934640 was one `make signoff` in
+a clean clone that had built all three levels from committed files, and
+judged them side by side (1.1 again alone, after the machine ran out of
+memory while the grade's views were built beside the three): 1.0.1 and 1.1
+gave SIGNOFF PASS, and the grade `SIGNOFF OPEN pwb900 (not signed off)`. Every check of the grade passes but
+four that rest on one run of the locked testbench: test=flush aims a FLUSH
+write at the start of a queued flush with delays set for 1.176 ns, and at
+1.111 ns every step lands after the start. Bench, gate-level runs, coverage
+and mutants of the grade stand in `signoff/pending` for that reason, and a
+`--release` run, which allows no open item, cannot pass. Setup and slew,
+missed after three repairs of the routed database (-7.9 ps and 349 ps in run
+signoff_fa94d60), were met by a fourth: a second repair round,
+`make g900-fix`, with threshold-voltage swaps only and a split of the one
+scan-enable net over the slew limit, judged on the extracted parasitics
+(`runs/g900fix_034ac7a.rst`). The rebuilt 1.0.1 and 1.1 result files have
+the contents of run signoff_198d61a, dates and build folders aside, but
+their .odb files are not the same bytes (`make rebuild-check`,
+`runs/signoff_c934640.rst`). The grade's views (`make views-g900`) pass
+every check, the LEF held to the 1.0.1 database among them, but one: the
+plain func SDC times setup at FF 1.19 ps apart from the grade's own
+constraints, against the check's 1.0 ps, because no one register of the
+grade stands in for the port budgets' reference at both corners
+(`signoff/pending`, row `views_sdc_g900`). The following table compares
+each target of the grade with the figures of that run.
 
-![Routed layout of the 900 MHz grade, run signoff_fa94d60 (make g900-picture): merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/g900_layout.png)
+![Routed layout of the 900 MHz grade, run signoff_c934640 (make g900-picture): merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/g900_layout.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup slack, SS, func | at least 0 ps | -7.9 ps on 2 endpoints (sign-off, pending) | signoff_fa94d60 |
-| Setup slack, SS, shift | at least 0 ps | +464.8 ps (sign-off) | signoff_fa94d60 |
-| Hold slack, SS and FF, both modes | at least 0 ps | +9.8 ps at FF (sign-off) | signoff_fa94d60 |
-| clk insertion delay, SS | at most 350 ps | 304.5 ps on the routed tree | signoff_fa94d60 |
-| clk skew, SS | at most 80 ps | 63.6 ps on the routed tree | signoff_fa94d60 |
-| Clock slew at TT | at most 60 ps | 30.0 ps (sign-off) | signoff_fa94d60 |
-| Signal slew | at most 320 ps | 349 ps on 13 clock-gate test enables (sign-off, pending) | signoff_fa94d60 |
-| Die area, pins and outline of 1.0.1 | 35,522 to 35,524 µm² | 35,522.9 µm², the 1.0.1 outline and floorplan | signoff_fa94d60 |
-| Static IR drop per rail, macros at 2.65 and 3.18 mW | at most 2.5% | 1.24% on VDD, 1.38% on VSS (sign-off) | signoff_fa94d60 |
-| SLVT share of cells | at most 28% | 1.7% (1,530 cells) | signoff_fa94d60 |
-| Cells outside the approved list, routed | 0 | 0 | signoff_fa94d60 |
-| Scan shift through all 8 chains | pass | pass at 1,494 and 1,495 (seven chains) and 71 flops | signoff_fa94d60 |
-| Four-state reset | no control output unknown | pass on the grade's RTL and netlist | signoff_fa94d60 |
-| Netlist against the RTL | proved | 6 of 6 items (sign-off) | signoff_fa94d60 |
-| DRC | clean | clean on 74 of 368 windows (sign-off) | signoff_fa94d60 |
-| V1 landings and even-width M6, M7 wires | none | none on the whole die (census) | signoff_fa94d60 |
-| LVS | clean | clean (sign-off, metal traced to pins) | signoff_fa94d60 |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_fa94d60 |
-| Resident latency | at most 12 cycles | 9 cycles | signoff_fa94d60 |
-| Testbench at 1.111 ns | every run passes | 15 of 16 items; run test=flush cannot aim its write (pending) | signoff_fa94d60 |
+| clk setup slack, SS, func | at least 0 ps | +21.4 ps (sign-off) | signoff_c934640 |
+| Setup slack, SS, shift | at least 0 ps | +464.8 ps (sign-off) | signoff_c934640 |
+| Hold slack, SS and FF, both modes | at least 0 ps | +9.8 ps at FF (sign-off) | signoff_c934640 |
+| clk insertion delay, SS | at most 350 ps | 304.5 ps on the routed tree | signoff_c934640 |
+| clk skew, SS | at most 80 ps | 63.6 ps on the routed tree | signoff_c934640 |
+| Clock slew at TT | at most 60 ps | 30.0 ps (sign-off) | signoff_c934640 |
+| Signal slew | at most 320 ps | within the limit on every pin (sign-off) | signoff_c934640 |
+| Die area, pins and outline of 1.0.1 | 35,522 to 35,524 µm² | 35,522.9 µm², the 1.0.1 outline and floorplan | signoff_c934640 |
+| Static IR drop per rail, macros at 2.65 and 3.18 mW | at most 2.5% | 1.24% on VDD, 1.38% on VSS (sign-off) | signoff_c934640 |
+| SLVT share of cells | at most 28% | 1.7% (1,536 cells) | signoff_c934640 |
+| Cells outside the approved list, routed | 0 | 0 | signoff_c934640 |
+| Scan shift through all 8 chains | pass | pass at 1,494 and 1,495 (seven chains) and 71 flops | signoff_c934640 |
+| Four-state reset | no control output unknown | pass on the grade's RTL and netlist | signoff_c934640 |
+| Netlist against the RTL | proved | 7 of 7 items, 17 of 33,854 compare points by random cycles (sign-off) | signoff_c934640 |
+| DRC | clean | clean on 74 of 368 windows (sign-off); 201 with four further draws | signoff_c934640, g900fix_034ac7a |
+| V1 landings and even-width M6, M7 wires | none | none on the whole die (census) | signoff_c934640 |
+| LVS | clean | clean (sign-off, metal traced to pins) | signoff_c934640 |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | signoff_c934640 |
+| Resident latency | at most 12 cycles | 9 cycles | signoff_c934640 |
+| Testbench at 1.111 ns | every run passes | 15 of 16 items; run test=flush cannot aim its write (pending) | signoff_c934640 |
+| Mutants and coverage | as 1.0.1 | not measured: both need every bench run to pass (pending) | signoff_c934640 |
 
 **1.1** (release commit 8b0aef0). Flush by ASID (section 2.8 of the specification), as
 a functional ECO on the routed 1.0.1 database with no change at the pins.
@@ -240,8 +257,9 @@ coverage of release 1.0 with `signoff`, then the same for the patched
 sources of release 1.1 (`make eco1-bench`), the mutants drawn from the
 modules that the 1.1 patch changes (`make eco1-mutants`), the self-checks of
 both releases' reference models with the cases that they write
-(`make check-model`), and the four-state reset simulation of the RTL with its
-self-test. The layout lane runs the flow
+(`make check-model`), the four-state reset simulation of the RTL with its
+self-test, and the self-test of the rebuild comparison
+(`make rebuild-selftest`). The layout lane runs the flow
 through global placement, runs `signoff --early` on the placed database and
 holds the placement to the floorplan and scan targets. The grade lane checks
 the lock and design description of the 900 MHz grade (`make g900-design`),
@@ -274,7 +292,10 @@ the sources in `build/g900/src`, which no 1.1 target writes. The stages
 `g900-route`, `g900-final` and `g900-eco` are those of 1.0.1 in the flow
 variants `g900` and `g900eco`, with `flow/g900/config.mk`, which includes
 `flow/config.mk`, and the SDCs `constraints/pwb900_func.sdc` and
-`pwb900_shift.sdc`. `make g900-timing` reports placement timing with the
+`pwb900_shift.sdc`. `make g900-fix` repairs the result once more in the
+variant `g900fix`, which is signed off: threshold-voltage swaps for setup
+and a split of each net over the slew limit, on the extracted parasitics
+(`flow/g900/eco_fix.tcl`). `make g900-timing` reports placement timing with the
 clock gates clocked as early as the tree clocks them, and `make g900-slvt`
 the SLVT share after each step that repairs.
 
@@ -282,12 +303,17 @@ the SLVT share after each step that repairs.
 side, and then judges the three levels side by side. Each
 level runs `signoff run` on its configuration (`signoff/pwb.toml` on the
 variant `eco`, `signoff/pwb_eco1.toml` on the variant `eco1`,
-`signoff/pwb900.toml` on the variant `g900eco`) beside every own
+`signoff/pwb900.toml` on the variant `g900fix`) beside every own
 check and its self-test (floorplan, four-state reset simulation, scan shift,
 clock insertion and skew, SLVT share, approved cells, V1 landings and wire
 widths, and for 1.1 the except list of its frozen layout), all of them
 whatever fails, and lists the outcome in `build/checks/eco/summary.txt` and
-`build/checks/eco1/summary.txt` and `build/checks/g900eco/summary.txt`.
+`build/checks/eco1/summary.txt` and `build/checks/g900fix/summary.txt`.
+Beside them `make rebuild-check` holds the rebuilt result files of 1.0.1 and
+1.1 (DEF, netlists, SPEF, GDS) to those of run signoff_198d61a in
+`runs/release_files.txt`, dates and build folders aside, after its
+self-test, and lists the .odb files, whose bytes may differ
+(`scripts/compare_builds.py`).
 `SIGNOFF_FLAGS` adds to the command line of every level (`--record`), and
 `SIGNOFF_ECO1_FLAGS` and `SIGNOFF_G900_FLAGS`, when given, take its place for
 1.1 and 1.2. The command refuses `--record` and `--release` together, because a
