@@ -112,8 +112,12 @@ cells' leakage, and the block 59.5 mW with the macros at 33.92 mW. The
 sign-off figure of 109.5 mW counts the macros twice.
 
 The grade's figures were written to ``runs/signoff.csv`` with
-``--record``. No release run of the grade was made: the release bars allow
-no open item, and the four above cannot close with the testbench locked.
+``--record``. A release run of the grade followed in the same clone, in a
+folder of its own (``signoff run signoff/pwb900.toml -j 4 --release --out
+build/signoff/pwb900-release``). Its record check passed 19 of 19 figures,
+and the release bars turned the four open items into failures::
+
+    SIGNOFF FAIL pwb900 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Views
 =====
@@ -156,4 +160,4 @@ Beyond sign-off's own draw, four further DRC draws ran on the grade's
 database (seeds 1 and 2 in run g900fix_034ac7a, seeds 3 and 4 beside this
 run), all clean, and with sign-off's draw they judged 201 of the 368
 windows. No further draw ran on the 1.0.1 or 1.1 database in this run.
-No release run of any level was made.
+No release run of 1.0.1 or 1.1 was made.

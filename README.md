@@ -101,7 +101,9 @@ four that rest on one run of the locked testbench: test=flush aims a FLUSH
 write at the start of a queued flush with delays set for 1.176 ns, and at
 1.111 ns every step lands after the start. Bench, gate-level runs, coverage
 and mutants of the grade stand in `signoff/pending` for that reason, and a
-`--release` run, which allows no open item, cannot pass. Setup and slew,
+`--release` run, which allows no open item, fails on them (`SIGNOFF FAIL
+pwb900 (not signed off): 25 passed; failed: bench, coverage, mutants,
+gatesim`, in the same clone after the recorded run). Setup and slew,
 missed after three repairs of the routed database (-7.9 ps and 349 ps in run
 signoff_fa94d60), were met by a fourth: a second repair round,
 `make g900-fix`, with threshold-voltage swaps only and a split of the one
