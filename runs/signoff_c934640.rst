@@ -150,7 +150,10 @@ timer starts the input budget at 187.30 ps of clock arrival with the view's
 register and at 188.49 ps with the FF pick, and an SDC naming the FF pick
 reads 235.49 ps. A trial of the generator that named a register for each
 clock edge that a constraint uses, chosen on the same arrival figures to
-within 0.05 ps, read 236.82 ps and was not kept. The item stands in
+within 0.05 ps, read 236.82 ps and was not kept: the timer started the
+-max input delay at the late arrival (187.16 ps) of the register that the
+port's -min command named, so a port's two delays cannot take two
+registers, and one register must match both edges at both corners. The item stands in
 ``signoff/pending`` (row ``views_sdc_g900``).
 
 What was not run
