@@ -580,11 +580,10 @@ GDS, netlist, SPEF             all different: take them from
                                ``build/views-g900/``
 Liberty models                 different: the block's arcs at 1.111 ns,
                                from the grade's database
-SDC                            ``pwb_func.sdc`` with clk at 1,111 ps and the
-                               crossing bound of 1,111 ps; ``pwb_shift.sdc``
-                               as before. The func SDC times setup at FF
-                               1.19 ps apart from the block's own
-                               constraints (section 13.5)
+SDC                            one file for each mode and corner in place
+                               of one for each mode, with clk at 1,111 ps
+                               and the crossing bound of 1,111 ps in func
+                               mode (section 13.5)
 Software                       that of release 1.1 (section 12.1)
 Clock latency                  the figures of section 13.2
 Power and IR drop              the figures of section 13.3
@@ -664,7 +663,34 @@ Chain    Clock      Flops   Inverting
 Chains 0, 1, 3 and 5 hold an even number of flops and do not invert, unlike
 those of 1.1, so a tester's patterns for 1.1 must not be reused.
 
-13.5 Open Items
+13.5 SDC
+--------
+
+The port budgets of the block's own constraints count from the register
+whose clock arrival lies nearest the mean at each corner. The plain SDC of
+1.0.1 and 1.1 names one register for both corners, which arrives within
+1.0 ps of both picks. No register of the grade's clk tree does (1.19 ps at
+best, at FF), and the timer takes one reference register for both delays
+of a port. The grade's plain SDC is therefore written once for each mode
+and corner, and each file names the reference registers of its own
+corner.
+
+A top reads the files of the following table, each at its own corner
+only.
+
+=======  ======================  ======================
+Mode     SS                      FF
+=======  ======================  ======================
+func     ``pwb_func_slow.sdc``   ``pwb_func_fast.sdc``
+shift    ``pwb_shift_slow.sdc``  ``pwb_shift_fast.sdc``
+=======  ======================  ======================
+
+On the database of run signoff_c934640 each file times as the grade's own
+constraints at its corner, with the same worst slacks to 0.01 ps. The
+worst func setup slack is 21.44 ps at SS and 235.49 ps at FF, where the
+single file of both corners read 236.68 ps (``runs/views_g900_c934640.rst``).
+
+13.6 Open Items
 ---------------
 
 Release 1.2 is not signed off. In run signoff_c934640 level ``pwb900``
@@ -674,16 +700,8 @@ and at 1.111 ns every step lands after the start. Bench, gate-level runs,
 coverage and mutants of pwb900 stand in ``signoff/pending`` for that
 reason. The grade's RTL is that of 1.1, whose bench passes this run.
 
-The grade's views pass every check of section 8 but one. The plain func
-SDC names one register as the port budgets' reference at both corners,
-while the block's own constraints take the register nearest the mean
-arrival at each corner, and no register of the grade stands within 1.0 ps
-of both: at FF the view times setup 236.68 ps where the own constraints
-time 235.49 ps, on the path from ``release_ready`` into a park head gate.
-On that path the view starts the input budget at 187.30 ps of clock
-arrival against 188.49 ps, so a top that times the block at FF with this
-SDC reads such paths up to 1.2 ps optimistic. The item stands in
-``signoff/pending`` (row ``views_sdc_g900``).
+The grade's views pass every check of section 8, with the plain SDC files
+of section 13.5.
 
 The same items as for 1.0.1 and 1.1 hold besides: the DRC deck judged 74
 of the 368 windows of the grade in sign-off and 201 with four further

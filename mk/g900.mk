@@ -165,11 +165,13 @@ signoff-1.2: g900-sources
 
 # The views of mk/views.mk from the grade's database, report and SDCs. Its
 # abstract is also held to the 1.0.1 database, so that either grade fits
-# the same slot.
+# the same slot. The plain SDC is written once for each mode and corner,
+# because no register of the grade's clk tree arrives within 1.0 ps of the
+# port budget helper's picks at both SS and FF (1.19 ps at best).
 .PHONY: views-g900
 views-g900:
 	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900FIX_RESULTS) VIEWS_OUT=build/views-g900 \
-	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 \
+	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 VIEWS_SDC_PER_CORNER=1 \
 	  VIEWS_LEF_REFERENCE=$(ECO_RESULTS)/6_final.odb
 
 # ==========================================================================

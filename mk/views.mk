@@ -6,6 +6,7 @@ VIEWS_RESULTS  ?= build/flow/results/asap7/pwb/eco
 VIEWS_OUT      ?= build/views
 VIEWS_SIGNOFF  ?= build/signoff/pwb/report.json
 VIEWS_SDC_PREFIX ?= pwb
+VIEWS_SDC_PER_CORNER ?= 0
 VIEWS_WORK      = $(VIEWS_OUT)/work
 VIEWS_CHECKS    = $(VIEWS_WORK)/checks
 VIEWS_DATABASE  = $(VIEWS_RESULTS)/6_final.odb
@@ -14,9 +15,15 @@ VIEWS_SCRIPTS   = flow/views
 VIEWS_MODES    = func shift
 VIEWS_CORNERS  = slow fast
 
+# One plain SDC of each mode, or with VIEWS_SDC_PER_CORNER=1 one of each
+# mode and corner
+VIEWS_SDC_NAMES = $(if $(filter 1,$(VIEWS_SDC_PER_CORNER)), \
+                    $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_CORNERS))),$(VIEWS_MODES))
+VIEWS_SDC_FILES = $(foreach name,$(VIEWS_SDC_NAMES),$(VIEWS_OUT)/pwb_$(name).sdc)
+
 VIEWS = $(addprefix $(VIEWS_OUT)/,pwb.gds pwb.lef pwb.v pwb_slow.spef pwb_fast.spef \
-          pwb_func_slow.lib pwb_func_fast.lib pwb_func_slow_early.lib pwb_func_fast_early.lib \
-          pwb_func.sdc pwb_shift.sdc)
+          pwb_func_slow.lib pwb_func_fast.lib pwb_func_slow_early.lib pwb_func_fast_early.lib) \
+        $(VIEWS_SDC_FILES)
 
 # The GDS is held to the sign-off report last, so that the other views are
 # built and checked while sign-off has not run yet
@@ -246,20 +253,34 @@ $(VIEWS_WORK)/constraints_%.tsv: $(VIEWS_DATABASE) $(VIEWS_OUT)/pwb_slow.spef $(
 	  VIEWS_LIBS="$(VIEWS_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  VIEWS_SPEF=$(abspath $(VIEWS_OUT)/pwb_$(word 2,$(subst _, ,$*)).spef))
 
+ifeq ($(VIEWS_SDC_PER_CORNER),1)
+
+# Each file names the reference registers of its own corner. Use this where
+# no register arrives within the check's 1.0 ps of the helper's picks at
+# both corners, since the timer takes one reference register for both
+# delays of a port.
+$(VIEWS_OUT)/pwb_%.sdc: $(VIEWS_WORK)/constraints_%.tsv $(VIEWS_SCRIPTS)/plain_sdc.py
+	python3 $(VIEWS_SCRIPTS)/plain_sdc.py --source constraints/$(VIEWS_SDC_PREFIX)_$(word 1,$(subst _, ,$*)).sdc \
+	  --corner $(if $(filter slow,$(word 2,$(subst _, ,$*))),SS,FF) $< --output $@
+
+else
+
 $(VIEWS_OUT)/pwb_%.sdc: $(VIEWS_WORK)/constraints_%_slow.tsv $(VIEWS_WORK)/constraints_%_fast.tsv \
     $(VIEWS_SCRIPTS)/plain_sdc.py
 	python3 $(VIEWS_SCRIPTS)/plain_sdc.py --source constraints/$(VIEWS_SDC_PREFIX)_$*.sdc \
 	  --corner SS $(word 1,$^) --corner FF $(word 2,$^) --output $@
 
+endif
+
 # The plain SDC alone on the hand-off netlist and SPEF, in a fresh session.
 # $(1) mode, $(2) corner.
 views_sdc_check = python3 scripts/check_views_sdc.py --label "$(1) $(2)" \
-  --sdc $(VIEWS_OUT)/pwb_$(1).sdc --netlist $(VIEWS_OUT)/pwb.v \
+  --sdc $(VIEWS_OUT)/pwb_$(1)$(if $(filter 1,$(VIEWS_SDC_PER_CORNER)),_$(2)).sdc --netlist $(VIEWS_OUT)/pwb.v \
   --spef $(VIEWS_OUT)/pwb_$(2).spef --libs $(VIEWS_LIBS_$(2)) --lefs $(VIEWS_LEFS) \
   --reference $(VIEWS_WORK)/constraints_$(1)_$(2).tsv
 
 $(VIEWS_CHECKS)/sdc_%.txt: $(VIEWS_OUT)/pwb.v $(VIEWS_WORK)/constraints_%.tsv \
-    $(VIEWS_OUT)/pwb_slow.spef $(VIEWS_OUT)/pwb_fast.spef $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/pwb_$(mode).sdc) \
+    $(VIEWS_OUT)/pwb_slow.spef $(VIEWS_OUT)/pwb_fast.spef $(VIEWS_SDC_FILES) \
     scripts/check_views_sdc.py scripts/check_views_sdc.tcl
 	$(call views_check,$(call views_sdc_check,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
 	  --work $(VIEWS_WORK)/sdc_$*)

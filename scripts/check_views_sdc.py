@@ -9,12 +9,13 @@ import re
 import subprocess
 import sys
 
-# The plain SDC names one reference register for every corner, while the
-# block's own constraints pick the register nearest the mean at each corner.
-# The view's register arrives within a fraction of a picosecond of each
-# pick, early and late, as its comment states. An endpoint within that of
-# zero may change sides, so the violation counts are shown and the total
-# negative slack may move by the tolerance at each.
+# A plain SDC of both corners names one reference register for them, while
+# the block's own constraints pick the register nearest the mean at each
+# corner. The view's register arrives within a fraction of a picosecond of
+# each pick, early and late, as its comment states, and a plain SDC of one
+# corner names that corner's pick. An endpoint within that of zero may
+# change sides, so the violation counts are shown and the total negative
+# slack may move by the tolerance at each.
 TOLERANCE_PS = 1.0
 
 SESSION_SECONDS = 1800
