@@ -377,6 +377,7 @@ given only the requirements, the specification with section 12 and the
 plan. It recomputed the budgets from the kit's Liberty files and the 1.0.1
 sign-off report and found H1 to H8. It ran no flow and no timer, so its
 figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
+Row G6 was found by the grade's sign-off (run signoff_c934640).
 
 .. list-table::
    :header-rows: 1
@@ -524,5 +525,27 @@ figure for H1 is an extrapolation from the TT and FF slacks of 1.0.1.
        ``design_pwb900.json`` (section 12.9).
      - bench and power checks of pwb900
      - closed. The bench and gate-level runs of pwb900 ran clk at
-       1.111 ns. One run of the locked bench, test=flush, fails at that
-       period because it cannot aim its write (signoff/pending).
+       1.111 ns. The one run of the 1.1 bench that could not aim at that
+       period is G6.
+   * - G6
+     - Run test=flush of the 1.1 bench at 1.111 ns reported "merged in 0 of
+       10 steps, so the steps missed the start" (run signoff_c934640). The
+       sweep of the request at the start of a queued flush takes its first
+       L2 delay as 113 clk cycles, while the request's FLUSH write lands 46
+       apb_clk cycles into the step, so the sweep crosses the start only
+       near 1.176 ns. At 1.111 ns the start moved by 22 clk cycles, and
+       bench, gate-level runs, coverage and mutants of pwb900 failed on that
+       run alone.
+     - high
+     - ``eco/g900/bench.patch`` derives the first delay from the run's clk
+       period and the 10 ns apb_clk period, as 460 ns over the period less
+       278 cycles, which keeps 113 at 1.176 ns. Steps, checks and the rest
+       of the bench are those of 1.1.
+     - ``make g900-bench-periods`` at 1.0, 1.111, 1.176 and 1.25 ns, with a
+       self-test that fails the 1.1 bench at 1.111 ns, and the bench of
+       pwb900
+     - closed. Each of the four periods gave "C flushed in 5 of 10 steps"
+       with one request and 5 of 5 with the queue full
+       (runs/bench_g900_periods.rst), and ``make g900-bench`` passed every
+       run, with coverage 99.6% of lines and 98.7% of branches and
+       mutants 30 of 30 and 20 of 20.

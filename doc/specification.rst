@@ -1544,7 +1544,11 @@ database is repaired twice:
   before (runs/g900fix_034ac7a.rst).
 
 Every own check of section 11 runs on that database as for 1.0.1. The
-testbench is that of release 1.1. Sign-off gives it the period of
+testbench is that of release 1.1 with one change, ``eco/g900/bench.patch``.
+The sweep of a request at the start of a queued flush takes its first L2
+delay from the clk period, since the request lands 460 ns into each step
+at any period, where 1.1's bench fixes it for 1.176 ns
+(runs/bench_g900_periods.rst). Sign-off gives the bench the period of
 ``design_pwb900.json`` (``+period_ns=1.111``), which it reads, so the bench,
 gate-level runs and the workload's activity for power run clk at 1.111 ns.
 ``make signoff`` builds and judges all three levels, ``pwb`` (1.0.1),

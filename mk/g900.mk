@@ -129,6 +129,41 @@ g900-design: g900-sources
 g900-bench: g900-sources
 	$(G900_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/g900-bench
 
+# Run test=flush at clk periods around the grade's, to show that the
+# flush-start sweep of eco/g900/bench.patch crosses the start at each. It
+# reads the sources that g900-sources wrote and does not rewrite them,
+# since sign-off reads them beside it. The self-test runs the 1.1 bench,
+# whose sweep misses at 1.111 ns, and passes only if that run is failed.
+G900_PERIODS      = 1.0 1.111 1.176 1.25
+G900_PERIODS_WORK = build/g900/periods
+
+.PHONY: g900-bench-periods g900-bench-periods-selftest
+g900-bench-periods:
+	test -f $(G900_SOURCES)/tb/pwb_tb_tests.svh || { echo "FAIL  no grade sources: make g900-sources"; exit 1; }
+	mkdir -p $(G900_PERIODS_WORK)
+	python3 scripts/bench_periods.py --sources $(G900_SOURCES) --work $(G900_PERIODS_WORK)/g900 \
+	  --periods $(G900_PERIODS) | tee $(G900_PERIODS_WORK)/g900.txt; exit $${PIPESTATUS[0]}
+
+# The self-test patches a copy of its own, since make signoff judges 1.1
+# from build/eco1/src at the same time
+G900_PERIODS_ECO1 = $(G900_PERIODS_WORK)/eco1/src
+
+g900-bench-periods-selftest:
+	rm -rf $(G900_PERIODS_ECO1)
+	mkdir -p $(G900_PERIODS_ECO1)
+	cp -r rtl tb model tests $(G900_PERIODS_ECO1)/
+	for patch in $(sort $(wildcard eco/eco1/*.patch)); do \
+	  patch -d $(G900_PERIODS_ECO1) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	if python3 scripts/bench_periods.py --sources $(G900_PERIODS_ECO1) --work $(G900_PERIODS_WORK)/eco1 \
+	     --periods 1.111 > $(G900_PERIODS_WORK)/selftest.txt; then \
+	  cat $(G900_PERIODS_WORK)/selftest.txt; echo "FAIL  self-test: the 1.1 bench passed at 1.111 ns"; exit 1; \
+	fi; \
+	cat $(G900_PERIODS_WORK)/selftest.txt; \
+	grep -q "^    1.111 .*FAIL .*one request merged in 0 of 10 steps" $(G900_PERIODS_WORK)/selftest.txt || \
+	  { echo "FAIL  self-test: the 1.1 bench failed, but not on the flush-start sweep"; exit 1; }; \
+	echo "PASS  self-test: the 1.1 bench fails the flush-start sweep at 1.111 ns"
+
 # CI judges the synthesized netlist, since the grade is placed in make signoff
 g900-early-synth: g900-synth
 	$(G900_SIGNOFF) --early $(G900_RESULTS)/1_2_yosys.v --out build/signoff/g900-early
@@ -149,10 +184,12 @@ g900-timing:
 # Sign-off of the grade
 # ==========================================================================
 
-# The own checks of 1.0.1 on the grade's routed database, with the floorplan
+# The own checks of 1.0.1 on the grade's routed database, and the bench's
+# flush-start sweep at four periods, with the floorplan
 # check on the grade's own floorplan and placement and four-state reset on
 # its sources
-G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900fix OWN_CHECKS="$(OWN_CHECKS)" \
+G900_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb900.toml VARIANT=g900fix \
+                  OWN_CHECKS="$(OWN_CHECKS) g900-bench-periods g900-bench-periods-selftest" \
                   XPROP_RTL=$(G900_SOURCES)/rtl FLOORPLAN_ARGS="--results $(G900_RESULTS)"
 
 .PHONY: signoff-1.2

@@ -64,19 +64,25 @@ records its release run.
 **1.0.1** (release commit ef1d26b) is the layout of run signoff_ef3e899 at
 commit ef3e899. It replaces 1.0 (release commit 585c0d1, run
 signoff_04a4fa2), whose layout had 15 DRC markers that later draws found.
-It is signed off, and no sign-off check of it is pending.
+It is signed off. Its one pending row is the tool row `drc_windows`,
+which all three levels share.
 
 **1.1** (release commit 8b0aef0) adds the flush by ASID as a functional ECO
 on the routed 1.0.1 database, with the patches in `eco/eco1`. Run
 signoff_198d61a gave SIGNOFF PASS on both levels and on the release run of
-1.1. It is signed off.
+1.1. It is signed off. Its testbench aims the run test=flush at the
+1.176 ns clk only (`runs/bench_g900_periods.rst`).
 
 **1.2 status (not signed off).** The 900 MHz grade was judged at commit
-c934640 in run signoff_c934640, which gave `SIGNOFF OPEN pwb900`, and a
-release run fails. Bench, coverage, mutants and gatesim are open, because
-the locked testbench's run test=flush cannot aim its write at 1.111 ns. The
-view check of the plain func SDC at FF is open as row `views_sdc_g900`.
-Both stand in `signoff/pending` (`doc/release_notes.rst`, section 5.4).
+c934640 in run signoff_c934640, which gave `SIGNOFF OPEN pwb900`. Its bench,
+coverage, mutants and gatesim failed there on the run test=flush of the 1.1
+testbench, which cannot aim its write at 1.111 ns, and the plain func SDC
+of its views missed at FF by 1.19 ps. The grade's bench patch
+`eco/g900/bench.patch` now aims that run at any clk period, and the
+grade's bench, coverage and mutants pass at 1.111 ns
+(`runs/bench_g900_periods.rst`). Its views now carry one plain SDC for
+each corner (`runs/views_g900_c934640.rst`). The grade has not yet been
+judged in a release run with these changes.
 
 ## RTL freeze
 
@@ -107,8 +113,10 @@ mutants of the modules that the 1.1 patch changes, the model self-checks,
 the four-state reset simulation and the rebuild self-test.
 The layout lane runs the flow through global placement, runs
 `signoff --early` on the placed database and holds the placement to the
-floorplan and scan targets. The grade lane checks and synthesizes the 900 MHz
-grade and runs `signoff --early` on its netlist. The grade is placed and
+floorplan and scan targets. The grade lane checks the 900 MHz grade, runs
+its bench's flush-start sweep at four clk periods (`make g900-bench-periods`,
+with a self-test that must fail the 1.1 bench), synthesizes the grade and
+runs `signoff --early` on its netlist. The grade is placed and
 routed only in `make signoff`, because a second placement does not fit beside
 the layout lane on this machine's 15 cores.
 
