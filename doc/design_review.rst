@@ -399,19 +399,17 @@ Row G6 was found by the grade's sign-off (run signoff_c934640).
        1.1 target writes.
      - ``make signoff`` from a clean checkout with all three levels, and the
        1.0.1 and 1.1 database hashes
-     - open in part. A clean clone rebuilt 1.0.1 and 1.1 (run
-       signoff_fa94d60), and ``make rebuild-check`` in run signoff_c934640
-       found the DEF, both netlists, the SPEF and the GDS of both releases
-       with the contents of run signoff_198d61a (the SPEF's date, the GDS
-       dates and the build folder in the synthesized netlists' source
-       attributes aside), but not the .odb files. They first differ after
-       global routing, whose guides and DEF are the same. A third run of the
-       1.0.1 global-routing stage from the same ``4_cts.odb``, in a clone
-       whose path has the length of the release build's, wrote a third
-       database file (101,290,677 bytes, against 101,290,685 and
-       101,290,669) with the same guides and the same DEF, so that stage's
-       database bytes do not repeat from run to run, and the check compares
-       contents.
+     - closed. Run signoff_cb599b8 built all three levels in one clone
+       from an empty build folder, and ``make rebuild-check`` found the
+       DEF, both netlists, the SPEF and the GDS of 1.0.1 and 1.1 with the
+       contents of run signoff_198d61a (the SPEF's date, the GDS dates and
+       the build folder in the synthesized netlists' source attributes
+       aside), and the final .odb files with the same bytes. In run
+       signoff_c934640's build the .odb files had differed after global
+       routing, with the same guides and DEF, and a third run of that stage
+       from the same ``4_cts.odb`` wrote a third database file (101,290,677
+       bytes, against 101,290,685 and 101,290,669), so the check holds
+       contents and counts the .odb files apart.
    * - G2
      - The macro power figures were those of 850 MHz, so the macros would
        draw 32.0 mW in the analysis against 33.9 mW at 900 MHz.
@@ -548,4 +546,6 @@ Row G6 was found by the grade's sign-off (run signoff_c934640).
        with one request and 5 of 5 with the queue full
        (runs/bench_g900_periods.rst), and ``make g900-bench`` passed every
        run, with coverage 99.6% of lines and 98.7% of branches and
-       mutants 30 of 30 and 20 of 20.
+       mutants 30 of 30 and 20 of 20. Run signoff_cb599b8 passed bench,
+       gate-level runs, coverage and mutants of pwb900 with the same
+       figures.

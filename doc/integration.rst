@@ -575,7 +575,7 @@ LEF, pins, outline, supplies   none: the grade has the 1.0.1 pins, outline
                                and grid, and its abstract passes the LEF
                                check against the 1.0.1 database (1,378
                                pins, outline 154.602 by 229.77 µm, run
-                               signoff_c934640)
+                               views_g900_cb599b8)
 GDS, netlist, SPEF             all different: take them from
                                ``build/views-g900/``
 Liberty models                 different: the block's arcs at 1.111 ns,
@@ -594,7 +594,7 @@ Scan chains                    the lengths of section 13.4
 -----------
 
 The clk tree is built by the same script as for 1.0.1, on the grade's own
-placement. The figures of run signoff_c934640 are compared below with those of 1.1,
+placement. The figures of run signoff_cb599b8 are compared below with those of 1.1,
 measured as in section 2.
 
 ===========================  ==================  ==================
@@ -617,7 +617,7 @@ places.
 ----------------------
 
 The grade's power on the sustained workload at SS, from the power check of
-run signoff_c934640 with the macros at the locked figures of 900 MHz (2.65 mW per park
+run signoff_cb599b8 with the macros at the locked figures of 900 MHz (2.65 mW per park
 macro and 3.18 mW per page-walk-cache macro), is given below.
 
 =====================================  ==========  ==========
@@ -642,7 +642,7 @@ slot's share of the 2.5% is that of the grade with the larger drop,
 ---------
 
 The grade's scan chains, as the scan shift simulation traced them through
-its routed netlist in run signoff_c934640, are listed below. The chains keep their
+its routed netlist in run signoff_cb599b8, are listed below. The chains keep their
 ports and clocks, and their lengths follow the grade's own placement.
 
 The following table gives each chain.
@@ -685,23 +685,18 @@ func     ``pwb_func_slow.sdc``   ``pwb_func_fast.sdc``
 shift    ``pwb_shift_slow.sdc``  ``pwb_shift_fast.sdc``
 =======  ======================  ======================
 
-On the database of run signoff_c934640 each file times as the grade's own
+On the database of run signoff_cb599b8 each file times as the grade's own
 constraints at its corner, with the same worst slacks to 0.01 ps. The
 worst func setup slack is 21.44 ps at SS and 235.49 ps at FF, where the
-single file of both corners read 236.68 ps (``runs/views_g900_c934640.rst``).
+single file of both corners read 236.68 ps in run signoff_c934640
+(``runs/views_g900_cb599b8.rst``, ``runs/views_g900_c934640.rst``).
 
 13.6 Open Items
 ---------------
 
-Release 1.2 is not signed off. In run signoff_c934640 level ``pwb900``
-met every target but one run of the locked testbench: test=flush aims a
-FLUSH write at the start of a queued flush with delays set for 1.176 ns,
-and at 1.111 ns every step lands after the start. Bench, gate-level runs,
-coverage and mutants of pwb900 stand in ``signoff/pending`` for that
-reason. The grade's RTL is that of 1.1, whose bench passes this run.
-
-The grade's views pass every check of section 8, with the plain SDC files
-of section 13.5.
+Release 1.2 is signed off (run signoff_cb599b8). The grade's views pass
+every check of section 8, with the plain SDC files of section 13.5 (run
+views_g900_cb599b8).
 
 The same items as for 1.0.1 and 1.1 hold besides: the DRC deck judged 74
 of the 368 windows of the grade in sign-off and 201 with four further

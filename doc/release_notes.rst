@@ -17,10 +17,13 @@ Release  Release commit  Run              Status
 1.0      585c0d1         signoff_04a4fa2  replaced by 1.0.1
 1.0.1    ef1d26b         signoff_ef3e899  signed off
 1.1      8b0aef0         signoff_198d61a  signed off
-1.2      none            signoff_c934640  not signed off (section 5.4)
+1.2      see below       signoff_cb599b8  signed off
 =======  ==============  ===============  ===============================
 
-Run signoff_c934640 judged release 1.2 at commit c934640.
+Run signoff_cb599b8 judged the three releases at commit cb599b8, and the
+commit that adds its record is the release commit of 1.2. An earlier
+run of release 1.2, signoff_c934640 at commit c934640, was not signed off
+(section 5.3).
 
 2 Release 1.0
 =============
@@ -233,18 +236,22 @@ extracted parasitics (runs/g900fix_034ac7a.rst).
 5.3 Sign-off
 ------------
 
-Run signoff_c934640 was one ``make signoff`` in a clean clone that had built
-all three levels from committed files, and it judged them side by side
-(runs/signoff_c934640.rst). Level ``pwb_eco1`` was judged again alone after
-the machine ran out of memory while the grade's views were built beside the
-three levels. Releases 1.0.1 and 1.1 gave SIGNOFF PASS, and the grade gave
-``SIGNOFF OPEN pwb900 (not signed off)``.
+Run signoff_cb599b8 built the three levels from committed files into an
+empty build folder and judged them side by side (runs/signoff_cb599b8.rst).
+It gave SIGNOFF PASS on ``pwb``, ``pwb_eco1`` and ``pwb900``, and every own
+check and self-test of the three levels passed. The rebuilt 1.0.1 and 1.1
+result files have the contents of run signoff_198d61a, with dates and build
+folders set aside, and in this run their .odb files were the same bytes too
+(``make rebuild-check``).
 
-The rebuilt 1.0.1 and 1.1 result files have the contents of run
-signoff_198d61a, with dates and build folders set aside, but their .odb
-files are not the same bytes (``make rebuild-check``).
+The grade's bench is that of 1.1 with ``eco/g900/bench.patch``, which takes
+the first L2 delay of the flush-start sweep in run test=flush from the clk
+period. The bench of 1.1 aims that sweep at 1.176 ns only, and in run
+signoff_c934640 it failed at 1.111 ns with "merged in 0 of 10 steps"
+(runs/bench_g900_periods.rst).
 
-The routed layout of the grade in run signoff_c934640 is drawn below.
+The routed layout of the grade is drawn below. Its DEF is that of run
+signoff_c934640, whose picture this is.
 
 .. figure:: ../runs/g900_layout.png
    :width: 232px
@@ -255,8 +262,8 @@ The routed layout of the grade in run signoff_c934640 is drawn below.
    and macros dark grey.
 
 The following table compares each target of the grade with the figures of
-run signoff_c934640. The DRC row also names run g900fix_034ac7a, which made
-two of the four further draws.
+run signoff_cb599b8. The DRC row also names run g900fix_034ac7a, which made
+two of the four further draws on the same layout.
 
 =========================================  =====================  ==========================================
 Target                                     Limit                  Measured
@@ -272,14 +279,12 @@ Signal slew                                at most 320 ps         within the lim
 Die area, pins and outline of 1.0.1        35,522 to 35,524 µm²   35,522.9 µm², the 1.0.1 outline and
                                                                   floorplan
 IR drop per rail, macros 2.65 and 3.18 mW  at most 2.5%           1.24% on VDD, 1.38% on VSS (sign-off)
-SLVT share of cells                        at most 28%            1.7% (1,536 cells)
+SLVT share of cells                        at most 28%            1.7%
 Cells outside the approved list, routed    0                      0
-Scan shift through all 8 chains            pass                   pass at 1,494 and 1,495 (seven chains)
-                                                                  and 71 flops
+Scan shift through all 8 chains            pass                   pass
 Four-state reset                           no control output      pass on the grade's RTL and netlist
                                            unknown
-Netlist against the RTL                    proved                 7 of 7 items, 17 of 33,854 compare
-                                                                  points by random cycles (sign-off)
+Netlist against the RTL                    proved                 7 of 7 items (sign-off)
 DRC                                        clean                  clean on 74 of 368 windows (sign-off),
                                                                   201 with four further draws
                                                                   (signoff_c934640, g900fix_034ac7a)
@@ -287,33 +292,14 @@ V1 landings, even-width M6 and M7 wires    none                   none on the wh
 LVS                                        clean                  clean (sign-off, metal traced to pins)
 Elements in and out per cycle              at least 8.0           8.0 and 8.0
 Resident latency                           at most 12 cycles      9 cycles
-Testbench at 1.111 ns                      every run passes       15 of 16 items, run test=flush cannot
-                                                                  aim its write (pending)
-Mutants and coverage                       as 1.0.1               not measured, since both need every
-                                                                  bench run to pass (pending)
+Testbench at 1.111 ns                      every run passes       16 of 16 items, 12 of 12 runs
+Gate-level runs                            every run passes       24 of 24 items
+Mutants caught                             26 of 30 and 14 of 20  30 of 30 and 20 of 20
+Line and branch coverage                   at least 90%           99.6% and 98.7%
 =========================================  =====================  ==========================================
 
 5.4 Open Items
 --------------
-
-Release 1.2 is not signed off. Every check of the grade passes but four that
-rest on one run of the locked testbench. Run test=flush aims a FLUSH write
-at the start of a queued flush with delays set for 1.176 ns, and at 1.111 ns
-every step lands after the start. Bench, gate-level runs, coverage and
-mutants of the grade stand in ``signoff/pending`` for that reason. A
-``--release`` run allows no open item and fails on them. In the same clone,
-after the recorded run, it gave the following line.
-
-::
-
-    SIGNOFF FAIL pwb900 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim
-
-The grade's views (``make views-g900``) pass every check but one, and the
-LEF held to the 1.0.1 database is among those that pass. The plain func SDC
-times setup at FF 1.19 ps apart from the grade's own constraints, against
-the check's 1.0 ps, because no one register of the grade stands in for the
-port budgets' reference at both corners. The item stands in
-``signoff/pending`` as row ``views_sdc_g900``.
 
 The DRC windows that no draw reaches and the typical-only macro views hold
 for the grade as for 1.0.1 (section 3.3).
@@ -375,7 +361,8 @@ recorded run. ``make signoff-run VARIANT=NAME`` judges the results of another
 flow variant without building.
 
 ``make views`` writes the hand-off views (GDS, LEF, late and early Liberty at
-both corners, netlist, SPEF, plain SDC of both modes) of 1.0 into
+both corners, netlist, SPEF, plain SDC of both modes, and for the grade one
+of each mode and corner) of 1.0 into
 ``build/views``, of 1.1 into ``build/views-eco1`` and of the 900 MHz grade
 into ``build/views-g900``, and checks each of them with a self-test that
 must fail (doc/integration.rst, sections 8 and 12). The grade's LEF is also

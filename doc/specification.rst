@@ -1328,9 +1328,9 @@ the SDC and the grade's own thread count. The floorplan, pin, macro, power
 grid, scan, clock tree and eco scripts are those of 1.0.1. Releases 1.0.1
 and 1.1 keep their sources, SDCs and stage inputs, so they rebuild to the
 same design: the same DEF, netlists, SPEF and GDS, dates aside (``make
-rebuild-check``), though not the same .odb bytes, since the global-routing
-stage does not write the same database bytes from run to run (run
-signoff_c934640).
+rebuild-check``). The .odb bytes are not held, since the global-routing
+stage wrote other database bytes in run signoff_c934640's build and the
+same bytes in run signoff_cb599b8's.
 
 12.2 Stage budget
 -----------------
@@ -1554,9 +1554,9 @@ gate-level runs and the workload's activity for power run clk at 1.111 ns.
 ``make signoff`` builds and judges all three levels, ``pwb`` (1.0.1),
 ``pwb_eco1`` (1.1) and ``pwb900`` (1.2).
 
-In run signoff_c934640 the grade gave the figures below, from ``make
-signoff`` in a clean clone, with every own check of section 11 on its
-database.
+In run signoff_cb599b8 the grade gave the figures below, from ``make
+signoff`` into an empty build folder, with every own check of section 11
+on its database.
 
 ==================================  ======================================
 Figure                              Value
@@ -1570,8 +1570,8 @@ of it leakage, and the SLVT cells'  2.60 mW and 0.48 mW
 Static IR drop, VDD and VSS         1.24% and 1.38%
 ==================================  ======================================
 
-Every check passes but bench, gate-level runs, coverage and mutants, which
-rest on the one run of the locked testbench, test=flush, that cannot aim
-its write at the start of a queued flush at 1.111 ns. These stand in
-``signoff/pending``, so the grade is not signed off, and a release run,
-which allows no open item, cannot pass.
+Every check passes, bench, gate-level runs, coverage (99.6% of lines,
+98.7% of branches) and mutants (30 of 30, 20 of 20) included, and the
+grade is signed off. In the earlier run signoff_c934640 those four failed
+on run test=flush of the 1.1 bench alone, whose sweep did not reach the
+start of a queued flush at 1.111 ns.

@@ -48,6 +48,9 @@ g900fix_034ac7a     patched  fix, sign   +21.4      0           +9.8      0     
 signoff_c934640     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 eco1_c934640        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
 g900_c934640        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
+signoff_cb599b8     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+eco1_cb599b8        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
+g900_cb599b8        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -103,4 +106,7 @@ database (``make g900-fix``), judged by the sign-off command
 g900_c934640 are the three levels of one ``make signoff`` in the same clone
 (runs/signoff_c934640.rst): 1.0.1 and 1.1 give SIGNOFF PASS, and the grade
 SIGNOFF OPEN, with every check passing but the four that rest on the locked
-testbench's run test=flush.
+testbench's run test=flush. signoff_cb599b8, eco1_cb599b8 and g900_cb599b8
+are the three levels of one ``make signoff`` that built every stage from an
+empty build folder (runs/signoff_cb599b8.rst), with the grade's bench patch,
+and all three give SIGNOFF PASS.

@@ -12,18 +12,20 @@ the releases in `doc/release_notes.rst`.
 
 ![Routed layout of run signoff_ef3e899: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
-Release 1.0.1 is signed off, and so is release 1.1, which adds the flush by
-ASID as an ECO on the same layout. Release 1.2 is a second speed grade at
-900 MHz on the 1.0.1 outline, and its sign-off status is given under
-Releases. Every timing, power and view figure that involves a macro rests on
+Release 1.0.1 is signed off, and so are release 1.1, which adds the flush
+by ASID as an ECO on the same layout, and release 1.2, a second speed grade
+at 900 MHz on the 1.0.1 outline. The one pending row, shared by all three,
+is the tool row `drc_windows` for the DRC windows that no draw of the
+sign-off deck reaches. Every timing, power and view figure that involves a macro rests on
 the kit's typical-only SRAM views and is an estimate, and SRAM timing carries
 a 10% derate.
 
 The following table compares each target with the figures of each release's
 run, on the frozen RTL c580d37 and, for 1.1 and 1.2, the patches in
-`eco/eco1`.
+`eco/eco1`. Run signoff_cb599b8 also rebuilt and judged 1.0.1 and 1.1, with
+the same figures as their release runs.
 
-| Target | Limit | 1.0.1 (signoff_ef3e899) | 1.1 (signoff_198d61a) | 1.2 (signoff_c934640) |
+| Target | Limit | 1.0.1 (signoff_ef3e899) | 1.1 (signoff_198d61a) | 1.2 (signoff_cb599b8) |
 |---|---|---|---|---|
 | clk period, func | 1.176 ns | 1.176 ns | 1.176 ns | 1.111 ns (grade limit) |
 | clk setup slack, SS, func | at least 0 ps | +16.1 ps | +14.8 ps | +21.4 ps |
@@ -46,9 +48,9 @@ run, on the frozen RTL c580d37 and, for 1.1 and 1.2, the patches in
 | LVS | clean | clean | clean | clean |
 | Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | 8.0 and 8.0 | 8.0 and 8.0 |
 | Resident latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles |
-| Testbench | every run passes | 16 of 16 | 16 of 16 | 15 of 16, test=flush pending |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not measured (pending) |
-| Line and branch coverage | at least 90% | 99.6%, 98.5% | 99.6%, 98.7% | not measured (pending) |
+| Testbench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.111 ns |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | at least 90% | 99.6%, 98.5% | 99.6%, 98.7% | 99.6%, 98.7% |
 
 The plan's size of about 50,000 instances was an estimate made before
 synthesis, and it was corrected to the synthesized size of the frozen RTL
@@ -73,16 +75,15 @@ signoff_198d61a gave SIGNOFF PASS on both levels and on the release run of
 1.1. It is signed off. Its testbench aims the run test=flush at the
 1.176 ns clk only (`runs/bench_g900_periods.rst`).
 
-**1.2 status (not signed off).** The 900 MHz grade was judged at commit
-c934640 in run signoff_c934640, which gave `SIGNOFF OPEN pwb900`. Its bench,
-coverage, mutants and gatesim failed there on the run test=flush of the 1.1
-testbench, which cannot aim its write at 1.111 ns, and the plain func SDC
-of its views missed at FF by 1.19 ps. The grade's bench patch
-`eco/g900/bench.patch` now aims that run at any clk period, and the
-grade's bench, coverage and mutants pass at 1.111 ns
-(`runs/bench_g900_periods.rst`). Its views now carry one plain SDC for
-each corner (`runs/views_g900_c934640.rst`). The grade has not yet been
-judged in a release run with these changes.
+**1.2** (run signoff_cb599b8 at commit cb599b8, recorded in the commit that adds `runs/signoff_cb599b8.rst`) is the 900 MHz
+grade on the 1.0.1 outline, with the function of 1.1 and the bench patch
+`eco/g900/bench.patch`, which aims the run test=flush at any clk period.
+Run signoff_cb599b8 built all three levels from an empty build folder and
+gave SIGNOFF PASS on `pwb`, `pwb_eco1` and `pwb900`, with every project
+check and self-test passing, and rebuilt 1.0.1 and 1.1 with the contents
+of their release build (`runs/signoff_cb599b8.rst`). A release run of the
+grade then gave SIGNOFF PASS as well, and its hand-off views, with one plain
+SDC for each mode and corner, pass every check (`runs/views_g900_cb599b8.rst`).
 
 ## RTL freeze
 
