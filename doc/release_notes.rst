@@ -17,11 +17,11 @@ Release  Release commit  Run              Status
 1.0      585c0d1         signoff_04a4fa2  replaced by 1.0.1
 1.0.1    ef1d26b         signoff_ef3e899  signed off
 1.1      8b0aef0         signoff_198d61a  signed off
-1.2      see below       signoff_cb599b8  signed off
+1.2      e50e20b         signoff_cb599b8  signed off
 =======  ==============  ===============  ===============================
 
-Run signoff_cb599b8 judged the three releases at commit cb599b8, and the
-commit that adds its record is the release commit of 1.2. An earlier
+Run signoff_cb599b8 judged the three releases at commit cb599b8, and commit
+e50e20b, which adds its record, is the release commit of 1.2. An earlier
 run of release 1.2, signoff_c934640 at commit c934640, was not signed off
 (section 5.3).
 
@@ -242,7 +242,8 @@ It gave SIGNOFF PASS on ``pwb``, ``pwb_eco1`` and ``pwb900``, and every own
 check and self-test of the three levels passed. The rebuilt 1.0.1 and 1.1
 result files have the contents of run signoff_198d61a, with dates and build
 folders set aside, and in this run their .odb files were the same bytes too
-(``make rebuild-check``).
+(``make rebuild-check``). Their hand-off views, rebuilt in the same clone,
+are those of run views_198d61a, with the SPEF and GDS dates aside.
 
 The grade's bench is that of 1.1 with ``eco/g900/bench.patch``, which takes
 the first L2 delay of the flush-start sweep in run test=flush from the clk

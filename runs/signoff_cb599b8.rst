@@ -145,6 +145,30 @@ Views
 ``make views-g900`` then passed all 17 checks of the grade's views
 (runs/views_g900_cb599b8.rst).
 
+Views of 1.0.1 and 1.1
+======================
+
+After the grade's views, ``make views-1.0`` and ``make views-eco1`` rebuilt
+the views of 1.0.1 and 1.1 in the same clone, with the generator's
+one-file-per-mode default. Each set passed its 16 reports (21 PASS lines,
+no FAIL). Their files against those of run views_198d61a, the release
+views of both, compared by ``scripts/compare_builds.py``'s rules (STAMPS:
+only the SPEF's date or the GDS's dates differ)::
+
+    STAMPS    views/pwb.gds                 STAMPS    views-eco1/pwb.gds
+    SAME      views/pwb.lef                 SAME      views-eco1/pwb.lef
+    SAME      views/pwb.v                   SAME      views-eco1/pwb.v
+    STAMPS    views/pwb_slow.spef           STAMPS    views-eco1/pwb_slow.spef
+    STAMPS    views/pwb_fast.spef           STAMPS    views-eco1/pwb_fast.spef
+    SAME      views/pwb_func_slow.lib       SAME      views-eco1/pwb_func_slow.lib
+    SAME      views/pwb_func_fast.lib       SAME      views-eco1/pwb_func_fast.lib
+    SAME      views/pwb_func_slow_early.lib SAME      views-eco1/pwb_func_slow_early.lib
+    SAME      views/pwb_func_fast_early.lib SAME      views-eco1/pwb_func_fast_early.lib
+    SAME      views/pwb_func.sdc            SAME      views-eco1/pwb_func.sdc
+    SAME      views/pwb_shift.sdc           SAME      views-eco1/pwb_shift.sdc
+
+The views of both releases therefore rebuild as released.
+
 What was not run
 ================
 

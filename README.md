@@ -75,15 +75,19 @@ signoff_198d61a gave SIGNOFF PASS on both levels and on the release run of
 1.1. It is signed off. Its testbench aims the run test=flush at the
 1.176 ns clk only (`runs/bench_g900_periods.rst`).
 
-**1.2** (run signoff_cb599b8 at commit cb599b8, recorded in the commit that adds `runs/signoff_cb599b8.rst`) is the 900 MHz
+**1.2** (release commit e50e20b, run signoff_cb599b8 at commit cb599b8) is the 900 MHz
 grade on the 1.0.1 outline, with the function of 1.1 and the bench patch
-`eco/g900/bench.patch`, which aims the run test=flush at any clk period.
-Run signoff_cb599b8 built all three levels from an empty build folder and
+`eco/g900/bench.patch`, which aims the run test=flush from the clk period
+(shown at 1.0 to 1.25 ns). Run signoff_cb599b8 built all three levels from
+an empty build folder, in a clone made at commit 0e8d84e whose stage inputs
+are those of cb599b8, and
 gave SIGNOFF PASS on `pwb`, `pwb_eco1` and `pwb900`, with every project
 check and self-test passing, and rebuilt 1.0.1 and 1.1 with the contents
 of their release build (`runs/signoff_cb599b8.rst`). A release run of the
 grade then gave SIGNOFF PASS as well, and its hand-off views, with one plain
 SDC for each mode and corner, pass every check (`runs/views_g900_cb599b8.rst`).
+The views of 1.0.1 and 1.1, rebuilt in the same clone, are those of their
+release, dates aside.
 
 ## RTL freeze
 
