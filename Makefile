@@ -70,6 +70,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/eco1.mk
 include mk/g900.mk
+include mk/compact.mk
 
 # ==========================================================================
 # RTL snapshot

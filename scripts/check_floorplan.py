@@ -24,6 +24,8 @@ TIMEOUT = 1800
 # Targets
 # --------------------------------------------------------------------------
 
+# Utilization and aspect of the released outline; the compact derivative
+# gives its own utilization on the command line (--utilization)
 UTILIZATION = 47.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
@@ -366,10 +368,20 @@ def corrupt_database(source, target):
 # --------------------------------------------------------------------------
 
 def read_config(path):
+    """Settings of a flow file, following 'include $(PWB_ROOT)/...' lines
+    in place, so that a variant's file reads as flow/config.mk with its own
+    lines after it."""
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*?)\s*$")
     for line in Path(path).read_text().splitlines():
         line = line.split("#", 1)[0]
+        included = re.match(r"^\s*include\s+\$\(PWB_ROOT\)/(\S+)\s*$", line)
+        if included:
+            target = ROOT / included.group(1)
+            if not target.is_file():
+                raise RuntimeError(f"{path} includes {target}, which does not exist")
+            settings.update(read_config(target))
+            continue
         match = pattern.match(line)
         if match:
             name, operator, value = match.groups()
@@ -409,17 +421,18 @@ def lane_of(name):
     return int(found[-1]) if found else None
 
 
-def judge_outline(report, facts):
+def judge_outline(report, facts, target_utilization=UTILIZATION, target_aspect=ASPECT):
     core = facts["core"]
     width = core[2] - core[0]
     height = core[3] - core[1]
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
     utilization = 100.0 * (facts["cell_area"] + macro_area) / (width * height)
     with_taps = 100.0 * (facts["cell_area"] + facts["tap_area"] + macro_area) / (width * height)
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f} % of the core at the floorplan ({with_taps:.2f} % with taps)")
+    report.check("utilization", abs(utilization - target_utilization) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.2f} % of the core at the floorplan ({with_taps:.2f} % with taps), "
+                 f"target {target_utilization:.1f} +/- {UTILIZATION_TOLERANCE:.1f} %")
     aspect = height / width
-    report.check("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+    report.check("aspect", abs(aspect - target_aspect) <= target_aspect * ASPECT_TOLERANCE,
                  f"core {width:.3f} x {height:.3f} um, height over width {aspect:.4f}")
 
 
@@ -597,7 +610,11 @@ def judge_settings(report, settings):
     for name, script in (("MACRO_PLACEMENT_TCL", "macros.tcl"), ("TAPCELL_TCL", "tapcell.tcl"),
                          ("PDN_TCL", "pdn.tcl")):
         value = settings.get(name, "")
-        report.check("settings", value.endswith(f"flow/floorplan/{script}"), f"{name} = {value or 'unset'}")
+        # The compact derivative's grid script sources flow/floorplan/pdn.tcl
+        # and adds M8 and M9 straps
+        allowed = [f"flow/floorplan/{script}"] + (["flow/compact/pdn.tcl"] if name == "PDN_TCL" else [])
+        report.check("settings", any(value.endswith(ending) for ending in allowed),
+                     f"{name} = {value or 'unset'}")
 
 
 def judge_scan(report, facts):
@@ -660,7 +677,7 @@ def check(args):
 
     print(f"floorplan {args.floorplan}")
     print(f"placed    {args.placed}")
-    judge_outline(report, floorplan)
+    judge_outline(report, floorplan, args.utilization, args.aspect)
     judge_macros(report, placed, ports)
     judge_ports(report, placed, ports)
     judge_supply(report, placed, ports)
@@ -686,7 +703,8 @@ def self_test(args):
     bad = work / "bad_place.odb"
     run_openroad(["--corrupt", str(args.placed), str(bad)], work / "corrupt.log")
     script = str(Path(__file__).resolve())
-    common = ["--config", args.config, "--floorplan", args.floorplan]
+    common = ["--config", args.config, "--floorplan", args.floorplan,
+              "--utilization", str(args.utilization), "--aspect", str(args.aspect)]
 
     result = subprocess.run([sys.executable, script, "--placed", str(bad)] + common,
                             capture_output=True, text=True, timeout=2 * TIMEOUT)
@@ -722,6 +740,9 @@ def main():
     parser.add_argument("--floorplan", help="default: RESULTS/2_floorplan.odb")
     parser.add_argument("--placed", help="default: RESULTS/3_3_place_gp.odb")
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="utilization at the floorplan in percent, held to +/- 1")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help="core height over width")
     parser.add_argument("--skip", action="append", default=[], choices=["scan"])
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()

@@ -144,9 +144,9 @@ def layout_constants():
 # Outline
 # --------------------------------------------------------------------------
 
-def frozen_outline():
-    """DIE_AREA and CORE_AREA as flow/config.mk pins them."""
-    path = ROOT / "flow" / "config.mk"
+def frozen_outline(path):
+    """DIE_AREA and CORE_AREA as the flow settings (flow/config.mk, or a
+    variant's own file) pin them."""
     found = {}
     for name in ("DIE_AREA", "CORE_AREA"):
         match = re.search(rf"^export\s+{name}\s*=\s*([0-9. ]+)$", path.read_text(), re.M)
@@ -162,6 +162,8 @@ def frozen_outline():
 def main():
     parser = argparse.ArgumentParser(description="PWB synthesized area against the frozen outline")
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/results/asap7/pwb/base/1_2_yosys.v"))
+    parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"),
+                        help="flow settings that pin DIE_AREA and CORE_AREA")
     args = parser.parse_args()
 
     if not Path(args.netlist).exists():
@@ -208,7 +210,7 @@ def main():
     cell_count = sum(count for kind, count in kinds.items() if kind not in macros)
     macro_count = sum(count for kind, count in kinds.items() if kind in macros)
 
-    die, core = frozen_outline()
+    die, core = frozen_outline(Path(args.config))
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
     core_width = core[2] - core[0]
