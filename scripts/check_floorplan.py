@@ -251,18 +251,32 @@ def read_database(path, output, outline_only):
     facts["blockages"] = [{"box": box(b.getBBox(), dbu), "soft": b.isSoft(),
                            "density": b.getMaxDensity()} for b in block.getBlockages()]
 
-    # Ports
+    # Ports, each shape's centre against the tracks of its own layer
     ports = []
+    track_sets = {}
     for bterm in block.getBTerms():
         shapes = []
+        off_track = []
         placed = True
         for bpin in bterm.getBPins():
             if bpin.getPlacementStatus() in ("NONE", "UNPLACED"):
                 placed = False
             for shape in bpin.getBoxes():
-                shapes.append([shape.getTechLayer().getName()] + box(shape, dbu))
+                layer = shape.getTechLayer()
+                shapes.append([layer.getName()] + box(shape, dbu))
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if layer.getName() not in track_sets:
+                    grid = block.findTrackGrid(layer)
+                    track_sets[layer.getName()] = (set(grid.getGridX()), set(grid.getGridY())) if grid else (set(), set())
+                upright = shape.getDY() > shape.getDX()
+                tracks_x, tracks_y = track_sets[layer.getName()]
+                if upright and (shape.xMin() + shape.xMax()) // 2 not in tracks_x:
+                    off_track.append(layer.getName())
+                elif not upright and (shape.yMin() + shape.yMax()) // 2 not in tracks_y:
+                    off_track.append(layer.getName())
         ports.append({"name": bterm.getName(), "kind": bterm.getSigType(),
-                      "placed": placed and bool(shapes), "shapes": shapes})
+                      "placed": placed and bool(shapes), "shapes": shapes, "off_track": off_track})
     facts["ports"] = ports
 
     # Wiring layers
@@ -321,7 +335,8 @@ def read_database(path, output, outline_only):
 
 def corrupt_database(source, target):
     """Bad copy for the self-test: one park macro turned to R0, two west
-    pins swapped and the first scan input of chain 0 left open."""
+    pins swapped, rst_n moved half a track off its grid and the first scan
+    input of chain 0 left open."""
     import odb
     from openroad import Design, Tech
 
@@ -353,6 +368,14 @@ def corrupt_database(source, target):
         for shape in list(pin.getBoxes()):
             odb.dbBox.destroy(shape)
         odb.dbBox.create(pin, layer, x0, y0, x1, y1)
+    reset = block.findBTerm("rst_n").getBPins()[0]
+    reset_box = reset.getBoxes()[0]
+    reset_layer = reset_box.getTechLayer()
+    half = block.findTrackGrid(reset_layer).getGridX()
+    half = (half[1] - half[0]) // 2
+    reset_shape = (reset_box.xMin() + half, reset_box.yMin(), reset_box.xMax() + half, reset_box.yMax())
+    odb.dbBox.destroy(reset_box)
+    odb.dbBox.create(reset, reset_layer, *reset_shape)
     # The scan input of chain 0's first flop left open
     cut = next_scan_inputs(block.findBTerm("scan_in[0]").getNet())
     if len(cut) != 1:
@@ -360,7 +383,7 @@ def corrupt_database(source, target):
     cut_name = f"{cut[0].getInst().getName()}/SI"
     cut[0].disconnect()
     design.writeDb(str(target))
-    print(f"flipped {flipped}; swapped intake_va[0] and intake_va[1]; opened {cut_name}")
+    print(f"flipped {flipped}; swapped intake_va[0] and intake_va[1]; moved rst_n by {half} dbu; opened {cut_name}")
 
 
 # --------------------------------------------------------------------------
@@ -570,6 +593,9 @@ def judge_ports(report, facts, ports):
             if LAYER_ORDER.index(layer_shape[0]) > LAYER_ORDER.index(TOP_SIGNAL_LAYER):
                 high.append(name)
     report.check("pin sides", not wrong, f"west, east and south edges; wrong: {wrong[:5]}")
+    off = [f"{name} on {port['off_track'][0]}" for name, port in signal.items() if port.get("off_track")]
+    report.check("pin tracks", not off,
+                 f"{len(signal)} signal pins centred on a track of their own layer; off track: {off[:5]}")
     report.check("pin layers", not high, f"no signal pin above {TOP_SIGNAL_LAYER}; above: {high[:5]}")
 
     positions = [(signal[name]["shapes"][0][2] + signal[name]["shapes"][0][4]) / 2 for name in west]
@@ -712,15 +738,16 @@ def self_test(args):
     flipped = re.search(r"FAIL\s+orientation", result.stdout) is not None
     swapped = re.search(r"FAIL\s+pin order .*intake_va\[1\] below intake_va\[0\]", result.stdout) is not None
     opened = re.search(r"FAIL\s+scan\s+chain 0: .*does not reach scan_out\[0\]", result.stdout) is not None
+    shifted = re.search(r"FAIL\s+pin tracks .*rst_n on M", result.stdout) is not None
     print(f"bad copy:        exit {result.returncode}, orientation caught {flipped}, "
-          f"pin order caught {swapped}, open scan input caught {opened}")
+          f"pin order caught {swapped}, pin off track caught {shifted}, open scan input caught {opened}")
 
     missing = subprocess.run([sys.executable, script, "--placed", str(work / "missing.odb")] + common,
                              capture_output=True, text=True, timeout=2 * TIMEOUT)
     (work / "missing.log").write_text(missing.stdout + missing.stderr)
     print(f"missing design:  exit {missing.returncode}")
 
-    if result.returncode == 1 and flipped and swapped and opened and missing.returncode != 0:
+    if result.returncode == 1 and flipped and swapped and shifted and opened and missing.returncode != 0:
         print("self-test: PASS (the check failed on both bad inputs)")
         return 0
     print(f"self-test: FAIL, see {work}")
