@@ -1575,3 +1575,360 @@ Every check passes, bench, gate-level runs, coverage (99.6% of lines,
 grade is signed off. In the earlier run signoff_c934640 those four failed
 on run test=flush of the 1.1 bench alone, whose sweep did not reach the
 start of a queued flush at 1.111 ns.
+
+13 Compact Derivative (Release 1.3)
+===================================
+
+13.1 Derivative
+---------------
+
+The MMU complex holds 96 copies of this block, and each square micron of its
+outline counts 96 times on the die. Release 1.3 is the block of release 1.1
+(flush by ASID) at 850 MHz in a smaller outline. It keeps every timing,
+clock, power, cell-list, test and throughput target of this specification,
+and its die may take at most 80% of the 1.0.1 die, 28,418 µm² against
+35,522.9 µm². It is a new layout built from synthesis, not an ECO. Releases
+1.0.1, 1.1 and 1.2 are unchanged, keep their 47% outline and rebuild to their
+released contents. What the derivative keeps and what it changes is listed
+below.
+
+==============================  ==============================================
+Item                            Compact derivative
+==============================  ==============================================
+Function                        release 1.1, the patches of ``eco/eco1`` on
+                                a copy of ``rtl``, ``tb``, ``model`` and
+                                ``tests`` in ``build/compact/src``, which no
+                                1.1 or 1.2 target writes
+Testbench                       that of release 1.1, clk at 1.176 ns
+Constraints                     ``constraints/pwb_func.sdc`` and
+                                ``pwb_shift.sdc``, unchanged
+Clocks, modes                   clk 1.176 ns and apb_clk 10 ns in func,
+                                10 ns in shift, as in 1.0.1
+Uncertainty, OCV, corners       35 ps setup, 8 ps hold, 5% derates, SS and
+                                FF, as in 1.0.1
+Port budgets                    470 ps, 590 ps and 4.5 ns, as in 1.0.1
+Cell list, threshold voltages   as in 1.0.1, SLVT in the clock tree only
+Outline                         die 138.348 µm by 205.200 µm (section 13.2)
+Regions, placement density      centre narrowed, density 0.68 (section 13.3)
+Pins, macro rows                sides, layers and west order of 1.0.1 at the
+                                new height (section 13.4)
+Power grid                      the 1.0.1 grid with M8 and M9 straps at half
+                                the pitch (section 13.6)
+Sign-off level                  ``pwb_compact`` (``signoff/pwb_compact.toml``)
+Flow variant                    ``compact``, then ``compacteco`` for the eco
+                                stage of 1.0.1
+==============================  ==============================================
+
+``flow/compact/config.mk`` includes ``flow/config.mk`` and then sets the
+outline, the grid script, the placement density and 8 threads. The stages
+(``mk/compact.mk``) and the floorplan, pin, macro, tap, scan, clock tree and
+eco scripts are those of 1.0.1, which find the outline and macros by query.
+
+13.2 Outline
+------------
+
+The outline is derived from the netlist of 1.1 and the die ceiling. The
+compact synthesis (``make compact-synth`` on commit fb190eb) gives the
+figures below, read by ``flow/floorplan/outline.py --netlist
+build/flow/results/asap7/pwb/compact/1_2_yosys.v --config
+flow/compact/config.mk``.
+
+====================================  ==========================================
+Quantity                              Value
+====================================  ==========================================
+Cells                                 84,273
+Standard-cell area                    11,616.4 µm², of which 769.4 µm² is added
+                                      by the scan flops
+Macro area (12 macros)                4,401.8 µm²
+Die ceiling                           0.80 x 35,522.9 = 28,418 µm²
+Core of exactly 1.5:1 in the ceiling  (w + 4.32) (1.5 w + 4.32) = 28,418 gives
+                                      w = 134.044 µm, h = 201.066 µm
+Core on the site and row grid         134.028 µm (2,482 sites of 0.054 µm) by
+                                      200.880 µm (744 rows of 0.270 µm),
+                                      26,923.5 µm²
+Die, with the 2.160 µm margin         138.348 µm by 205.200 µm, 28,389.0 µm²,
+                                      99.9% of the ceiling, 79.9% of 1.0.1
+Utilization, aspect                   59.49%, 1.4988
+Macro share of the core               16.3%
+====================================  ==========================================
+
+Each side of the exact solution is rounded down to its grid, from 2,482.3
+sites and 744.7 rows. One row more breaks the ceiling, since a die of
+138.348 µm by 205.470 µm is 28,426.4 µm². One site more stays inside it
+(28,400.1 µm²) but moves the aspect further from 1.5, to 1.4982. Other grid
+points inside the ceiling and within 1% of the aspect differ from this core
+by 25 µm² at most (2,481 sites by 745 rows give 26,948.9 µm² at 1.5014),
+which would move the utilization by 0.05 points. The margins and the
+origin are those of 1.0.1, and the core corner lies on each grid.
+
+The starting utilization of 47% cannot hold inside the ceiling. At 47% the
+cells and macros would need 16,018.2 / 0.47 = 34,081 µm² of core, 127% of
+the core above. This level therefore starts at 59.5%, and the floorplan
+check holds it to 59.5% ± 1 with the aspect at 1.5 ± 1% (``make
+compact-floorplan-check``, which passes ``--utilization 59.5``). The
+floorplan checks of ``pwb``, ``pwb_eco1`` and ``pwb900`` stay at 47% ± 1.
+The die is fixed in ``flow/compact/config.mk`` as the figures above, so that
+a change to synthesis cannot move it.
+
+13.3 Regions
+------------
+
+The west strip, park columns and east group keep their 1.0.1 widths, and
+the centre takes the rest. The same run of ``outline.py`` gives the regions
+below, with the free area less the macros and the cells before scan flops.
+
+==============  =========  =========  =========  =========
+Region          Width      Free       Cells      Density
+                (µm)       (µm²)      (µm²)
+==============  =========  =========  =========  =========
+West strip      14.04      2,820      1,026      36.4%
+Park columns    30.72      3,924      787        20.1%
+Centre          46.22      9,284      7,996      86.1%
+East            43.05      6,493      1,039      16.0%
+==============  =========  =========  =========  =========
+
+The centre is 16.25 µm narrower than in 1.0.1 with the same logic. The flow
+creates no placement region or fence (no ``dbRegion`` in ``flow/``), so the
+layout constants fix only the macros, their halos and hold strips and the
+channels, and the placer spreads the centre's logic into the free rows
+beside it. These lie in the east region north and south of the cache group,
+about 105 µm of free height (51.8 µm below, 53.0 µm above) by 43 µm, and in
+the park channel and between the park rows.
+
+The budget below fills the free rows of every region to the average. The
+halos and hold strips take 2,043 µm² of the free area (1,252 µm² around the
+park macros and 791 µm² around the cache macros, from the constants of
+``flow/floorplan/layout.tcl``), which leaves 20,478 µm² of free rows for
+10,848 µm² of synthesized cells, an average of 53.0%.
+
+==============  ==========  =========  ==============  ==========
+Region          Free rows   Cells      Budget at       Change
+                (µm²)       (µm²)      53.0% (µm²)     (µm²)
+==============  ==========  =========  ==============  ==========
+West strip      2,820       1,026      1,494           +468
+Park columns    2,672       787        1,415           +628
+Centre          9,284       7,996      4,918           -3,078
+East            5,703       1,039      3,021           +1,982
+==============  ==========  =========  ==============  ==========
+
+The scan flops add 769.4 µm², 7.1% of the cell area, which gives
+11,616.4 µm² over the free rows, or 56.7%. With the scan flops spread in
+proportion, about 3,300 µm² of sorter, merge table and release lookup must
+leave the centre. The data flow stays west to east.
+The walk queue and results of the merge table move east beside the walker,
+the release lookup (stage L) moves west into the park columns, between the
+entries and the release register that it loads, and the first sorter stages
+move into the west strip beside the intake registers. The placed density map
+and the layout picture show whether the placer keeps to this budget
+(region densities: figure from the placed run).
+
+The placement density is 0.68 (``flow/compact/config.mk``), against 0.60 in
+1.0.1. The cells fill 56.7% of the free rows at synthesis, against 42.0% in
+1.0.1. In run signoff_cb599b8 the synthesized area with scan flops was
+11,528.3 µm² for 1.0.1 (over 27,437 µm² of free rows) and 11,616.4 µm² for
+1.2, and the tree, scan stitching and repair took the cell area at sign-off
+8.1% and 8.3% above it. The same growth takes the derivative to about 61.4%
+of its free rows. The target must stand above that average for the placer
+to spread the cells, and 0.68 leaves 6.6 points above it for local
+spreading around the macros.
+
+13.4 Pins and macros
+--------------------
+
+The pins keep the sides, layers and west order of 1.0.1, and ``pins.tcl``
+spreads them over the new core height. The compact floorplan (``make
+compact-floorplan`` on commit fb190eb) logs "pins.tcl: west 1139 pins at
+0.176 um, east 127 at 0.720 um, south 110 at 0.384 um", as listed below.
+
+=======  =====  ========  ===========  =====================================
+Edge     Pins   Layers    Pitch        Span
+=======  =====  ========  ===========  =====================================
+West     1139   M4, M6    0.176 µm     200.29 µm of the 200.88 µm core
+East     127    M4, M6    0.720 µm     the 96 µm of the cache group
+South    110    M5, M7    0.384 µm     42 µm, ``clk`` at the middle
+=======  =====  ========  ===========  =====================================
+
+The west pins alternate between M4 and M6, and each layer has a pin every
+0.352 µm, which is 7.33 tracks of M4 (0.048 µm) and 5.5 tracks of M6
+(0.064 µm). A pitch on both grids is a multiple of 0.192 µm, and 570 pins
+at 0.384 µm would need 218.9 µm, more than the core height. Each pin
+therefore snaps to the nearest free track of its own layer, as ``pins.tcl``
+already does, and the floorplan check's pin-order item holds the order. The
+pin table of the integration notes is taken from the derivative's LEF.
+
+The park rows (macros 33.6 µm tall) stay within the check's 6 µm of their
+lanes' pins, as the macro log of the same floorplan gives below.
+
+=====  ======  ==========  ==========  ==============  ==============
+Row    Lanes   y (µm)      Centre      Lane pins       Gap above
+                           (µm)        centred (µm)    (µm)
+=====  ======  ==========  ==========  ==============  ==============
+0      0, 1    8.64        25.44       26.13           13.92
+1      2, 3    56.16       72.96       73.65           24.72
+2      4, 5    114.48      131.28      131.55          13.92
+3      6, 7    162.00      178.80      179.07          top at 195.60
+=====  ======  ==========  ==========  ==============  ==============
+
+The cache group keeps its two rows, with each entry macro at x 93.10 µm
+(MY) and each tag macro at x 121.82 µm (R0). Way 0 stands at y 54.00 µm and
+way 1 at y 108.00 µm, and the group spans 96 µm with its 12 µm gap, level
+with the L2 pins. Orientations, origins and keep-outs follow section 6.3.
+
+13.5 Clock tree and timing budget
+---------------------------------
+
+The clk tree of section 8.2 is rebuilt by the same scripts on the new
+placement, with at most 350 ps of insertion and 80 ps of skew. The die is
+0.89 times the 1.0.1 die in each direction, and the trunk and upper
+branches shorten (insertion and skew: figure from the tree run).
+
+The stage budget of section 12.2 at 1,176 ps is derived below for a path
+from an SDFHx1 to another SDFHx1 and to a clock gate's enable.
+
+==================================  ==========  ==========  ==========  ==============
+Item (ps)                           RVT flops   LVT flops   SLVT flops  LVT flop to
+                                                                        gate enable
+==================================  ==========  ==========  ==========  ==============
+Period                              1176        1176        1176        1176
+Setup uncertainty                   -35         -35         -35         -35
+Derates, 5% of the period           -59         -59         -59         -59
+Clock-to-QN, worst edge             -125        -94         -76         -94
+Setup                               -44         -33         -28         -77
+Gate clocked early (section 12.6)                                       -27
+Logic and wires                     913         955         978         884
+==================================  ==========  ==========  ==========  ==============
+
+A path into a clock-gate enable therefore has 884 ps, not 955 ps. The
+worst path of 1.1 at sign-off ends at such an enable, from ``a_miss`` into an
+ICGx8DC clone of a merge-table entry's gate (``g_entry[14].u_clock_gate``),
+with +14.8 ps (run signoff_cb599b8). Timed with ideal clocks, a placement
+that reads +10 ps on such a path ends near -17 ps after the tree. The
+placement is therefore judged with every clock-gate enable timed against its
+gate's clock 27 ps early (``make compact-timing``, ``TIMING_GATE_EARLY=27``),
+which also lists the wide fan-out inputs ``intake_valid``, ``release_ready``
+and ``l2_req_ready``.
+
+The port budgets at 1,176 ps with LVT flops are derived below. An input
+into a clock-gate enable pays the gate's setup and its whole early clock of
+about 55 ps, since a port shares no clock path with the gate.
+
+=====================================  ===========  ===========  ===========
+Item (ps)                              Load unit    L2 port      APB, scan
+=====================================  ===========  ===========  ===========
+Period                                 1176         1176         10000
+External delay                         -470         -590         -4500
+Inside the block                       706          586          5500
+Setup uncertainty                      -35          -35          -35
+Derates, 5% of the inside part         -35          -29          -275
+Output: clock-to-QN (LVT)              -94          -94          -94
+Output: left for buffers and wire      542          428          5096
+Input: setup (LVT)                     -33          -33          -33
+Input: left for fan-out and wire       603          489          5157
+Gate-enable input: setup               -77          -77          -77
+Gate-enable input: gate clock early    -55          -55          -55
+Gate-enable input: left for fan-out    504          390          5058
+=====================================  ===========  ===========  ===========
+
+The placement is accepted when slow-corner setup, with scan flops, clock
+gates, OCV and uncertainty and the gates clocked early, is within about 5%
+of the period of closing (-59 ps), and the three wide fan-out inputs are
+within their gate-enable budgets (worst slacks: figure from the placed
+run). Detailed routing starts only with no overflow in global routing and
+setup within a few picoseconds of closing, and the repairs are those of
+1.0.1 (section 11).
+
+13.6 Power grid and static drop
+-------------------------------
+
+The derivative draws the power of 1.1 at 850 MHz, 56.1 mW (about 89 mA at
+0.63 V, section 7.2), over 80% of the area. The current per unit of core
+area rises from 2.63 to 3.31 µA/µm², by a factor of 1.26.
+
+The 2.5% per rail is shared between the block and the top's grid above its
+M9 pins, because their drops add. The released slot takes 1.38% (the
+900 MHz grade on VSS, run signoff_cb599b8) and leaves the top 1.12%. The
+derivative's share is locked at the same 1.38% per rail (8.69 mV), so that a
+top sized for the slot can take it. On the 1.0.1 grid the drop would rise
+by about a quarter, from 1.17% and 1.28% for 1.1 (run signoff_198d61a) to
+about 1.46% on VDD and 1.60% on VSS, above the share.
+
+``flow/compact/pdn.tcl`` therefore sources the 1.0.1 grid unchanged and adds
+a second set of M8 and M9 straps (1.600 µm wide, 1.000 µm apart, pitch
+10.80 µm, offset 9.400 µm) half way between those of 1.0.1 (offset
+4.000 µm), which puts a VDD and VSS strap pair every 5.40 µm. No signal
+track is lost, because M8 and M9 carry no signals. The derivative's grid is
+listed below.
+
+=========  ===========  ==========  ==========  =================================
+Layer      Direction    Width µm    Pitch µm    Use
+=========  ===========  ==========  ==========  =================================
+M1, M2     rails        0.018       row         follow-pin rails along the rows
+M5         vertical     0.120       5.40        straps over the rows
+M5         vertical     0.120       1.08        over each macro, joined to its
+                                                M4 supply stripes
+M6         horizontal   0.288       5.40        straps
+M7         vertical     0.288       5.40        straps, shared with signal
+                                                routing (cut pitch 0.078 to M6)
+M8         horizontal   1.600       5.40        straps, offsets 4.000 and
+                                                9.400 µm at 10.80 µm each
+M9         vertical     1.600       5.40        the block's VDD and VSS pins,
+                                                as M8 (cut pitch 0.114 to M8)
+=========  ===========  ==========  ==========  =================================
+
+The drop with this grid is judged at sign-off against 1.38% (static drop on
+VDD and VSS: figure from the routed run). The integration notes give the
+derivative's M9 pins and the split of the 2.5% with the top.
+
+13.7 Sign-off and schedule
+--------------------------
+
+The derivative is the sign-off level ``pwb_compact``, configured in
+``signoff/pwb_compact.toml`` with the locked limits in
+``signoff/pwb_compact.limits.toml``. The limits are those of ``pwb`` with a
+die area of at most 28,418 µm² and a static drop of at most 1.38% per rail.
+The level judges the routed database of the variant ``compacteco``, the eco
+stage of 1.0.1 (``flow/eco_timing.tcl`` with its rounds of V1 landings) on
+the routed derivative, and proves it against the netlist that it
+synthesized from its own sources. Every own check of section 11 runs on that
+database, with the floorplan check at 59.5%. CI adds lock and design of
+``pwb_compact``, its synthesis, floorplan and global placement with the
+floorplan check, and ``signoff run --early``, in the grade's lane (CI time:
+figure from the landing that adds the lane).
+
+``make signoff`` from a clean checkout builds and judges four levels:
+``pwb``, ``pwb_eco1`` and ``pwb900`` as released, held to the contents of
+run signoff_cb599b8 by ``make rebuild-check``, and ``pwb_compact`` with
+``--record`` and then ``--release``. The machine has 15 cores and 47 GB.
+Detailed routing takes 17 to 20 GB a run (runs signoff_198d61a and
+g900_bbf4ba2), so at most two routes run at once, and at most three levels
+are judged side by side with nothing else beside them. In run
+signoff_cb599b8 the chains of 1.0.1 and 1.1 and of the grade took 2 h 33 min
+side by side and the three judges 42 min, and a set of views took about
+33 min in that run's clone. The derivative's chain takes about 2 h at 8
+threads, half of it in global and detailed routing, and runs after the
+first two chains, beside the first judges. The plan is given below, with
+times from the start of the run. The figures marked (from the run) are
+left open until the run has been made.
+
+=====  ==========================================  =======  ==============  ============  ==============
+Phase  What runs                                   Threads  Peak memory     Planned       Measured
+=====  ==========================================  =======  ==============  ============  ==============
+1      chains of 1.0.1 and 1.1 (10 threads for     12, 8    35 to 40 GB     0:00 to 2:33  (from the run)
+       routing) and of 1.2
+2      chain of 1.3, synthesis to ``compacteco``   8        17 to 20 GB     2:33 to 4:33  (from the run)
+2      beside it, judges of ``pwb`` and            4, 4     (from the run)  2:33 to 3:18  (from the run)
+       ``pwb_eco1``
+2      beside it, judge of ``pwb900`` and ``make   4, 4     (from the run)  3:18 to 4:03  (from the run)
+       rebuild-check``, views of 1.0.1
+2      beside it, views of 1.1 and 1.2             4, 4     (from the run)  4:03 to 4:36  (from the run)
+3      judge of ``pwb_compact`` with ``--record``  4        (from the run)  4:33 to 5:18  (from the run)
+4      release run of ``pwb_compact``, its views   4, 4     (from the run)  5:18 to 5:58  (from the run)
+       beside it
+=====  ==========================================  =======  ==============  ============  ==============
+
+The last recorded verdict is thus planned at about 5 h 20 min, and the
+derivative's release run adds about 40 min, as it took for 1.1 (run
+signoff_198d61a). Phase 2 runs 16 threads at most. If the ceiling cannot be
+met together with every other target after three different, well-founded
+attempts, the best outline that closes is released, the miss stays in
+``signoff/pending`` with its figure and cause, and the README says so.
