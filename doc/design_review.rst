@@ -549,3 +549,86 @@ Row G6 was found by the grade's sign-off (run signoff_c934640).
        mutants 30 of 30 and 20 of 20. Run signoff_cb599b8 passed bench,
        gate-level runs, coverage and mutants of pwb900 with the same
        figures.
+
+5 Release 1.3 Review
+====================
+
+The plan of the compact derivative (specification, section 13) and its
+limits were reviewed once, against the requirements and the released
+design, for faults against the budgets. The plan and the limits were fixed
+for each of the findings D1 to D4 before any layout of the derivative. The
+review found the die ceiling, the macro rows at the new core height, the
+clock tree budget and the limits sound. It put one ``make signoff`` of four
+levels at 5 h 40 min to 6 h 30 min if the derivative's chain waited for the
+first judges, and section 13.7 runs it beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 16 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - The plan kept every target of the specification, among them the
+       starting utilization of 47%, which no outline inside the ceiling can
+       hold. The 1.1 netlist and its macros take 16,018 µm², and the
+       largest 1.5:1 core in a die of 28,418 µm² is 26,923 µm², so the
+       floorplan is 59.5% full, and a floorplan check at 47% ± 1 would fail
+       on every landing.
+     - high
+     - The derivative alone starts at 59.5% (section 13.2), and its
+       floorplan check holds that figure (``make compact-floorplan-check``,
+       ``--utilization 59.5``). ``pwb``, ``pwb_eco1`` and ``pwb900`` keep
+       47%.
+     - floorplan check of pwb_compact at 59.5% in CI, and the checks of the
+       other three levels unchanged at 47%
+     - open until the CI run of the landing that adds the derivative's lane
+       passes its floorplan check beside the other levels' checks at 47%
+   * - D2
+     - The block took the whole static drop of 2.5%, which it shares with
+       the top's grid above its M9 pins. The released slot uses 1.38% and
+       leaves the top 1.12%. At 80% of the area the block's drop rises by
+       about a quarter, to about 1.6% on VSS, and the top's grid over the
+       smaller slot rises by as much, so the two together can pass 2.5%
+       while the block passes its own limit.
+     - medium
+     - The block's share is locked at 1.38% per rail, M8 and M9 straps stand
+       every 5.40 µm (section 13.6), and the integration notes give the
+       split with the top.
+     - IR check of pwb_compact at 1.38%, and the drop table of the
+       integration notes
+     - open until the sign-off of pwb_compact reports the drop on both
+       rails and the integration notes carry it
+   * - D3
+     - The 1.0.1 stage budget gave a path into a clock-gate enable 955 ps.
+       The larger gates need about 77 ps of enable setup, and the tree
+       clocks the gate about 27 ps before the launching flops after CRPR,
+       which leaves about 884 ps. The worst path of 1.1 ends at such an
+       enable with +14.8 ps, so a placement that reads +10 ps there with
+       ideal clocks ends near -17 ps after the tree.
+     - medium
+     - Section 13.5 gives the gate-enable column and port rows at
+       1,176 ps. The placement is judged with every gate enable clocked
+       27 ps early and the wide fan-out inputs listed (``make
+       compact-timing``).
+     - placed timing report of pwb_compact with the gates clocked early,
+       then the setup slack at sign-off
+     - open until ``make compact-timing`` on the derivative's placement and
+       its sign-off give the slacks
+   * - D4
+     - The plan gave each west pin 0.168 µm, 7 M4 tracks per layer, which
+       is 5.25 M6 tracks. ``pins.tcl`` spreads the pins over the core
+       height at 0.176 µm, 0.352 µm per layer, which falls evenly on
+       neither grid.
+     - low
+     - Each pin snaps to the nearest free track of its own layer with the
+       order kept (section 13.4), and the pin table of the integration
+       notes is taken from the derivative's LEF.
+     - floorplan check's pin-track and pin-order items, and the LEF check
+       of the views
+     - open. The floorplan check holds the pin order. Its pin-track item
+       for the ports and the derivative's views are not yet written.
