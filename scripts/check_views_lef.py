@@ -242,6 +242,124 @@ def compare(lef, database, outline, top_signal_layer):
 
 
 # ==========================================================================
+# Pin sides and order
+# ==========================================================================
+
+EDGES = ("west", "east", "south", "north")
+
+
+def pin_places(pins, die):
+    """Edge and layer of each pin, and the pins of each edge in order along
+    it. Supply pins are held to their layers alone, since the grid pitch
+    follows the outline."""
+    x0, y0, x1, y1 = die
+    places = {}
+    order = {edge: {} for edge in EDGES}
+    for name, pin in pins.items():
+        supply = pin["use"] in ("POWER", "GROUND")
+        found = set()
+        for layer, rect in pin["shapes"]:
+            if supply:
+                found.add(("grid", layer))
+                continue
+            if rect[0] == x0:
+                edge, along = "west", rect[1] + rect[3]
+            elif rect[2] == x1:
+                edge, along = "east", rect[1] + rect[3]
+            elif rect[1] == y0:
+                edge, along = "south", rect[0] + rect[2]
+            elif rect[3] == y1:
+                edge, along = "north", rect[0] + rect[2]
+            else:
+                edge, along = "inside", None
+            found.add((edge, layer))
+            if along is not None:
+                order[edge].setdefault(along, set()).add(name)
+        places[name] = found
+    # Pins level with each other along an edge form one group, whose own
+    # order is free
+    order = {edge: [sorted(order[edge][along]) for along in sorted(order[edge])] for edge in EDGES}
+    return places, order
+
+
+def describe(found):
+    return ", ".join(f"{edge} {layer}" for edge, layer in sorted(found)) or "no shape"
+
+
+def compare_order(lef, reference):
+    problems = []
+    size = lef["size"]
+    ours, our_order = pin_places(lef["pins"], (0, 0, size[0], size[1]))
+    theirs, their_order = pin_places(reference["pins"], reference["die"])
+    for name in sorted(set(theirs) - set(ours)):
+        problems.append(f"pin {name} of the reference is missing")
+    for name in sorted(set(ours) - set(theirs)):
+        problems.append(f"pin {name} is not in the reference")
+    for name in sorted(set(ours) & set(theirs)):
+        if ours[name] != theirs[name]:
+            problems.append(f"pin {name} on {describe(ours[name])}, on {describe(theirs[name])} in the reference")
+    for edge in EDGES:
+        mine, wanted = our_order[edge], their_order[edge]
+        for index, (group, other) in enumerate(zip(mine, wanted)):
+            if group != other:
+                problems.append(f"{edge} order differs at place {index + 1}: {' '.join(group)}, "
+                                f"{' '.join(other)} in the reference")
+                break
+        else:
+            if len(mine) != len(wanted):
+                problems.append(f"{edge} edge holds {len(mine)} places, {len(wanted)} in the reference")
+    counts = {edge: sum(len(group) for group in our_order[edge]) for edge in EDGES}
+    return problems, counts
+
+
+def reordered(path, units, work):
+    """Two copies of the abstract: one with two west pins on one layer
+    swapped, one with the first east pin moved onto the west edge."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    blocks = {}
+    name = None
+    for index, line in enumerate(lines):
+        match = re.match(r"\s+PIN (\S+)$", line)
+        if match:
+            name = match.group(1)
+        elif name and re.match(r"\s+RECT\s", line):
+            blocks.setdefault(name, []).append(index)
+        elif name and line.strip() == f"END {name}":
+            name = None
+
+    lef = read_lef(path, units)
+    _, order = pin_places(lef["pins"], (0, 0, lef["size"][0], lef["size"][1]))
+    layer_of = {name: next(iter(lef["pins"][name]["shapes"]))[0] for name in lef["pins"]}
+    west = [group[0] for group in order["west"] if len(group) == 1 and len(blocks.get(group[0], [])) == 1]
+    pairs = list(zip(west, west[1:])) + list(zip(west, west[2:]))
+    pair = next(((first, second) for first, second in pairs if layer_of[first] == layer_of[second]), None)
+    east = [group[0] for group in order["east"] if len(blocks.get(group[0], [])) == 1]
+    if pair is None or not east:
+        raise CheckError(f"{path}: no two west pins on one layer, or no east pin")
+
+    swapped = list(lines)
+    first, second = blocks[pair[0]][0], blocks[pair[1]][0]
+    swapped[first], swapped[second] = lines[second], lines[first]
+    swapped_path = os.path.join(work, "swapped_pins.lef")
+    with open(swapped_path, "w") as handle:
+        handle.write("\n".join(swapped))
+
+    moved = list(lines)
+    index = blocks[east[0]][0]
+    match = re.match(r"(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)", lines[index])
+    if match is None:
+        raise CheckError(f"{path}: unparsed rectangle of pin {east[0]}")
+    values = [float(value) for value in match.group(2, 3, 4, 5)]
+    values = [0.0, values[1], values[2] - values[0], values[3]]
+    moved[index] = match.group(1) + " ".join(f"{value:.3f}" for value in values) + match.group(6)
+    moved_path = os.path.join(work, "moved_edge.lef")
+    with open(moved_path, "w") as handle:
+        handle.write("\n".join(moved))
+    return (swapped_path, pair), (moved_path, east[0])
+
+
+# ==========================================================================
 # Command line
 # ==========================================================================
 
@@ -272,12 +390,21 @@ def main():
     parser = argparse.ArgumentParser(description="hold the LEF abstract to the routed database")
     parser.add_argument("lef")
     parser.add_argument("database")
-    parser.add_argument("--outline", nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"),
-                        help="frozen die area in um")
-    parser.add_argument("--top-signal-layer", required=True, help="highest layer that signals may use")
+    parser.add_argument("--outline", nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="frozen die area in um")
+    parser.add_argument("--top-signal-layer", help="highest layer that signals may use")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--self-test", action="store_true", help="expect a failure on a moved pin")
+    parser.add_argument("--same-order", action="store_true",
+                        help="hold only the pin set, each pin's edge and layer, and the order along each "
+                             "edge to the database, which is then that of another outline")
+    parser.add_argument("--self-test", action="store_true",
+                        help="expect a failure on a moved pin, or with --same-order on two swapped "
+                             "west pins and on a pin moved to another edge")
     arguments = parser.parse_args()
+    if not arguments.same_order and (arguments.outline is None or arguments.top_signal_layer is None):
+        parser.error("--outline and --top-signal-layer are required without --same-order")
+
+    if arguments.same_order:
+        return same_order(arguments)
 
     try:
         database = read_database(arguments.database, arguments.work)
@@ -306,6 +433,45 @@ def main():
     print(f"PASS: {arguments.lef}: {len(lef['pins'])} pins as in the database, outline "
           f"{lef['size'][0] / database['units']:g} by {lef['size'][1] / database['units']:g} um, "
           f"{' '.join(used)} obstructed over the outline, {' '.join(grid)} straps covered")
+
+
+def same_order(arguments):
+    try:
+        reference = read_database(arguments.database, arguments.work)
+        units = reference["units"]
+        if arguments.self_test:
+            (swapped, pair), (moved, name) = reordered(arguments.lef, units, arguments.work)
+            swap_problems, _ = compare_order(read_lef(swapped, units), reference)
+            move_problems, _ = compare_order(read_lef(moved, units), reference)
+        else:
+            lef = read_lef(arguments.lef, units)
+            problems, counts = compare_order(lef, reference)
+    except (CheckError, OSError, ValueError, IndexError, StopIteration) as error:
+        print(f"FAIL: check_views_lef: {error}")
+        sys.exit(1)
+
+    if arguments.self_test:
+        swap_caught = [problem for problem in swap_problems if problem.startswith("west order ")
+                       and problem.endswith(f": {pair[1]}, {pair[0]} in the reference")]
+        move_caught = [problem for problem in move_problems if problem.startswith(f"pin {name} on west ")]
+        if not swap_caught or not move_caught:
+            print(f"FAIL: check_views_lef self-test: west pins {pair[0]} and {pair[1]} swapped "
+                  f"{'caught' if swap_caught else 'not caught'}, pin {name} moved to the west edge "
+                  f"{'caught' if move_caught else 'not caught'}")
+            sys.exit(1)
+        print(f"PASS: check_views_lef self-test: west pins {pair[0]} and {pair[1]} swapped caught "
+              f"({swap_caught[0]}); pin {name} moved to the west edge caught ({move_caught[0]})")
+        return
+
+    for problem in problems[:30]:
+        print(f"  {problem}")
+    if problems:
+        print(f"FAIL: {arguments.lef}: {len(problems)} differences in pin sides, layers or order "
+              f"from {arguments.database}")
+        sys.exit(1)
+    print(f"PASS: {arguments.lef}: {len(lef['pins'])} pins on the edges and layers of {arguments.database}, "
+          f"in its order along each edge (west {counts['west']}, east {counts['east']}, "
+          f"south {counts['south']}, north {counts['north']})")
 
 
 if __name__ == "__main__":
