@@ -119,3 +119,18 @@ compact-picture:
 	IMAGE_DB=$(or $(COMPACT_IMAGE_DB),$(COMPACTECO_RESULTS)/6_final.odb) IMAGE_BOXES=build/flow/images/compact/boxes.csv \
 	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/compact/log.txt 2>&1
 	python3 flow/layout_picture.py build/flow/images/compact/boxes.csv build/flow/images/compact/layout.png
+
+# ==========================================================================
+# Hand-off views of the derivative
+# ==========================================================================
+
+# The views of mk/views.mk from the derivative's database and report, with
+# the SDCs of 1.0.1 written plain for each mode and corner, as for the
+# grade. The outline is smaller than that of 1.0.1, so the abstract is held
+# to the 1.0.1 database by pin set, pin edges and layers, and the order
+# along each edge, not by pin position.
+.PHONY: views-compact
+views-compact:
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(COMPACTECO_RESULTS) VIEWS_OUT=build/views-compact \
+	  VIEWS_SIGNOFF=build/signoff/pwb_compact/report.json VIEWS_SDC_PREFIX=pwb VIEWS_SDC_PER_CORNER=1 \
+	  VIEWS_CONFIG=$(COMPACT_CONFIG) VIEWS_LEF_SAME_ORDER=$(ECO_RESULTS)/6_final.odb

@@ -7,6 +7,7 @@ VIEWS_OUT      ?= build/views
 VIEWS_SIGNOFF  ?= build/signoff/pwb/report.json
 VIEWS_SDC_PREFIX ?= pwb
 VIEWS_SDC_PER_CORNER ?= 0
+VIEWS_CONFIG   ?= flow/config.mk
 VIEWS_WORK      = $(VIEWS_OUT)/work
 VIEWS_CHECKS    = $(VIEWS_WORK)/checks
 VIEWS_DATABASE  = $(VIEWS_RESULTS)/6_final.odb
@@ -32,7 +33,8 @@ VIEWS_VERDICTS = $(addprefix $(VIEWS_CHECKS)/,lef.txt lef_selftest.txt approved.
                    liberty_selftest.txt \
                    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),sdc_$(mode)_$(corner).txt)) \
                    sdc_selftest.txt gds.txt gds_selftest.txt \
-                   $(if $(VIEWS_LEF_REFERENCE),lef_reference.txt))
+                   $(if $(VIEWS_LEF_REFERENCE),lef_reference.txt) \
+                   $(if $(VIEWS_LEF_SAME_ORDER),lef_order.txt lef_order_selftest.txt))
 
 # Timer outputs between the views stay, so that make does not delete them
 # as intermediate files and time the block again on the next run
@@ -58,8 +60,11 @@ views-one: $(VIEWS) $(VIEWS_VERDICTS)
 # ==========================================================================
 
 # The platform's WC_NLDM_LIB_FILES and BC_NLDM_LIB_FILES for the flavours
-# of flow/config.mk, and the macros' single views
-views_setting = $(shell sed -n 's/^export *$(1) *= *//p' flow/config.mk)
+# of flow/config.mk, and the macros' single views. A variant's own flow file
+# (VIEWS_CONFIG) holds only the settings that it changes, so any other
+# setting is read from flow/config.mk.
+views_exported = $(shell sed -n 's/^export *$(1) *= *//p' $(2))
+views_setting  = $(or $(call views_exported,$(1),$(VIEWS_CONFIG)),$(call views_exported,$(1),flow/config.mk))
 
 VIEWS_FLAVOURS = $(call views_setting,ASAP7_USE_VT)
 VIEWS_MACROS   = $(call views_setting,MACRO_NAMES)
@@ -150,6 +155,19 @@ $(VIEWS_CHECKS)/lef.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) scripts/check_vi
 $(VIEWS_CHECKS)/lef_reference.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_REFERENCE) scripts/check_views_lef.py scripts/check_views_lef.tcl
 	$(call views_check,python3 scripts/check_views_lef.py $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_REFERENCE) \
 	  --outline $(VIEWS_OUTLINE) --top-signal-layer M7 --work $(VIEWS_WORK)/lef_reference)
+
+# A block of another outline in the same place holds its abstract to the
+# other's database by pin set, each pin's edge and layer, and the order
+# along each edge
+$(VIEWS_CHECKS)/lef_order.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_SAME_ORDER) scripts/check_views_lef.py scripts/check_views_lef.tcl
+	$(call views_check,python3 scripts/check_views_lef.py $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_SAME_ORDER) \
+	  --same-order --work $(VIEWS_WORK)/lef_order)
+
+# Two west pins swapped, and one east pin moved onto the west edge, must
+# each fail
+$(VIEWS_CHECKS)/lef_order_selftest.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_SAME_ORDER) scripts/check_views_lef.py scripts/check_views_lef.tcl
+	$(call views_check,python3 scripts/check_views_lef.py $(VIEWS_OUT)/pwb.lef $(VIEWS_LEF_SAME_ORDER) \
+	  --same-order --work $(VIEWS_WORK)/lef_order_selftest --self-test)
 
 # One pin moved by 0.5 um must fail
 $(VIEWS_CHECKS)/lef_selftest.txt: $(VIEWS_OUT)/pwb.lef $(VIEWS_DATABASE) scripts/check_views_lef.py scripts/check_views_lef.tcl
