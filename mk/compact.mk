@@ -121,6 +121,18 @@ compact-picture:
 	python3 flow/layout_picture.py build/flow/images/compact/boxes.csv build/flow/images/compact/layout.png
 
 # ==========================================================================
+# Floorplan check before placement
+# ==========================================================================
+
+# CI does not place the derivative, so it judges the floorplan database.
+# Scan chains are stitched at global placement, so their item is left to
+# the check on the placed database in make signoff.
+.PHONY: compact-floorplan-check-unplaced
+compact-floorplan-check-unplaced:
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_WORK=build/floorplan/compact-unplaced \
+	  FLOORPLAN_ARGS="--results $(COMPACT_RESULTS) --placed $(COMPACT_RESULTS)/2_floorplan.odb --skip scan $(COMPACT_FLOORPLAN)"
+
+# ==========================================================================
 # Hand-off views of the derivative
 # ==========================================================================
 
