@@ -154,8 +154,10 @@ FLOORPLAN_WORK ?= build/floorplan
 floorplan-check:
 	FLOORPLAN_WORK=$(FLOORPLAN_WORK) python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS)
 
+# FLOORPLAN_SELFTEST_ARGS gives another level's design, flow file and
+# utilization. Without it the self-test runs on the placement of 1.0.1.
 floorplan-check-selftest:
-	FLOORPLAN_WORK=$(FLOORPLAN_WORK) python3 scripts/check_floorplan.py --self-test
+	FLOORPLAN_WORK=$(FLOORPLAN_WORK) python3 scripts/check_floorplan.py --self-test $(FLOORPLAN_SELFTEST_ARGS)
 
 # The project's own checks and their self-tests all run, one after another,
 # while the signoff command runs beside them, whatever fails; the target

@@ -133,6 +133,22 @@ compact-floorplan-check-unplaced:
 	  FLOORPLAN_ARGS="--results $(COMPACT_RESULTS) --placed $(COMPACT_RESULTS)/2_floorplan.odb --skip scan $(COMPACT_FLOORPLAN)"
 
 # ==========================================================================
+# Sign-off of the derivative
+# ==========================================================================
+
+# The own checks of 1.0.1 on the derivative's routed database, with the
+# floorplan check and its self-test at the derivative's utilization on its
+# own floorplan and placement, and four-state reset on its sources
+COMPACT_FLOORPLAN_ARGS = --results $(COMPACT_RESULTS) $(COMPACT_FLOORPLAN)
+COMPACT_CHECK_ARGS     = SIGNOFF_CONFIG=signoff/pwb_compact.toml VARIANT=compacteco \
+                         XPROP_RTL=$(COMPACT_SOURCES)/rtl FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)" \
+                         FLOORPLAN_SELFTEST_ARGS="$(COMPACT_FLOORPLAN_ARGS)"
+
+.PHONY: signoff-1.3
+signoff-1.3: compact-sources
+	$(MAKE) --no-print-directory signoff-run $(COMPACT_CHECK_ARGS) SIGNOFF_FLAGS="$(or $(SIGNOFF_COMPACT_FLAGS),$(SIGNOFF_FLAGS))"
+
+# ==========================================================================
 # Hand-off views of the derivative
 # ==========================================================================
 
