@@ -181,11 +181,28 @@ ECO1_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb_eco1.toml VARIANT=eco1 OWN_CHECKS="
                   FLOORPLAN_ARGS="--placed $(ECO1_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb"
 
 .PHONY: signoff signoff-run signoff-1.0 signoff-1.1 floorplan-check-selftest
-# The 1.0.1 and 1.1 chain and the 900 MHz grade's chain build side by side,
-# then the three levels are judged side by side
+# Four levels on 15 cores and 47 GB. A detailed route takes 17 to 20 GB
+# and a judge up to 13 GB, so no more than two routes, or three judges, run
+# at once. The 1.0.1 and 1.1 chain and the grade's chain build side by side
+# first. Then one of three job slots builds the derivative's chain and
+# judges it, while the other two judge 1.0.1, 1.1 and the grade and run
+# the rebuild check.
+# After a failed chain a judge would read the results of an earlier build,
+# so a failure of the first two chains ends the run, and a failure of the
+# derivative's chain skips its judge alone. A failed judge leaves the others
+# running (-k), and the target fails at the end.
 signoff:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-fix
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse signoff-1.0 signoff-1.1 signoff-1.2 rebuild-check
+	$(MAKE) --no-print-directory -j 3 -k --output-sync=recurse signoff-compact signoff-1.0 signoff-1.1 signoff-1.2 \
+	  rebuild-check
+
+# The chain stops at its first failed step (-S). The -k of signoff would
+# otherwise reach the flow, whose steps within a stage do not depend on
+# each other, and later steps would run on the old results of a failed one.
+.PHONY: signoff-compact
+signoff-compact:
+	$(MAKE) --no-print-directory -S compact-eco
+	$(MAKE) --no-print-directory signoff-1.3
 
 # The result files of 1.0.1 and 1.1 against those of the build of run
 # signoff_198d61a (runs/release_files.txt), after the script's self-test:
