@@ -121,13 +121,17 @@ The layout lane runs the flow through global placement, runs
 floorplan and scan targets. The grade lane checks the 900 MHz grade, runs
 its bench's flush-start sweep at four clk periods (`make g900-bench-periods`,
 with a self-test that must fail the 1.1 bench), synthesizes the grade and
-runs `signoff --early` on its netlist. The grade is placed and
+runs `signoff --early` on its netlist. It then checks the lock and design of
+the compact derivative, synthesizes and floorplans it, holds its floorplan
+database to the floorplan targets (`make compact-floorplan-check-unplaced`,
+without the scan chains, which are stitched at global placement) and runs
+`signoff --early` on its netlist. The grade and the derivative are placed and
 routed only in `make signoff`, because a second placement does not fit beside
 the layout lane on this machine's 15 cores.
 
 The stage targets are `make synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `final` (the GDS) and `eco`, which repairs timing on the routed
-database. A stage runs again only when its inputs or settings change. `make signoff` builds and judges all three
+database. A stage runs again only when its inputs or settings change. `make signoff` builds and judges all four
 levels, `make views` writes and checks the hand-off views, `make timing`
 reports slow-corner timing by unit, `make approved` writes the approved cell
 list and `make model` runs the Murphi models. The targets of 1.1 and 1.2 and
