@@ -288,25 +288,25 @@ model:
 # CI
 # ==========================================================================
 
-# Three lanes side by side, each step after the other within its lane: the
+# Four lanes side by side, each step after the other within its lane: the
 # function lane (the benches of 1.0 and of the 1.1 patch, with mutants and
 # coverage, mutants drawn from the modules that the patch changes, and the
 # four-state reset check), the layout lane (synthesis,
 # floorplan and placement of 1.0, the early sign-off and the floorplan
-# check) and the grade lane. The grade lane takes the 900 MHz grade (lock
-# and design, the flush-start sweep of its bench at four periods with its
-# self-test, its synthesis and the early sign-off of its synthesized
-# netlist), then the compact derivative (lock and design, synthesis and
-# floorplan, the floorplan check on the floorplan database and the early
-# sign-off of its synthesized netlist). The grade and the derivative are
-# placed only in make signoff, so the derivative's scan chains and the
+# check), the grade lane (lock and design of the 900 MHz grade, the
+# flush-start sweep of its bench at four periods with its self-test, its
+# synthesis and the early sign-off of its synthesized netlist) and the
+# compact lane (lock and design of the compact derivative, its synthesis
+# and floorplan, the floorplan check on the floorplan database and the
+# early sign-off of its synthesized netlist). The grade and the derivative
+# are placed only in make signoff, so the derivative's scan chains and the
 # floorplan check's self-test are judged there. A step that does not report
 # PASS fails the target.
 CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest rebuild-selftest
 CI_STEPS_layout   = place early floorplan-check
-CI_STEPS_grade    = g900-design g900-bench-periods g900-bench-periods-selftest g900-early-synth \
-                    compact-design compact-floorplan compact-floorplan-check-unplaced compact-early-synth
-CI_LANES          = function layout grade
+CI_STEPS_grade    = g900-design g900-bench-periods g900-bench-periods-selftest g900-early-synth
+CI_STEPS_compact  = compact-design compact-floorplan compact-floorplan-check-unplaced compact-early-synth
+CI_LANES          = function layout grade compact
 
 # The lanes are pattern targets, which make would not search if they were
 # declared phony; no file of their names is ever made
@@ -314,7 +314,7 @@ CI_LANES          = function layout grade
 ci:
 	@mkdir -p build/ci; rm -f $(foreach lane,$(CI_LANES),build/ci/$(lane).txt); \
 	$(MAKE) --no-print-directory approved; \
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(addprefix ci-lane-,$(CI_LANES)) || true; \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=recurse $(addprefix ci-lane-,$(CI_LANES)) || true; \
 	expected=$(words $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))); \
 	cat $(foreach lane,$(CI_LANES),build/ci/$(lane).txt) 2>/dev/null || true; \
 	passed=$$(cat $(foreach lane,$(CI_LANES),build/ci/$(lane).txt) 2>/dev/null | grep -c '^PASS' || true); \

@@ -110,8 +110,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs three lanes side by side and passes only when every step of each
-passes (`build/ci/function.txt`, `build/ci/layout.txt`, `build/ci/grade.txt`).
+It runs four lanes side by side and passes only when every step of each
+passes (`build/ci/function.txt`, `build/ci/layout.txt`, `build/ci/grade.txt`,
+`build/ci/compact.txt`).
 The function lane runs `signoff` on the lock, the design description, the
 testbench, its mutants and its coverage for releases 1.0 and 1.1, the
 mutants of the modules that the 1.1 patch changes, the model self-checks,
@@ -121,11 +122,11 @@ The layout lane runs the flow through global placement, runs
 floorplan and scan targets. The grade lane checks the 900 MHz grade, runs
 its bench's flush-start sweep at four clk periods (`make g900-bench-periods`,
 with a self-test that must fail the 1.1 bench), synthesizes the grade and
-runs `signoff --early` on its netlist. It then checks the lock and design of
-the compact derivative, synthesizes and floorplans it, holds its floorplan
-database to the floorplan targets (`make compact-floorplan-check-unplaced`,
-without the scan chains, which are stitched at global placement) and runs
-`signoff --early` on its netlist. The grade and the derivative are placed and
+runs `signoff --early` on its netlist. The compact lane checks the lock and
+design of the compact derivative, synthesizes and floorplans it, holds its
+floorplan database to the floorplan targets
+(`make compact-floorplan-check-unplaced`, without the scan chains, which are
+stitched at global placement) and runs `signoff --early` on its netlist. The grade and the derivative are placed and
 routed only in `make signoff`, because a second placement does not fit beside
 the layout lane on this machine's 15 cores.
 
