@@ -204,8 +204,8 @@ signoff-compact:
 	$(MAKE) --no-print-directory -S compact-eco
 	$(MAKE) --no-print-directory signoff-1.3
 
-# The result files of 1.0.1 and 1.1 against those of the build of run
-# signoff_198d61a (runs/release_files.txt), after the script's self-test:
+# The result files of 1.0.1, 1.1 and 1.2 against those of the build of run
+# signoff_cb599b8 (runs/release_files.txt), after the script's self-test:
 # DEF, netlists, SPEF and GDS must have the same contents, stamps aside.
 # OpenROAD's .odb files are compared and counted, and may differ, since
 # their object ids follow the order of creation.
