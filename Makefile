@@ -201,7 +201,7 @@ signoff:
 # each other, and later steps would run on the old results of a failed one.
 .PHONY: signoff-compact
 signoff-compact:
-	$(MAKE) --no-print-directory -S compact-eco
+	$(MAKE) --no-print-directory -S compact-fix
 	$(MAKE) --no-print-directory signoff-1.3
 
 # The result files of 1.0.1, 1.1 and 1.2 against those of the build of run

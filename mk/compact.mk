@@ -75,6 +75,24 @@ COMPACT_ECO_ARGS   = FLOW_VARIANT=compacteco PWB_ECO_SOURCE=$(CURDIR)/$(COMPACT_
 compact-eco: compact-final
 	@$(call run_stage,compact-eco,compact-final,$(ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(COMPACT_ECO_ARGS) run do-6_report do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG))
 
+# A second round on the repaired database, written as the flow variant
+# compactfix, which is signed off: the grade's round (flow/g900/eco_fix.tcl)
+# of threshold-voltage swaps for setup, which move no cell, and a split of
+# each net with a load pin over the slew limit, both judged on the
+# extracted parasitics of compacteco. SLVT stays barred, as in 1.0.1, so a
+# swap takes an RVT cell to LVT. Sign-off read -9.0 ps on compacteco at a
+# clock-gate enable whose path the eco stage had estimated at +15 ps.
+COMPACTFIX_RESULTS = $(FLOW_DIR)/results/asap7/pwb/compactfix
+COMPACT_FIX_ARGS   = FLOW_VARIANT=compactfix PWB_ECO_SOURCE=$(CURDIR)/$(COMPACTECO_RESULTS) \
+                     PWB_ECO_SETUP_MARGIN=20 PWB_ECO_HOLD_MARGIN=10 \
+                     PWB_FIX_SLEW_PS=320 PWB_FIX_SLEW_BUFFER=BUFx6f_ASAP7_75t_R SKIP_REPORT_METRICS=1 \
+                     RUN_SCRIPT=$(CURDIR)/flow/g900/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco \
+                     NUM_CORES=$(COMPACT_ROUTE_CORES)
+
+.PHONY: compact-fix
+compact-fix: compact-eco
+	@$(call run_stage,compact-fix,compact-eco,$(ECO_INPUTS) flow/g900/eco_fix.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(COMPACT_FIX_ARGS) run do-6_report do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG))
+
 # ==========================================================================
 # Bench, early sign-off, floorplan and timing
 # ==========================================================================
@@ -116,7 +134,7 @@ compact-timing:
 .PHONY: compact-picture
 compact-picture:
 	mkdir -p build/flow/images/compact
-	IMAGE_DB=$(or $(COMPACT_IMAGE_DB),$(COMPACTECO_RESULTS)/6_final.odb) IMAGE_BOXES=build/flow/images/compact/boxes.csv \
+	IMAGE_DB=$(or $(COMPACT_IMAGE_DB),$(COMPACTFIX_RESULTS)/6_final.odb) IMAGE_BOXES=build/flow/images/compact/boxes.csv \
 	  openroad -no_init -no_splash -threads 4 -exit flow/layout_image.tcl > build/flow/images/compact/log.txt 2>&1
 	python3 flow/layout_picture.py build/flow/images/compact/boxes.csv build/flow/images/compact/layout.png
 
@@ -140,7 +158,7 @@ compact-floorplan-check-unplaced:
 # floorplan check and its self-test at the derivative's utilization on its
 # own floorplan and placement, and four-state reset on its sources
 COMPACT_FLOORPLAN_ARGS = --results $(COMPACT_RESULTS) $(COMPACT_FLOORPLAN)
-COMPACT_CHECK_ARGS     = SIGNOFF_CONFIG=signoff/pwb_compact.toml VARIANT=compacteco \
+COMPACT_CHECK_ARGS     = SIGNOFF_CONFIG=signoff/pwb_compact.toml VARIANT=compactfix \
                          XPROP_RTL=$(COMPACT_SOURCES)/rtl FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)" \
                          FLOORPLAN_SELFTEST_ARGS="$(COMPACT_FLOORPLAN_ARGS)"
 
@@ -159,6 +177,6 @@ signoff-1.3: compact-sources
 # along each edge, not by pin position.
 .PHONY: views-compact
 views-compact:
-	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(COMPACTECO_RESULTS) VIEWS_OUT=build/views-compact \
+	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(COMPACTFIX_RESULTS) VIEWS_OUT=build/views-compact \
 	  VIEWS_SIGNOFF=build/signoff/pwb_compact/report.json VIEWS_SDC_PREFIX=pwb VIEWS_SDC_PER_CORNER=1 \
 	  VIEWS_CONFIG=$(COMPACT_CONFIG) VIEWS_LEF_SAME_ORDER=$(ECO_RESULTS)/6_final.odb

@@ -5,12 +5,12 @@
 include = "signoff/pwb_compact.limits.toml"
 design  = "design_pwb_compact.json"
 
-# The derivative's routed database after the eco stage (flow variant
-# compacteco), proved against the netlist that it synthesized from its own
-# copy of the 1.1 sources
+# The derivative's routed database after its two repair rounds (flow
+# variants compacteco and compactfix), proved against the netlist that it
+# synthesized from its own copy of the 1.1 sources
 [vars]
 stage   = "6_final"
-variant = "compacteco"
+variant = "compactfix"
 
 [files]
 synth = "build/flow/results/asap7/pwb/compact/1_2_yosys.v"
