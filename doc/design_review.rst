@@ -586,8 +586,10 @@ first judges, and section 13.7 runs it beside them.
        47%.
      - floorplan check of pwb_compact at 59.5% in CI, and the checks of the
        other three levels unchanged at 47%
-     - open until the CI run of the landing that adds the derivative's lane
-       passes its floorplan check beside the other levels' checks at 47%
+     - closed. The derivative's check passed at 59.61% on its floorplan,
+       placement and routed database (run compact_84cc4ca), and CI runs it
+       on the floorplan database (``make compact-floorplan-check-unplaced``)
+       beside the layout lane's check of 1.0.1 at 47.02%.
    * - D2
      - The block took the whole static drop of 2.5%, which it shares with
        the top's grid above its M9 pins. The released slot uses 1.38% and
@@ -596,13 +598,17 @@ first judges, and section 13.7 runs it beside them.
        smaller slot rises by as much, so the two together can pass 2.5%
        while the block passes its own limit.
      - medium
-     - The block's share is locked at 1.38% per rail, M8 and M9 straps stand
-       every 5.40 µm (section 13.6), and the integration notes give the
-       split with the top.
+     - The block's share is locked at 1.38% per rail, the grid is
+       strengthened where the drop map shows the need, for example with M8
+       and M9 straps every 5.40 µm (section 13.6), and the integration
+       notes give the split with the top.
      - IR check of pwb_compact at 1.38%, and the drop table of the
        integration notes
-     - open until the sign-off of pwb_compact reports the drop on both
-       rails and the integration notes carry it
+     - closed. On the 1.0.1 grid, sign-off of pwb_compact measured 1.15%
+       on VDD and 1.28% on VSS against 1.38% (run compact_84cc4ca), so no
+       strap was added (the planned M8 and M9 set was dropped by the grid
+       generator, section 13.6). The integration notes (section 14.4) give
+       the split with the top.
    * - D3
      - The 1.0.1 stage budget gave a path into a clock-gate enable 955 ps.
        The larger gates need about 77 ps of enable setup, and the tree
@@ -617,8 +623,11 @@ first judges, and section 13.7 runs it beside them.
        compact-timing``).
      - placed timing report of pwb_compact with the gates clocked early,
        then the setup slack at sign-off
-     - open until ``make compact-timing`` on the derivative's placement and
-       its sign-off give the slacks
+     - closed. The placement read -36.1 ps with the gates clocked early and
+       the three inputs at +96.4, +174.7 and +103.7 ps. Sign-off of the eco
+       stage's database read -9.0 ps at an intake gate enable, as the
+       finding foresaw, and the grade's second round of threshold-voltage
+       swaps closed it at +20.2 ps (run compact_84cc4ca).
    * - D4
      - The plan gave each west pin 0.168 µm, 7 M4 tracks per layer, which
        is 5.25 M6 tracks. ``pins.tcl`` spreads the pins over the core
@@ -630,5 +639,7 @@ first judges, and section 13.7 runs it beside them.
        notes is taken from the derivative's LEF.
      - floorplan check's pin-track and pin-order items, and the LEF check
        of the views
-     - open. The floorplan check holds the pin order. Its pin-track item
-       for the ports and the derivative's views are not yet written.
+     - closed. The floorplan check's new pin-track item passed on all
+       1,376 signal pins and its pin-order item on the west order (run
+       compact_84cc4ca), and the LEF check of the derivative's views holds
+       the pin sides, layers and order to the 1.0.1 database.

@@ -702,3 +702,135 @@ The same items as for 1.0.1 and 1.1 hold besides: the DRC deck judged 74
 of the 368 windows of the grade in sign-off and 201 with four further
 draws (runs/g900fix_034ac7a.rst), and every figure that passes an SRAM rests on
 typical-only views.
+
+14 Release 1.3, the Compact Derivative
+======================================
+
+Release 1.3 is the block with the function of release 1.1 at 850 MHz in a
+smaller outline (doc/specification.rst, section 13). A slot for it is 80%
+of the 1.0.1 slot. Its views come from the routed database of the flow
+variant ``compactfix`` into ``build/views-compact/`` (``make
+views-compact``, part of ``make views``), which checks them as section 8
+does and holds the derivative's LEF to the pin sides, layers and order of
+the 1.0.1 database. The views of this release were built in run
+views_compact_84cc4ca (``runs/views_compact_84cc4ca.rst``), where all 18
+checks passed.
+
+14.1 What Differs for a Top
+---------------------------
+
+The following table lists what a top changes when it takes the derivative
+in place of 1.0.1 or 1.1.
+
+=============================  ============================================
+Item                           Compact derivative
+=============================  ============================================
+Slot and outline               138.348 µm by 205.200 µm (28,389.0 µm²),
+                               against 154.602 µm by 229.770 µm
+Pins                           same ports, sides, layers and order along
+                               each edge, at new positions (section 14.2)
+LEF, GDS, netlist, SPEF        all different: take them from
+                               ``build/views-compact/``
+Liberty models                 different: the block's arcs from the
+                               derivative's database
+SDC                            one file for each mode and corner, as for
+                               the 900 MHz grade (section 13.5), with the
+                               budgets of 1.0.1
+Software                       that of release 1.1 (section 12.1)
+Clock latency                  the figures of section 14.3
+Power and IR drop              the figures of section 14.4
+Scan chains                    the lengths of section 14.5
+=============================  ============================================
+
+14.2 Pins
+---------
+
+The pins keep the edges, layers and order of section 7, spread over the
+smaller edges. The derivative's LEF places them as listed below.
+
+=======  =====  ========  ===========  =====================================
+Edge     Pins   Layers    Pitch        Span (µm from the die's corner)
+=======  =====  ========  ===========  =====================================
+West     1139   M4, M6    0.176 µm     2.460 to 202.764, lane 0 at the south
+East     127    M4, M6    0.720 µm     57.228 to 147.948
+South    110    M5, M7    0.384 µm     43.836 to 85.712, ``clk`` at 69.180
+=======  =====  ========  ===========  =====================================
+
+Each pin lies on a track of its own layer, so the west pitch of 0.176 µm
+is a mean: neighbouring pins alternate between M4 (0.048 µm tracks) and M6
+(0.064 µm tracks), and each layer carries a pin about every 0.352 µm. The
+block's VDD and VSS pins are its M9 straps at a pitch of 10.80 µm, as in
+1.0.1.
+
+14.3 Clocks
+-----------
+
+The clk tree is built by the same script as for 1.0.1, on the derivative's
+own placement. The figures of run compact_84cc4ca are compared below with
+those of 1.1, measured as in section 2.
+
+===========================  ==================  ==================
+Figure, SS                   1.1                 1.3
+===========================  ==================  ==================
+Latest register, clk         300.5 ps            294.3 ps
+Skew over every clk sink     51.9 ps             52.3 ps
+Mean register arrival, clk   247.8 ps            245.0 ps
+Mean register arrival,       73.9 ps             94.2 ps
+apb_clk
+===========================  ==================  ==================
+
+At TT and FF the mean register arrivals of 1.3 are 197.9 ps and 173.7 ps
+on clk, and 73.0 ps and 61.8 ps on apb_clk. A top that balances the slot
+to the mean arrival must use the figures of the release that it places.
+
+14.4 Power and IR Drop
+----------------------
+
+The derivative's power on the sustained workload at SS, from the power
+check of run compact_84cc4ca with the macros at their stated figures, is
+given below.
+
+=====================================  ==========  ==========
+Part                                   1.0.1       1.3
+=====================================  ==========  ==========
+Logic                                  24.1 mW     23.7 mW
+Macros at their stated figures         32.0 mW     32.0 mW
+Block                                  56.1 mW     55.7 mW
+Static IR drop, VDD                    1.17%       1.15%
+Static IR drop, VSS                    1.27%       1.28%
+=====================================  ==========  ==========
+
+The block draws about the same power from 80% of the area, so a top's grid
+over the slot carries about 1.25 times the current per unit of area. The
+derivative's share of the 2.5% per rail is 1.38%, the same as that of the
+released slot, and its measured drop stays within it. The top's grid above
+the M9 pins must therefore stay within 1.12%, at the higher current
+density, as for a slot that may hold the 900 MHz grade.
+
+14.5 Test
+---------
+
+The derivative's scan chains, as the scan shift simulation traced them
+through its routed netlist in run compact_84cc4ca, have the lengths and
+polarities of the 900 MHz grade (section 13.4), listed below.
+
+=======  =========  ======  ==========
+Chain    Clock      Flops   Inverting
+=======  =========  ======  ==========
+0        clk        1,494   no
+1        clk        1,494   no
+2        clk        1,495   yes
+3        clk        1,494   no
+4        clk        1,495   yes
+5        clk        1,494   no
+6        clk        1,495   yes
+7        apb_clk    71      yes
+=======  =========  ======  ==========
+
+14.6 Open Items
+---------------
+
+Release 1.3 is signed off (run compact_84cc4ca). The DRC deck judged 59 of
+the derivative's 294 windows in sign-off and 177 with four further draws,
+all clean, and every figure that passes an SRAM rests on typical-only
+views.

@@ -8,8 +8,8 @@ PWB Release Notes
 The page-walk batcher is released from one repository, which holds no tags.
 Each release is named by the commit that records its release run, and each
 release run is one ``make signoff`` whose record is kept in ``runs/``. Every
-release is built from the frozen RTL c580d37, and releases 1.1 and 1.2 add
-the patches in ``eco/eco1``. The releases are listed below.
+release is built from the frozen RTL c580d37, and releases 1.1, 1.2 and
+1.3 add the patches in ``eco/eco1``. The releases are listed below.
 
 =======  ==============  ===============  ===============================
 Release  Release commit  Run              Status
@@ -18,6 +18,7 @@ Release  Release commit  Run              Status
 1.0.1    ef1d26b         signoff_ef3e899  signed off
 1.1      8b0aef0         signoff_198d61a  signed off
 1.2      e50e20b         signoff_cb599b8  signed off
+1.3      RELEASE_COMMIT  compact_84cc4ca  signed off
 =======  ==============  ===============  ===============================
 
 Run signoff_cb599b8 judged the three releases at commit cb599b8, and commit
@@ -324,38 +325,75 @@ net over the slew limit, on the extracted parasitics
 with the clock gates clocked as early as the tree clocks them, and ``make
 g900-slvt`` reports the SLVT share after each step that repairs.
 
-6 Sign-off of the Three Levels
-==============================
+6 Release 1.3, the Compact Derivative
+=====================================
+
+6.1 Derivative
+--------------
+
+Release 1.3 has the function of 1.1 at 850 MHz in a die of 138.348 µm by
+205.200 µm, 28,389.0 µm² against the ceiling of 28,418 µm², which is 80%
+of the 1.0.1 die (doc/specification.rst, section 13). It is closed from
+synthesis with the scripts of 1.0.1, which its flow settings
+(``flow/compact/config.mk``) reuse with the outline and a placement density
+of 0.68. The power grid is that of 1.0.1, whose drop stayed within the
+derivative's share on the smaller outline. The pins keep the sides, layers and order of
+1.0.1, each on a track of its own layer, and the macros keep their
+orientation rules. Its limits are those of 1.0.1 with the die ceiling and
+a static drop of at most 1.38% per rail, the released slot's share of
+the 2.5% (``signoff/pwb_compact.limits.toml``). The plan was reviewed once
+before any run was judged (doc/design_review.rst, section 5).
+
+6.2 Repair and Sign-off
+-----------------------
+
+The placement read -36.1 ps with the clock gates clocked 27 ps early, and
+global routing found no overflow. After detailed routing and the eco stage
+of 1.0.1, sign-off read -9.0 ps at an intake clock-gate enable. The
+900 MHz grade's second round of threshold-voltage swaps on the extracted
+parasitics (``make compact-fix``, 42 cells from RVT to LVT) closed it, and
+``make signoff-1.3`` gave SIGNOFF PASS with +20.2 ps of setup, +10.0 ps of
+hold at FF and 1.15% and 1.28% of static drop, with every own check and
+self-test passing (runs/compact_84cc4ca.rst). The release run then gave
+SIGNOFF PASS as well. The derivative was built and judged in the build
+folder of run signoff_cb599b8, and one ``make signoff`` of all four levels
+from an empty build folder has not yet been run.
+
+7 Sign-off of the Four Levels
+=============================
 
 ``make signoff`` builds the 1.0.1 and 1.1 chain and the grade's chain side
-by side, and then judges the three levels side by side. Each level runs
-``signoff run`` on its configuration, listed below, beside every own check
-and its self-test.
+by side, and then builds the derivative's chain while the released levels
+are judged, three jobs at a time, and judges the derivative last. Each
+level runs ``signoff run`` on its configuration, listed below, beside every
+own check and its self-test.
 
-============  ==========================  ==============
-Release       Configuration               Flow variant
-============  ==========================  ==============
-1.0.1         ``signoff/pwb.toml``        ``eco``
-1.1           ``signoff/pwb_eco1.toml``   ``eco1``
-1.2           ``signoff/pwb900.toml``     ``g900fix``
-============  ==========================  ==============
+============  ============================  ==============
+Release       Configuration                 Flow variant
+============  ============================  ==============
+1.0.1         ``signoff/pwb.toml``          ``eco``
+1.1           ``signoff/pwb_eco1.toml``     ``eco1``
+1.2           ``signoff/pwb900.toml``       ``g900fix``
+1.3           ``signoff/pwb_compact.toml``  ``compactfix``
+============  ============================  ==============
 
 The own checks are the floorplan, the four-state reset simulation, scan
 shift, clock insertion and skew, the SLVT share, approved cells, V1 landings
 and wire widths, and for 1.1 the except list of its frozen layout. All of
 them run whatever fails, and their outcome is listed in
-``build/checks/eco/summary.txt``, ``build/checks/eco1/summary.txt`` and
-``build/checks/g900fix/summary.txt``.
+``build/checks/eco/summary.txt``, ``build/checks/eco1/summary.txt``,
+``build/checks/g900fix/summary.txt`` and
+``build/checks/compactfix/summary.txt``.
 
-Beside them ``make rebuild-check`` holds the rebuilt result files of 1.0.1
-and 1.1 (DEF, netlists, SPEF, GDS) to those of run signoff_198d61a in
+Beside them ``make rebuild-check`` holds the rebuilt result files of 1.0.1,
+1.1 and 1.2 (DEF, netlists, SPEF, GDS) to those of run signoff_cb599b8 in
 ``runs/release_files.txt``, with dates and build folders set aside, after
 its self-test. It lists the .odb files apart, because their bytes may differ
 (``scripts/compare_builds.py``).
 
 ``SIGNOFF_FLAGS`` adds to the command line of every level (``--record``).
-``SIGNOFF_ECO1_FLAGS`` and ``SIGNOFF_G900_FLAGS``, when given, take its place
-for 1.1 and 1.2. The command refuses ``--record`` and ``--release`` together,
+``SIGNOFF_ECO1_FLAGS``, ``SIGNOFF_G900_FLAGS`` and ``SIGNOFF_COMPACT_FLAGS``,
+when given, take its place for 1.1, 1.2 and 1.3. The command refuses ``--record`` and ``--release`` together,
 because a release run compares its figures with the record. A release is
 therefore judged by ``make signoff-1.1 SIGNOFF_ECO1_FLAGS=--release`` after a
 recorded run. ``make signoff-run VARIANT=NAME`` judges the results of another
@@ -364,7 +402,9 @@ flow variant without building.
 ``make views`` writes the hand-off views (GDS, LEF, late and early Liberty at
 both corners, netlist, SPEF, plain SDC of both modes, and for the grade one
 of each mode and corner) of 1.0 into
-``build/views``, of 1.1 into ``build/views-eco1`` and of the 900 MHz grade
-into ``build/views-g900``, and checks each of them with a self-test that
-must fail (doc/integration.rst, sections 8 and 12). The grade's LEF is also
-held to the 1.0.1 database.
+``build/views``, of 1.1 into ``build/views-eco1``, of the 900 MHz grade
+into ``build/views-g900`` and of the compact derivative into
+``build/views-compact``, and checks each of them with a self-test that must
+fail (doc/integration.rst, sections 8, 12, 13 and 14). The grade's LEF is
+also held to the 1.0.1 database, and the derivative's to the pin sides,
+layers and order of the 1.0.1 database.

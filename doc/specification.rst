@@ -1612,17 +1612,19 @@ Outline                         die 138.348 µm by 205.200 µm (section 13.2)
 Regions, placement density      centre narrowed, density 0.68 (section 13.3)
 Pins, macro rows                sides, layers and west order of 1.0.1 at the
                                 new height (section 13.4)
-Power grid                      the 1.0.1 grid with M8 and M9 straps at half
-                                the pitch (section 13.6)
+Power grid                      the 1.0.1 grid on the smaller outline
+                                (section 13.6)
 Sign-off level                  ``pwb_compact`` (``signoff/pwb_compact.toml``)
-Flow variant                    ``compact``, then ``compacteco`` for the eco
-                                stage of 1.0.1
+Flow variants                   ``compact``, ``compacteco`` for the eco
+                                stage of 1.0.1, ``compactfix`` for the
+                                second round of the 900 MHz grade
 ==============================  ==============================================
 
 ``flow/compact/config.mk`` includes ``flow/config.mk`` and then sets the
-outline, the grid script, the placement density and 8 threads. The stages
-(``mk/compact.mk``) and the floorplan, pin, macro, tap, scan, clock tree and
-eco scripts are those of 1.0.1, which find the outline and macros by query.
+outline, the placement density and 8 threads. The stages
+(``mk/compact.mk``) and the floorplan, pin, macro, tap, power grid, scan,
+clock tree and eco scripts are those of 1.0.1, which find the outline and
+macros by query.
 
 13.2 Outline
 ------------
@@ -1715,12 +1717,27 @@ The scan flops add 769.4 µm², 7.1% of the cell area, which gives
 11,616.4 µm² over the free rows, or 56.7%. With the scan flops spread in
 proportion, about 3,300 µm² of sorter, merge table and release lookup must
 leave the centre. The data flow stays west to east.
-The walk queue and results of the merge table move east beside the walker,
-the release lookup (stage L) moves west into the park columns, between the
-entries and the release register that it loads, and the first sorter stages
-move into the west strip beside the intake registers. The placed density map
-and the layout picture show whether the placer keeps to this budget
-(region densities: figure from the placed run).
+No placement region enforces this budget, so the placed density by region
+shows whether the placer keeps to it. ``scripts/region_density.py`` gives
+the figures below for run compact_84cc4ca, on the rows that the floorplan
+left, after global placement and after the repair before global routing.
+
+==============  ==========  ==========  ==========
+Region          Free rows   Placed      Global
+                (µm²)                   route
+==============  ==========  ==========  ==========
+West strip      2,670       65.6%       75.2%
+Park columns    3,546       48.8%       53.2%
+Centre          9,029       59.3%       61.5%
+East            6,151       45.6%       48.1%
+All             21,395      54.4%       58.0%
+==============  ==========  ==========  ==========
+
+The placer moved 1,315 µm² of the merge table east around the cache group
+and 382 µm² into the park columns, and put about half of the sorter between
+the lower park rows. The west strip, which holds the intake and release
+registers and their hold buffers, is the densest region, and global
+routing found no overflow on any layer.
 
 The placement density is 0.68 (``flow/compact/config.mk``), against 0.60 in
 1.0.1. The cells fill 56.7% of the free rows at synthesis, against 42.0% in
@@ -1780,7 +1797,9 @@ with the L2 pins. Orientations, origins and keep-outs follow section 6.3.
 The clk tree of section 8.2 is rebuilt by the same scripts on the new
 placement, with at most 350 ps of insertion and 80 ps of skew. The die is
 0.89 times the 1.0.1 die in each direction, and the trunk and upper
-branches shorten (insertion and skew: figure from the tree run).
+branches shorten. The routed tree of run compact_84cc4ca has 294.3 ps of
+insertion and 52.3 ps of skew at SS (``scripts/check_clock_tree.py``),
+against 299.0 ps and 51.9 ps for 1.0.1.
 
 The stage budget of section 12.2 at 1,176 ps is derived below for a path
 from an SDFHx1 to another SDFHx1 and to a clock gate's enable.
@@ -1832,10 +1851,27 @@ Gate-enable input: left for fan-out    504          390          5058
 The placement is accepted when slow-corner setup, with scan flops, clock
 gates, OCV and uncertainty and the gates clocked early, is within about 5%
 of the period of closing (-59 ps), and the three wide fan-out inputs are
-within their gate-enable budgets (worst slacks: figure from the placed
-run). Detailed routing starts only with no overflow in global routing and
-setup within a few picoseconds of closing, and the repairs are those of
-1.0.1 (section 11).
+within their gate-enable budgets. Detailed routing starts only with no
+overflow in global routing and setup within a few picoseconds of closing,
+and the repairs are those of 1.0.1 (section 11).
+
+The placement of run compact_84cc4ca read -36.1 ps (3.1% of the period),
+with 40 failing endpoints, all from one park head word bit into the release
+lookup. The worst gate-enable path had +4.6 ps, and the wide fan-out inputs
+had the slacks below.
+
+==================  ==================================  ==========
+Input               Worst endpoint                      Slack
+==================  ==================================  ==========
+intake_valid        intake gate 8 enable                +96.4 ps
+release_ready       park head sequence register 6       +174.7 ps
+l2_req_ready        walker L2 address register 28       +103.7 ps
+==================  ==================================  ==========
+
+Sign-off of the eco stage's database read -9.0 ps at an intake gate enable,
+on a path that the eco stage had estimated at +15.1 ps. A second round of
+threshold-voltage swaps on the extracted parasitics, that of the 900 MHz
+grade (section 12), closed it at +20.2 ps.
 
 13.6 Power grid and static drop
 -------------------------------
@@ -1852,32 +1888,26 @@ top sized for the slot can take it. On the 1.0.1 grid the drop would rise
 by about a quarter, from 1.17% and 1.28% for 1.1 (run signoff_198d61a) to
 about 1.46% on VDD and 1.60% on VSS, above the share.
 
-``flow/compact/pdn.tcl`` therefore sources the 1.0.1 grid unchanged and adds
-a second set of M8 and M9 straps (1.600 µm wide, 1.000 µm apart, pitch
-10.80 µm, offset 9.400 µm) half way between those of 1.0.1 (offset
-4.000 µm), which puts a VDD and VSS strap pair every 5.40 µm. No signal
-track is lost, because M8 and M9 carry no signals. The derivative's grid is
-listed below.
+The plan therefore added a second set of M8 and M9 straps half way between
+those of 1.0.1, as a second ``add_pdn_stripe`` of each layer on the core
+grid. The power grid generator dropped that set without a message: the
+derivative's floorplan database has 18 VDD and 19 VSS straps on M8 and 12
+and 13 on M9, as the 1.0.1 grid script gives alone, and a floorplan stage
+rerun with that script alone wrote the same database byte for byte. The
+derivative's grid is therefore the grid of section 7.1, whose straps start
+from the core origin at the same pitches and so follow the smaller outline.
 
-=========  ===========  ==========  ==========  =================================
-Layer      Direction    Width µm    Pitch µm    Use
-=========  ===========  ==========  ==========  =================================
-M1, M2     rails        0.018       row         follow-pin rails along the rows
-M5         vertical     0.120       5.40        straps over the rows
-M5         vertical     0.120       1.08        over each macro, joined to its
-                                                M4 supply stripes
-M6         horizontal   0.288       5.40        straps
-M7         vertical     0.288       5.40        straps, shared with signal
-                                                routing (cut pitch 0.078 to M6)
-M8         horizontal   1.600       5.40        straps, offsets 4.000 and
-                                                9.400 µm at 10.80 µm each
-M9         vertical     1.600       5.40        the block's VDD and VSS pins,
-                                                as M8 (cut pitch 0.114 to M8)
-=========  ===========  ==========  ==========  =================================
-
-The drop with this grid is judged at sign-off against 1.38% (static drop on
-VDD and VSS: figure from the routed run). The integration notes give the
-derivative's M9 pins and the split of the 2.5% with the top.
+The drop on that grid is judged at sign-off against 1.38%. Run
+compact_84cc4ca measured 1.15% (7.23 mV) on VDD and 1.28% (8.09 mV) on
+VSS at the sign-off power of 103.1 mW, which counts the macros twice,
+against 1.17% and 1.28% for 1.1 on the larger die. The rise that the plan
+scaled from the current per unit of area did not appear, and the grid
+passes the share with 0.10 points to spare on VSS, so it was not
+strengthened. The worst points are clock-tree leaf buffers in the park
+channel, at (26.35, 40.23) µm on VDD and (26.35, 193.86) µm on VSS, where
+the park macros draw two thirds of the macro current. Straps added there
+would be the first step if the share were missed. The integration notes
+give the derivative's M9 pins and the split of the 2.5% with the top.
 
 13.7 Sign-off and schedule
 --------------------------
@@ -1886,49 +1916,64 @@ The derivative is the sign-off level ``pwb_compact``, configured in
 ``signoff/pwb_compact.toml`` with the locked limits in
 ``signoff/pwb_compact.limits.toml``. The limits are those of ``pwb`` with a
 die area of at most 28,418 µm² and a static drop of at most 1.38% per rail.
-The level judges the routed database of the variant ``compacteco``, the eco
-stage of 1.0.1 (``flow/eco_timing.tcl`` with its rounds of V1 landings) on
-the routed derivative, and proves it against the netlist that it
-synthesized from its own sources. Every own check of section 11 runs on that
-database, with the floorplan check at 59.5%. CI adds lock and design of
-``pwb_compact``, its synthesis, floorplan and global placement with the
-floorplan check, and ``signoff run --early``, in the grade's lane (CI time:
-figure from the landing that adds the lane).
+The level judges the routed database of the variant ``compactfix``. That
+is the eco stage of 1.0.1 (``flow/eco_timing.tcl`` with its rounds of V1
+landings) on the routed derivative (``compacteco``), followed by the
+grade's second round of threshold-voltage swaps (``flow/g900/eco_fix.tcl``,
+with SLVT still barred). The level is proved against the netlist that it
+synthesized from its own sources. Every own check of section 11 runs on
+that database, with the floorplan check at 59.5%. CI adds lock and design
+of ``pwb_compact``, its synthesis and floorplan with the floorplan check on
+the floorplan database (scan aside, since the chains are stitched at
+global placement), and ``signoff run --early`` on its netlist. These steps
+take about 7 minutes, so they run in a fourth lane beside the grade's, to
+keep CI near 20 minutes.
 
 ``make signoff`` from a clean checkout builds and judges four levels:
 ``pwb``, ``pwb_eco1`` and ``pwb900`` as released, held to the contents of
-run signoff_cb599b8 by ``make rebuild-check``, and ``pwb_compact`` with
-``--record`` and then ``--release``. The machine has 15 cores and 47 GB.
-Detailed routing takes 17 to 20 GB a run (runs signoff_198d61a and
-g900_bbf4ba2), so at most two routes run at once, and at most three levels
-are judged side by side with nothing else beside them. In run
-signoff_cb599b8 the chains of 1.0.1 and 1.1 and of the grade took 2 h 33 min
-side by side and the three judges 42 min, and a set of views took about
-33 min in that run's clone. The derivative's chain takes about 2 h at 8
-threads, half of it in global and detailed routing, and runs after the
-first two chains, beside the first judges. The plan is given below, with
-times from the start of the run. The figures marked (from the run) are
-left open until the run has been made.
+run signoff_cb599b8 by ``make rebuild-check``, and ``pwb_compact``, with
+``SIGNOFF_COMPACT_FLAGS=--record``. The release run of ``pwb_compact``
+(``signoff run signoff/pwb_compact.toml --release`` in a folder of its own)
+and ``make views`` follow. The machine has 15 cores and 47 GB. Detailed
+routing takes 16 to 20 GB a run (runs signoff_198d61a, g900_bbf4ba2 and
+compact_84cc4ca), so at most two routes run at once, and at most three
+levels are judged side by side with nothing else beside them.
 
-=====  ==========================================  =======  ==============  ============  ==============
-Phase  What runs                                   Threads  Peak memory     Planned       Measured
-=====  ==========================================  =======  ==============  ============  ==============
-1      chains of 1.0.1 and 1.1 (10 threads for     12, 8    35 to 40 GB     0:00 to 2:33  (from the run)
-       routing) and of 1.2
-2      chain of 1.3, synthesis to ``compacteco``   8        17 to 20 GB     2:33 to 4:33  (from the run)
-2      beside it, judges of ``pwb`` and            4, 4     (from the run)  2:33 to 3:18  (from the run)
-       ``pwb_eco1``
-2      beside it, judge of ``pwb900`` and ``make   4, 4     (from the run)  3:18 to 4:03  (from the run)
-       rebuild-check``, views of 1.0.1
-2      beside it, views of 1.1 and 1.2             4, 4     (from the run)  4:03 to 4:36  (from the run)
-3      judge of ``pwb_compact`` with ``--record``  4        (from the run)  4:33 to 5:18  (from the run)
-4      release run of ``pwb_compact``, its views   4, 4     (from the run)  5:18 to 5:58  (from the run)
-       beside it
-=====  ==========================================  =======  ==============  ============  ==============
+``make signoff`` first builds the chains of 1.0.1 and 1.1 and of the grade
+side by side. It then runs five jobs in three slots: the derivative's
+chain followed by its judge, the judges of 1.0.1, 1.1 and the grade, and
+``make rebuild-check``. The derivative's route thus runs beside two
+judges at most, and no more than three judges run at once. The plan is
+given below, with times from the start of the run. The four-level run has
+not yet been made, so the measured column gives the times of the runs that
+made each part: signoff_cb599b8 for the released levels and
+compact_84cc4ca for the derivative, which was built in that run's build
+folder with the 8 threads that it pins.
 
-The last recorded verdict is thus planned at about 5 h 20 min, and the
-derivative's release run adds about 40 min, as it took for 1.1 (run
-signoff_198d61a). Phase 2 runs 16 threads at most. If the ceiling cannot be
+=====  ==========================================  =======  ============  =====================
+Step   What runs                                   Threads  Planned       Measured
+=====  ==========================================  =======  ============  =====================
+1      chains of 1.0.1 and 1.1 (10 threads for     12, 8    0:00 to 2:33  2 h 33 min
+       routing) and of 1.2                                                (signoff_cb599b8)
+2      chain of 1.3, synthesis to ``compactfix``   8        2:33 to 4:43  1 h 56 min and 14 min
+                                                                          (compact_84cc4ca)
+2      beside it, judges of ``pwb`` and            4, 4     2:33 to 3:18  42 min for three
+       ``pwb_eco1``, then of ``pwb900`` and                               judges
+       ``make rebuild-check``                                             (signoff_cb599b8)
+3      judge of ``pwb_compact`` with ``--record``  4        4:43 to 5:22  39 min
+                                                                          (compact_84cc4ca)
+4      release run of ``pwb_compact`` and          6, 4     5:22 to 6:00  29 min and 32 min
+       ``make views-compact``                                             (compact_84cc4ca)
+=====  ==========================================  =======  ============  =====================
+
+The views of the released levels, about 33 min a set, run beside the
+derivative's chain once their judges have ended. The last recorded verdict
+is thus planned at about 5 h 20 min and the whole with views at about 6 h,
+which is above the five hours of the plan. The
+derivative's chain, at 2 h 10 min with its second repair round, is the
+cause: it cannot start before a route slot frees at 2:33, and three judges
+beside a route would pass 47 GB.
+If the ceiling cannot be
 met together with every other target after three different, well-founded
 attempts, the best outline that closes is released, the miss stays in
 ``signoff/pending`` with its figure and cause, and the README says so.

@@ -35,7 +35,7 @@ COMPACT_ORFS    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 COMPACT_SYNTH_INPUTS     = $(COMPACT_SOURCES)/rtl/*.sv constraints/pwb_func.sdc $(APPROVED)/dont_use.txt \
                            $(sort $(wildcard flow/synth/*.tcl))
-COMPACT_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS) flow/compact/pdn.tcl
+COMPACT_FLOORPLAN_INPUTS = $(FLOORPLAN_INPUTS)
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-eco
 compact-synth: approved compact-sources

@@ -43,10 +43,11 @@ VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$
 .SECONDARY: $(VIEWS_TIMING)
 
 # make views builds the views of every release, each from its own database
-# and sign-off report: 1.0 in build/views, 1.1 in build/views-eco1 and the
-# 900 MHz grade in build/views-g900
+# and sign-off report: 1.0 in build/views, 1.1 in build/views-eco1, the
+# 900 MHz grade in build/views-g900 and the compact derivative in
+# build/views-compact
 .PHONY: views views-1.0 views-one
-views: views-1.0 views-eco1 views-g900
+views: views-1.0 views-eco1 views-g900 views-compact
 
 views-1.0:
 	$(MAKE) --no-print-directory views-one

@@ -51,6 +51,11 @@ g900_c934640        patched  fix, sign   +21.4      0           +9.8      0     
 signoff_cb599b8     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 eco1_cb599b8        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
 g900_cb599b8        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
+compact_place       patched  3_3 place   -36.1      -0.73       +0.78     1.12      n/a    13,285
+compact_grt         patched  5_1 grt     +10.3      0           +10.0     0         n/a    n/a
+compact_route       patched  6 final     -0.0       0           n/a       0         0      n/a
+compacteco_84cc4ca  patched  eco, sign   -9.0       -0.043      +9.3      0         0      n/a
+compactfix_84cc4ca  patched  fix, sign   +20.2      0           +10.0     0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -110,3 +115,12 @@ testbench's run test=flush. signoff_cb599b8, eco1_cb599b8 and g900_cb599b8
 are the three levels of one ``make signoff`` that built every stage from an
 empty build folder (runs/signoff_cb599b8.rst), with the grade's bench patch,
 and all three give SIGNOFF PASS.
+
+The compact rows are release 1.3, the compact derivative, built from the
+RTL c580d37 with the patches of ``eco/eco1`` in the outline of
+``flow/compact/config.mk`` (runs/compact_84cc4ca.rst). compact_place is
+judged with the clock gates clocked 27 ps early, compact_grt on the global
+route's parasitics and compact_route by the flow's final report.
+compacteco_84cc4ca is the eco stage of 1.0.1 on it, judged by the sign-off
+command with SIGNOFF FAIL on setup alone, and compactfix_84cc4ca the
+grade's second repair round on that database, with SIGNOFF PASS.

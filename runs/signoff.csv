@@ -33,6 +33,23 @@ pwb900,setup_slack_ns,0.021444
 pwb900,synth_cells,84273
 pwb900,timed_endpoints,46166
 pwb900,wire_length_um,847804
+pwb_compact,bench_intake_elements_per_cycle,8
+pwb_compact,bench_max_resident_latency_cycles,9
+pwb_compact,bench_release_elements_per_cycle,8
+pwb_compact,bench_resident_latency_cycles,9
+pwb_compact,cell_area_um2,12448.6
+pwb_compact,core_area_um2,26923.5
+pwb_compact,die_area_um2,28389
+pwb_compact,excepted_endpoints,1662
+pwb_compact,exceptions,18
+pwb_compact,hold_slack_ns,0.010006
+pwb_compact,max_delays_ns,1.176
+pwb_compact,period_ns,1.176
+pwb_compact,power_mw,103.09
+pwb_compact,setup_slack_ns,0.020166
+pwb_compact,synth_cells,84273
+pwb_compact,timed_endpoints,46036
+pwb_compact,wire_length_um,826303
 pwb_eco1,bench_intake_elements_per_cycle,8
 pwb_eco1,bench_max_resident_latency_cycles,9
 pwb_eco1,bench_release_elements_per_cycle,8

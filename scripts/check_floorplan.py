@@ -636,11 +636,7 @@ def judge_settings(report, settings):
     for name, script in (("MACRO_PLACEMENT_TCL", "macros.tcl"), ("TAPCELL_TCL", "tapcell.tcl"),
                          ("PDN_TCL", "pdn.tcl")):
         value = settings.get(name, "")
-        # The compact derivative's grid script sources flow/floorplan/pdn.tcl
-        # and adds M8 and M9 straps
-        allowed = [f"flow/floorplan/{script}"] + (["flow/compact/pdn.tcl"] if name == "PDN_TCL" else [])
-        report.check("settings", any(value.endswith(ending) for ending in allowed),
-                     f"{name} = {value or 'unset'}")
+        report.check("settings", value.endswith(f"flow/floorplan/{script}"), f"{name} = {value or 'unset'}")
 
 
 def judge_scan(report, facts):

@@ -30,9 +30,6 @@ export NUM_CORES               = 8
 export DIE_AREA                = 0 0 138.348 205.200
 export CORE_AREA               = 2.160 2.160 136.188 203.040
 
-# The grid of 1.0.1 with M8 and M9 straps at half the pitch (pdn.tcl here)
-export PDN_TCL                 = $(PWB_ROOT)/flow/compact/pdn.tcl
-
 # ==========================================================================
 # Placement
 # ==========================================================================

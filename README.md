@@ -13,44 +13,46 @@ the releases in `doc/release_notes.rst`.
 ![Routed layout of run signoff_ef3e899: merge table red, sorter orange, walker green, park queues blue, intake purple, release brown, counters pink, APB olive, macros dark grey](runs/layout.png)
 
 Release 1.0.1 is signed off, and so are release 1.1, which adds the flush
-by ASID as an ECO on the same layout, and release 1.2, a second speed grade
-at 900 MHz on the 1.0.1 outline. The one pending row, shared by all three,
-is the tool row `drc_windows` for the DRC windows that no draw of the
-sign-off deck reaches. Every timing, power and view figure that involves a macro rests on
+by ASID as an ECO on the same layout, release 1.2, a second speed grade
+at 900 MHz on the 1.0.1 outline, and release 1.3, a compact derivative
+with the function of 1.1 at 850 MHz in 79.9% of the 1.0.1 die. The one
+pending row, shared by all four, is the tool row `drc_windows` for the DRC
+windows that no draw of the sign-off deck reaches. Every timing, power and view figure that involves a macro rests on
 the kit's typical-only SRAM views and is an estimate, and SRAM timing carries
 a 10% derate.
 
 The following table compares each target with the figures of each release's
 run, on the frozen RTL c580d37 and, for 1.1 and 1.2, the patches in
 `eco/eco1`. Run signoff_cb599b8 also rebuilt and judged 1.0.1 and 1.1, with
-the same figures as their release runs.
+the same figures as their release runs. The limits of 1.2 and 1.3 differ
+where the row says so.
 
-| Target | Limit | 1.0.1 (signoff_ef3e899) | 1.1 (signoff_198d61a) | 1.2 (signoff_cb599b8) |
-|---|---|---|---|---|
-| clk period, func | 1.176 ns | 1.176 ns | 1.176 ns | 1.111 ns (grade limit) |
-| clk setup slack, SS, func | at least 0 ps | +16.1 ps | +14.8 ps | +21.4 ps |
-| Setup slack, SS, shift | at least 0 ps | +452.9 ps | +451.0 ps | +464.8 ps |
-| Hold slack, SS and FF, both modes | at least 0 ps | +7.9 ps at FF | +10.0 ps at FF | +9.8 ps at FF |
-| clk insertion delay, SS | at most 350 ps | 299.0 ps | 300.5 ps | 304.5 ps |
-| clk skew, SS | at most 80 ps | 51.9 ps | 51.9 ps | 63.6 ps |
-| Clock slew at TT | at most 60 ps | 36.7 ps | 36.6 ps | 30.0 ps |
-| Cells after synthesis | about 83,000 | 83,338 | 84,273 | 84,273 |
-| Utilization and aspect at floorplan | 47%, 1.5 | 47.02%, 1.50 | 1.0.1 outline | 1.0.1 outline |
-| Die area | 35,522 to 35,524 µm² | 35,522.9 µm² | 35,522.9 µm² | 35,522.9 µm² |
-| Static IR drop, VDD and VSS | at most 2.5% | 1.17%, 1.27% | 1.17%, 1.28% | 1.24%, 1.38% (macros at 2.65 and 3.18 mW) |
-| SLVT share of cells | at most 28% | 1.4% | 1.4% | 1.7% |
-| Cells outside the approved list, routed | 0 | 0 | 0 | 0 |
-| Scan shift through all 8 chains | pass | pass | pass | pass |
-| Four-state reset | no control output unknown | pass | pass | pass |
-| Netlist against the RTL | proved | 7 of 7 items | 6 of 6 items | 7 of 7 items |
-| DRC in the drawn windows | clean | clean, 74 of 368 | clean, 74 of 368 | clean, 74 of 368 |
-| V1 landings, even-width M6 and M7 wires | none | none | none | none |
-| LVS | clean | clean | clean | clean |
-| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | 8.0 and 8.0 | 8.0 and 8.0 |
-| Resident latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles |
-| Testbench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.111 ns |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Line and branch coverage | at least 90% | 99.6%, 98.5% | 99.6%, 98.7% | 99.6%, 98.7% |
+| Target | Limit | 1.0.1 (signoff_ef3e899) | 1.1 (signoff_198d61a) | 1.2 (signoff_cb599b8) | 1.3 (compact_84cc4ca) |
+|---|---|---|---|---|---|
+| clk period, func | 1.176 ns | 1.176 ns | 1.176 ns | 1.111 ns (grade limit) | 1.176 ns |
+| clk setup slack, SS, func | at least 0 ps | +16.1 ps | +14.8 ps | +21.4 ps | +20.2 ps |
+| Setup slack, SS, shift | at least 0 ps | +452.9 ps | +451.0 ps | +464.8 ps | +492.3 ps |
+| Hold slack, SS and FF, both modes | at least 0 ps | +7.9 ps at FF | +10.0 ps at FF | +9.8 ps at FF | +10.0 ps at FF |
+| clk insertion delay, SS | at most 350 ps | 299.0 ps | 300.5 ps | 304.5 ps | 294.3 ps |
+| clk skew, SS | at most 80 ps | 51.9 ps | 51.9 ps | 63.6 ps | 52.3 ps |
+| Clock slew at TT | at most 60 ps | 36.7 ps | 36.6 ps | 30.0 ps | 37.9 ps |
+| Cells after synthesis | about 83,000 | 83,338 | 84,273 | 84,273 | 84,273 |
+| Utilization and aspect at floorplan | 47%, 1.5 (1.3: 59.5%, 1.5) | 47.02%, 1.50 | 1.0.1 outline | 1.0.1 outline | 59.61%, 1.50 |
+| Die area | 35,522 to 35,524 µm² (1.3: at most 28,418 µm²) | 35,522.9 µm² | 35,522.9 µm² | 35,522.9 µm² | 28,389.0 µm² |
+| Static IR drop, VDD and VSS | at most 2.5% (1.3: 1.38%) | 1.17%, 1.27% | 1.17%, 1.28% | 1.24%, 1.38% (macros at 2.65 and 3.18 mW) | 1.15%, 1.28% |
+| SLVT share of cells | at most 28% | 1.4% | 1.4% | 1.7% | 1.3% |
+| Cells outside the approved list, routed | 0 | 0 | 0 | 0 | 0 |
+| Scan shift through all 8 chains | pass | pass | pass | pass | pass |
+| Four-state reset | no control output unknown | pass | pass | pass | pass |
+| Netlist against the RTL | proved | 7 of 7 items | 6 of 6 items | 7 of 7 items | 6 of 6 items |
+| DRC in the drawn windows | clean | clean, 74 of 368 | clean, 74 of 368 | clean, 74 of 368 | clean, 59 of 294 |
+| V1 landings, even-width M6 and M7 wires | none | none | none | none | none |
+| LVS | clean | clean | clean | clean | clean |
+| Elements in and out per cycle | at least 8.0 | 8.0 and 8.0 | 8.0 and 8.0 | 8.0 and 8.0 | 8.0 and 8.0 |
+| Resident latency | at most 12 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| Testbench | every run passes | 16 of 16 | 16 of 16 | 16 of 16 at 1.111 ns | 16 of 16 |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | at least 90% | 99.6%, 98.5% | 99.6%, 98.7% | 99.6%, 98.7% | 99.6%, 98.7% |
 
 The plan's size of about 50,000 instances was an estimate made before
 synthesis, and it was corrected to the synthesized size of the frozen RTL
@@ -89,11 +91,24 @@ SDC for each mode and corner, pass every check (`runs/views_g900_cb599b8.rst`).
 The views of 1.0.1 and 1.1, rebuilt in the same clone, are those of their
 release, dates aside.
 
+**1.3** (release commit RELEASE_COMMIT, run compact_84cc4ca) is the compact
+derivative: the function of 1.1 at 850 MHz in a die of 138.348 µm by
+205.200 µm (28,389.0 µm², 79.9% of the 1.0.1 die, 59.5% utilization),
+closed from synthesis with the 1.0.1 flow scripts, power grid, pins, pin
+order and macro rules (`flow/compact/`, specification section 13). Its own level `pwb_compact`
+gave SIGNOFF PASS with every project check and self-test passing, and its
+release run gave SIGNOFF PASS too (`runs/compact_84cc4ca.rst`). Its
+hand-off views are in `build/views-compact` (`make views-compact`,
+integration notes section 14). The derivative was built and judged in the
+build folder of run signoff_cb599b8. One `make signoff` that builds all
+four levels from an empty build folder has not been run yet.
+
 ## RTL freeze
 
 The RTL is frozen at commit c580d37. The outline of 35,522.9 µm² follows from
 the frozen netlist at 47% utilization and an aspect of 1.5 (section 6.1 of the specification), and it is fixed in
-`flow/config.mk`. A change to the RTL needs a reason from a report, a review
+`flow/config.mk`. The compact derivative's outline of 28,389.0 µm² is fixed
+in `flow/compact/config.mk` (section 13.2). A change to the RTL needs a reason from a report, a review
 finding or a failing test.
 
 ## Tools
@@ -136,4 +151,4 @@ database. A stage runs again only when its inputs or settings change. `make sign
 levels, `make views` writes and checks the hand-off views, `make timing`
 reports slow-corner timing by unit, `make approved` writes the approved cell
 list and `make model` runs the Murphi models. The targets of 1.1 and 1.2 and
-the sign-off flags are described in `doc/release_notes.rst`, sections 4 to 6.
+the sign-off flags are described in `doc/release_notes.rst`, sections 4 to 7.
