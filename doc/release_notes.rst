@@ -18,13 +18,14 @@ Release  Release commit  Run              Status
 1.0.1    ef1d26b         signoff_ef3e899  signed off
 1.1      8b0aef0         signoff_198d61a  signed off
 1.2      e50e20b         signoff_cb599b8  signed off
-1.3      RELEASE_COMMIT  compact_84cc4ca  signed off
+1.3      e513811         compact_84cc4ca  signed off
 =======  ==============  ===============  ===============================
 
 Run signoff_cb599b8 judged the three releases at commit cb599b8, and commit
 e50e20b, which adds its record, is the release commit of 1.2. An earlier
 run of release 1.2, signoff_c934640 at commit c934640, was not signed off
-(section 5.3).
+(section 5.3). Run compact_84cc4ca judged release 1.3 at commit 84cc4ca, and
+commit e513811, which adds its record, is its release commit (section 6).
 
 2 Release 1.0
 =============

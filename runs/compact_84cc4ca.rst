@@ -297,6 +297,20 @@ script and the derivative takes the 1.0.1 grid script unchanged. The stage
 hashes change with it, so this build's stamps no longer match the committed
 inputs, and the derivative's stages rebuild in the next ``make signoff``.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit e513811, with an empty build folder
+and an empty home, passed 18 of 18 steps in 19 min 4 s on an otherwise idle
+machine. The derivative's lane took 416 s::
+
+    PASS  compact-design (6 s)
+    PASS  compact-floorplan (346 s)
+    PASS  compact-floorplan-check-unplaced (4 s)
+    PASS  compact-early-synth (60 s)
+
+The layout lane's placement of 1.0.1 (1,041 s) remains the longest step.
+
 Not run
 =======
 

@@ -91,7 +91,7 @@ SDC for each mode and corner, pass every check (`runs/views_g900_cb599b8.rst`).
 The views of 1.0.1 and 1.1, rebuilt in the same clone, are those of their
 release, dates aside.
 
-**1.3** (release commit RELEASE_COMMIT, run compact_84cc4ca) is the compact
+**1.3** (release commit e513811, run compact_84cc4ca) is the compact
 derivative: the function of 1.1 at 850 MHz in a die of 138.348 µm by
 205.200 µm (28,389.0 µm², 79.9% of the 1.0.1 die, 59.5% utilization),
 closed from synthesis with the 1.0.1 flow scripts, power grid, pins, pin
