@@ -1909,6 +1909,41 @@ the park macros draw two thirds of the macro current. Straps added there
 would be the first step if the share were missed. The integration notes
 give the derivative's M9 pins and the split of the 2.5% with the top.
 
+The sign-off power check of run compact_84cc4ca gives 103.1 mW at SS on the
+workload run, which counts the macros twice as in section 7.2. Its instance
+table gives the power by cell group below (``scripts/power_breakdown.py``).
+
+==================  ========  ========
+Group               Cells     Power
+==================  ========  ========
+Macros, Liberty     12        47.4 mW
+Flops               10,554    8.0 mW
+Clock tree buffers  493       6.4 mW
+Clock gates         653       2.5 mW
+Other logic         179,839   6.8 mW
+Table total                   71.1 mW
+==================  ========  ========
+
+The logic without the macros draws 23.7 mW, against 24.1 mW for 1.0.1 on
+the larger die, and the table gives it by unit as follows.
+
+==================  ========
+Unit                Power
+==================  ========
+Clock tree          6.4 mW
+Merge table         5.7 mW
+Sorter              2.7 mW
+Release             2.4 mW
+Park                2.2 mW
+Intake              1.8 mW
+Top-level buffers   1.1 mW
+Walker              1.0 mW
+Counters            0.3 mW
+APB                 below 0.05 mW
+==================  ========
+
+With the macros at their stated 32 mW, the derivative draws 55.7 mW.
+
 13.7 Sign-off and schedule
 --------------------------
 

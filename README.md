@@ -22,7 +22,7 @@ the kit's typical-only SRAM views and is an estimate, and SRAM timing carries
 a 10% derate.
 
 The following table compares each target with the figures of each release's
-run, on the frozen RTL c580d37 and, for 1.1 and 1.2, the patches in
+run, on the frozen RTL c580d37 and, for 1.1, 1.2 and 1.3, the patches in
 `eco/eco1`. Run signoff_cb599b8 also rebuilt and judged 1.0.1 and 1.1, with
 the same figures as their release runs. The limits of 1.2 and 1.3 differ
 where the row says so.
