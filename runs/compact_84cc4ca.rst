@@ -297,6 +297,33 @@ script and the derivative takes the 1.0.1 grid script unchanged. The stage
 hashes change with it, so this build's stamps no longer match the committed
 inputs, and the derivative's stages rebuild in the next ``make signoff``.
 
+Rebuild to global routing from a clean clone
+============================================
+
+``make compact-grt`` in a clean clone of commit e513811, without the
+derivative's grid script and with an empty build folder, rebuilt the
+derivative from synthesis to global routing in 40 min at its pinned 8
+threads. Every database to global routing has the same bytes as in this
+run, and the synthesized netlist has the same contents once the source
+paths are set aside (``scripts/compare_builds.py`` reads the same stamp-free
+hash as for the 1.1 netlist in ``runs/release_files.txt``)::
+
+    1_synth.odb       208e25e3ab3c4809  208e25e3ab3c4809
+    2_floorplan.odb   227e6e89f8280554  227e6e89f8280554
+    3_3_place_gp.odb  51b2f08e4fda6d55  51b2f08e4fda6d55
+    3_place.odb       a18716d1e7f4b89f  a18716d1e7f4b89f
+    4_cts.odb         7b45272e51173ef6  7b45272e51173ef6
+    5_1_grt.odb       2014cfc0e7cc887e  2014cfc0e7cc887e
+
+The SDC written by global routing differs only in the order of two derate
+lines. Detailed routing, the two repair rounds and the sign-off were not
+rerun from the clean clone.
+
+The new pin-track item and the changed self-test of the floorplan check
+were also run on the released levels, on the build of run signoff_cb599b8:
+the check passed on 1.1 (routed database) and 1.2 (placement), and the
+self-test passed on the 1.0.1 and 1.2 placements.
+
 CI
 ==
 
@@ -316,4 +343,6 @@ Not run
 
 The four-level ``make signoff`` from a clean checkout was not made in this
 run. The derivative was built in the build folder of run signoff_cb599b8,
-whose released stages printed "inputs unchanged" and were not rebuilt.
+whose released stages printed "inputs unchanged" and were not rebuilt, and
+the released levels were not judged again. The measured times of the
+schedule in specification 13.7 are those of the runs that made each part.
