@@ -23,9 +23,9 @@ export NUM_CORES               = 8
 # Floorplan
 # ==========================================================================
 
-# The largest core of height 1.5 times its width inside the die ceiling of
-# 28,418 um2, on the site and row grids: 2,482 sites (0.054 um) by 744 rows
-# (0.270 um), 134.028 um by 200.880 um, with the 2.160 um margins of 1.0.1
+# The exact 1.5:1 core inside the die ceiling of 28,418 um2, rounded down to
+# the site and row grids: 2,482 sites (0.054 um) by 744 rows (0.270 um),
+# 134.028 um by 200.880 um, with the 2.160 um margins of 1.0.1
 # (specification 13.2)
 export DIE_AREA                = 0 0 138.348 205.200
 export CORE_AREA               = 2.160 2.160 136.188 203.040
