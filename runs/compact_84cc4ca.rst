@@ -297,14 +297,15 @@ script and the derivative takes the 1.0.1 grid script unchanged. The stage
 hashes change with it, so this build's stamps no longer match the committed
 inputs, and the derivative's stages rebuild in the next ``make signoff``.
 
-Rebuild to global routing from a clean clone
-============================================
+Rebuild to detailed routing from a clean clone
+==============================================
 
-``make compact-grt`` in a clean clone of commit e513811, without the
-derivative's grid script and with an empty build folder, rebuilt the
-derivative from synthesis to global routing in 40 min at its pinned 8
-threads. Every database to global routing has the same bytes as in this
-run, and the synthesized netlist has the same contents once the source
+``make compact-grt`` and then ``make compact-route`` in a clean clone of
+commit e513811, without the derivative's grid script and with an empty build
+folder, rebuilt the derivative from synthesis to detailed routing in 1 h
+27 min at its pinned 8 threads. The router went through the same violation
+counts (38,646 to 0 in nine iterations). Every database to detailed routing
+has the same bytes as in this run, and the synthesized netlist has the same contents once the source
 paths are set aside (``scripts/compare_builds.py`` reads the same stamp-free
 hash as for the 1.1 netlist in ``runs/release_files.txt``)::
 
@@ -314,9 +315,11 @@ hash as for the 1.1 netlist in ``runs/release_files.txt``)::
     3_place.odb       a18716d1e7f4b89f  a18716d1e7f4b89f
     4_cts.odb         7b45272e51173ef6  7b45272e51173ef6
     5_1_grt.odb       2014cfc0e7cc887e  2014cfc0e7cc887e
+    5_2_route.odb     745b795e3b7c5f93  745b795e3b7c5f93
+    5_route.odb       ee61ab590730ba18  ee61ab590730ba18
 
 The SDC written by global routing differs only in the order of two derate
-lines. Detailed routing, the two repair rounds and the sign-off were not
+lines. The final stage, the two repair rounds and the sign-off were not
 rerun from the clean clone.
 
 The new pin-track item and the changed self-test of the floorplan check
