@@ -14,6 +14,16 @@ STAMPS       = $(FLOW_DIR)/stamps
 COMMA        = ,
 APPROVED     = $(FLOW_DIR)/approved
 
+# Memory weights in GB of the steps that start through scripts/slot.py (see
+# make signoff): a routing or eco stage, any other flow stage, a judge with
+# its own checks, and a set of views
+SLOT_CAP   ?= 46
+SLOT        = python3 $(CURDIR)/scripts/slot.py --ledger $(CURDIR)/build/slots --cap $(SLOT_CAP)
+SLOT_ROUTE  = 20
+SLOT_LIGHT  = 4
+SLOT_JUDGE  = 14
+SLOT_VIEWS  = 6
+
 # The platform sets its own DONT_USE_CELLS after the design's config, so the
 # list goes on the command line. DFFHQx4 has no scan twin, and SLVT cells
 # are kept to the clock tree, which places them by name. The flow's steps
@@ -43,14 +53,15 @@ ECO_INPUTS       = flow/derates.tcl flow/layer_rc.tcl flow/eco_timing.tcl flow/e
 # compare dates, which a fresh checkout resets.
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) sed range of config.mk,
 # $(5) ORFS targets, and for another flow variant $(6) its ORFS command and
-# $(7) its config file, whose same range counts too
+# $(7) its config file, whose same range counts too, and $(8) the stage's
+# memory weight in GB for scripts/slot.py (SLOT_LIGHT when empty)
 define run_stage
 hash=$$( { cat $(STAMPS)/$(2).sha 2>/dev/null || true; sha256sum $(3); for config in flow/config.mk $(7); do sed -n '$(4)' $$config | grep -v -e '^ *#' -e '^ *$$' || true; done; } | sha256sum | cut -d' ' -f1 ); \
 if [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null || true)" ]; then \
   echo "$(1): inputs unchanged since the last run"; \
 else \
   rm -f $(STAMPS)/$(1).sha; \
-  $(or $(6),$(ORFS)) $(5); \
+  $(SLOT) --weight $(or $(8),$(SLOT_LIGHT)) --label $(1) -- $(or $(6),$(ORFS)) $(5); \
   mkdir -p $(STAMPS); \
   echo "$$hash" > $(STAMPS)/$(1).sha; \
 fi
@@ -117,7 +128,7 @@ grt: cts
 ROUTE_CORES = 10
 
 route: grt
-	@$(call run_stage,route,grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@$(call run_stage,route,grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,,$(SLOT_ROUTE))
 
 final: route
 	@$(call run_stage,final,route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds)
@@ -134,7 +145,7 @@ ECO_ARGS    = FLOW_VARIANT=eco PWB_ECO_SOURCE=$(CURDIR)/$(RESULTS) \
 
 .PHONY: eco
 eco: final
-	@$(call run_stage,eco,final,$(ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO_ARGS) run do-6_report do-gds)
+	@$(call run_stage,eco,final,$(ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO_ARGS) run do-6_report do-gds,,,$(SLOT_ROUTE))
 
 # ==========================================================================
 # Sign-off
@@ -181,28 +192,61 @@ ECO1_CHECK_ARGS = SIGNOFF_CONFIG=signoff/pwb_eco1.toml VARIANT=eco1 OWN_CHECKS="
                   FLOORPLAN_ARGS="--placed $(ECO1_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb"
 
 .PHONY: signoff signoff-run signoff-1.0 signoff-1.1 floorplan-check-selftest
-# Four levels on 15 cores and 47 GB. A detailed route takes 17 to 20 GB
-# and a judge up to 13 GB, so no more than two routes, or three judges, run
-# at once. The 1.0.1 and 1.1 chain and the grade's chain build side by side
-# first. Then one of three job slots builds the derivative's chain and
-# judges it, while the other two judge 1.0.1, 1.1 and the grade and run
-# the rebuild check.
-# After a failed chain a judge would read the results of an earlier build,
-# so a failure of the first two chains ends the run, and a failure of the
-# derivative's chain skips its judge alone. A failed judge leaves the others
-# running (-k), and the target fails at the end.
-signoff:
-	$(MAKE) --no-print-directory -j 2 --output-sync=line eco1 g900-fix
-	$(MAKE) --no-print-directory -j 3 -k --output-sync=recurse signoff-compact signoff-1.0 signoff-1.1 signoff-1.2 \
-	  rebuild-check
+# Four levels on 15 cores and 47 GB. A detailed route or an eco stage peaks
+# at 17 to 20 GB and a judge at about 13 GB. make signoff runs three lanes
+# side by side: the chain of 1.0.1 and 1.1, the grade's chain and the
+# derivative's chain, each followed by its judges (the judge of 1.0.1 starts
+# as soon as its eco stage ends, beside the 1.1 stages). Every flow stage and
+# judge starts through scripts/slot.py, which holds the sum of their memory
+# weights under SLOT_CAP: two routing stages (20 GB each) and a light stage
+# (4 GB), a routing stage and two light stages beside a judge (14 GB), or
+# three judges. The ledger's log (build/slots/log) gives the schedule.
+# make rebuild-check follows the lanes. SIGNOFF_VIEWS=yes adds each level's
+# views after its judge, and for the derivative the release run
+# (release-1.3) beside its views.
+# A lane stops at its first failed chain step (-S), since a judge would
+# otherwise read the results of an earlier build. A failed judge or lane
+# leaves the others running (-k), and the target fails at the end.
+SIGNOFF_VIEWS ?= no
+signoff_views = $(if $(filter yes,$(SIGNOFF_VIEWS)),$(SLOT) --weight $(SLOT_VIEWS) --label $(1) -- $(MAKE) --no-print-directory $(1),true)
+SIGNOFF_LANES = signoff-lane-1.0 signoff-lane-1.2 signoff-lane-1.3
 
-# The chain stops at its first failed step (-S). The -k of signoff would
-# otherwise reach the flow, whose steps within a stage do not depend on
-# each other, and later steps would run on the old results of a failed one.
-.PHONY: signoff-compact
-signoff-compact:
+.PHONY: $(SIGNOFF_LANES) release-1.3
+signoff:
+	@mkdir -p build/slots; echo "$$(date '+%Y-%m-%d %H:%M:%S') make signoff begins" >> build/slots/log
+	$(MAKE) --no-print-directory approved
+	status=0; $(MAKE) --no-print-directory -j 3 -k --output-sync=line $(SIGNOFF_LANES) || status=1; \
+	  $(MAKE) --no-print-directory rebuild-check || status=1; \
+	  echo "$$(date '+%Y-%m-%d %H:%M:%S') make signoff ends, status $$status" >> build/slots/log; exit $$status
+
+signoff-lane-1.0:
+	$(MAKE) --no-print-directory -S eco
+	status=0; \
+	  { $(SLOT) --weight $(SLOT_JUDGE) --label judge-1.0 -- $(MAKE) --no-print-directory signoff-1.0 && \
+	    $(call signoff_views,views-1.0); } & first=$$!; \
+	  { $(MAKE) --no-print-directory -S eco1 && \
+	    $(SLOT) --weight $(SLOT_JUDGE) --label judge-1.1 -- $(MAKE) --no-print-directory signoff-1.1 && \
+	    $(call signoff_views,views-eco1); } || status=1; \
+	  wait $$first || status=1; exit $$status
+
+signoff-lane-1.2:
+	$(MAKE) --no-print-directory -S g900-fix
+	$(SLOT) --weight $(SLOT_JUDGE) --label judge-1.2 -- $(MAKE) --no-print-directory signoff-1.2
+	$(call signoff_views,views-g900)
+
+signoff-lane-1.3:
 	$(MAKE) --no-print-directory -S compact-fix
-	$(MAKE) --no-print-directory signoff-1.3
+	$(SLOT) --weight $(SLOT_JUDGE) --label judge-1.3 -- $(MAKE) --no-print-directory signoff-1.3
+	status=0; \
+	  if [ "$(SIGNOFF_VIEWS)" = yes ]; then \
+	    $(SLOT) --weight $(SLOT_JUDGE) --label release-1.3 -- $(MAKE) --no-print-directory release-1.3 & release=$$!; \
+	    $(call signoff_views,views-compact) || status=1; \
+	    wait $$release || status=1; \
+	  fi; exit $$status
+
+# The release run of the derivative, in a folder of its own
+release-1.3: compact-sources
+	signoff run signoff/pwb_compact.toml --release -j 4 -D variant=compactfix --out build/signoff/pwb_compact-release
 
 # The result files of 1.0.1, 1.1 and 1.2 against those of the build of run
 # signoff_cb599b8 (runs/release_files.txt), after the script's self-test:

@@ -58,7 +58,7 @@ compact-grt: compact-cts
 COMPACT_ROUTE_CORES = 8
 
 compact-route: compact-grt
-	@$(call run_stage,compact-route,compact-grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(COMPACT_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(COMPACT_ORFS),$(COMPACT_CONFIG))
+	@$(call run_stage,compact-route,compact-grt,$(ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(COMPACT_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(COMPACT_ORFS),$(COMPACT_CONFIG),$(SLOT_ROUTE))
 
 compact-final: compact-route
 	@$(call run_stage,compact-final,compact-route,$(FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG))
@@ -73,7 +73,7 @@ COMPACT_ECO_ARGS   = FLOW_VARIANT=compacteco PWB_ECO_SOURCE=$(CURDIR)/$(COMPACT_
                      NUM_CORES=$(COMPACT_ROUTE_CORES)
 
 compact-eco: compact-final
-	@$(call run_stage,compact-eco,compact-final,$(ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(COMPACT_ECO_ARGS) run do-6_report do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG))
+	@$(call run_stage,compact-eco,compact-final,$(ECO_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(COMPACT_ECO_ARGS) run do-6_report do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG),$(SLOT_ROUTE))
 
 # A second round on the repaired database, written as the flow variant
 # compactfix, which is signed off: the grade's round (flow/g900/eco_fix.tcl)
@@ -91,7 +91,7 @@ COMPACT_FIX_ARGS   = FLOW_VARIANT=compactfix PWB_ECO_SOURCE=$(CURDIR)/$(COMPACTE
 
 .PHONY: compact-fix
 compact-fix: compact-eco
-	@$(call run_stage,compact-fix,compact-eco,$(ECO_INPUTS) flow/g900/eco_fix.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(COMPACT_FIX_ARGS) run do-6_report do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG))
+	@$(call run_stage,compact-fix,compact-eco,$(ECO_INPUTS) flow/g900/eco_fix.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(COMPACT_FIX_ARGS) run do-6_report do-gds,$(COMPACT_ORFS),$(COMPACT_CONFIG),$(SLOT_ROUTE))
 
 # ==========================================================================
 # Bench, early sign-off, floorplan and timing

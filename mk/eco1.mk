@@ -78,13 +78,13 @@ eco1-patch: eco1-cones
 ECO1_ROUTE_INPUTS = flow/eco1/detail_route.tcl flow/eco_v1_landings.tcl
 
 eco1-route: eco1-patch
-	@$(call run_stage,eco1-route,eco1-patch,flow/eco1/route.tcl $(ECO1_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=6_0_route run)
+	@$(call run_stage,eco1-route,eco1-patch,flow/eco1/route.tcl $(ECO1_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=6_0_route run,,,$(SLOT_ROUTE))
 
 eco1-extract: eco1-route
 	@$(call run_stage,eco1-extract,eco1-route,flow/eco1/extract.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/extract.tcl RUN_LOG_NAME_STEM=6_0_extract run)
 
 eco1: eco1-extract
-	@$(call run_stage,eco1,eco1-extract,$(ECO_INPUTS) flow/eco1/repair.tcl $(ECO1_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds)
+	@$(call run_stage,eco1,eco1-extract,$(ECO_INPUTS) flow/eco1/repair.tcl $(ECO1_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,$(ECO1_ARGS) RUN_SCRIPT=$(CURDIR)/flow/eco1/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run do-6_report do-gds,,,$(SLOT_ROUTE))
 
 # ==========================================================================
 # Read-out

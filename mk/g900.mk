@@ -69,7 +69,7 @@ g900-grt: g900-cts
 G900_ROUTE_CORES = 8
 
 g900-route: g900-grt
-	@$(call run_stage,g900-route,g900-grt,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(G900_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(G900_ROUTE),$(G900_CONFIG))
+	@$(call run_stage,g900-route,g900-grt,$(G900_ROUTE_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,NUM_CORES=$(G900_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(G900_ROUTE),$(G900_CONFIG),$(SLOT_ROUTE))
 
 g900-final: g900-route
 	@$(call run_stage,g900-final,g900-route,$(G900_FINAL_INPUTS),/^# Routing and reports$$/$(COMMA)$$p,do-finish do-gds,$(G900_ROUTE),$(G900_CONFIG))
@@ -85,7 +85,7 @@ G900_ECO_ARGS   = FLOW_VARIANT=g900eco PWB_ECO_SOURCE=$(CURDIR)/$(G900_RESULTS) 
                   NUM_CORES=$(G900_ROUTE_CORES)
 
 g900-eco: g900-final
-	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS) flow/g900/eco_repair.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
+	@$(call run_stage,g900-eco,g900-final,$(G900_ECO_INPUTS) flow/g900/eco_repair.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_ECO_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG),$(SLOT_ROUTE))
 
 # A second round on the repaired database (flow/g900/eco_fix.tcl), written
 # as the flow variant g900fix, which is signed off: threshold-voltage swaps
@@ -101,7 +101,7 @@ G900_FIX_ARGS   = FLOW_VARIANT=g900fix PWB_ECO_SOURCE=$(CURDIR)/$(G900ECO_RESULT
 
 .PHONY: g900-fix
 g900-fix: g900-eco
-	@$(call run_stage,g900-fix,g900-eco,$(G900_ECO_INPUTS) flow/g900/eco_fix.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_FIX_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG))
+	@$(call run_stage,g900-fix,g900-eco,$(G900_ECO_INPUTS) flow/g900/eco_fix.tcl,/^# Routing and reports$$/$(COMMA)$$p,$(G900_FIX_ARGS) run do-6_report do-gds,$(G900_ROUTE),$(G900_CONFIG),$(SLOT_ROUTE))
 
 # ==========================================================================
 # Bench, early sign-off and timing
