@@ -244,6 +244,11 @@ signoff-lane-1.3:
 	    wait $$release || status=1; \
 	  fi; exit $$status
 
+# Cases of the memory ledger with known outcomes
+.PHONY: slot-selftest
+slot-selftest:
+	python3 scripts/slot.py --self-test
+
 # The release run of the derivative, in a folder of its own
 release-1.3: compact-sources
 	signoff run signoff/pwb_compact.toml --release -j 4 -D variant=compactfix --out build/signoff/pwb_compact-release
@@ -346,7 +351,7 @@ model:
 # are placed only in make signoff, so the derivative's scan chains and the
 # floorplan check's self-test are judged there. A step that does not report
 # PASS fails the target.
-CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest rebuild-selftest
+CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest rebuild-selftest slot-selftest
 CI_STEPS_layout   = place early floorplan-check
 CI_STEPS_grade    = g900-design g900-bench-periods g900-bench-periods-selftest g900-early-synth
 CI_STEPS_compact  = compact-design compact-floorplan compact-floorplan-check-unplaced compact-early-synth

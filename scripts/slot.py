@@ -13,6 +13,7 @@ leaves no weight behind. Every start and end is written, with the time, to
 a log beside the ledger, which gives the schedule of the run.
 
   slot.py [--ledger DIR] [--cap GB] --weight GB [--label NAME] -- command ...
+  slot.py --self-test
 
 The exit status is the command's. A weight above the cap, a missing
 command or an unreadable ledger line is an error (status 2), never a run.
@@ -84,7 +85,65 @@ class Ledger:
         fcntl.flock(self.lock, fcntl.LOCK_UN)
 
 
+def self_test():
+    """Cases with known outcomes on a ledger of its own; the script is run as a
+    command, as make runs it."""
+    import tempfile
+    env = dict(os.environ, SLOT_POLL_S="0.2")
+    me = [sys.executable, os.path.abspath(__file__)]
+    failures = []
+
+    def expect(name, ok):
+        print(f"{'PASS' if ok else 'FAIL'}  {name}")
+        if not ok:
+            failures.append(name)
+
+    with tempfile.TemporaryDirectory() as tmp:
+        ledger = os.path.join(tmp, "slots")
+        def run(*a):
+            try:
+                return subprocess.call(me + ["--ledger", ledger, "--cap", "10"] + list(a), env=env, timeout=20,
+                                       stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+            except subprocess.TimeoutExpired:
+                return "time-out"
+        expect("a weight above the cap is an error", run("--weight", "11", "--", "true") == 2)
+        expect("no command is an error", run("--weight", "1") == 2)
+        expect("the command's status is passed on", run("--weight", "1", "--", "sh", "-c", "exit 3") == 3)
+
+        def pair(first, second, label):
+            marks = os.path.join(tmp, label)
+            step = "echo start $0 >> {m}; sleep 1; echo end $0 >> {m}".format(m=marks)
+            a = subprocess.Popen(me + ["--ledger", ledger, "--cap", "10", "--weight", first, "--label", "a",
+                                       "--", "sh", "-c", step, "a"], env=env)
+            time.sleep(0.4)
+            b = subprocess.Popen(me + ["--ledger", ledger, "--cap", "10", "--weight", second, "--label", "b",
+                                       "--", "sh", "-c", step, "b"], env=env)
+            try:
+                a.wait(timeout=20), b.wait(timeout=20)
+            except subprocess.TimeoutExpired:
+                a.kill(), b.kill()
+                return ["time-out"]
+            return open(marks).read().split("\n")[:4]
+
+        expect("two steps above the cap run one after the other",
+               pair("6", "6", "serial") == ["start a", "end a", "start b", "end b"])
+        expect("two steps within the cap run side by side",
+               pair("6", "4", "parallel") == ["start a", "start b", "end a", "end b"])
+        dead = subprocess.Popen(["true"])
+        dead.wait()
+        with open(os.path.join(ledger, "ledger"), "w") as f:
+            f.write(f"{dead.pid} 10 gone\n")
+        expect("the weight of an ended process is dropped", run("--weight", "10", "--", "true") == 0)
+        with open(os.path.join(ledger, "ledger"), "w") as f:
+            f.write("not a ledger line\n")
+        expect("an unreadable ledger line is an error", run("--weight", "1", "--", "true") == 2)
+    print(f"SELFTEST {'PASS' if not failures else 'FAIL'}: {7 - len(failures)} of 7 cases")
+    return 1 if failures else 0
+
+
 def main():
+    if sys.argv[1:] == ["--self-test"]:
+        return self_test()
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--ledger", default="build/slots")
     parser.add_argument("--cap", type=int, default=int(os.environ.get("SLOT_CAP_GB", "46")))
