@@ -337,25 +337,25 @@ model:
 # CI
 # ==========================================================================
 
-# Four lanes side by side, each step after the other within its lane: the
+# Three lanes side by side, each step after the other within its lane: the
 # function lane (the benches of 1.0 and of the 1.1 patch, with mutants and
 # coverage, mutants drawn from the modules that the patch changes, and the
 # four-state reset check), the layout lane (synthesis,
 # floorplan and placement of 1.0, the early sign-off and the floorplan
 # check), the grade lane (lock and design of the 900 MHz grade, the
 # flush-start sweep of its bench at four periods with its self-test, its
-# synthesis and the early sign-off of its synthesized netlist) and the
-# compact lane (lock and design of the compact derivative, its synthesis
-# and floorplan, the floorplan check on the floorplan database and the
-# early sign-off of its synthesized netlist). The grade and the derivative
+# synthesis and the early sign-off of its synthesized netlist, then lock
+# and design of the compact derivative, its synthesis and floorplan, the
+# floorplan check on the floorplan database and the early sign-off of its
+# synthesized netlist). The grade and the derivative
 # are placed only in make signoff, so the derivative's scan chains and the
 # floorplan check's self-test are judged there. A step that does not report
 # PASS fails the target.
 CI_STEPS_function = bench eco1-bench eco1-mutants check-model check-xprop-rtl check-xprop-selftest rebuild-selftest slot-selftest
 CI_STEPS_layout   = place early floorplan-check
-CI_STEPS_grade    = g900-design g900-bench-periods g900-bench-periods-selftest g900-early-synth
-CI_STEPS_compact  = compact-design compact-floorplan compact-floorplan-check-unplaced compact-early-synth
-CI_LANES          = function layout grade compact
+CI_STEPS_grade    = g900-design g900-bench-periods g900-bench-periods-selftest g900-early-synth \
+                    compact-design compact-floorplan compact-floorplan-check-unplaced compact-early-synth
+CI_LANES          = function layout grade
 
 # The lanes are pattern targets, which make would not search if they were
 # declared phony; no file of their names is ever made

@@ -1961,8 +1961,9 @@ that database, with the floorplan check at 59.5%. CI adds lock and design
 of ``pwb_compact``, its synthesis and floorplan with the floorplan check on
 the floorplan database (scan aside, since the chains are stitched at
 global placement), and ``signoff run --early`` on its netlist. These steps
-take about 7 minutes, so they run in a fourth lane beside the grade's, to
-keep CI near 20 minutes.
+take about 7 minutes and run in the grade lane after the grade's steps
+(about 13 minutes in the CI run of commit e513811), which keeps that lane
+near the layout lane's 19 minutes.
 
 ``make signoff`` from a clean checkout builds and judges four levels:
 ``pwb``, ``pwb_eco1`` and ``pwb900`` as released, held to the contents of

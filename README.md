@@ -125,19 +125,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs four lanes side by side and passes only when every step of each
-passes (`build/ci/function.txt`, `build/ci/layout.txt`, `build/ci/grade.txt`,
-`build/ci/compact.txt`).
+It runs three lanes side by side and passes only when every step of each
+passes (`build/ci/function.txt`, `build/ci/layout.txt`, `build/ci/grade.txt`).
 The function lane runs `signoff` on the lock, the design description, the
 testbench, its mutants and its coverage for releases 1.0 and 1.1, the
 mutants of the modules that the 1.1 patch changes, the model self-checks,
-the four-state reset simulation and the rebuild self-test.
+the four-state reset simulation, the rebuild self-test and the self-test of
+the memory ledger of `make signoff` (`scripts/slot.py`).
 The layout lane runs the flow through global placement, runs
 `signoff --early` on the placed database and holds the placement to the
 floorplan and scan targets. The grade lane checks the 900 MHz grade, runs
 its bench's flush-start sweep at four clk periods (`make g900-bench-periods`,
 with a self-test that must fail the 1.1 bench), synthesizes the grade and
-runs `signoff --early` on its netlist. The compact lane checks the lock and
+runs `signoff --early` on its netlist, and then checks the lock and
 design of the compact derivative, synthesizes and floorplans it, holds its
 floorplan database to the floorplan targets
 (`make compact-floorplan-check-unplaced`, without the scan chains, which are
