@@ -357,15 +357,22 @@ parasitics (``make compact-fix``, 42 cells from RVT to LVT) closed it, and
 hold at FF and 1.15% and 1.28% of static drop, with every own check and
 self-test passing (runs/compact_84cc4ca.rst). The release run then gave
 SIGNOFF PASS as well. The derivative was built and judged in the build
-folder of run signoff_cb599b8, and one ``make signoff`` of all four levels
-from an empty build folder has not yet been run.
+folder of run signoff_cb599b8. Run signoff_6a3feec then built and judged
+all four levels from an empty build folder in one ``make signoff``, and the
+derivative's databases came out the same bytes, with SIGNOFF PASS, its
+record of 19 figures and the release run passing again
+(runs/signoff_6a3feec.rst).
 
 7 Sign-off of the Four Levels
 =============================
 
-``make signoff`` builds the 1.0.1 and 1.1 chain and the grade's chain side
-by side, and then builds the derivative's chain while the released levels
-are judged, three jobs at a time, and judges the derivative last. Each
+``make signoff`` builds the chain of 1.0.1 and 1.1, the grade's chain and
+the derivative's chain side by side, each followed by its judges, and
+starts every flow stage and judge through a memory ledger
+(``scripts/slot.py``, specification 13.7), so that no more than two routing
+stages, or one beside a judge, or three judges run at once. With
+``SIGNOFF_VIEWS=yes`` each level's views follow its judge, and the
+derivative's release run (``make release-1.3``) runs beside its views. Each
 level runs ``signoff run`` on its configuration, listed below, beside every
 own check and its self-test.
 

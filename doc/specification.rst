@@ -1967,48 +1967,70 @@ near the layout lane's 19 minutes.
 
 ``make signoff`` from a clean checkout builds and judges four levels:
 ``pwb``, ``pwb_eco1`` and ``pwb900`` as released, held to the contents of
-run signoff_cb599b8 by ``make rebuild-check``, and ``pwb_compact``, with
-``SIGNOFF_COMPACT_FLAGS=--record``. The release run of ``pwb_compact``
-(``signoff run signoff/pwb_compact.toml --release`` in a folder of its own)
-and ``make views`` follow. The machine has 15 cores and 47 GB. Detailed
-routing takes 16 to 20 GB a run (runs signoff_198d61a, g900_bbf4ba2 and
-compact_84cc4ca), so at most two routes run at once, and at most three
-levels are judged side by side with nothing else beside them.
+run signoff_cb599b8 by ``make rebuild-check``, and ``pwb_compact``, whose
+record check holds its figures to those recorded by run compact_84cc4ca
+(``SIGNOFF_COMPACT_FLAGS=--record`` records them anew). With ``SIGNOFF_VIEWS=yes`` it also
+writes and checks each level's views after its judge, and runs the release
+run of ``pwb_compact`` (``make release-1.3``, in a folder of its own) beside
+the derivative's views. The machine has 15 cores and 47 GB. A detailed
+route or an eco stage peaks at 16 to 20 GB (runs signoff_cb599b8 and
+compact_84cc4ca), and a judge with its own checks at about 13 GB.
 
-``make signoff`` first builds the chains of 1.0.1 and 1.1 and of the grade
-side by side. It then runs five jobs in three slots: the derivative's
-chain followed by its judge, the judges of 1.0.1, 1.1 and the grade, and
-``make rebuild-check``. The derivative's route thus runs beside two
-judges at most, and no more than three judges run at once. The plan is
-given below, with times from the start of the run. The four-level run has
-not yet been made, so the measured column gives the times of the runs that
-made each part: signoff_cb599b8 for the released levels and
-compact_84cc4ca for the derivative, which was built in that run's build
-folder with the 8 threads that it pins.
+``make signoff`` runs three lanes side by side from the start: the chain
+of 1.0.1 and 1.1, the grade's chain and the derivative's chain, each
+followed by its judges. The judge of 1.0.1 starts as soon as its eco stage
+ends, beside the stages of 1.1. Every flow stage, judge, set of views and
+release run starts through ``scripts/slot.py``, a memory ledger under a
+file lock that holds the sum of the running steps' weights under 46 GB:
+20 GB for a route or eco stage, 4 GB for any other flow stage, 14 GB for
+a judge or release run and 6 GB for a set of views. So two routing stages
+run at once only with at most one light stage beside them, a judge runs
+beside one routing stage, and three judges run side by side. The ledger's
+log (``build/slots/log``) gives the start and end of every step.
 
-=====  ==========================================  =======  ============  =====================
-Step   What runs                                   Threads  Planned       Measured
-=====  ==========================================  =======  ============  =====================
-1      chains of 1.0.1 and 1.1 (10 threads for     12, 8    0:00 to 2:33  2 h 33 min
-       routing) and of 1.2                                                (signoff_cb599b8)
-2      chain of 1.3, synthesis to ``compactfix``   8        2:33 to 4:43  1 h 56 min and 14 min
-                                                                          (compact_84cc4ca)
-2      beside it, judges of ``pwb`` and            4, 4     2:33 to 3:18  42 min for three
-       ``pwb_eco1``, then of ``pwb900`` and                               judges
-       ``make rebuild-check``                                             (signoff_cb599b8)
-3      judge of ``pwb_compact`` with ``--record``  4        4:43 to 5:22  39 min
-                                                                          (compact_84cc4ca)
-4      release run of ``pwb_compact`` and          6, 4     5:22 to 6:00  29 min and 32 min
-       ``make views-compact``                                             (compact_84cc4ca)
-=====  ==========================================  =======  ============  =====================
+The lanes of run signoff_6a3feec (``make signoff SIGNOFF_VIEWS=yes`` from
+a clean clone into an empty build folder) are given below, in hours and minutes from the start of the run,
+from the ledger's log (runs/signoff_6a3feec.rst).
 
-The views of the released levels, about 33 min a set, run beside the
-derivative's chain once their judges have ended. The last recorded verdict
-is thus planned at about 5 h 20 min and the whole with views at about 6 h,
-which is above the five hours of the plan. The
-derivative's chain, at 2 h 10 min with its second repair round, is the
-cause: it cannot start before a route slot frees at 2:33, and three judges
-beside a route would pass 47 GB.
+=========  ==============================================  =================
+Lane       Steps                                           Measured
+=========  ==============================================  =================
+all        synthesis to global routing, three chains       0:00 to 0:51
+           side by side
+1.0, 1.1   route, final and eco stage of 1.0.1             0:45 to 1:57
+           judge of ``pwb``, then its views                1:57 to 2:29,
+                                                           2:29 to 3:05
+           1.1 stages beside them (routing from 2:03)      1:57 to 2:53
+           judge of ``pwb_eco1``, then its views           2:53 to 3:36,
+                                                           3:36 to 4:13
+1.2        route (waited 30 min for room)                  1:21 to 2:03
+           final; eco stage (waited 1 h 26 min)            2:10; 3:36 to 4:03
+           second round                                    4:03 to 4:28
+           judge of ``pwb900``, then its views             4:28 to 5:14,
+                                                           from 5:14
+1.3        route                                           0:46 to 1:32
+           final; eco stage (waited 41 min)                1:40; 2:20 to 2:45
+           second round                                    2:45 to 3:09
+           judge of ``pwb_compact``                        3:09 to 3:50
+           release run, beside its views                   3:50 to 4:30,
+                                                           3:50 to 4:21
+all        ``make rebuild-check``                          after the views
+=========  ==============================================  =================
+
+Every level was judged by 5:14, and the derivative's release run and
+views had ended at 4:30, against about 5 h 20 min to the last verdict and
+6 h with views for the plan in which the derivative's chain waited for the
+released chains. The grade's views, the last step, started at 5:14. Three chains ran side
+by side for the first 51 minutes, and the derivative's route ran beside
+the route of 1.0.1 at once. The ledger starts a waiting step as soon as
+its weight fits, in no order among the waiting ones, so judges and views,
+which weigh less, more than once took the room that a waiting eco stage
+needed:
+the grade's eco stage waited from 2:10 to 3:36. A first-come order among
+waiting steps would have started it about an hour earlier and is the next
+change to the ledger; it was not made after this run, so that the
+measured schedule is that of the committed script.
+
 If the ceiling cannot be
 met together with every other target after three different, well-founded
 attempts, the best outline that closes is released, the miss stays in

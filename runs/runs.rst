@@ -56,6 +56,10 @@ compact_grt         patched  5_1 grt     +10.3      0           +10.0     0     
 compact_route       patched  6 final     -0.0       0           n/a       0         0      n/a
 compacteco_84cc4ca  patched  eco, sign   -9.0       -0.043      +9.3      0         0      n/a
 compactfix_84cc4ca  patched  fix, sign   +20.2      0           +10.0     0         0      n/a
+signoff_6a3feec     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+eco1_6a3feec        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
+g900_6a3feec        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
+compact_6a3feec     patched  fix, sign   +20.2      0           +10.0     0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -124,3 +128,8 @@ route's parasitics and compact_route by the flow's final report.
 compacteco_84cc4ca is the eco stage of 1.0.1 on it, judged by the sign-off
 command with SIGNOFF FAIL on setup alone, and compactfix_84cc4ca the
 grade's second repair round on that database, with SIGNOFF PASS.
+
+signoff_6a3feec, eco1_6a3feec, g900_6a3feec and compact_6a3feec are the
+four levels of one ``make signoff`` that built every stage from an empty
+build folder, with every level's views and the derivative's release run
+(runs/signoff_6a3feec.rst).

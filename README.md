@@ -99,9 +99,10 @@ order and macro rules (`flow/compact/`, specification section 13). Its own level
 gave SIGNOFF PASS with every project check and self-test passing, and its
 release run gave SIGNOFF PASS too (`runs/compact_84cc4ca.rst`). Its
 hand-off views are in `build/views-compact` (`make views-compact`,
-integration notes section 14). The derivative was built and judged in the
-build folder of run signoff_cb599b8. One `make signoff` that builds all
-four levels from an empty build folder has not been run yet.
+integration notes section 14). Run signoff_6a3feec built and judged all
+four levels from an empty build folder in one `make signoff` (every
+verdict within 5 h 14 min), and the derivative's signed database came out
+the same bytes (`runs/signoff_6a3feec.rst`).
 
 ## RTL freeze
 
