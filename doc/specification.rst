@@ -1984,8 +1984,9 @@ release run starts through ``scripts/slot.py``, a memory ledger under a
 file lock that holds the sum of the running steps' weights under 46 GB:
 20 GB for a route or eco stage, 4 GB for any other flow stage, 14 GB for
 a judge or release run and 6 GB for a set of views. So two routing stages
-run at once only with at most one light stage beside them, a judge runs
-beside one routing stage, and three judges run side by side. The ledger's
+run at once only with one light stage or one set of views beside them, a
+judge runs beside one routing stage but not two, and three judges run side
+by side. The ledger's
 log (``build/slots/log``) gives the start and end of every step.
 
 The lanes of run signoff_6a3feec (``make signoff SIGNOFF_VIEWS=yes`` from
