@@ -2008,20 +2008,22 @@ all        synthesis to global routing, three chains       0:00 to 0:51
            final; eco stage (waited 1 h 26 min)            2:10; 3:36 to 4:03
            second round                                    4:03 to 4:28
            judge of ``pwb900``, then its views             4:28 to 5:14,
-                                                           from 5:14
+                                                           5:14 to 5:28
 1.3        route                                           0:46 to 1:32
            final; eco stage (waited 41 min)                1:40; 2:20 to 2:45
            second round                                    2:45 to 3:09
            judge of ``pwb_compact``                        3:09 to 3:50
            release run, beside its views                   3:50 to 4:30,
                                                            3:50 to 4:21
-all        ``make rebuild-check``                          after the views
+all        ``make rebuild-check``                          5:28
 =========  ==============================================  =================
 
 Every level was judged by 5:14, and the derivative's release run and
 views had ended at 4:30, against about 5 h 20 min to the last verdict and
 6 h with views for the plan in which the derivative's chain waited for the
-released chains. The grade's views, the last step, started at 5:14. Three chains ran side
+released chains. The grade's views, the last step, ran alone from 5:14,
+and the run ended with ``make rebuild-check`` at 5 h 29 min, above the
+five hours of the plan. Three chains ran side
 by side for the first 51 minutes, and the derivative's route ran beside
 the route of 1.0.1 at once. The ledger starts a waiting step as soon as
 its weight fits, in no order among the waiting ones, so judges and views,

@@ -6,7 +6,8 @@ This run built all four levels, 1.0.1 (``pwb``), 1.1 (``pwb_eco1``), the
 900 MHz grade of 1.2 (``pwb900``) and the compact derivative of 1.3
 (``pwb_compact``), from committed files into an empty build folder, judged
 them, checked the rebuilt release files and wrote and checked every level's
-hand-off views, in one ``make signoff``::
+hand-off views, in one ``make signoff`` that ended with status 0 after
+5 h 28 min 41 s::
 
     make signoff SIGNOFF_VIEWS=yes
 
@@ -64,9 +65,15 @@ Rebuilt results
 files of 1.0.1, 1.1 and 1.2 with those of run signoff_cb599b8
 (``runs/release_files.txt``)::
 
-    (make rebuild-check runs after the last lane, the grade's views; the
-    same comparison, run by hand at 5:09 once every result file was
-    written, printed)
+    SAME      eco/6_final.def
+    SAME      eco/6_final.v
+    STAMPS    eco/6_final.spef
+    STAMPS    eco/6_final.gds
+    SAME      eco/6_final.odb
+    ... (the same for eco1 and g900fix)
+    STAMPS    base/1_2_yosys.v
+    STAMPS    eco1/1_2_yosys.v
+    STAMPS    g900/1_2_yosys.v
     files: 9 same, 9 stamps, 0 different, 0 missing
     PASS: every DEF, netlist, SPEF and GDS has the recorded contents
 
@@ -75,8 +82,9 @@ byte for byte: ``2_floorplan``, ``3_3_place_gp``, ``4_cts`` and
 ``5_1_grt`` (against the clean clone of e513811), ``5_route`` and
 ``6_final`` of ``compact``, and ``6_final.odb``, ``.def`` and ``.v`` of
 ``compacteco`` and ``compactfix`` (against the build of compact_84cc4ca).
-The released levels' ``eco/6_final`` and ``eco1/6_final`` .odb, .def and
-.v have the bytes of run signoff_cb599b8's build as well. The ``5_1_grt``
+The released levels' ``6_final`` .odb, .def and .v of ``eco``, ``eco1``,
+``g900``, ``g900eco`` and ``g900fix`` have the bytes of run
+signoff_cb599b8's build as well. The ``5_1_grt``
 databases of ``base`` and ``g900`` differ from that build, as in earlier
 clones, while their later results match.
 
@@ -87,8 +95,8 @@ With ``SIGNOFF_VIEWS=yes`` each level's views followed its judge. Every
 view check and self-test passed: 16 check files each for 1.0.1
 (``build/views``) and 1.1 (``build/views-eco1``), 18 for the derivative
 (``build/views-compact``, with the LEF held to the pin sides, layers and
-order of the 1.0.1 database), and the grade's views (``build/views-g900``) started at 5:14 and were
-still running when this record was written. The derivative's release run (``make release-1.3``,
+order of the 1.0.1 database), and 17 for the grade (``build/views-g900``, one plain SDC per mode and
+corner), which ran alone from 5:14 to 5:28. The derivative's release run (``make release-1.3``,
 ``--release`` in ``build/signoff/pwb_compact-release``) gave SIGNOFF PASS
 with 29 passed and its record check 19 of 19.
 
@@ -137,7 +145,8 @@ at 05:55:13; the figures in GB are the weights, not measured memory::
     views-compact         6 GB           3:50     4:21
     release-1.3          14 GB           3:50     4:30
     g900-fix             20 GB           4:03     4:28
-    judge-1.2            14 GB           4:28  running
+    judge-1.2            14 GB           4:28     5:14
+    views-g900            6 GB           5:14     5:28
 
 The three chains ran side by side from the start, and the derivative's
 route started one minute after that of 1.0.1. The ledger starts a waiting
@@ -166,6 +175,10 @@ derivative's steps (763 s and 416 s); that was not measured here.
 
 Not done
 ========
+
+- The plan asked for about five hours with the views. Every verdict was in
+  by 5 h 14 min and the run ended at 5 h 29 min; the grade's eco stage,
+  which waited 1 h 26 min for room in the ledger, is the cause.
 
 - The derivative was not judged with ``--record`` in this run (see above);
   its record is that of run compact_84cc4ca.

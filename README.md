@@ -100,8 +100,8 @@ gave SIGNOFF PASS with every project check and self-test passing, and its
 release run gave SIGNOFF PASS too (`runs/compact_84cc4ca.rst`). Its
 hand-off views are in `build/views-compact` (`make views-compact`,
 integration notes section 14). Run signoff_6a3feec built and judged all
-four levels from an empty build folder in one `make signoff` (every
-verdict within 5 h 14 min), and the derivative's signed database came out
+four levels from an empty build folder in one `make signoff` (5 h 29 min
+with every level's views), and the derivative's signed database came out
 the same bytes (`runs/signoff_6a3feec.rst`).
 
 ## RTL freeze
