@@ -16,9 +16,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ==========================================================================
 
-# Shift mode selects the scan inputs, opens every clock gate through its
-# test enable and bypasses the reset synchronizers
-set_case_analysis 1 [get_ports {scan_enable scan_mode}]
+# Test mode bypasses the reset synchronizers. scan_enable stays free, so
+# that the shift paths into the scan inputs and the capture paths are both
+# timed, every clock gate passes its clock (its test enable is scan_enable),
+# and the scan_enable net is timed from its port budget. Holding it at 1
+# would stop the timer at every clock gate and leave the gated registers
+# untimed.
+set_case_analysis 1 [get_ports scan_mode]
 
 # ==========================================================================
 # Drivers and loads

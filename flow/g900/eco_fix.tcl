@@ -97,10 +97,11 @@ rename ::repair_timing ::pwb_repair_timing
 proc ::repair_timing {args} {
   if {"-setup" in $args} {
     # Setup is repaired in the function mode's view, with the scan ports held
-    # low as sign-off's func mode holds them; the flow's constraints leave
+    # low as sign-off's func mode holds them. The flow's constraints leave
     # them free, which times scan_enable into the clock gates at the clk
-    # period (-79 ps on g900eco), a path that no swap can mend and that the
-    # shift mode times at 10 ns. Hold is repaired with them free.
+    # period (-79 ps on g900eco), a path that no swap can mend. Sign-off
+    # times scan_enable only in shift mode, at 10 ns from its 4.5 ns port
+    # budget. Hold is repaired with the scan ports free.
     set held [get_ports -quiet {scan_enable scan_mode}]
     if {[llength $held] != 2} {
       error "eco_fix: expected the ports scan_enable and scan_mode"
