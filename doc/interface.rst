@@ -254,7 +254,7 @@ lane 7 as the beat enters the release register.
 * An element with ``first_fault`` clear faults normally and neither reads nor
   sets the flag.
 * A lane with ``last`` set clears its tag's flag after that lane is processed,
-  whether the lane is valid or not.
+  whether the lane is valid or not and whatever its ``first_fault`` bit.
 
 Elements of a first-fault gather before its first faulting element therefore
 complete, that element reports the fault, and later elements are suppressed.
@@ -266,11 +266,12 @@ Each busy walker slot has at most one read outstanding, and ``l2_req_id`` is
 the slot number. No slot starts a walk while ``WALK_LIMIT`` slots are busy, so
 at most 8 reads are outstanding. The L2 side returns exactly one response for
 each accepted request, with the request's id, in any order. A response with
-``l2_rsp_error`` set ends the walk with a fault, and its data is ignored. A
-response whose id has no read outstanding is ignored. ``l2_rsp_ready`` is high
-whenever the clk domain is out of reset, so the L2 side never waits. The L2
-side must drop every accepted read and every response not yet delivered before
-the port opens after ``rst_n`` (doc/integration.rst, section 6).
+``l2_rsp_error`` set ends the walk with a fault, and its data is ignored. The
+L2 side must not send a response whose id has no read outstanding.
+``l2_rsp_ready`` is high whenever the clk domain is out of reset, so the L2
+side never waits. The L2 side must drop every accepted read and every response
+not yet delivered before the port opens after ``rst_n`` (doc/integration.rst,
+section 6).
 
 7 Registers
 ===========
@@ -369,7 +370,7 @@ state. Accesses that need the clk domain hold ``apb_pready`` low until it
 answers, and the number of wait states of the others is free. ``apb_pready``
 is high only in the last cycle of an access phase, with ``apb_psel`` and
 ``apb_penable`` high, so a bus monitor never sees a ready without a
-transfer. A write to CTRL
+transfer outside the assertion of ``apb_rst_n`` (section 8). A write to CTRL
 or WALK_LIMIT changes the APB-side register only when the clk domain has
 acknowledged it, so a read made meanwhile returns the old value.
 
@@ -418,7 +419,11 @@ the reset.
 
 Section 4 of doc/specification.rst gives each reset's internal behaviour and its
 minimum length. While the logic behind a port is in reset, the port accepts
-nothing. The ports behave as below while each reset is asserted.
+nothing. The ports behave as below while each reset is asserted. Both resets
+are asserted synchronously, so each port closes at the third edge of its own
+clock after its pin falls. Transfers at the edges before then complete. Beats
+accepted then are discarded with the rest, and an APB access in its access
+phase can end with ``apb_pready`` high after ``apb_psel`` has fallen.
 
 =====================  =============================  =============================
 Port                   ``rst_n`` asserted             ``apb_rst_n`` asserted
@@ -479,11 +484,13 @@ given below. Where the order is free, verification must accept either order.
      - Two entries and two walks.
    * - Replacement of an entry
      - Only free entries and translated or stale entries with no parked beat
-       are replaced, so a parked element always finds its translation. Which
-       eligible entry is chosen is free. A page whose entry was replaced is
-       walked again on its next use. A beat that hits an entry in the cycle in
-       which it is replaced treats the page as a miss. Under table pressure the
-       number of walks, and so WALKS and L2_READS, is therefore not predicted.
+       are replaced, so a parked element always finds its translation. Free
+       entries are taken first, so no translated or stale entry is replaced
+       while a free entry is left. Which translated or stale entry is chosen
+       is free. A page whose entry was replaced is walked again on its next
+       use. A beat that hits an entry in the cycle in which it is replaced
+       treats the page as a miss. Under table pressure the number of walks,
+       and so WALKS and L2_READS, is therefore not predicted.
    * - More distinct pages in flight than entries
      - Stage A stalls until releases free entries, and ``intake_ready`` falls.
        No element is lost or answered twice. STALL_CYCLES counts the stalled
@@ -602,7 +609,8 @@ given below. Where the order is free, verification must accept either order.
        element of the page faults until the entry is replaced or flushed.
    * - Gathers in one beat
      - Gathers with different tags are independent. Elements with
-       ``first_fault`` clear never affect a first-fault gather of the same tag.
+       ``first_fault`` clear never read or set the flag of a first-fault gather
+       of the same tag.
    * - First-fault across beats
      - A fault in one beat suppresses the gather's first-fault elements in every
        later beat until its last flag, including elements whose pages are
