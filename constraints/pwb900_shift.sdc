@@ -54,7 +54,7 @@ set clk_arrival     [at_mean_arrival clk]
 set apb_clk_arrival [at_mean_arrival apb_clk]
 
 # Ports on clk, scan chains 0 to 6 included
-set clk_inputs  [get_ports -filter "direction == input"  {intake_* release_* l2_* scan_enable scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_inputs  [get_ports -filter "direction == input"  {intake_* release_* l2_* scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_outputs [get_ports -filter "direction == output" {intake_* release_* l2_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$clk_arrival -max 4500 $clk_inputs
@@ -70,6 +70,13 @@ set_input_delay  {*}$apb_clk_arrival -max 4500 $apb_clk_inputs
 set_input_delay  {*}$apb_clk_arrival -min 0    $apb_clk_inputs
 set_output_delay {*}$apb_clk_arrival -max 4500 $apb_clk_outputs
 set_output_delay {*}$apb_clk_arrival -min 0    $apb_clk_outputs
+
+# scan_enable drives the scan flops and clock gates of both domains, so its
+# budget is given against each clock
+set_input_delay {*}$clk_arrival     -max 4500            [get_ports scan_enable]
+set_input_delay {*}$clk_arrival     -min 0               [get_ports scan_enable]
+set_input_delay {*}$apb_clk_arrival -max 4500 -add_delay [get_ports scan_enable]
+set_input_delay {*}$apb_clk_arrival -min 0    -add_delay [get_ports scan_enable]
 
 # ==========================================================================
 # Asynchronous resets
@@ -103,3 +110,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # Crossings from apb_clk to clk, same bound and reason
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# scan_enable is no crossing. Its launch against each clock is checked at the
+# registers of that clock only, and its launch against the other clock times
+# the rest.
+set_false_path -from [get_clocks clk]     -through [get_ports scan_enable] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_enable] -to [get_clocks clk]
