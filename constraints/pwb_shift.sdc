@@ -9,6 +9,11 @@
 create_clock -name clk     -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
+# The tester drives both clocks and scan_enable in this mode. scan_enable is
+# launched by this virtual clock, so that it is timed against the clock of
+# each register at the shift period and crosses nothing.
+create_clock -name scan_clock -period 10000
+
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -71,12 +76,10 @@ set_input_delay  {*}$apb_clk_arrival -min 0    $apb_clk_inputs
 set_output_delay {*}$apb_clk_arrival -max 4500 $apb_clk_outputs
 set_output_delay {*}$apb_clk_arrival -min 0    $apb_clk_outputs
 
-# scan_enable drives the scan flops and clock gates of both domains, so its
-# budget is given against each clock
-set_input_delay {*}$clk_arrival     -max 4500            [get_ports scan_enable]
-set_input_delay {*}$clk_arrival     -min 0               [get_ports scan_enable]
-set_input_delay {*}$apb_clk_arrival -max 4500 -add_delay [get_ports scan_enable]
-set_input_delay {*}$apb_clk_arrival -min 0    -add_delay [get_ports scan_enable]
+# scan_enable, counted from the mean arrival of clk in both domains
+set_clock_latency [mean_clock_arrival clk] [get_clocks scan_clock]
+set_input_delay -clock scan_clock -max 4500 [get_ports scan_enable]
+set_input_delay -clock scan_clock -min 0    [get_ports scan_enable]
 
 # ==========================================================================
 # Asynchronous resets
@@ -110,9 +113,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # Crossings from apb_clk to clk, same bound and reason
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
-
-# scan_enable is no crossing. Its launch against each clock is checked at the
-# registers of that clock only, and its launch against the other clock times
-# the rest.
-set_false_path -from [get_clocks clk]     -through [get_ports scan_enable] -to [get_clocks apb_clk]
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_enable] -to [get_clocks clk]
