@@ -178,5 +178,5 @@ signoff-1.3: compact-sources
 .PHONY: views-compact
 views-compact:
 	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(COMPACTFIX_RESULTS) VIEWS_OUT=build/views-compact \
-	  VIEWS_SIGNOFF=build/signoff/pwb_compact/report.json VIEWS_SDC_PREFIX=pwb VIEWS_SDC_PER_CORNER=1 \
+	  VIEWS_SIGNOFF=build/signoff/pwb_compact/report.json VIEWS_SDC_PREFIX=pwb \
 	  VIEWS_CONFIG=$(COMPACT_CONFIG) VIEWS_LEF_SAME_ORDER=$(ECO_RESULTS)/6_final.odb

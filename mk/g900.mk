@@ -208,7 +208,7 @@ signoff-1.2: g900-sources
 .PHONY: views-g900
 views-g900:
 	$(MAKE) --no-print-directory views-one VIEWS_RESULTS=$(G900FIX_RESULTS) VIEWS_OUT=build/views-g900 \
-	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 VIEWS_SDC_PER_CORNER=1 \
+	  VIEWS_SIGNOFF=build/signoff/pwb900/report.json VIEWS_SDC_PREFIX=pwb900 \
 	  VIEWS_LEF_REFERENCE=$(ECO_RESULTS)/6_final.odb
 
 # ==========================================================================

@@ -6,7 +6,7 @@ VIEWS_RESULTS  ?= build/flow/results/asap7/pwb/eco
 VIEWS_OUT      ?= build/views
 VIEWS_SIGNOFF  ?= build/signoff/pwb/report.json
 VIEWS_SDC_PREFIX ?= pwb
-VIEWS_SDC_PER_CORNER ?= 0
+VIEWS_SDC_PER_CORNER ?= 1
 VIEWS_CONFIG   ?= flow/config.mk
 VIEWS_WORK      = $(VIEWS_OUT)/work
 VIEWS_CHECKS    = $(VIEWS_WORK)/checks
@@ -16,8 +16,9 @@ VIEWS_SCRIPTS   = flow/views
 VIEWS_MODES    = func shift
 VIEWS_CORNERS  = slow fast
 
-# One plain SDC of each mode, or with VIEWS_SDC_PER_CORNER=1 one of each
-# mode and corner
+# One plain SDC of each mode and corner, or with VIEWS_SDC_PER_CORNER=0 one
+# of each mode. The shift mode's virtual clock takes the mean arrival of clk
+# at each corner as its latency, so its SDC differs by corner.
 VIEWS_SDC_NAMES = $(if $(filter 1,$(VIEWS_SDC_PER_CORNER)), \
                     $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(VIEWS_CORNERS))),$(VIEWS_MODES))
 VIEWS_SDC_FILES = $(foreach name,$(VIEWS_SDC_NAMES),$(VIEWS_OUT)/pwb_$(name).sdc)
