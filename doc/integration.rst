@@ -93,6 +93,11 @@ the MMU complex must meet the 590 ps. ``intake_ready`` and ``release_valid`` com
 straight from flops, so neither side needs a combinational path through the
 block.
 
+Each scan input and output counts from the balanced clock of its chain.
+``scan_enable`` reaches the registers of both clocks, and its 4.5 ns count
+from the balanced arrival of clk in both domains. The shift SDC launches it
+from a virtual tester clock, ``scan_clock``, whose latency is that arrival.
+
 5 Load Unit
 ===========
 
@@ -188,8 +193,10 @@ View                               Content
 ``pwb_func_fast.lib``
 ``pwb_func_slow_early.lib``,       early timing model of func mode at SS and
 ``pwb_func_fast_early.lib``        FF, read beside the late model of its corner
-``pwb_func.sdc``,                  constraints of each mode in plain SDC
-``pwb_shift.sdc``
+``pwb_func_slow.sdc``,             constraints of each mode and corner in
+``pwb_func_fast.sdc``,             plain SDC
+``pwb_shift_slow.sdc``,
+``pwb_shift_fast.sdc``
 ``scripts/approved_cells.py``      derives the approved cell list from the
                                    installed libraries
 =================================  ============================================
@@ -369,8 +376,12 @@ no helper and no other file. They are written in two steps:
 - ``flow/views/constraints.tcl`` reads the block's constraints at each mode and
   corner in one session on the routed database and SPEF, as sign-off reads
   them, and keeps every SDC command with the objects that it received;
-- ``flow/views/plain_sdc.py`` writes the commands of both corners as one file,
-  which must be the same at both, with the comments of the source above them.
+- ``flow/views/plain_sdc.py`` writes the commands of each corner as one file,
+  with the comments of the source above them.
+
+A top reads each file at its own corner only. The shift SDC differs by
+corner in its reference registers and in the latency of ``scan_clock``,
+which is the mean clock arrival of clk at that corner (section 4).
 
 Every value is in ps and fF (``set_units``), every object is named (ports by
 name, a whole bus as ``name[*]``), the conditions of the source are resolved as
@@ -378,12 +389,8 @@ sign-off resolves them, and every exception keeps the comment that gives its
 reason. ``set_propagated_clock`` is stated, which the helper sets itself. The
 port budgets count from the mean clock arrival at the registers. The helper
 names the register clock pin nearest that mean at each corner, which can be a
-different register at SS and FF. The plain SDC names the single register whose
-earliest and latest clock arrival lie nearest those of the helper's pick at
-both corners. Two registers with the same mean arrival can differ by a
-picosecond in their early and late arrival under the derates, so the mean
-alone is not enough to choose. A comment gives that pin, how close it comes
-and the mean at each corner.
+different register at SS and FF, and each file names the pick of its own
+corner. A comment gives that pin and the mean.
 
 The check (``scripts/check_views_sdc.py``) reads the plain SDC in a new
 OpenROAD session with only the cell and macro LEF files, the corner's Liberty
@@ -402,11 +409,15 @@ SS.
 ======
 
 The block has eight scan chains, split by clock domain, with chains 0 to 6 on
-clk and chain 7 on apb_clk. In shift mode ``scan_mode`` and ``scan_enable`` are
-1 and both clocks run at 100 MHz. The scan flops have only a QN output, so each
-chain may invert. The chains of run signoff_ef3e899 are listed below, as the
-scan shift simulation traced them through the routed netlist. Each
-``scan_out`` pin is driven by a buffer of its own.
+clk and chain 7 on apb_clk. In test mode ``scan_mode`` is 1 and both clocks
+run at 100 MHz. ``scan_enable`` is 1 while the chains shift, which also opens
+every clock gate, and 0 in the capture cycles. The shift SDC holds
+``scan_mode`` at 1 and leaves ``scan_enable`` free with its 4.5 ns budget
+(section 4), so a top times the ``scan_enable`` net and both the shift and the
+capture paths in that mode. The scan flops have only a QN output, so each chain may invert.
+The chains of run signoff_ef3e899 are listed below, as the scan shift
+simulation traced them through the routed netlist. Each ``scan_out`` pin is
+driven by a buffer of its own.
 
 =======  =========  ======  ==========
 Chain    Clock      Flops   Inverting
@@ -666,17 +677,9 @@ those of 1.1, so a tester's patterns for 1.1 must not be reused.
 13.5 SDC
 --------
 
-The port budgets of the block's own constraints count from the register
-whose clock arrival lies nearest the mean at each corner. The plain SDC of
-1.0.1 and 1.1 names one register for both corners, which arrives within
-1.0 ps of both picks. No register of the grade's clk tree does (1.19 ps at
-best, at FF), and the timer takes one reference register for both delays
-of a port. The grade's plain SDC is therefore written once for each mode
-and corner, and each file names the reference registers of its own
-corner.
-
-A top reads the files of the following table, each at its own corner
-only.
+As on every level, the grade's plain SDC is written once for each mode and
+corner (section 8.5). A top reads the files of the following table, each at
+its own corner only.
 
 =======  ======================  ======================
 Mode     SS                      FF

@@ -408,11 +408,38 @@ recorded run. ``make signoff-run VARIANT=NAME`` judges the results of another
 flow variant without building.
 
 ``make views`` writes the hand-off views (GDS, LEF, late and early Liberty at
-both corners, netlist, SPEF, plain SDC of both modes, and for the grade one
-of each mode and corner) of 1.0 into
+both corners, netlist, SPEF and plain SDC of each mode and corner) of 1.0
+into
 ``build/views``, of 1.1 into ``build/views-eco1``, of the 900 MHz grade
 into ``build/views-g900`` and of the compact derivative into
 ``build/views-compact``, and checks each of them with a self-test that must
 fail (doc/integration.rst, sections 8, 12, 13 and 14). The grade's LEF is
 also held to the 1.0.1 database, and the derivative's to the pin sides,
 layers and order of the 1.0.1 database.
+
+8 Shift-Mode Constraints
+========================
+
+The shift SDCs of every release (``constraints/pwb_shift.sdc`` for 1.0.1,
+1.1 and 1.3, ``constraints/pwb900_shift.sdc`` for 1.2) hold only
+``scan_mode`` at 1 and leave ``scan_enable`` free. They held both at 1
+before, and function mode holds both at 0, so no mode timed the
+``scan_enable`` net to the SE pins of the scan flops and clock gates
+(11,204 pins on 1.0.1). ``scan_enable`` is launched from a virtual clock of
+the tester, ``scan_clock``, with the mean clock arrival of clk as its
+latency (specification section 4.7). No layout changed. The hand-off SDC
+is now written once for each mode and corner on every level, because that
+latency differs by corner (doc/integration.rst, section 8.5).
+
+The worst slacks of the ``scan_enable`` net in shift mode are given below,
+with the levels judged so far (runs/signoff_51fdf29.rst). No level needed a
+repair.
+
+=======  ================  =========  ============  ===========
+Release  Run               SE pins    Setup, SS     Hold, FF
+=======  ================  =========  ============  ===========
+1.0.1    signoff_51fdf29   11,204     +4,831.0 ps   +28.6 ps
+1.1      not judged yet
+1.2      signoff_51fdf29   11,250     +4,793.1 ps   +35.8 ps
+1.3      signoff_51fdf29   11,185     +4,833.3 ps   +27.8 ps
+=======  ================  =========  ============  ===========

@@ -638,10 +638,27 @@ margin. Verification tests each reset at exactly this length.
 4.7 Modes and scan
 ------------------
 
-In func mode ``scan_mode`` and ``scan_enable`` are 0. In shift mode both are 1,
-both clocks run at 100 MHz, every clock gate is forced on through its test
-enable (``scan_enable``), and each reset synchronizer is bypassed so that its
-outputs follow the pin.
+In func mode ``scan_mode`` and ``scan_enable`` are 0. In test mode
+``scan_mode`` is 1, both clocks run at 100 MHz, and each reset synchronizer is
+bypassed so that its outputs follow the pin. ``scan_enable`` is 1 while the
+chains shift, which selects the scan inputs and forces every clock gate on
+through its test enable, and 0 in the capture cycles.
+
+The shift mode's constraints hold ``scan_mode`` at 1 and leave ``scan_enable``
+free, so that the shift and capture paths of every register, gated or not, and
+the ``scan_enable`` net to every scan flop and clock gate are timed at 10 ns
+with the 4.5 ns budget of the scan ports (section 5.2). Held at 1,
+``scan_enable`` would disable the clock arc of every clock gate in the timer
+and leave the registers behind the gates untimed.
+
+``scan_enable`` reaches the registers of both clocks, which are asynchronous
+in both modes. The tester drives both clocks and ``scan_enable`` in test mode,
+so the shift constraints launch ``scan_enable`` from a virtual clock of the
+tester, ``scan_clock`` (10 ns), with the mean clock arrival of clk as its
+latency. Each register then checks it against its own clock, and no path of
+``scan_enable`` is a crossing. A budget against clk alone would put its paths
+into the apb_clk registers under the crossing bound of one clk period, which
+the 4.5 ns budget exceeds.
 
 The flow stitches eight scan chains split by clock domain, chains 0 to 6 on clk
 and chain 7 on apb_clk. The synchronizer flops are not scanned. ASAP7 scan
@@ -1601,7 +1618,7 @@ Function                        release 1.1, the patches of ``eco/eco1`` on
                                 1.1 or 1.2 target writes
 Testbench                       that of release 1.1, clk at 1.176 ns
 Constraints                     ``constraints/pwb_func.sdc`` and
-                                ``pwb_shift.sdc``, unchanged
+                                ``pwb_shift.sdc``, those of 1.0.1
 Clocks, modes                   clk 1.176 ns and apb_clk 10 ns in func,
                                 10 ns in shift, as in 1.0.1
 Uncertainty, OCV, corners       35 ps setup, 8 ps hold, 5% derates, SS and

@@ -60,6 +60,9 @@ signoff_6a3feec     c580d37  eco, sign   +16.1      0           +7.9      0     
 eco1_6a3feec        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
 g900_6a3feec        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
 compact_6a3feec     patched  fix, sign   +20.2      0           +10.0     0         0      n/a
+signoff_51fdf29     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
+g900_51fdf29        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
+compact_51fdf29     patched  fix, sign   +20.2      0           +10.0     0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -133,3 +136,8 @@ signoff_6a3feec, eco1_6a3feec, g900_6a3feec and compact_6a3feec are the
 four levels of one ``make signoff`` that built every stage from an empty
 build folder, with every level's views and the derivative's release run
 (runs/signoff_6a3feec.rst).
+
+signoff_51fdf29, g900_51fdf29 and compact_51fdf29 are the levels that
+the ``make signoff`` of the shift-mode change judged, with ``scan_enable``
+timed in shift mode and the same layouts (runs/signoff_51fdf29.rst). Its
+1.1 level was not judged.

@@ -14,7 +14,7 @@ pwb,period_ns,1.176
 pwb,power_mw,103.444
 pwb,setup_slack_ns,0.016113
 pwb,synth_cells,83338
-pwb,timed_endpoints,45964
+pwb,timed_endpoints,57168
 pwb,wire_length_um,835907
 pwb900,bench_intake_elements_per_cycle,8
 pwb900,bench_max_resident_latency_cycles,9
@@ -31,7 +31,7 @@ pwb900,period_ns,1.111
 pwb900,power_mw,109.502
 pwb900,setup_slack_ns,0.021444
 pwb900,synth_cells,84273
-pwb900,timed_endpoints,46166
+pwb900,timed_endpoints,57416
 pwb900,wire_length_um,847804
 pwb_compact,bench_intake_elements_per_cycle,8
 pwb_compact,bench_max_resident_latency_cycles,9
@@ -48,7 +48,7 @@ pwb_compact,period_ns,1.176
 pwb_compact,power_mw,103.09
 pwb_compact,setup_slack_ns,0.020166
 pwb_compact,synth_cells,84273
-pwb_compact,timed_endpoints,46036
+pwb_compact,timed_endpoints,57221
 pwb_compact,wire_length_um,826303
 pwb_eco1,bench_intake_elements_per_cycle,8
 pwb_eco1,bench_max_resident_latency_cycles,9
