@@ -201,8 +201,9 @@ Not done
 ========
 
 - 1.1 (``pwb_eco1``) was not judged with the new constraints. The first
-  routing stage of its chain waited in the ledger from 21:45 and had not
-  started when the run was stopped at about 00:45, when this work was committed. Each time room was freed,
+  routing stage of its chain waited in the ledger from 21:45 to 00:31 and
+  was still routing when the run was stopped at about 00:45, when this
+  work was committed. Each time room was freed,
   a step of another lane took it first (the grade's eco stage and second
   round, the derivative's second round, judges, the derivative's release
   run and views), because the ledger starts waiting steps in no order. The
