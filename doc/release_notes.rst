@@ -431,15 +431,15 @@ latency (specification section 4.7). No layout changed. The hand-off SDC
 is now written once for each mode and corner on every level, because that
 latency differs by corner (doc/integration.rst, section 8.5).
 
-The worst slacks of the ``scan_enable`` net in shift mode are given below,
-with the levels judged so far (runs/signoff_51fdf29.rst). No level needed a
+The worst slacks of the ``scan_enable`` net in shift mode are given below
+(runs/signoff_51fdf29.rst and runs/eco1_f8959c0.rst). No level needed a
 repair.
 
 =======  ================  =========  ============  ===========
 Release  Run               SE pins    Setup, SS     Hold, FF
 =======  ================  =========  ============  ===========
 1.0.1    signoff_51fdf29   11,204     +4,831.0 ps   +28.6 ps
-1.1      not judged yet
+1.1      eco1_f8959c0      11,259     +4,834.7 ps   +28.8 ps
 1.2      signoff_51fdf29   11,250     +4,793.1 ps   +35.8 ps
 1.3      signoff_51fdf29   11,185     +4,833.3 ps   +27.8 ps
 =======  ================  =========  ============  ===========

@@ -63,6 +63,7 @@ compact_6a3feec     patched  fix, sign   +20.2      0           +10.0     0     
 signoff_51fdf29     c580d37  eco, sign   +16.1      0           +7.9      0         0      n/a
 g900_51fdf29        patched  fix, sign   +21.4      0           +9.8      0         0      n/a
 compact_51fdf29     patched  fix, sign   +20.2      0           +10.0     0         0      n/a
+eco1_f8959c0        patched  eco1, sign  +14.8      0           +10.0     0         0      n/a
 ==================  =======  ==========  =========  ==========  ========  ========  =====  ==========
 
 The two clock-tree runs have propagated clocks and were stopped during hold
@@ -139,5 +140,6 @@ build folder, with every level's views and the derivative's release run
 
 signoff_51fdf29, g900_51fdf29 and compact_51fdf29 are the levels that
 the ``make signoff`` of the shift-mode change judged, with ``scan_enable``
-timed in shift mode and the same layouts (runs/signoff_51fdf29.rst). Its
-1.1 level was not judged.
+timed in shift mode and the same layouts (runs/signoff_51fdf29.rst).
+eco1_f8959c0 is the 1.1 level of the same change, built and judged
+afterwards in the same build folder (runs/eco1_f8959c0.rst).

@@ -65,5 +65,5 @@ pwb_eco1,period_ns,1.176
 pwb_eco1,power_mw,103.533
 pwb_eco1,setup_slack_ns,0.014792
 pwb_eco1,synth_cells,84273
-pwb_eco1,timed_endpoints,46184
+pwb_eco1,timed_endpoints,57443
 pwb_eco1,wire_length_um,857499

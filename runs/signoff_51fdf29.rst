@@ -200,6 +200,9 @@ The five missing files are those of 1.1 (below).
 Not done
 ========
 
+The first and third items below were done afterwards in run eco1_f8959c0
+(runs/eco1_f8959c0.rst), in the same build folder.
+
 - 1.1 (``pwb_eco1``) was not judged with the new constraints. The first
   routing stage of its chain waited in the ledger from 21:45 to 00:31 and
   was still routing when the run was stopped at about 00:45, when this

@@ -20,17 +20,18 @@ pending row, shared by all four, is the tool row `drc_windows` for the DRC
 windows that no draw of the sign-off deck reaches. Shift mode now times the
 `scan_enable` net to every scan flop and clock gate, which no mode timed
 before (`runs/signoff_51fdf29.rst`). Run signoff_51fdf29 rebuilt every
-level and judged 1.0.1, 1.2 and 1.3 again with it, with no repair needed.
-Release 1.1 has not been judged with it yet. Every timing, power and view figure that involves a macro rests on
+level and judged 1.0.1, 1.2 and 1.3 again with it, and run eco1_f8959c0
+judged 1.1 (`runs/eco1_f8959c0.rst`), with no repair needed on any level.
+Every timing, power and view figure that involves a macro rests on
 the kit's typical-only SRAM views and is an estimate, and SRAM timing carries
 a 10% derate.
 
 The following table compares each target with the figures of each release's
 run, on the frozen RTL c580d37 and, for 1.1, 1.2 and 1.3, the patches in
 `eco/eco1`. Run signoff_cb599b8 also rebuilt and judged 1.0.1 and 1.1, with
-the same figures as their release runs. The `scan_enable` row is from run
-signoff_51fdf29, which gave the same setup and hold slacks in both modes as
-the runs named in the heading, on 1.0.1, 1.2 and 1.3. The limits of 1.2 and 1.3
+the same figures as their release runs. The `scan_enable` row is from runs
+signoff_51fdf29 (1.0.1, 1.2 and 1.3) and eco1_f8959c0 (1.1), which gave the
+same setup and hold slacks in both modes as the runs named in the heading. The limits of 1.2 and 1.3
 differ where the row says so.
 
 | Target | Limit | 1.0.1 (signoff_ef3e899) | 1.1 (signoff_198d61a) | 1.2 (signoff_cb599b8) | 1.3 (compact_84cc4ca) |
@@ -39,7 +40,7 @@ differ where the row says so.
 | clk setup slack, SS, func | at least 0 ps | +16.1 ps | +14.8 ps | +21.4 ps | +20.2 ps |
 | Setup slack, SS, shift | at least 0 ps | +452.9 ps | +451.0 ps | +464.8 ps | +492.3 ps |
 | Hold slack, SS and FF, both modes | at least 0 ps | +7.9 ps at FF | +10.0 ps at FF | +9.8 ps at FF | +10.0 ps at FF |
-| `scan_enable` slack, shift, setup at SS and hold at FF | at least 0 ps | +4,831.0 ps, +28.6 ps | not judged | +4,793.1 ps, +35.8 ps | +4,833.3 ps, +27.8 ps |
+| `scan_enable` slack, shift, setup at SS and hold at FF | at least 0 ps | +4,831.0 ps, +28.6 ps | +4,834.7 ps, +28.8 ps | +4,793.1 ps, +35.8 ps | +4,833.3 ps, +27.8 ps |
 | clk insertion delay, SS | at most 350 ps | 299.0 ps | 300.5 ps | 304.5 ps | 294.3 ps |
 | clk skew, SS | at most 80 ps | 51.9 ps | 51.9 ps | 63.6 ps | 52.3 ps |
 | Clock slew at TT | at most 60 ps | 36.7 ps | 36.6 ps | 30.0 ps | 37.9 ps |
