@@ -339,8 +339,9 @@ No  Decision
 12  The L2 side must drop every accepted read and every undelivered response
     before the block's ports open after ``rst_n``. The block cannot tell a
     late response from the answer to a new read with the same id.
-13  A response for a slot with no outstanding read is ignored by the RTL. In
-    the model it is an error, because a correct L2 side never sends one.
+13  The L2 side must not send a response for a slot with no outstanding read
+    (interface reference, section 6). In the model it is an error, because a
+    correct L2 side never sends one.
 14  A slot starts a walk only while fewer than WALK_LIMIT slots are busy.
     Lowering WALK_LIMIT lets busy slots finish.
 15  Walks wait for the sweep after ``rst_n`` and after a flush. Intake stays

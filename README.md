@@ -17,11 +17,10 @@ by ASID as an ECO on the same layout, release 1.2, a second speed grade
 at 900 MHz on the 1.0.1 outline, and release 1.3, a compact derivative
 with the function of 1.1 at 850 MHz in 79.9% of the 1.0.1 die. The one
 pending row, shared by all four, is the tool row `drc_windows` for the DRC
-windows that no draw of the sign-off deck reaches. Shift mode now times the
-`scan_enable` net to every scan flop and clock gate, which no mode timed
-before (`runs/signoff_51fdf29.rst`). Run signoff_51fdf29 rebuilt every
-level and judged 1.0.1, 1.2 and 1.3 again with it, and run eco1_f8959c0
-judged 1.1 (`runs/eco1_f8959c0.rst`), with no repair needed on any level.
+windows that no draw of the sign-off deck reaches. Shift mode times the
+`scan_enable` net to every scan flop and clock gate. Run signoff_51fdf29
+rebuilt every level and judged 1.0.1, 1.2 and 1.3 again with it, and run
+eco1_f8959c0 judged 1.1 (`runs/eco1_f8959c0.rst`), with no repair needed on any level.
 Every timing, power and view figure that involves a macro rests on
 the kit's typical-only SRAM views and is an estimate, and SRAM timing carries
 a 10% derate.
